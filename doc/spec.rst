@@ -1,0 +1,270 @@
+Reticulum-SCS design specification
+==================================
+
+Reticulum-SCS is the asymmetric multilevel outphasing signal separator of one
+transmit path. It is one flat level, ``scs``, with eight 256 x 128 SRAM macros
+(``fakeram_256x128``), full scan, a March C- memory BIST and an IEEE 1149.1
+test access port. What is seen at the ports is given in the interface
+document (*Reticulum-SCS interface*); this document gives how the block is
+built to do it. The design parameter is ``NPAIRS`` in ``scs_pkg``.
+
+Pipeline
+--------
+
+One beat enters each cycle and moves one stage each cycle. Nothing stalls.
+Stage Sn is the register loaded at edge n after the edge that accepted the
+beat at S0. Latency is 20 of the 24 cycles allowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Stage
+     - Unit
+     - Work
+   * - S0
+     - ``scs_in``
+     - Input register; sample valid, packet decode
+   * - S1 to S12
+     - ``scs_cordic`` x2
+     - Fold and iteration 0 in S1, iteration i in S(i+1)
+   * - S13
+     - ``scs_quant`` x2, ``scs_maps``
+     - Bin, saturating; functional, packet and BIST select; channel register
+       (address, chip enable, write enable, write data) beside each macro;
+       staging row written
+   * - S13.5
+     - ``scs_maps``
+     - Falling-edge relaunch flip-flops at the macro pins
+   * - S14
+     - ``scs_maps``
+     - SRAM read or write
+   * - S15
+     - ``scs_maps``
+     - Capture register at the macro pins
+   * - S16
+     - ``scs_score`` x2, ``scs_cfg``
+     - Infeasible decode; four score variants per pair; weights written;
+       response stage loaded
+   * - S17
+     - ``scs_argmin`` x2
+     - Two compare levels for every prior pair
+   * - S18
+     - ``scs_argmin`` x2
+     - Two more compare levels: T(s) for every prior pair s
+   * - S19
+     - ``scs_select``
+     - c0 = T0(c_prev), c1 = T1(c0); c_prev updated
+   * - S20
+     - ``scs_out``
+     - Offsets picked, added to the phase mod 4096; output register
+
+The phase from the CORDIC is rounded to 12 bits at S13 and carried to S19 by
+``scs_phase_dly``. The offsets of all pairs are carried from S15 to S19 beside
+the scores.
+
+Packets travel in their own pipeline inside ``scs_in``: opcode (3 bits, 0 for
+none) and fields [33:0] to S12, where the maps act on them at S13 and S14, then
+opcode and fields [16:0] to S15, where the weights and the response stage act
+on them at S16.
+
+Valid bits ``vs[n]`` (sample in stage Sn, n = 0 to 19) are one flip-flop each
+and are reset. Each stage's data registers sit behind one clock gate per stage
+and lane, enabled by the valid bit of the stage before it.
+
+Selection loop
+--------------
+
+Each sample's choice depends on the choice before it, and a beat holds two
+samples. Scoring and comparing inside the loop would need two 16-way compare
+trees a cycle, which does not fit 888.9 ps at the slow corner. The loop is
+therefore opened: S16 to S18 compute, for every possible prior pair s, the best
+pair T(s), which needs no knowledge of the real prior pair. S19 closes the loop
+with two 16:1 multiplexers of 4 bits and nothing else.
+
+Score variants
+~~~~~~~~~~~~~~
+
+For a pair p, S16 registers four 11-bit variants, index v = {B changes,
+A changes}:
+
+.. list-table::
+   :header-rows: 1
+
+   * - v
+     - Value
+   * - 0
+     - {inf, err}
+   * - 1
+     - {inf, err + wA}
+   * - 2
+     - {inf, err + wB}
+   * - 3
+     - {inf, err + wA + wB}
+
+``inf`` is 1 when err = 255. The sums are 10 bits and never overflow (at most
+765). A pair that is not a candidate gets the constant 2047 in every variant,
+so it never wins and its logic is removed by synthesis. For prior pair s and
+candidate p the variant is chosen by wiring: v = {lb(p) != lb(s), la(p) !=
+la(s)}.
+
+Compare tree
+~~~~~~~~~~~~
+
+For each prior pair s that is a candidate, a 16-entry tournament in pair index
+order finds the least variant value: two levels in S17 (four survivors with
+their indexes), two in S18. At each node the left entry, which holds the lower
+indexes, wins a tie. If the winner has ``inf`` set, T(s) = s. States that are
+not candidates are never reached and get T(s) = s.
+
+Maps
+----
+
+Eight macros: lane k, bank b is macro m = 4k + b and holds pairs 4b to 4b + 3
+of every bin, address = bin. Both lanes read all their banks on every valid
+sample beat.
+
+Each macro has a channel in ``scs_maps``:
+
+* an S13 register of address, chip enable and write enable, loaded every
+  cycle, and a 128-bit write data register, which holds the staging row;
+* falling-edge relaunch flip-flops for all 138 macro inputs, not clock-gated,
+  so that the first half cycle carries only local wire and the macro's hold
+  check has half a period of margin;
+* chip enable forced low while ``tst_scan_en`` is high;
+* a 128-bit capture register at the macro's ``rd_out``, whose only logic in
+  front is the scan observe multiplexer. In ``tst_scan_mode`` it captures the
+  macro's relaunched inputs (write data XOR {address, chip enable, write enable}
+  in bits [9:0]) so that the logic feeding the macro is tested;
+* the BIST comparator, which reads the capture register and gives one
+  registered mismatch bit.
+
+Select at S13, by priority: BIST (when it owns the memories), packet (STAGE,
+COMMIT, ROW_READ at S12), sample (at S12). A sample reads all eight macros; a
+COMMIT writes the macros of its lane mask and bank; a ROW_READ reads one macro;
+a STAGE writes one 32-bit word of every channel's write data register.
+
+The capture register is clock-gated by a flag that the macro was read on the
+edge before, or by ``tst_scan_mode``.
+
+Memory BIST
+-----------
+
+``scs_mbist`` is one controller for all eight macros. It sends every channel
+the owner select, chip enable, write enable, address, background number (3
+bits) and polarity. Each channel builds the write data and the expected word
+from the background and polarity, and compares the capture register with the
+expected word two cycles after the read. The controller keeps one sticky fail
+flag per macro and the done flag.
+
+The start level from the test access port passes a two-stage synchronizer and
+an edge-history flip-flop on ``clk``. These three flip-flops have no reset, so
+a core reset never makes an edge: after a run the level is still high, and the
+history equals it. The fail flags have no reset either (interface, section
+Resets).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Registers
+   * - ``clk``
+     - ``clk``
+     - 888.89 ps (10 ns in shift)
+     - every core register
+   * - ``tck``
+     - ``tst_tck``
+     - 20 ns, asynchronous to ``clk``
+     - the test access port
+
+The core uses synchronous reset from ``scs_rst_sync``. In ``tst_scan_mode`` the
+synchronizer is bypassed by a multiplexer, so that scan controls the reset.
+Every clock gate's enable includes the synchronized reset, so every register
+with a reset sees it while its stage is idle.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` instances behind the wrapper ``scs_cg``.
+Their test enable is ``tst_scan_en``.
+
+Crossings, all through the test access port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+   * - ``tck``
+     - ``clk``
+     - BIST start level
+     - two-stage synchronizer, then edge detect
+   * - ``clk``
+     - ``tck``
+     - BIST done
+     - two-stage synchronizer
+   * - ``clk``
+     - ``tck``
+     - BIST fail flags
+     - qualified by the synchronized done; stable while done is 1
+   * - pin
+     - ``clk``
+     - ``rst_n``
+     - two-stage synchronizer
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - clk
+     - tck
+     - tst_scan_mode
+     - tst_scan_en
+     - BIST
+   * - func
+     - 888.89 ps
+     - 20 ns
+     - 0
+     - 0
+     - idle; owner select held functional
+   * - shift
+     - 10 ns
+     - 20 ns
+     - 1
+     - 1, timed as a 5 ns input
+     - idle
+   * - capture
+     - 888.89 ps
+     - 20 ns
+     - 1
+     - 0
+     - idle
+   * - mbist
+     - 888.89 ps
+     - 20 ns
+     - 0
+     - 0
+     - owns the memories; owner select live
+
+Production test
+---------------
+
+Every ``clk`` flip-flop is scanned, the falling-edge relaunch flip-flops
+included. The test access port's registers on ``tck`` are not scanned: they
+are test-control logic, which the chip tests through its own TAP controller,
+and scanning them would let shift disturb the port that controls the test.
+
+.. list-table:: Non-scan registers
+   :header-rows: 1
+
+   * - Registers
+     - Reason
+   * - ``u_tap`` (state, instruction, shift and status registers, TDO)
+     - test-control logic on ``tck``
+
+The scan chains, their order and the lockup latches are given in the
+integration notes once they are stitched.

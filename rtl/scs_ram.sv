@@ -1,0 +1,21 @@
+// Map memory, 256 words of 128 bits
+
+module scs_ram (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wd,
+  output logic [127:0] rd
+);
+
+  fakeram_256x128 u_mem (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wd),
+    .rd_out  (rd)
+  );
+
+endmodule
