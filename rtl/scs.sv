@@ -217,7 +217,6 @@ module scs
     .clk         (clk),
     .rst         (rst),
     .tst_scan_en (tst_scan_en),
-    .pk12_commit (pk12_op == OP_COMMIT[2:0]),
     .pk15_op     (pk15_op),
     .pk15_arg    (pk15_arg),
     .row_data    (row_data),
