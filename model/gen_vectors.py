@@ -298,6 +298,21 @@ def run_packets(npairs):
     stim.commit(bins[2], 1, 2)
     stim.sample(*sample_in_bin(rng, bins[2]), *sample_in_bin(rng, bins[2]))
 
+    # A weight read, then row reads one and two cycles later: in order
+    stim.packet(scs.OP_WEIGHT_READ)
+    stim.row_read(bins[1], 1, 0)
+    stim.idle(8)
+    stim.packet(scs.OP_WEIGHT_READ)
+    stim.idle(1)
+    stim.row_read(bins[2], 1, 1)
+    stim.idle(9)
+
+    # A word rewritten with fewer ones reads back exactly
+    stim.load_row(bins[3], 3, 1, [0xFFFFFFFF] * 16)
+    stim.load_row(bins[3], 3, 1, [0x0F0F0F0F] * 16)
+    stim.row_read(bins[3], 3, 0)
+    stim.idle(8)
+
     # Valid, idle, valid
     for gap in (1, 0, 2, 1, 3, 0, 1):
         stim.sample(*sample_in_bin(rng, rng.choice(bins)), *sample_in_bin(rng, rng.choice(bins)))
