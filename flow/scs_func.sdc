@@ -1,0 +1,29 @@
+# Reticulum-SCS functional mode
+
+set clk_period 888.89
+source [file join [file dirname [info script]] scs_clocks.sdc]
+
+# Scan is off in functional use
+set_case_analysis 0 [get_ports tst_scan_mode]
+set_case_analysis 0 [get_ports tst_scan_en]
+
+# The BIST owner select is timed in the mbist mode; here it holds the
+# functional path. The flip-flop stores the select, so its QN pin is 1.
+set_case_analysis 1 [get_pins {u_mbist.own$*/QN}]
+
+# Samples, configuration and responses, against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set_input_delay {*}$clk_outside -max 360 [get_ports {s_valid s_type s_data*}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {s_valid s_type s_data*}]
+set_output_delay {*}$clk_outside -max 445 [get_ports o_*]
+set_output_delay {*}$clk_outside -min 0 [get_ports o_*]
+set_output_delay {*}$clk_outside -max 400 [get_ports r_*]
+set_output_delay {*}$clk_outside -min 0 [get_ports r_*]
+
+# The core reset enters a synchronizer, so it keeps a bound of one period
+# and no hold check.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+source [file join [file dirname [info script]] scs_test_port.sdc]
