@@ -415,8 +415,8 @@ and the core is not in reset. From the next edge:
 4. A read whose word differs from the expected one in any bit sets the fail
    flag of that macro.
 5. At the end BIST_BUSY is 0, BIST_DONE is 1, and the functional path owns the
-   memories again. A run holds BIST_BUSY for exactly 20,508 cycles (18.23 us):
-   24 of drain, 20,480 operations and 4 to flush the last compare.
+   memories again. A run holds BIST_BUSY for exactly 20,509 cycles (18.23 us):
+   24 of drain, 20,480 operations and 5 to flush the last compare.
 
 After a run every word holds P_7 (bits [127:64] ones) and c_prev is pair 0.
 The maps must be loaded again; MAPS_INVALID stays 1 until the first COMMIT.

@@ -152,7 +152,9 @@ Memory BIST
 
 ``scs_mbist`` is one controller for all eight macros. It sends every channel
 the owner select, chip enable, write enable, address, background number (3
-bits) and polarity. Each channel builds the write data and the expected word
+bits) and polarity, which each channel registers beside itself before its S13
+select, so that no path crosses the macro row in the cycle that feeds the
+write-data registers. Each channel builds the write data and the expected word
 from the background and polarity, and compares the capture register with the
 expected word two cycles after the read. The controller keeps one sticky fail
 flag per macro and the done flag.

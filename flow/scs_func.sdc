@@ -8,8 +8,10 @@ set_case_analysis 0 [get_ports tst_scan_mode]
 set_case_analysis 0 [get_ports tst_scan_en]
 
 # The BIST owner select is timed in the mbist mode; here it holds the
-# functional path. The flip-flop stores the select, so its QN pin is 1.
+# functional path. The controller and each channel store the select in a
+# flip-flop, so its QN pin is 1.
 set_case_analysis 1 [get_pins {u_mbist.own$*/QN}]
+set_case_analysis 1 [get_pins {u_maps.g_chan*.own_ch$*/QN}]
 
 # Samples, configuration and responses, against the mean clock arrival
 source /opt/signoff/sdc.tcl

@@ -76,6 +76,13 @@ module scs_maps
     logic [127:0] observe;
     logic [127:0] cap_q;
 
+    logic         own_ch;
+    logic         ce_ch;
+    logic         we_ch;
+    logic [7:0]   addr_ch;
+    logic [2:0]   bg_ch;
+    logic         pol_ch;
+
     logic         compare_s13;
     logic         compare_s14;
     logic         compare_s15;
@@ -93,12 +100,30 @@ module scs_maps
     // Pick this lane's bin
     assign bin = (LANE == 0) ? bin0 : bin1;
 
+    // Register the BIST controls beside the channel
+    // One controller drives all eight channels across the macro row, so its
+    // controls take a cycle of their own to get here.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        own_ch <= 1'b0;
+        ce_ch  <= 1'b0;
+        we_ch  <= 1'b0;
+      end else begin
+        own_ch <= bist_own;
+        ce_ch  <= bist_ce;
+        we_ch  <= bist_we;
+      end
+      addr_ch <= bist_addr;
+      bg_ch   <= bist_bg;
+      pol_ch  <= bist_pol;
+    end
+
     // Select by priority: BIST, packet, sample
     always_comb begin
-      if (bist_own) begin
-        ce_d   = bist_ce;
-        we_d   = bist_we;
-        addr_d = bist_addr;
+      if (own_ch) begin
+        ce_d   = ce_ch;
+        we_d   = we_ch;
+        addr_d = addr_ch;
       end else if (commit_hit || read_hit) begin
         ce_d   = 1'b1;
         we_d   = commit_hit;
@@ -112,7 +137,7 @@ module scs_maps
 
     // Build the BIST write word here
     // Each channel builds its own word from four control bits, to avoid routing 128-bit patterns.
-    assign pattern = background(bist_bg, bist_pol);
+    assign pattern = background(bg_ch, pol_ch);
 
     // Load the S13 channel register
     always_ff @(posedge clk) begin
@@ -133,7 +158,7 @@ module scs_maps
       logic        wd_gclk;
       logic [31:0] wd_word;
 
-      assign wd_en = !rst && (bist_own || (stage_packet && (pk12_arg[33:32] == w)));
+      assign wd_en = !rst && (own_ch || (stage_packet && (pk12_arg[33:32] == w)));
 
       scs_cg u_cg (
         .clk  (clk),
@@ -143,7 +168,7 @@ module scs_maps
       );
 
       always_ff @(posedge wd_gclk) begin
-        wd_word <= bist_own ? pattern[32*w +: 32] : pk12_arg[31:0];
+        wd_word <= own_ch ? pattern[32*w +: 32] : pk12_arg[31:0];
       end
 
       assign wd_s13[32*w +: 32] = wd_word;
@@ -204,14 +229,14 @@ module scs_maps
         compare_s14 <= 1'b0;
         compare_s15 <= 1'b0;
       end else begin
-        compare_s13 <= bist_own && bist_ce && !bist_we;
+        compare_s13 <= own_ch && ce_ch && !we_ch;
         compare_s14 <= compare_s13;
         compare_s15 <= compare_s14;
       end
-      bg_s13  <= bist_bg;
+      bg_s13  <= bg_ch;
       bg_s14  <= bg_s13;
       bg_s15  <= bg_s14;
-      pol_s13 <= bist_pol;
+      pol_s13 <= pol_ch;
       pol_s14 <= pol_s13;
       pol_s15 <= pol_s14;
     end

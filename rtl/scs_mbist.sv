@@ -19,9 +19,10 @@ module scs_mbist
   output logic       pol
 );
 
-  // The last read passes the channel register, the macro, the capture and the
-  // mismatch register before the fail flags can take it: four cycles of flush.
-  localparam int TAIL = 4;
+  // The last read passes the channel's control register, the channel register,
+  // the macro, the capture and the mismatch register before the fail flags can
+  // take it: five cycles of flush.
+  localparam int TAIL = 5;
 
   typedef enum logic [1:0] {
     IDLE,
