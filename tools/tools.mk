@@ -14,9 +14,19 @@ PNR_TOOL := laypnr
 PNR_THREADS ?= 4
 PNR = $(PNR_TOOL) -no_init -no_splash -threads $(PNR_THREADS) -exit
 
+# Checks of the router's own, which the final stage sources
+export PNR_FINAL_HOOK := tools/final_checks.tcl
+
 # Simulation, four-state
 SIM_TOOL := poppy
 SIM = $(SIM_TOOL) sim
+
+# Four-state runs without cell delays, and the cell models for netlists
+SIM_FOURSTATE = $(SIM) -nospecify --threads 4
+CELL_MODELS = $(SYNTH_TOOL) tools/cell_models.tcl
+
+# Equivalence of the synthesized netlist with the RTL, scan held off
+EQUIV_SCRIPT = $(PYTHON) tools/equiv.py
 
 # Equivalence of a netlist with the RTL
 EQUIV_TOOL := eqcheck

@@ -1,0 +1,112 @@
+"""Reticulum-SCS equivalence check"""
+
+import argparse
+import gzip
+import os
+import shutil
+import string
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+TOOLS = Path(__file__).resolve().parent
+LIB_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
+
+# The libraries that synthesis reads, slow corner, macro last
+VTS = ["RVT", "LVT", "SLVT"]
+GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
+
+EXIT_TEXT = {
+    0: "equivalent",
+    1: "not equivalent",
+    2: "no answer",
+    3: "netlist refused",
+    4: "job, library or reference refused",
+    5: "checker could not run",
+}
+
+
+def copy_libraries(lib_out):
+    """Unpack the Liberty files beside the inputs and return their paths."""
+    lib_out.mkdir(parents=True, exist_ok=True)
+    sources = []
+    for vt in VTS:
+        for group in GROUPS:
+            sources += sorted(LIB_DIR.glob(f"asap7sc7p5t_{group}_{vt}_SS_nldm_*.lib*"))
+    sources.append(LIB_DIR / "fakeram_256x128.lib")
+    paths = []
+    for source in sources:
+        target = lib_out / source.name.removesuffix(".gz")
+        if source.suffix == ".gz":
+            with gzip.open(source, "rb") as packed, open(target, "wb") as plain:
+                shutil.copyfileobj(packed, plain)
+        else:
+            shutil.copyfile(source, target)
+        paths.append(target)
+    return paths
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Prove the synthesized netlist equal to the RTL")
+    parser.add_argument("--out", type=Path, default=Path("build/equiv"))
+    parser.add_argument("--netlist", type=Path, default=Path("build/synth/scs.v"),
+                        help="the netlist of make synth, which the rebuilt one must match")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--budget", type=int, default=1800, help="wall-clock budget in seconds")
+    parser.add_argument("--golden-x", default="free", choices=["free", "dont_care"])
+    parser.add_argument("sdc")
+    parser.add_argument("rtl", nargs="+")
+    args = parser.parse_args()
+
+    # Work in the real folder: the checker refuses paths through a link
+    work = args.out.resolve()
+    inputs = work / "in"
+    if work.exists():
+        shutil.rmtree(work)
+    inputs.mkdir(parents=True)
+
+    # Synthesize again with the inner stages and write the reference
+    env = dict(os.environ, SYNTH_THREADS=str(args.threads))
+    command = ["gatesyn", str(TOOLS / "equiv.tcl"), str(inputs), args.sdc] + args.rtl
+    print("equiv: synthesis with stages and reference", flush=True)
+    with open(work / "synth.log", "w") as log:
+        code = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=env).returncode
+    if code != 0:
+        print(f"equiv: synthesis failed ({code}), see {work / 'synth.log'}")
+        return 5
+
+    # The proof holds for make synth's netlist only if the two are the same
+    if args.netlist.exists():
+        same = (inputs / "scs.v").read_bytes() == args.netlist.read_bytes()
+        print(f"equiv: netlist {'matches' if same else 'differs from'} {args.netlist}")
+    else:
+        print(f"equiv: {args.netlist} not built, proving the rebuilt netlist alone")
+
+    # Libraries and job file
+    libraries = copy_libraries(inputs / "lib")
+    template = string.Template((TOOLS / "equiv_job.yaml").read_text())
+    job = template.substitute(
+        liberty_files=", ".join(f"'{path.relative_to(work)}'" for path in libraries),
+        golden_x=args.golden_x,
+        threads=args.threads,
+        budget_wall_s=args.budget,
+    )
+    (work / "job.yaml").write_text(job)
+
+    # Check, from the job's folder
+    print(f"equiv: checking in {work}, budget {args.budget} s", flush=True)
+    start = time.time()
+    with open(work / "run.log", "w") as log:
+        code = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work,
+                              stdout=log, stderr=subprocess.STDOUT).returncode
+    seconds = time.time() - start
+    for line in (work / "run.log").read_text().splitlines()[-6:]:
+        print("  " + line)
+    verdict = EXIT_TEXT.get(code, "unknown exit")
+    print(f"equiv: exit {code}, {verdict}, {seconds:.0f} s")
+    return code
+
+
+if __name__ == "__main__":
+    sys.exit(main())
