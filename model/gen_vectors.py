@@ -352,6 +352,25 @@ def run_corners(npairs):
         for i0, q0 in combos:
             for i1, q1 in combos:
                 stim.sample(i0, q0, i1, q1)
+
+    # Every prior pair in each lane against one designed row. A forced bin
+    # makes its lane choose pair p, which the next selection takes as prior.
+    # The designed row has a clear winner in each half of every group, so
+    # each level-1 compare decides under every prior.
+    rng = random.Random(3)
+    forced_bins = list(range(100, 116))
+    designed_bin = 130
+    designed = row([50, 10, 60, 20, 55, 15, 65, 25, 52, 12, 62, 22, 57, 17, 67, 27])
+    for pair, bin_index in enumerate(forced_bins):
+        stim.load_bin(bin_index, 3, row([0 if p == pair else 200 for p in range(16)]))
+    stim.load_bin(designed_bin, 3, designed)
+    stim.weight_write(3, 5)
+    for bin_index in forced_bins:
+        forced = sample_in_bin(rng, bin_index)
+        plain = sample_in_bin(rng, designed_bin)
+        stim.sample(*forced, *plain)
+        stim.sample(*plain, *forced)
+        stim.sample(*plain, *plain)
     stim.idle(DRAIN_CYCLES)
     return stim
 
@@ -413,6 +432,14 @@ def run_reset(npairs):
     stim.reset()
     stim.packet(scs.OP_STATUS_READ)
     stim.sample(*sample_in_bin(rng, bins[1]), *sample_in_bin(rng, bins[2]))
+    stim.packet(scs.OP_WEIGHT_READ)
+    stim.idle(DRAIN_CYCLES)
+
+    # A weight write and a read just before a minimum reset are dropped, so
+    # the read after the reset finds both weights 0
+    stim.weight_write(99, 77)
+    stim.packet(scs.OP_WEIGHT_READ)
+    stim.reset()
     stim.packet(scs.OP_WEIGHT_READ)
     stim.idle(DRAIN_CYCLES)
     return stim
