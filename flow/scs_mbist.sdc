@@ -22,4 +22,10 @@ set_output_delay {*}$clk_outside -min 0 [get_ports r_*]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# The scan inputs reach only the SI pins, which nothing captures while the
+# scan enable is held low in this mode. The tester holds them still, so they
+# keep the scan pins' 5 ns bound and no hold check.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports tst_si*]
+set_false_path -hold -from [get_ports tst_si*]
+
 source [file join [file dirname [info script]] scs_test_port.sdc]

@@ -14,6 +14,12 @@ set_input_delay {*}$clk_outside -min 0 [get_ports {s_valid s_type s_data* tst_sc
 set_output_delay {*}$clk_outside -max 5000 [get_ports {o_* r_* tst_so*}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {o_* r_* tst_so*}]
 
+# tst_scan_en reaches tst_so only through the gates that hold the outputs
+# low outside shift. The tester holds the enable through a whole unload and
+# strobes tst_so only after a cycle with it high, so this port-to-port path,
+# which the two 5 ns budgets would leave no time, carries no shift data.
+set_false_path -from [get_ports tst_scan_en] -to [get_ports tst_so*]
+
 # In scan mode the core reset bypasses its synchronizer and the tester moves
 # it only between shift pulses, so it keeps the scan pins' bound and no hold
 # check.

@@ -34,7 +34,13 @@ model = ["tb/fakeram_256x128.sv"]
 hold = { tst_scan_en = 0, tst_scan_mode = 0 }
 ports = ["tst_si*", "tst_so*"]
 stage = "layout"
-reason = "scan chains are stitched after the first global placement; the RTL declares the ports and drives tst_so low"
+reason = "scan chains are stitched after the first global placement; the RTL declares the ports and drives tst_so low, and the layout drives each tst_so from its chain's last flip-flop through an AND with tst_scan_en"
+
+# Lockup latches of the scan chains and of the falling-edge scan enable
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*", "scan_enable_lockup_*"]
+reason = "DLLx1 lockup latches on clk, open while clk is low: one wherever a scan chain changes clock-tree branch or clock edge, and one in front of the scan enable of each macro pair's falling-edge flip-flops"
 
 # Crossings, all through the test access port
 [[crossing]]
@@ -71,3 +77,9 @@ reason = "in scan mode a multiplexer bypasses the reset synchronizer, so the tes
 scheme = "other"
 from = ["tst_trst_n"]
 reason = "test reset clears the TAP registers asynchronously, as IEEE 1149.1 allows; TMS is held high while it is released, so the TAP stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "static"
+from = ["tst_si*"]
+modes = ["func", "capture", "mbist"]
+reason = "scan inputs reach only SI pins, which capture nothing while tst_scan_en is held low; the tester holds them still outside shift"
