@@ -4,7 +4,7 @@
 set out_dir [lindex $argv 0]
 set sdc_file [lindex $argv 1]
 set rtl_files [lrange $argv 2 end]
-set threads 8
+set threads 4
 if {[info exists ::env(SYNTH_THREADS)]} {
   set threads $::env(SYNTH_THREADS)
 }
@@ -39,9 +39,14 @@ set_thread_count $threads
 # Sources
 read_rtl -top scs {*}$rtl_files
 
-# A run for the size table keeps each unit apart, built in place
-if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS)} {
-  set_keep_hierarchy -in_place {scs_in scs_cordic scs_quant scs_phase_dly scs_maps scs_score scs_argmin scs_select scs_out scs_cfg scs_mbist scs_tap}
+# Keep each unit apart, built in place with the whole design's times
+# The netlist is written flat, but every cell name then begins with its
+# unit's path, so that layout reports can sort cells and paths by unit.
+# SYNTH_FLAT=1 gives the plain flat build, for comparison.
+set units {scs_in scs_cordic scs_quant scs_phase_dly scs_maps scs_score scs_argmin scs_select scs_out scs_cfg scs_mbist scs_tap}
+set keep_units [expr {!([info exists ::env(SYNTH_FLAT)] && $::env(SYNTH_FLAT))}]
+if {$keep_units} {
+  set_keep_hierarchy -in_place $units
 }
 link_design
 
@@ -53,7 +58,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 puts "synth: building scs"
 synthesize
-write_netlist $out_dir/scs.v
+write_netlist -flat -paths $out_dir/scs.v
 
 # Reports
 puts "synth: writing $out_dir/scs.v and reports"
