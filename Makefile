@@ -7,7 +7,7 @@ SIGNOFF := signoff run signoff/scs.toml
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := flow/scs_func.sdc
 NETLIST := $(BUILD)/synth/scs.v
-PLACED_DEF := $(BUILD)/pnr/placed.def
+PLACED_DEF = $(RESULTS_DIR)/4_place.def
 
 export NETLIST FUNC_SDC
 export RESULTS_DIR := $(BUILD)/pnr
@@ -98,7 +98,7 @@ skew:
 
 # Scan chain structure and a flush of every chain, on the stitched layout
 scan-check:
-	$(PYTHON) scripts/check_scan.py $(BUILD)/pnr/5_stitch.def
+	$(PYTHON) scripts/check_scan.py --branches $(RESULTS_DIR)/clock_branches.tcl $(RESULTS_DIR)/5_stitch.def
 
 scan-flush:
 	$(PYTHON) scripts/scan_flush.py --netlist $(BUILD)/pnr/5_stitch.v --chains $(BUILD)/pnr/scan_chains.txt --out $(BUILD)/scan

@@ -273,6 +273,30 @@ for {set pair 0} {$pair < 4} {incr pair} {
     [list $x0 $logic_top $x1 $macro_y]]
 }
 
+# Write the clock-tree branch regions
+# The scan stitch, the clock tree and the scan check read them. They follow
+# this floorplan: each lane's logic below the macros, each macro pair with its
+# channel and the strip under it, and the gap between the lanes.
+lassign [lindex $channel_boxes 1] pair1_x0 pair1_x1
+set pair2_x0 [lindex $channel_boxes 2 0]
+set pair3_x0 [lindex $channel_boxes 3 0]
+set branches [list \
+  lane0  [list $core_x0 $core_y0 $middle $logic_top] \
+  lane1  [list $middle $core_y0 $core_x1 $logic_top] \
+  pair0  [list $core_x0 $logic_top $pair1_x0 $core_y1] \
+  pair1  [list $pair1_x0 $logic_top $pair1_x1 $core_y1] \
+  middle [list $pair1_x1 $logic_top $pair2_x0 $core_y1] \
+  pair2  [list $pair2_x0 $logic_top $pair3_x0 $core_y1] \
+  pair3  [list $pair3_x0 $logic_top $core_x1 $core_y1]]
+set branch_file [open $results_dir/clock_branches.tcl w]
+puts $branch_file "# Clock-tree branch regions in um, written by the floorplan stage"
+puts $branch_file "set clock_branches \[dict create \\"
+foreach {name box} $branches {
+  puts $branch_file "  $name {[join [lmap value $box {format %.3f $value}] { }]} \\"
+}
+puts $branch_file "\]"
+close $branch_file
+
 # Save the floorplan
 write_db $results_dir/1_floorplan.odb
 write_def $results_dir/1_floorplan.def

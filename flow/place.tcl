@@ -5,11 +5,24 @@ read_db $results_dir/3_scan.odb
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "flow"}]
 set start [clock seconds]
 
+# Run on four threads always, so that a rerun gives the same placement
+set_thread_count 4
+
+# Keep SLVT out of the CORDICs, and out of every cell that this stage sizes
+# or adds: the budgets bar it from the CORDIC and cap it at 32% of cells,
+# and repair cannot tell the units apart. Timed placement then sees the
+# CORDICs as they will be built.
+source [file dirname [info script]]/cordic_lvt.tcl
+cordic_to_lvt place
+set_dont_use {*_ASAP7_75t_SL}
+
 # Read every mode's constraints
 # Nets held constant in one mode, such as the scan enable or the BIST owner
 # select, are live in another, and repair must see them there.
-# Each mode gets a scene of its own at the slow corner.
-set modes {func shift capture mbist}
+# Each mode gets a scene of its own at the slow corner. Shift waits for the
+# stitch: until then the negative-edge group's scan enable has no lockup
+# latch, and repair would spend buffers on paths that it cannot mend.
+set modes {func capture mbist}
 set libraries [lmap library [get_libs *] {get_name $library}]
 foreach mode $modes {
   set_mode $mode
@@ -40,13 +53,30 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Buffer long and heavily loaded nets, then legalize
+# Buffer long and heavily loaded nets
 estimate_parasitics -placement
 repair_design -case_ports
+report_worst_slack -max -digits 1
+
+# Repair setup in every mode before legalizing
+repair_timing -setup
+report_worst_slack -max -digits 1
+cordic_to_lvt place
+
+# Legalize, then repair what legalizing cost and legalize again
+# Legalizing moves cells up to about 18 um and took up to 15 ps from the
+# CORDIC paths; the second repair on legal places changes few cells.
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+repair_timing -setup
+cordic_to_lvt place
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
 set minutes [expr {([clock seconds] - $start) / 60.0}]
-puts [format "place: placed in %.1f min with %d threads" $minutes $threads]
+puts [format "place: placed in %.1f min with 4 threads" $minutes]
 
 # Save the placement
 write_db $results_dir/4_place.odb
@@ -68,7 +98,7 @@ proc unit_of {name} {
 proc report_mode {mode} {
   set scenes [get_scenes -modes $mode]
   set worst [dict create]
-  set wns 0.0
+  set wns 1e9
   set tns 0.0
   set failing 0
   foreach path [find_timing_paths -scenes $scenes -path_delay max -group_path_count 100000 -endpoint_count 1] {

@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""SLVT share check.
-
-Counts the standard cells of a Verilog netlist or a DEF by threshold voltage
-(ASAP7 names end in _ASAP7_75t_R, _L or _SL) and fails when SLVT cells are more
-than 32% of all cells, or when any SLVT cell belongs to a CORDIC. Tap, filler
-and decap cells are left out. The unit of a cell is the first part of its
-instance name; synthesis keeps it in register names, so cells with generated
-names are counted under "(unnamed)".
-
-usage: check_slvt.py NETLIST.v|LAYOUT.def [--limit 0.32]
-"""
+"""SLVT share by unit."""
 
 import argparse
 import collections
@@ -18,62 +8,150 @@ import sys
 
 CELL = re.compile(r"^([A-Za-z0-9_]+)_ASAP7_75t_(R|L|SL)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-VERILOG_INSTANCE = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(?:R|L|SL))\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+UNIT = re.compile(r"^(g_lane\[\d\]\.u_[a-z_]+|u_[a-z_]+)\.")
+VERILOG_INSTANCE = re.compile(r"^\s*([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
+VERILOG_PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+
+# Output pins of the kit's cells (the macro's are rd_out); every other pin is an input
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
 
 
-def instances(path):
-    """Yield (cell, instance name) from a DEF's components or a Verilog netlist."""
+def clean(name):
+    """Drop the escapes of a DEF or Verilog name."""
+    return name.strip().lstrip("\\").replace("\\", "")
+
+
+def read_def(path):
+    """Return cells by instance name, and the pins of each net."""
+    cells = {}
+    nets = collections.defaultdict(list)
+    section = None
+    statement = []
     with open(path) as source:
-        if path.endswith(".def"):
-            in_components = False
-            for line in source:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "COMPONENTS":
-                    in_components = True
-                elif words[0] == "END" and len(words) > 1 and words[1] == "COMPONENTS":
-                    break
-                elif in_components and words[0] == "-":
-                    yield words[2], words[1].replace("\\", "")
-        else:
-            for line in source:
-                match = VERILOG_INSTANCE.match(line)
-                if match:
-                    yield match.group(1), match.group(2).lstrip("\\")
+        for line in source:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("COMPONENTS", "NETS") and section is None:
+                section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            if section is None:
+                continue
+            statement.extend(words)
+            if statement[-1] != ";":
+                continue
+            if section == "COMPONENTS":
+                cells[clean(statement[1])] = statement[2]
+            else:
+                net = clean(statement[1])
+                pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(statement))
+                nets[net] = [(clean(instance), pin) for instance, pin in pins]
+            statement = []
+    return cells, nets
 
 
-def unit_of(name):
-    """Name the unit from the instance path."""
-    match = re.match(r"^(g_lane\[\d\]\.u_[a-z_]+|u_maps\.g_chan\[\d\]|u_[a-z_]+)", name)
-    return match.group(1) if match else "(unnamed)"
+def read_verilog(path):
+    """Return cells by instance name, and the pins of each net."""
+    cells = {}
+    nets = collections.defaultdict(list)
+    statement = ""
+    with open(path) as source:
+        for line in source:
+            statement += line
+            if ";" not in line:
+                continue
+            match = VERILOG_INSTANCE.match(statement.strip().rstrip(";"))
+            statement = ""
+            if not match or not CELL.match(match.group(1)):
+                continue
+            name = clean(match.group(2))
+            cells[name] = match.group(1)
+            for pin, net in VERILOG_PIN.findall(match.group(3)):
+                if net.strip():
+                    nets[clean(net)].append((name, pin))
+    return cells, nets
+
+
+def assign_units(cells, nets):
+    """Give each cell its unit: by name, else by the cell that drives it.
+
+    Synthesis writes every cell of a kept unit under the unit's path. Cells
+    that layout adds (repair buffers) take the unit of their driver, through
+    any chain of such cells; cells of the top level and port buffers count
+    as the top.
+    """
+    driver = {}
+    first_input = {}
+    for net, pins in nets.items():
+        for instance, pin in pins:
+            if instance == "PIN":
+                continue
+            if pin in OUTPUT_PINS or pin.startswith("rd_out"):
+                driver[net] = instance
+            elif instance not in first_input:
+                first_input[instance] = net
+
+    units = {}
+    for name in cells:
+        chain = []
+        current = name
+        unit = None
+        while unit is None:
+            match = UNIT.match(current)
+            if match:
+                unit = match.group(1)
+            elif current in units:
+                unit = units[current]
+            elif current in chain or current not in first_input:
+                unit = "(top)"
+            else:
+                chain.append(current)
+                current = driver.get(first_input[current], "")
+                if not current:
+                    unit = "(top)"
+        for member in chain + [name]:
+            units[member] = unit
+    return units
 
 
 def main():
-    parser = argparse.ArgumentParser(description="SLVT share check")
-    parser.add_argument("design")
-    parser.add_argument("--limit", type=float, default=0.32)
+    parser = argparse.ArgumentParser(description="SLVT share by unit, from a netlist or a DEF")
+    parser.add_argument("design", help="Verilog netlist (.v) or layout (.def)")
+    parser.add_argument("--limit", type=float, default=0.32, help="largest SLVT share of all cells")
     args = parser.parse_args()
 
     print(f"check_slvt: reading {args.design}")
-    total = collections.Counter()
-    slvt = collections.Counter()
-    for cell, name in instances(args.design):
-        match = CELL.match(cell)
-        if not match or PHYSICAL_ONLY.match(cell):
-            continue
-        unit = unit_of(name)
-        total[unit] += 1
-        if match.group(2) == "SL":
-            slvt[unit] += 1
-    if not total:
+    if args.design.endswith(".def"):
+        cells, nets = read_def(args.design)
+    else:
+        cells, nets = read_verilog(args.design)
+    cells = {name: cell for name, cell in cells.items()
+             if CELL.match(cell) and not PHYSICAL_ONLY.match(cell)}
+    if not cells:
         print("check_slvt: FAIL, no ASAP7 cells found")
         return 1
+    units = assign_units(cells, nets)
+
+    # Count each unit's cells by threshold voltage
+    total = collections.Counter()
+    slvt = collections.Counter()
+    added = collections.Counter()
+    for name, cell in cells.items():
+        unit = units[name]
+        total[unit] += 1
+        if not UNIT.match(name):
+            added[unit] += 1
+        if CELL.match(cell).group(2) == "SL":
+            slvt[unit] += 1
 
     # Report each unit
+    print(f"check_slvt: {'unit':22s} {'cells':>6s} {'unnamed':>7s} {'SLVT':>6s} {'share':>6s}")
     for unit in sorted(total):
-        print(f"check_slvt: {unit:28s} {slvt[unit]:6d} of {total[unit]:6d} cells SLVT "
-              f"({100 * slvt[unit] / total[unit]:5.1f}%)")
+        print(f"check_slvt: {unit:22s} {total[unit]:6d} {added[unit]:7d} {slvt[unit]:6d} "
+              f"{100 * slvt[unit] / total[unit]:5.1f}%")
     share = sum(slvt.values()) / sum(total.values())
     print(f"check_slvt: all units {sum(slvt.values())} of {sum(total.values())} cells SLVT "
           f"({100 * share:.1f}%, limit {100 * args.limit:.0f}%)")

@@ -1,0 +1,174 @@
+Runs
+====
+
+Each run that decided something, in order. Setup slack is at SS, with wires
+estimated from placement. WNS was the same in func, capture and mbist in
+every run; TNS is that of the worst mode. Hold, global-route overflow and DRC
+are not reached at placement. Cell area is from the DEF, without macros, taps
+and fill. The record of these runs is ``placed.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Netlist, placement stage
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - SLVT
+   * - R1
+     - 23ecf1d
+     - units kept, no timing repair
+     - placement
+     - -24.9
+     - -141.2
+     - not run
+     - not run
+     - not run
+     - 44,006
+     - 7,068.9
+     - 14.0%, 333 in the CORDIC
+   * - R2
+     - 23ecf1d
+     - flat, no timing repair
+     - placement
+     - -160.9
+     - -916.5
+     - not run
+     - not run
+     - not run
+     - 43,257
+     - 7,009.0
+     - 12.2%, 288 in the CORDIC
+   * - R3
+     - 23ecf1d
+     - units kept, repair first form
+     - placement
+     - +8.6
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 42,454
+     - 6,985.5
+     - 1.9%
+   * - R4
+     - 23ecf1d
+     - flat, repair first form
+     - placement
+     - +5.2
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 41,601
+     - 6,935.7
+     - 3.6%
+   * - R5
+     - 12db8dd
+     - units kept, repair first form
+     - placement
+     - +14.3
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 44,084
+     - 7,215.6
+     - 3.0%
+   * - R6
+     - 12db8dd
+     - units kept, no timing repair
+     - placement
+     - -12.5
+     - -14.5
+     - not run
+     - not run
+     - not run
+     - 44,835
+     - 7,204.7
+     - 15.4%, 378 in the CORDIC
+   * - R7
+     - 12db8dd
+     - flat, no timing repair
+     - placement
+     - -54.0
+     - -392.8
+     - not run
+     - not run
+     - not run
+     - 44,766
+     - 7,241.7
+     - 10.3%, 331 in the CORDIC
+   * - R8
+     - 12db8dd
+     - flat, repair first form
+     - placement
+     - +15.5
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 43,613
+     - 7,186.8
+     - 2.7%
+   * - R9
+     - 12db8dd
+     - units kept, one repair with SLVT barred
+     - placement
+     - +19.8
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 44,142
+     - 7,217.5
+     - 1.9%
+   * - R10
+     - 12db8dd
+     - units kept, CORDIC in LVT and SLVT barred before global placement, one repair
+     - placement
+     - +2.2
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 44,145
+     - 7,234.4
+     - 0.7%
+   * - R11
+     - 12db8dd
+     - units kept, as R10 with a second repair after legalizing (committed stage)
+     - placement
+     - +32.9
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 44,097
+     - 7,236.1
+     - 0.7%
+
+   * - R12
+     - 12db8dd
+     - units kept, synthesized at high effort with RVT and LVT alone; committed stage
+     - placement
+     - +26.4
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 44,888
+     - 7,236.1
+     - 0.0%
+
+The first form of repair (R3 to R5, R8) ran repair_timing with every
+threshold voltage free, swapped the CORDIC's SLVT cells to LVT after it, and
+repaired again with SLVT barred. R9 showed that one repair with SLVT barred
+does as well, so the stage now bars SLVT throughout.
