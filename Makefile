@@ -96,6 +96,17 @@ skew:
 	SKEW_CORNER=TT $(PNR) scripts/check_skew.tcl
 	SKEW_CORNER=FF $(PNR) scripts/check_skew.tcl
 
+# Bump feed points of the routed grid, printed as the TOML lines of [power]
+# BUMP_ARGS="--first X Y" moves the bump grid from the die's centre.
+.PHONY: bumps tdo
+bumps:
+	$(PYTHON) scripts/bump_sources.py $(BUMP_ARGS) $(BUILD)/pnr/final.def
+
+# TCK-to-TDO delay of the routed design, one session a corner
+tdo:
+	TDO_CORNER=SS $(PNR) scripts/report_tdo.tcl
+	TDO_CORNER=FF $(PNR) scripts/report_tdo.tcl
+
 # Scan chain structure and a flush of every chain, on the stitched layout
 scan-check:
 	$(PYTHON) scripts/check_scan.py --branches $(RESULTS_DIR)/clock_branches.tcl $(RESULTS_DIR)/5_stitch.def
