@@ -90,6 +90,26 @@ final: eco
 	$(PYTHON) scripts/stream_gds.py $(BUILD)/pnr/final.def $(BUILD)/pnr/final.gds
 	$(PYTHON) scripts/check_m7.py $(BUILD)/pnr/final.gds
 
+# Hand-off views of the final layout: abstract, netlist, parasitics and
+# constraints in one session, then each corner's timing model in its own
+.PHONY: views views-check
+VIEWS = VIEWS_DIR=$(BUILD)/views
+
+views: final
+	$(VIEWS) $(PNR) flow/views.tcl
+	$(VIEWS) VIEWS_CORNER=SS $(PNR) flow/views.tcl
+	$(VIEWS) VIEWS_CORNER=TT $(PNR) flow/views.tcl
+	$(VIEWS) VIEWS_CORNER=FF $(PNR) flow/views.tcl
+	cp $(RESULTS_DIR)/final.gds $(BUILD)/views/scs.gds
+
+# Views read back under a small top at each corner, and the SS model
+# compared port by port with the flat timing of the final database
+views-check:
+	$(VIEWS) VIEWS_CHECK=flat $(PNR) scripts/check_views.tcl
+	$(VIEWS) VIEWS_CORNER=SS $(PNR) scripts/check_views.tcl
+	$(VIEWS) VIEWS_CORNER=TT $(PNR) scripts/check_views.tcl
+	$(VIEWS) VIEWS_CORNER=FF $(PNR) scripts/check_views.tcl
+
 # Clock skew over the clk registers, one session a corner
 skew:
 	SKEW_CORNER=SS $(PNR) scripts/check_skew.tcl

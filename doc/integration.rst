@@ -2,10 +2,263 @@ Reticulum-SCS integration notes
 ===============================
 
 Reticulum-SCS is one flat block, ``scs``, of 218.376 x 157.140 um. This
-document gives what you need to place it in the chip: its supply feed and the
-power it draws, and the timing of its test access port as seen from the chip.
+document gives what you need to place it in the chip: its views, pins and
+port budgets, the M7 tracks that it leaves to the chip, its supply feed and
+the power it draws, and its test access port and scan chains for the chip's
+test team.
 Positions are in um from the block's lower left corner, in the orientation
 R0.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into ``build/views/``.
+It runs after ``make final`` and takes about 40 s. Each corner's timing model
+is written in a session of its own, with only that corner's Liberty loaded.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Content
+   * - ``scs.gds``
+     - The layout, a copy of the final stage's GDS.
+   * - ``scs.lef``
+     - Abstract: size, signal pins, supply pins and blockages.
+   * - ``scs_SS.lib``, ``scs_TT.lib``, ``scs_FF.lib``
+     - Timing model, one cell ``scs`` a corner, from the functional
+       constraints.
+   * - ``scs.v``
+     - Netlist, without fillers and decaps.
+   * - ``scs_SS.spef``, ``scs_TT.spef``, ``scs_FF.spef``
+     - Parasitics of the routed wires.
+   * - ``scs_func.sdc``, ``scs_shift.sdc``, ``scs_capture.sdc``,
+       ``scs_mbist.sdc``
+     - The constraints of each mode as the block was signed off, written
+       from the routed layout.
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Supply, V
+     - Temperature, C
+     - Use
+   * - SS
+     - 0.63
+     - 100
+     - setup and hold
+   * - TT
+     - 0.70
+     - 25
+     - power
+   * - FF
+     - 0.77
+     - 0
+     - hold
+
+The kit has one set of extraction rules, so the three SPEF files are equal.
+The SRAMs have a typical view only, which serves every corner under a 10%
+derate. Every figure of the models that passes an SRAM is therefore an
+estimate.
+
+Using the timing model
+~~~~~~~~~~~~~~~~~~~~~~
+
+The model's setup and hold arcs carry the block's 5% OCV. Its
+clock-to-output arcs do not. Set the specification's 5% cell derate at the
+chip, which then applies to those arcs and leaves the check arcs alone.
+
+The model was written with no driving cell on ``clk``. Your own clock driver
+counts at the chip.
+
+The model carries the block's clock insertion delay from the ``clk`` pin to
+its registers and SRAMs. At 0 ps input slew on ``clk`` (rising edge) it is:
+
+.. list-table:: Clock insertion delay in the models
+   :header-rows: 1
+
+   * - Corner
+     - Min, ps
+     - Max, ps
+   * - SS
+     - 218.5
+     - 260.7
+   * - TT
+     - 167.2
+     - 199.5
+   * - FF
+     - 136.1
+     - 166.8
+
+The hold arcs of the inputs include this delay. Your clock tree must give the
+registers that drive the block's inputs about the same insertion delay as
+the block's own registers. With an ideal chip clock and no such balance, the
+check below fails hold into ``s_valid`` by 65.5 ps at SS, 76.2 ps at TT and
+81.3 ps at FF.
+
+Check of the views
+~~~~~~~~~~~~~~~~~~
+
+``make views-check`` reads the abstract and each model back in a fresh
+session, under a small top that instantiates ``scs``, drives ``s_valid``
+from a flip-flop and captures ``o_valid`` in another. It also times the
+final database flat at SS and compares every port with the SS model. Both
+sides use the constraints of the functional mode with port delays against
+the ``clk`` edge, 4 fF on each output and the 5% derate.
+
+.. list-table:: SS model against flat timing, every ``s_``, ``o_`` and ``r_`` port
+   :header-rows: 1
+
+   * - Arc
+     - Largest difference, ps
+     - Port
+   * - input setup
+     - +0.1
+     - ``s_data[35]``
+   * - input hold
+     - -0.1
+     - ``s_data[61]``
+   * - output, late
+     - +0.9
+     - ``o_phase_a[19]``
+   * - output, early
+     - -0.3
+     - ``o_level_a[0]``
+
+A positive difference means that the model is later than the flat timing.
+Without the chip's 5% derate the outputs came out 18 to 25 ps early on the
+late side and late on the early side. These figures are from the complete
+layout run in ``build/pnr-full``.
+
+.. list-table:: Register paths through the block under the check's top
+   :header-rows: 1
+
+   * - Corner
+     - Into the block, setup slack, ps
+     - Out of the block, setup slack, ps
+     - Out of the block, hold slack, ps
+     - ``clk`` to ``o_valid``, late, ps
+   * - SS
+     - 697.4
+     - 371.1
+     - 378.9
+     - 460.8
+   * - TT
+     - 775.6
+     - 513.2
+     - 269.2
+     - 327.8
+   * - FF
+     - 817.4
+     - 594.1
+     - 203.9
+     - 252.9
+
+For flat timing at the chip, read ``scs.v`` and each corner's SPEF with
+``read_spef -path`` for the instance. The SDC views name an internal
+register's clock pin as the reference of the port delays (the mean clock
+arrival at the block's registers), so they serve flat timing only.
+
+Pins and port budgets
+---------------------
+
+Signal pins lie on M4 on the west and east edges and on M5 on the south edge.
+The north edge holds the SRAM row and has no pins.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - M4
+     - ``s_valid``, ``s_type``, ``s_data``, ``r_valid``, ``r_data``
+   * - east
+     - M4
+     - ``o_valid``, ``o_phase_a``, ``o_phase_b``, ``o_level_a``,
+       ``o_level_b``
+   * - south
+     - M5
+     - ``clk`` and ``rst_n`` at the middle, every ``tst_`` pin
+
+The block was signed off with the budgets below. The ``clk`` budgets count
+from the mean clock arrival at the block's registers, so the chip's clock
+must arrive at the neighbouring blocks' registers at that time too. A
+mid-size buffer (``BUFx2_ASAP7_75t_R``) drives every input, clocks included,
+and 4 fF loads every output. Setup uncertainty is 27 ps and hold uncertainty
+8 ps.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 28 16 14 42
+
+   * - Ports
+     - Clock
+     - Budget
+     - Note
+   * - ``s_valid``, ``s_type``, ``s_data``
+     - ``clk``
+     - 360 ps in
+     - input delay, min 0 ps
+   * - ``o_*``
+     - ``clk``
+     - 445 ps out
+     - output delay, min 0 ps
+   * - ``r_*``
+     - ``clk``
+     - 400 ps out
+     - output delay, min 0 ps
+   * - ``tst_si``, ``tst_so``, ``tst_scan_en``
+     - ``clk``, 10 ns
+     - 5 ns
+     - shift mode; ``s_``, ``o_`` and ``r_`` pins take the same 5 ns there
+   * - ``tst_tms``, ``tst_tdi``
+     - ``tck``, rising
+     - 10 ns in
+     -
+   * - ``tst_tdo``, ``tst_tdo_en``
+     - ``tck``, falling
+     - 10 ns out
+     - counted from the falling edge that launches them
+   * - ``rst_n``
+     - ``clk``
+     - 888.89 ps
+     - maximum delay, no hold check; enters a synchronizer (5 ns in scan
+       modes)
+   * - ``tst_trst_n``
+     - none
+     - 10 ns
+     - maximum delay, no hold check
+   * - ``tst_scan_mode``
+     - none
+     - static
+     - 0 in functional use and memory BIST, 1 in scan
+
+The ``tst_tdo`` reading is given in section Test access port timing below.
+
+M7 reservation
+--------------
+
+The chip routes the neighbouring paths' sample buses over the block on every
+third M7 track. M7 runs north to south at a pitch of 0.064 um with 0.032 um
+wires. The reserved tracks lie at x = 0.016 + 0.192 k um from the block's
+origin, k = 0 to 1,137, over the whole height of the block. The block keeps
+its signal wires and its thin M7 supply straps on the other two tracks of
+each three.
+
+In the abstract, M7 is blocked in 1,138 strips between the reserved tracks.
+Each strip stops 0.048 um from a reserved track's centre, half a wire and the
+0.032 um spacing, so your wire on the track keeps its spacing. The check of
+the views found all 1,138 tracks open, and the final stage's M7 check found
+no M7 shape of the GDS on a reserved track.
+
+Place the block in R0 or MX, with its origin on a multiple of 0.064 um in x
+from the chip's M7 track origin, so that the reserved tracks fall on the
+chip's tracks. Mirrored about the y axis (MY or R180), the tracks fall off
+the grid.
 
 Power
 -----
@@ -202,6 +455,81 @@ These figures are the block's own. The drop of the chip's package, bumps and
 redistribution comes on top of them, so the chip must share out the 3% with
 the block's 1.56% (at 1.25 times) in mind.
 
+Test access port
+----------------
+
+The block has an IEEE 1149.1 test access port with a 4-bit instruction
+register, for daisy-chaining into the chip's. It has no boundary register:
+the chip's boundary register serves the block's pins, so EXTEST and
+SAMPLE/PRELOAD select the bypass register. Capture-IR loads 0001, and IDCODE
+is selected after Test-Logic-Reset. Every register shifts from TDI towards
+TDO, least significant bit first.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+     - Length, bits
+   * - 0000
+     - EXTEST
+     - bypass
+     - 1
+   * - 0001
+     - IDCODE
+     - device identification
+     - 32
+   * - 0010
+     - SAMPLE/PRELOAD
+     - bypass
+     - 1
+   * - 1000
+     - MBIST_START
+     - bypass
+     - 1
+   * - 1001
+     - MBIST_STATUS
+     - BIST status
+     - 9
+   * - 1111 and all others
+     - BYPASS
+     - bypass
+     - 1
+
+The identification register captures 0x105C5001: version 1, part number
+0x05C5, manufacturer code 0 (set at chip integration by a parameter of the
+design) and bit 0 set. The bypass register captures 0.
+
+The BIST status register captures {fail[7:0], done}, so done is the first
+bit out. Done is the core's BIST done flag after a two-stage synchronizer on
+``tst_tck``. Each fail bit belongs to one SRAM, macro m = 4 lane + bank
+(instance ``u_maps.g_chan[m].u_ram.u_mem``), and is masked by that done.
+
+Memory BIST procedure
+~~~~~~~~~~~~~~~~~~~~~
+
+Run the test in the memory BIST mode: ``clk`` at 1.125 GHz, ``rst_n`` high,
+``tst_scan_mode`` and ``tst_scan_en`` low.
+
+1. Load MBIST_START (1000). The run starts once Update-IR makes it the
+   current instruction and the level has passed the core's two-stage
+   synchronizer.
+2. Wait in Run-Test/Idle. A run holds the core busy for exactly 20,509
+   ``clk`` cycles (18.23 us): 24 cycles of pipeline drain, 20,480 March C-
+   operations (eight data backgrounds on all eight SRAMs in parallel) and 5
+   to flush the last compare. 1,000 TCK cycles (20 us at 50 MHz) cover the
+   run and the synchronizers.
+3. Load MBIST_STATUS (1001) and shift its 9 bits out. The run passed if done
+   is 1 and every fail bit is 0.
+4. To start another run, make another instruction current first.
+
+A run overwrites every SRAM word and the staging row. The maps must be
+loaded again afterwards, and the status word's MAPS_INVALID bit stays set
+until the first commit. A test reset alone does not stop a run. The
+interface document (*Reticulum-SCS interface*, sections Test access port and
+Memory BIST) gives the algorithm and the data backgrounds.
+
 Test access port timing
 -----------------------
 
@@ -250,3 +578,97 @@ device's TDI, that device samples on the next rising edge of TCK, half a
 period (10 ns at 50 MHz) after the launching edge. Budget the chip's wire,
 the next device's setup and the TCK skew between the two devices against
 10 ns less 0.25 ns. For hold at that device, count on no less than 0.10 ns.
+
+Scan test
+---------
+
+Every ``clk`` flip-flop is on one of 16 scan chains. The test access port's
+registers on ``tst_tck`` are not scanned. ``tst_si[n]`` enters chain n and
+``tst_so[n]`` leaves it, and both pins of a chain lie on the south edge
+beneath its ends.
+
+Shift
+~~~~~
+
+.. list-table:: Shift set-up
+   :header-rows: 1
+
+   * - Pin
+     - Value
+   * - ``tst_scan_mode``
+     - 1
+   * - ``tst_scan_en``
+     - 1
+   * - ``clk``
+     - 100 MHz (10 ns)
+   * - ``rst_n``
+     - 1, or moved only between clock pulses
+   * - ``tst_si``, ``tst_so``
+     - 5 ns budget against ``clk``
+
+For at-speed capture, keep ``tst_scan_mode`` at 1, set ``tst_scan_en`` to 0
+and pulse ``clk`` at 1.125 GHz. ``tst_so`` is low while ``tst_scan_en`` is
+low, and the SRAMs are not enabled while ``tst_scan_en`` is high.
+
+The scan flip-flops have only an inverted output, so the data inverts at
+every flip-flop: each holds the complement of the one before it. A bit that
+enters a chain leaves it inverted once for each flip-flop of the chain.
+
+A ``DLLx1`` lockup latch on ``clk``, transparent while ``clk`` is low, sits
+wherever a chain changes clock-tree branch or clock edge. At a change of
+branch it adds no shift cycle. Each chain also passes 69 flip-flops on the
+falling edge of ``clk`` (the SRAM input relaunch registers). The latch at the
+entry of that group adds one cycle, so the group counts one cycle a
+flip-flop.
+
+.. list-table:: Chains of the complete layout run in ``build/pnr-full``
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops
+     - Shift cycles
+     - Lockup latches
+   * - 0
+     - 693
+     - 693
+     - 3
+   * - 1 to 7, 10 to 15
+     - 692
+     - 692
+     - 3
+   * - 8, 9
+     - 692
+     - 692
+     - 4
+
+The chains hold 11,073 flip-flops and 50 lockup latches. Their lengths differ
+by one cycle.
+
+Chain order
+~~~~~~~~~~~
+
+The chains are ordered by placement, so their order belongs to one layout.
+The stitch stage (``make stitch``) writes it to ``build/pnr/scan_chains.txt``.
+Always take the file of the same run as the GDS. One line describes one
+element of a chain, from ``tst_si`` to ``tst_so``:
+
+.. list-table:: Chain order file
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - chain
+     - 0 to 15
+   * - position
+     - 1 at ``tst_si``, counting every flip-flop and latch
+   * - instance
+     - flip-flop or lockup latch, by its name in the netlist
+   * - edge
+     - ``rise``, ``fall`` or ``lockup``
+   * - region
+     - the floorplan region that the element lies in
+
+To regenerate it, run the layout again to ``make stitch``. ``make
+scan-check`` then checks every chain's connection, the lockups and the length
+balance on the stitched layout, and ``make scan-flush`` shifts a pattern
+through every chain of the stitched netlist in simulation.
