@@ -7,13 +7,13 @@ SIGNOFF := signoff run signoff/scs.toml
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := flow/scs_func.sdc
 NETLIST := $(BUILD)/synth/scs.v
-PLACED_DEF = $(RESULTS_DIR)/4_place.def
+PLACED_DEF = $(RESULTS_DIR)/5_stitch.def
 
 export NETLIST FUNC_SDC
 export RESULTS_DIR := $(BUILD)/pnr
 export THREADS := $(PNR_THREADS)
 
-.PHONY: all ci model vectors bench synth size floorplan pdn scan-swap place placed-reports stitch cts route eco final skew scan-check scan-flush early equiv fourstate signoff versions clean
+.PHONY: all ci model vectors bench synth size floorplan pdn scan-swap place placed-reports stitch cts route eco final skew scan-check scan-flush checks early equiv fourstate signoff versions clean
 
 all: synth
 
@@ -28,35 +28,45 @@ vectors:
 bench:
 	$(SIGNOFF) --only design,bench --out $(BUILD)/signoff-bench
 
-# Synthesis at the slow corner, functional constraints
-synth: $(NETLIST)
+# Stages run through scripts/stage.py, which redoes a stage only when the
+# content of its inputs or its command changed, never for a file's date
+R := $(RESULTS_DIR)
+STAGE = $(PYTHON) scripts/stage.py --stamps $(R)/stamps
+SDC_FILES := $(wildcard flow/scs_*.sdc)
+FLOW_COMMON := flow/setup.tcl $(SDC_FILES) tools/tools.mk
 
+# Synthesis at the slow corner, functional constraints
 # The netlist's folder takes the reports, so that NETLIST=build/synth-x/scs.v
 # gives a run apart from the main one
 SYNTH_DIR = $(patsubst %/,%,$(dir $(NETLIST)))
 
-$(NETLIST): $(RTL_FILES) $(FUNC_SDC) flow/scs_clocks.sdc flow/scs_test_port.sdc tools/synth.tcl
+synth:
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(PYTHON) scripts/stage.py --stamps $(SYNTH_DIR)/stamps --name synth --in $(RTL_FILES) $(SDC_FILES) tools/synth.tcl --out $(NETLIST) \
+	  -- sh -c '$(SYNTH) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)'
 	cat $(SYNTH_DIR)/results.rpt
 
 # Cell counts by unit; synthesis keeps the units apart
-size: $(NETLIST)
+size: synth
 	$(SIZE_TABLE) $(SYNTH_DIR)/cells.rpt
 
 # Layout stages, each a script of flow/ run by the router
-floorplan: $(NETLIST)
-	$(PNR) flow/floorplan.tcl
+floorplan: synth
+	$(STAGE) --name floorplan --in $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl \
+	  --out $(R)/1_floorplan.odb $(R)/clock_branches.tcl -- $(PNR) flow/floorplan.tcl
 
 # Power grid, then the scan flip-flops swapped in
 pdn: floorplan
-	$(PNR) flow/pdn.tcl
+	$(STAGE) --name pdn --in $(R)/1_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl \
+	  --out $(R)/2_pdn.odb -- $(PNR) flow/pdn.tcl
 
 scan-swap: pdn
-	$(PNR) flow/scan_swap.tcl
+	$(STAGE) --name scan-swap --in $(R)/2_pdn.odb $(FLOW_COMMON) flow/scan_swap.tcl \
+	  --out $(R)/3_scan.odb -- $(PNR) flow/scan_swap.tcl
 
 place: scan-swap
-	$(PNR) flow/place.tcl
+	$(STAGE) --name place --in $(R)/3_scan.odb $(FLOW_COMMON) flow/place.tcl flow/cordic_lvt.tcl \
+	  --out $(R)/4_place.odb $(R)/4_place.def -- $(PNR) flow/place.tcl
 
 # Placed timing by stage, SLVT share by unit, utilization and the picture
 # The 52% holds for the floorplan; the placed figure, with scan flip-flops
@@ -73,22 +83,31 @@ placed-reports:
 
 # Scan chains stitched by location, with lockups and the scan-enable tree
 stitch: place
-	$(PNR) flow/scan_stitch.tcl
+	$(STAGE) --name stitch --in $(R)/4_place.odb $(R)/clock_branches.tcl $(FLOW_COMMON) \
+	  flow/scan_stitch.tcl flow/clock_branches.tcl \
+	  --out $(R)/5_stitch.odb $(R)/5_stitch.def $(R)/5_stitch.v $(R)/scan_chains.txt \
+	  -- $(PNR) flow/scan_stitch.tcl
 
 cts: stitch
-	$(PNR) flow/cts.tcl
+	$(STAGE) --name cts --in $(R)/5_stitch.odb $(R)/clock_branches.tcl $(FLOW_COMMON) \
+	  flow/cts.tcl flow/scenes.tcl flow/clock_branches.tcl flow/cordic_lvt.tcl \
+	  --out $(R)/6_cts.odb -- $(PNR) flow/cts.tcl
 
 route: cts
-	$(PNR) flow/route.tcl
+	$(STAGE) --name route --in $(R)/6_cts.odb $(FLOW_COMMON) flow/route.tcl flow/scenes.tcl \
+	  --out $(R)/8_route.odb -- $(PNR) flow/route.tcl
 
 # Timing ECO on the routed design, then fill, final views and the GDS
 eco: route
-	$(PNR) flow/eco.tcl
+	$(STAGE) --name eco --in $(R)/8_route.odb $(FLOW_COMMON) flow/eco.tcl flow/scenes.tcl \
+	  --env ECO_SETUP_MARGIN ECO_HOLD_MARGIN --out $(R)/8_eco.odb -- $(PNR) flow/eco.tcl
 
 final: eco
-	$(PNR) flow/final.tcl
-	$(PYTHON) scripts/stream_gds.py $(BUILD)/pnr/final.def $(BUILD)/pnr/final.gds
-	$(PYTHON) scripts/check_m7.py $(BUILD)/pnr/final.gds
+	$(STAGE) --name final --in $(R)/8_eco.odb $(FLOW_COMMON) flow/final.tcl flow/scenes.tcl \
+	  tools/final_checks.tcl scripts/stream_gds.py \
+	  --out $(R)/final.odb $(R)/final.def $(R)/final.v $(R)/final.gds \
+	  -- sh -c '$(PNR) flow/final.tcl && $(PYTHON) scripts/stream_gds.py $(R)/final.def $(R)/final.gds'
+	$(PYTHON) scripts/check_m7.py $(RESULTS_DIR)/final.gds
 
 # Hand-off views of the final layout: abstract, netlist, parasitics and
 # constraints in one session, then each corner's timing model in its own
@@ -128,30 +147,48 @@ tdo:
 	TDO_CORNER=FF $(PNR) scripts/report_tdo.tcl
 
 # Scan chain structure and a flush of every chain, on the stitched layout
+# SCAN_STAGE=final judges the final layout and netlist
+SCAN_STAGE ?= 5_stitch
+
 scan-check:
-	$(PYTHON) scripts/check_scan.py --branches $(RESULTS_DIR)/clock_branches.tcl $(RESULTS_DIR)/5_stitch.def
+	$(PYTHON) scripts/check_scan.py --branches $(RESULTS_DIR)/clock_branches.tcl $(RESULTS_DIR)/$(SCAN_STAGE).def
 
 scan-flush:
-	$(PYTHON) scripts/scan_flush.py --netlist $(BUILD)/pnr/5_stitch.v --chains $(BUILD)/pnr/scan_chains.txt --out $(BUILD)/scan
+	$(PYTHON) scripts/scan_flush.py --netlist $(RESULTS_DIR)/$(SCAN_STAGE).v --chains $(RESULTS_DIR)/scan_chains.txt --out $(BUILD)/scan
 
 # Constraints and taps before routing, on the placed DEF
-early: place
+early: stitch
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 # Equivalence of the synthesized netlist with the RTL, scan held off
-equiv: $(NETLIST)
+equiv: synth
 	$(EQUIV_SCRIPT) --out $(BUILD)/equiv --netlist $(NETLIST) $(FUNC_SDC) $(RTL_FILES)
 
 # No control output unknown after reset, on the RTL and the synthesized netlist
-fourstate: $(NETLIST)
+fourstate: synth
 	mkdir -p $(BUILD)/fourstate
 	$(CELL_MODELS) $(BUILD)/fourstate/cells.v > $(BUILD)/fourstate/models.log 2>&1
 	$(PYTHON) tests/fourstate.py --sim "$(SIM_FOURSTATE)" --out $(BUILD)/fourstate --name rtl $(RTL_FILES)
 	$(PYTHON) tests/fourstate.py --sim "$(SIM_FOURSTATE)" --out $(BUILD)/fourstate --name netlist --models $(BUILD)/fourstate/cells.v $(NETLIST)
 
 # Whole sign-off from a clean build
+# The project's own checks of what sign-off does not measure, on the final
+# layout: skew at each corner, scan structure and flush, utilization at the
+# floorplan, SLVT share, the M7 reservation (in final), equivalence of the
+# synthesized netlist and the four-state check
+checks: final
+	$(MAKE) skew
+	$(MAKE) scan-check scan-flush SCAN_STAGE=final
+	$(PYTHON) scripts/check_util.py $(RESULTS_DIR)/1_floorplan.def
+	$(PYTHON) scripts/check_slvt.py $(RESULTS_DIR)/final.def
+	$(MAKE) equiv fourstate
+
+# Whole sign-off from a clean build: the own checks and the views run first,
+# each failure is kept, and the sign-off command runs in any case
 signoff: final
+	$(MAKE) -k checks views views-check; echo $$? > $(BUILD)/checks.status
 	$(SIGNOFF)
+	test "$$(cat $(BUILD)/checks.status)" = 0
 
 # Landing checks: lock, design, bench, coverage and mutants, the model's tests, the flow
 # through global placement and the early sign-off on its DEF

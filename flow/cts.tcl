@@ -221,9 +221,11 @@ report_modes cts_tree
 # Repair setup, then hold with a margin
 # The SRAM inputs ask about 50 ps of hold at each corner from a model that
 # has only a typical view; the margin keeps what the extraction takes back.
+# Sign-off read an input port's hold at FF 5.6 ps below this flow's figure
+# (1.6 ps against 7.2 ps with a 10 ps margin), so the margin is 20 ps.
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement -verbose
 puts "cts: $cells_before cells before repair, [llength [$block getInsts]] after"

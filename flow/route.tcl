@@ -23,7 +23,7 @@ report_modes groute_first
 # Repair timing on the global routes, then update the routes it touched
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $results_dir/7_groute_congestion.rpt} message]} {
   puts "route: global route overflows after repair, detailed routing is not started: $message"
