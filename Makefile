@@ -180,6 +180,7 @@ checks: final
 	$(MAKE) skew
 	$(MAKE) scan-check scan-flush SCAN_STAGE=final
 	$(PYTHON) scripts/check_util.py $(RESULTS_DIR)/1_floorplan.def
+	$(PYTHON) scripts/check_floorplan.py $(RESULTS_DIR)/final.def
 	$(PYTHON) scripts/check_slvt.py $(RESULTS_DIR)/final.def
 	$(MAKE) equiv fourstate
 
@@ -190,12 +191,18 @@ signoff: final
 	$(SIGNOFF)
 	test "$$(cat $(BUILD)/checks.status)" = 0
 
-# Landing checks: lock, design, bench, coverage and mutants, the model's tests, the flow
-# through global placement and the early sign-off on its DEF
+# Landing checks: lock, design, bench, coverage and mutants, the model's tests,
+# the flow through global placement and stitching, the early sign-off on its
+# DEF, the floorplan, utilization and scan targets, and equivalence of the
+# synthesized netlist
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(PYTHON) -m pytest -q tests
 	$(MAKE) early
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
+	$(PYTHON) scripts/check_util.py $(RESULTS_DIR)/1_floorplan.def
+	$(MAKE) scan-check
+	$(MAKE) equiv
 
 versions:
 	@$(TOOL_VERSIONS)

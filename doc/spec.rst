@@ -270,3 +270,59 @@ and scanning them would let shift disturb the port that controls the test.
 
 The scan chains, their order and the lockup latches are given in the
 integration notes once they are stitched.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The numbers below are those of the
+floorplan stage on the 41,580-cell netlist; the stage recomputes them from
+the real cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 218.4 x 157.1 um
+   * - Core
+     - 2.16 um inside the die, 52% starting utilization (cells and macros
+       over the core), 1.40:1
+   * - Macros
+     - one row flush with the core's north edge; lane 0 (macros 0 to 3)
+       west, lane 1 (macros 4 to 7) east; each pair mirrored to face its
+       partner across a 15 um channel that holds its relaunch and capture
+       flip-flops
+   * - Logic
+     - each lane's CORDIC, quantizer, score and compare tree under its own
+       macros; the select stage and the BIST controller in the gap between
+       the lanes; the input stage and the response port at the west edge;
+       the output registers at the east edge; the TAP at the south edge
+   * - Pins
+     - ``s_`` and ``r_`` west, ``o_`` east, ``tst_``, ``clk`` and ``rst_n``
+       south, each beside the logic that uses it; scan pins under the first
+       and last cell of their chain
+   * - M7
+     - a routing blockage on every third track over the whole die (1,138
+       tracks), kept free for the neighbouring paths' sample buses
+   * - Grid
+     - M1/M2 follow-pins; M5/M6 straps over logic and macros; M7 straps on
+       free tracks only; M8/M9 mesh of 2.0 um straps at 6.25 um pitch, about
+       31% of each layer a rail; the bumps feed M9
+
+The BIST controller stands in the gap between the lanes rather than at the
+south edge: it drives all eight channels, and the TAP reaches it only through
+the start synchronizer, so the gap is nearest to what it drives.
+
+Clock tree
+----------
+
+The ``clk`` tree has one named top-level branch for each floorplan region:
+``lane0`` and ``lane1`` (each lane's logic), ``pair0`` to ``pair3`` (each
+macro pair with its channel) and ``middle`` (the gap between the lanes). The
+floorplan stage writes the regions, and the scan chains put a lockup latch
+wherever they pass from one region to another. The SRAM clock pins are taken
+off the tree while it is built and fed afterwards by one buffer each from the
+nearest leaf, so that each macro is clocked with its own relaunch and capture
+flip-flops. Skew over the ``clk`` registers must stay within 80 ps at every
+corner.
