@@ -27,12 +27,14 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
 
     # File list: design, cell models, bench
-    # The clock gate cells take the kit's model, which the library list lacks.
+    # Kit cells in the RTL (clock gates, the reset bypass) take the kit's
+    # models, which the library list lacks.
     files = list(args.design)
     if args.models:
         files.append(str(args.models))
     files += BENCH
-    files.append("-v " + str(sorted(KIT_CELLS.glob("asap7sc7p5t_SEQ_RVT_*.v"))[0]))
+    for group in ("SEQ", "INVBUF", "AO"):
+        files.append("-v " + str(sorted(KIT_CELLS.glob(f"asap7sc7p5t_{group}_RVT_*.v"))[0]))
     file_list = args.out / f"{args.name}.f"
     file_list.write_text("\n".join(files) + "\n")
 
