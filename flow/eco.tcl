@@ -25,9 +25,6 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin && $slew_faults == 0} {
   puts "eco: nothing to mend, the routed design stands"
-  # Write it as this stage's database all the same, so that the final stage
-  # never reads the ECO of an earlier run.
-  write_db $results_dir/8_eco.odb
   report_cost eco $start
   exit 0
 }

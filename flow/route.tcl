@@ -22,6 +22,7 @@ report_modes groute_first
 
 # Repair timing on the global routes, then update the routes it touched
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 20
 detailed_placement

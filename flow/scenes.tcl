@@ -29,9 +29,17 @@ if {![file exists $results_dir/5_stitch.odb]} {
   set modes {func capture mbist}
   puts "scenes: no stitched placement, shift mode left out"
 }
+# Aim slew repair under the Liberty limit
+# Sign-off's extraction read 14 pins at 330 ps against the 320 ps limit where
+# this flow saw none over, so the layout stages repair to 300 ps.
+proc aim_slew {} {
+  set_max_transition 300 [current_design]
+}
+
 foreach mode $modes {
   set_mode $mode
   read_sdc $sdc_dir/scs_$mode.sdc
+  aim_slew
   define_scene ${mode}_ss -mode $mode -liberty $slow_libraries
   define_scene ${mode}_ff -mode $mode -liberty $fast_libraries
 }
@@ -57,6 +65,7 @@ proc reread_constraints {} {
   foreach mode $modes {
     set_mode $mode
     read_sdc $sdc_dir/scs_$mode.sdc
+    aim_slew
     set_propagated_clock [all_clocks]
   }
   set_mode func

@@ -191,7 +191,8 @@ def is_chain_pin(netlist, instance, pin):
         return pin == "D"
     if master.startswith("AND2"):
         output = netlist.net(instance, "Y")
-        return any(load[0] == "PIN" and load[1].startswith("tst_so") for load in netlist.loads.get(output, []))
+        # A port buffer may stand between the gate and the pin after the tree stage
+        return any(load[0] == "PIN" and load[1].startswith("tst_so") for load in netlist.trace_forward(output))
     return False
 
 

@@ -4,6 +4,7 @@
 import argparse
 import glob
 import os
+import re
 import subprocess
 import sys
 
@@ -50,7 +51,7 @@ def write_lengths(chains, path):
     print(f"scan_flush: {len(elements)} chains of {min(lengths)} to {max(lengths)} shift cycles")
 
 
-def write_cell_models(path):
+def write_cell_models(path, netlist):
     """Make cell models from the slow corner's Liberty.
 
     Liberty gives flip-flops and latches their function; the clock gate has
@@ -75,6 +76,13 @@ def write_cell_models(path):
         if model.lstrip().startswith("module DLL") or model.lstrip().startswith("module DHL"):
             models[index] = model.replace("assign Q = IQ;", "assign #1ps Q = IQ;")
     text = "endmodule".join(models)
+
+    # Model every other clock-gate size the tree builder used, as the bench's one
+    # Liberty gives them no function, and the tree copies gates at other sizes.
+    gates = sorted(set(re.findall(r"\b(ICG\w+_ASAP7_75t_\w+)\b", open(netlist).read())) - {"ICGx1_ASAP7_75t_R"})
+    bench_gate = open("tb/cells/ICGx1_ASAP7_75t_R.sv").read()
+    for gate in gates:
+        text += "\n" + bench_gate.replace("module ICGx1_ASAP7_75t_R", f"module {gate}")
     with open(path, "w") as output:
         output.write("`timescale 1ns / 1ps\n" + text + "module TAPCELL_ASAP7_75t_R;\nendmodule\n")
 
@@ -88,7 +96,7 @@ def main():
     lengths = os.path.join(arguments.out, "lengths.txt")
     write_lengths(arguments.chains, lengths)
     cells = os.path.join(arguments.out, "cells.v")
-    write_cell_models(cells)
+    write_cell_models(cells, arguments.netlist)
 
     # Build the bench with the netlist
     # Cells start from random values; the bench compares only after each

@@ -129,9 +129,3 @@ reason = "in scan mode a multiplexer bypasses the reset synchronizer, so the tes
 scheme = "other"
 from = ["tst_trst_n"]
 reason = "test reset clears the TAP registers asynchronously, as IEEE 1149.1 allows; TMS is held high while it is released, so the TAP stays in Test-Logic-Reset"
-
-[[crossing]]
-scheme = "static"
-from = ["tst_si*"]
-modes = ["func", "capture", "mbist"]
-reason = "scan inputs reach only SI pins, which capture nothing while tst_scan_en is held low; the tester holds them still outside shift"
