@@ -13,7 +13,7 @@ export NETLIST FUNC_SDC
 export RESULTS_DIR := $(BUILD)/pnr
 export THREADS := $(PNR_THREADS)
 
-.PHONY: all ci model vectors bench synth size floorplan pdn scan-swap place placed-reports stitch cts route eco final skew scan-check scan-flush checks early equiv fourstate signoff versions clean
+.PHONY: all ci model vectors bench synth size floorplan pdn scan-swap place placed-reports stitch cts route eco final skew scan-check scan-flush checks scan-final util-check floorplan-check slvt-check early equiv fourstate signoff versions clean
 
 all: synth
 
@@ -85,11 +85,11 @@ placed-reports:
 stitch: place
 	$(STAGE) --name stitch --in $(R)/4_place.odb $(R)/clock_branches.tcl $(FLOW_COMMON) \
 	  flow/scan_stitch.tcl flow/clock_branches.tcl \
-	  --out $(R)/5_stitch.odb $(R)/5_stitch.def $(R)/5_stitch.v $(R)/scan_chains.txt \
+	  --out $(R)/5_stitch.odb $(R)/5_stitch.def $(R)/5_stitch.v $(R)/scan_chains.txt $(R)/clock_sinks.tcl \
 	  -- $(PNR) flow/scan_stitch.tcl
 
 cts: stitch
-	$(STAGE) --name cts --in $(R)/5_stitch.odb $(R)/clock_branches.tcl $(FLOW_COMMON) \
+	$(STAGE) --name cts --in $(R)/5_stitch.odb $(R)/clock_branches.tcl $(R)/clock_sinks.tcl $(FLOW_COMMON) \
 	  flow/cts.tcl flow/scenes.tcl flow/clock_branches.tcl flow/cordic_lvt.tcl \
 	  --out $(R)/6_cts.odb -- $(PNR) flow/cts.tcl
 
@@ -131,9 +131,9 @@ views-check:
 
 # Clock skew over the clk registers, one session a corner
 skew:
-	SKEW_CORNER=SS $(PNR) scripts/check_skew.tcl
-	SKEW_CORNER=TT $(PNR) scripts/check_skew.tcl
-	SKEW_CORNER=FF $(PNR) scripts/check_skew.tcl
+	SKEW_DB=$(RESULTS_DIR)/final.odb SKEW_CORNER=SS $(PNR) scripts/check_skew.tcl
+	SKEW_DB=$(RESULTS_DIR)/final.odb SKEW_CORNER=TT $(PNR) scripts/check_skew.tcl
+	SKEW_DB=$(RESULTS_DIR)/final.odb SKEW_CORNER=FF $(PNR) scripts/check_skew.tcl
 
 # Bump feed points of the routed grid, printed as the TOML lines of [power]
 # BUMP_ARGS="--first X Y" moves the bump grid from the die's centre.
@@ -154,7 +154,7 @@ scan-check:
 	$(PYTHON) scripts/check_scan.py --branches $(RESULTS_DIR)/clock_branches.tcl $(RESULTS_DIR)/$(SCAN_STAGE).def
 
 scan-flush:
-	$(PYTHON) scripts/scan_flush.py --netlist $(RESULTS_DIR)/$(SCAN_STAGE).v --chains $(RESULTS_DIR)/scan_chains.txt --out $(BUILD)/scan
+	$(PYTHON) scripts/scan_flush.py --netlist $(RESULTS_DIR)/$(SCAN_STAGE).v --chains $(RESULTS_DIR)/scan_chains.txt --out $(RESULTS_DIR)/scan
 
 # Constraints and taps before routing, on the placed DEF
 early: stitch
@@ -176,13 +176,20 @@ fourstate: synth
 # layout: skew at each corner, scan structure and flush, utilization at the
 # floorplan, SLVT share, the M7 reservation (in final), equivalence of the
 # synthesized netlist and the four-state check
-checks: final
-	$(MAKE) skew
+# Each check is a target of its own, so that make -k runs them all.
+checks: skew scan-final util-check floorplan-check slvt-check equiv fourstate
+
+scan-final:
 	$(MAKE) scan-check scan-flush SCAN_STAGE=final
+
+util-check:
 	$(PYTHON) scripts/check_util.py $(RESULTS_DIR)/1_floorplan.def
+
+floorplan-check:
 	$(PYTHON) scripts/check_floorplan.py $(RESULTS_DIR)/final.def
+
+slvt-check:
 	$(PYTHON) scripts/check_slvt.py $(RESULTS_DIR)/final.def
-	$(MAKE) equiv fourstate
 
 # Whole sign-off from a clean build: the own checks and the views run first,
 # each failure is kept, and the sign-off command runs in any case

@@ -28,7 +28,7 @@ First round
        the CORDIC.
      - Placed timing at SS by stage; SLVT share by unit; bench
        ``FIGURE latency_cycles``.
-     - open
+     - fixed: placed setup +32.9 ps by stage, no SLVT in the CORDIC (run R11); latency 20 cycles (bench)
    * - DR2
      - Synchronous reset never reaches registers behind a closed clock gate,
        so ``c_prev`` and the weights keep power-up values.
@@ -36,7 +36,7 @@ First round
      - Every gate enable includes the synchronized reset.
      - Bench run ``reset`` (reset with no traffic, then one beat; reset in
        mid-stream); gate simulation from random and all-ones starts.
-     - open
+     - fixed: bench ``reset`` on RTL and, in sign-off's gate simulation, on both netlists from random and all-ones starts
    * - DR3
      - A latch-based gate on the falling-edge relaunch flip-flops serves the
        enable of the beat before.
@@ -44,14 +44,14 @@ First round
      - Relaunch flip-flops are not gated.
      - Bench run ``packets`` (valid, idle, valid; STAGE, COMMIT, sample back
        to back), in RTL and gate simulation.
-     - open
+     - fixed: bench ``packets`` on RTL and both netlists
    * - DR4
      - Packets acting at decode act out of order with samples in flight.
      - high
      - Each packet acts when its bubble reaches the stage that uses it.
      - Bench run ``packets`` (rows committed 5 beats apart, weight write
        between samples, read after write).
-     - open
+     - fixed: bench ``packets`` on RTL and both netlists
    * - DR5
      - BIST can take the memories while samples stream; a level start reruns
        after a core reset; owner paths untimed.
@@ -61,27 +61,27 @@ First round
        ``mbist`` mode.
      - Bench BIST runs (mid-stream, twice, reset during BIST, injected
        fault); sign-off timing in ``mbist``.
-     - open
+     - fixed: bench ``bist`` and ``bist_fault``; mbist setup and hold pass in sign-off
    * - DR6
      - Three chained 16:1 selections in one stage do not fit.
      - high
      - S19 holds only the two 4-bit multiplexers; S20 picks the offsets.
      - Placed timing at SS, worst paths of S17 to S20 by stage.
-     - open
+     - fixed: S17 to S20 meet at placement (run R11) and in sign-off
    * - DR7
      - The first half cycle into the relaunch flip-flops carried long wires.
      - medium
      - Selects before the S13 register in each channel; each lane's logic
        under its banks.
      - Placed timing at SS of the half-cycle paths, with their lengths.
-     - open
+     - fixed: half-cycle paths +205.4 ps over 43.9 um and +173.9 ps over 66.9 um at placement (run R11)
    * - DR8
      - Chain ends on falling-edge flip-flops miss the 5 ns scan pin budgets.
      - medium
      - Chains start and end on rising-edge flip-flops; the falling-edge group
        in the middle behind a lockup; its scan enable through a ``DLLx1``.
      - Shift-mode timing of scan pins; chain flush; chain checker.
-     - open
+     - fixed for timing: shift setup and hold pass in sign-off; chain flush passes
    * - DR9
      - A literal 10 ns TDO output delay leaves a falling-edge TDO nothing.
      - medium
@@ -89,7 +89,7 @@ First round
        edge; the README gives the block's TCK-to-TDO delay.
      - Bench assertion that TDO changes only after a falling TCK edge (run
        ``tap``); func timing report of ``tst_tdo``.
-     - open
+     - fixed: bench ``tap`` assertion; TCK-to-TDO 200 to 237 ps at SS, 101 to 117 ps at FF
    * - DR10
      - The power estimate behind the grid plan was about 25% low.
      - medium
@@ -97,7 +97,7 @@ First round
        macro.
      - Sign-off power and IR on the first full layout with bump sources;
        each macro's power from ``power/instances.tsv``.
-     - open
+     - fixed: each macro 5.18 to 5.19 mW from power/instances.tsv; static drop 1.25% (VDD), 1.16% (VSS) against 2.4%
 
 Second round
 ------------
@@ -122,7 +122,7 @@ Second round
        rising edge. The synchronizer and edge history have no reset.
      - Bench BIST run: one BIST, maps loaded, samples streaming, then
        ``tst_trst_n`` alone; no start, traffic and maps intact.
-     - open
+     - fixed: bench ``bist``
    * - SR2
      - March C- with solid backgrounds never sees a short between two bits of
        a word or of ``rd_out``, and scan does not observe ``rd_out``.
@@ -132,7 +132,7 @@ Second round
        about 20,500 cycles a run.
      - Bench BIST run with a short between ``rd_out`` bits 5 and 6 of one
        macro: only that macro's fail bit is set.
-     - open
+     - fixed: bench ``bist_fault``
    * - SR3
      - Row reads acted at S14 and weight reads at S16, each at a fixed
        latency from there, so a later row read answered before an earlier
@@ -143,7 +143,7 @@ Second round
        (READ_DROPPED).
      - Bench run ``packets``: WEIGHT_READ then ROW_READ one and two cycles
        later.
-     - open
+     - fixed: bench ``packets``
    * - SR4
      - A core reset during a status read cleared the fail flags while the
        TAP's synchronized done was still high, reading a failure as a pass.
@@ -152,7 +152,7 @@ Second round
        start; the status register masks them with the synchronized done.
      - Bench BIST run: stuck-at fault in macro 3, then ``rst_n`` alone just
        before Capture-DR of MBIST_STATUS.
-     - open
+     - fixed: bench ``bist_fault``
 
 Findings of the design work
 ---------------------------
@@ -174,7 +174,7 @@ Findings of the design work
      - high
      - The capture gate is enabled by a flag registered on the read edge.
      - Bench run ``packets`` (valid, idle, valid; row read after idle).
-     - open
+     - fixed: bench ``packets``
    * - OF2
      - The platform's macro model ORs a write into the old word, so a
        testbench built on it passes designs that never clear a bit.
@@ -182,18 +182,18 @@ Findings of the design work
      - The testbench has its own macro model that overwrites, with fault
        injection.
      - Bench run ``packets`` (a row rewritten with fewer ones, read back).
-     - open
+     - fixed: bench ``packets``
    * - OF3
      - A start level decoded from the instruction register in logic would
        cross to ``clk`` through gates and can glitch.
      - medium
      - The level is its own flip-flop on ``tck``.
      - Sign-off crossings check.
-     - open
+     - fixed: sign-off crossings check (synchroniser on u_tap.bist_req)
    * - OF4
      - Samples in flight at a BIST start would change the ``o_`` data
        outputs while ``o_valid`` is held low.
      - low
      - The output data registers load only when the beat is emitted.
      - Bench BIST run started mid-stream, checking that ``o_`` data hold.
-     - open
+     - fixed: bench ``bist``

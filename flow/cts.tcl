@@ -92,22 +92,35 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_pins] SRAM clock pins taken off clk"
 
 # Give each floorplan region a named top-level branch
-# A buffer clk_branch_NAME takes every cell on clk in region NAME, so that
-# the tree splits at the region edges. These cells are the clock gates and
-# the ungated flip-flops: a gated flip-flop belongs to its gate's branch.
-source [file dirname [info script]]/clock_branches.tcl
+# A buffer clk_branch_NAME takes every cell on clk that the stitch stage put
+# on branch NAME, so that the tree splits where the scan lockups are. These
+# cells are the clock gates, the ungated flip-flops and the latches: a
+# gated flip-flop belongs to its gate's branch. The branch comes from the
+# stitch stage's list, not from the location, because cells moved since
+# stitching would otherwise change branch without a lockup.
+set sink_file $results_dir/clock_sinks.tcl
+if {![file exists $sink_file]} {
+  error "cts: $sink_file is missing; run the stitch stage first"
+}
+source $sink_file
 set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set branch_pins [dict create]
+set unlisted {}
 foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lassign [[$iterm getInst] getLocation] x y
-    dict lappend branch_pins [clock_branch_at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] $iterm
+  if {![$iterm isInputSignal]} {
+    continue
   }
+  set name [[$iterm getInst] getName]
+  if {![dict exists $clock_sinks $name]} {
+    lappend unlisted $name
+    continue
+  }
+  dict lappend branch_pins [dict get $clock_sinks $name] $iterm
+}
+if {[llength $unlisted] > 0} {
+  error "cts: [llength $unlisted] clock pins on clk have no branch in $sink_file, such as [lrange $unlisted 0 4]"
 }
 dict for {name pins} $branch_pins {
-  if {$name eq ""} {
-    error "cts: [llength $pins] clock pins lie in no region"
-  }
   set buffer [odb::dbInst_create $block $branch_master clk_branch_$name]
   set net [odb::dbNet_create $block clk_$name]
   $net setSigType CLOCK

@@ -12,11 +12,12 @@ foreach vt {R L SL} {
 read_lef $platform_dir/lef/fakeram_256x128.lef
 read_def $def_file
 
-# Draw cells, macros, pins and regions, without rows and supply wires
-# The rails and the M8 and M9 mesh would hide the cells.
+# Draw cells, macros, pins and the signal routes, without rows and supply
+# The rails and the M8 and M9 mesh would hide everything under them.
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.15}]
 set options {}
-foreach layer {M1 M2 M3 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M8 M9 V1 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Blockages/Routing false}
-save_image -resolution 0.15 {*}$options $png_file
+save_image -resolution $resolution {*}$options $png_file

@@ -127,10 +127,41 @@ proc first_stage {inst} {
   return 0
 }
 
-# Gather the scan flip-flops with edge, place and region
+# Name the clock-tree branch that an instance's CLK pin will hang on
+# The tree stage gives each region a branch buffer, which drives the clock
+# gates and ungated cells of that region, so a gated flip-flop hangs on the
+# branch of its gate's region, wherever the flip-flop itself stands.
+proc branch_of {inst} {
+  global clock_net
+  set sink $inst
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne $clock_net} {
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      error "scan_stitch: [$inst getName] is clocked neither by clk nor through clock gates on it"
+    }
+    set sink $gate
+    set net [[$gate findITerm CLK] getNet]
+  }
+  lassign [origin $sink] x y
+  set branch [clock_branch_at $x $y]
+  if {$branch eq ""} {
+    error "scan_stitch: [$sink getName] at $x $y lies in no region"
+  }
+  return $branch
+}
+
+# Gather the scan flip-flops with edge, place, region and branch
+# The region orders the chains; the branch decides the lockups.
 set cells [dict create]
 set groups [dict create]
 set synchronizers {}
+set gated_elsewhere 0
 foreach inst [$block getInsts] {
   if {![regexp {^SDF([HL])} [[$inst getMaster] getName] -> letter]} {
     continue
@@ -142,13 +173,18 @@ foreach inst [$block getInsts] {
   if {$region eq ""} {
     error "scan_stitch: $name at $x $y lies in no region"
   }
-  dict set cells $name [dict create inst $inst x $x y $y edge $edge region $region]
+  set branch [branch_of $inst]
+  if {$branch ne $region} {
+    incr gated_elsewhere
+  }
+  dict set cells $name [dict create inst $inst x $x y $y edge $edge region $region branch $branch]
   dict lappend groups "$region $edge" $name
   if {[first_stage $inst]} {
     lappend synchronizers $name
   }
 }
 puts "scan_stitch: [dict size $cells] scan flip-flops, synchronizer first stages: $synchronizers"
+puts "scan_stitch: $gated_elsewhere flip-flops hang on a clock gate in another region"
 
 # Sort names by a field of their cell
 proc sort_by {names field} {
@@ -270,6 +306,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [serpentine [dict get $pair_falling $chain] down] \
     [serpentine $middle_down down] [serpentine $lane_down down]]
 
+  # Keep the entry of the falling-edge group on one branch
+  # The lockup there opens on the falling edge at which the group captures,
+  # which holds only without skew between the two. When the last rising cell
+  # hangs on another branch, the nearest rising cell before it on the
+  # group's branch moves up to the entry.
+  set entry [lsearch -exact [lmap name $order {dict get $cells $name edge}] fall]
+  if {$entry > 0} {
+    set group_branch [dict get $cells [lindex $order $entry] branch]
+    set index [expr {$entry - 1}]
+    while {$index >= 0 && [dict get $cells [lindex $order $index] branch] ne $group_branch} {
+      incr index -1
+    }
+    if {$index < 0} {
+      error "scan_stitch: chain $chain has no rising cell on $group_branch to enter its falling group"
+    }
+    if {$index != $entry - 1} {
+      set name [lindex $order $index]
+      set order [linsert [lreplace $order $index $index] [expr {$entry - 1}] $name]
+      puts "scan_stitch: chain $chain enters its falling group from $name"
+    }
+  }
+
   # Keep a synchronizer's first stage off the end
   set last [expr {[llength $order] - 1}]
   for {set index $last} {[dict exists $synchronizer_set [lindex $order $index]]} {incr index -1} {}
@@ -343,12 +401,15 @@ puts "scan_stitch: [prune [dict keys $touched]] cells of the old scan-enable tre
 
 # Stitch each chain from tst_si to tst_so
 # SDFH and SDFL have only QN, so the data inverts at every flip-flop. A
-# DLLx1 lockup latch on clk, placed with the cell before it, sits wherever
-# consecutive cells lie in different regions or change edge. It adds no
-# shift cycle at a change of region; at the entry of the falling-edge group
-# it adds one, which makes the group count one cycle a flip-flop.
+# DLLx1 lockup latch on clk sits wherever consecutive cells hang on
+# different clock-tree branches or change edge. It is placed inside the
+# region of the branch of the cell before it, so that it hangs on that
+# branch too. It adds no shift cycle at a change of branch; at the entry of
+# the falling-edge group it adds one, which makes the group count one cycle
+# a flip-flop.
 set lockups 0
 set table {}
+set sink_branch [dict create]
 set enable_loads {}
 foreach chain [dict keys $chains] {
   set order [dict get $chains $chain]
@@ -357,15 +418,16 @@ foreach chain [dict keys $chains] {
   set position 0
   foreach name $order {
     set cell [dict get $cells $name]
-    if {$before ne "" && ([dict get $before region] ne [dict get $cell region] || [dict get $before edge] ne [dict get $cell edge])} {
+    if {$before ne "" && ([dict get $before branch] ne [dict get $cell branch] || [dict get $before edge] ne [dict get $cell edge])} {
       incr position
       set latch [make_cell $latch_master "scan_lockup_${chain}_$position" Q]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect $clock_net
-      place_in_region $latch [dict get $before x] [dict get $before y] [dict get $before region]
+      place_in_region $latch [dict get $before x] [dict get $before y] [dict get $before branch]
       set net [[$latch findITerm Q] getNet]
       incr lockups
-      lappend table [list $chain $position [$latch getName] lockup [dict get $before region]]
+      dict set sink_branch [$latch getName] [dict get $before branch]
+      lappend table [list $chain $position [$latch getName] lockup [dict get $before branch]]
     }
     set inst [dict get $cell inst]
     set scan_in [$inst findITerm SI]
@@ -483,6 +545,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set latch [make_cell $latch_master "scan_enable_lockup_$pair" Q]
   [$latch findITerm CLK] connect $clock_net
   place_in_region $latch $x $y "pair$pair"
+  dict set sink_branch [$latch getName] "pair$pair"
   set tree_input [lindex [build_tree $points "scan_enable_pair$pair"] 2]
   $tree_input connect [[$latch findITerm Q] getNet]
   lappend enable_loads [list $x $y [$latch findITerm D]]
@@ -499,17 +562,55 @@ $root_input connect $scan_enable
 puts "scan_stitch: $buffer_count scan-enable buffers in all"
 
 # Connect supplies and legalize the new cells
-# The scan flip-flops stay where they are, so that none leaves the region
-# that its lockups were chosen for.
+# The scan flip-flops and the clock gates stay where they are, so that no
+# branch changes from the one that the lockups were chosen for.
 global_connect
+set held {}
 dict for {name cell} $cells {
-  [dict get $cell inst] setPlacementStatus LOCKED
+  lappend held [dict get $cell inst]
+}
+foreach iterm [$clock_net getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend held [$iterm getInst]
+  }
+}
+foreach inst $held {
+  $inst setPlacementStatus LOCKED
 }
 detailed_placement
-dict for {name cell} $cells {
-  [dict get $cell inst] setPlacementStatus PLACED
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Write the branch of every clock sink for the tree stage
+# Each instance with its clock pin on clk gets the branch that stitching
+# chose: a lockup latch the one it was placed for, a clock gate or an
+# ungated flip-flop its own region. The SRAMs are left out, because the
+# tree stage clocks them from the leaves of the register tree.
+set file [open $results_dir/clock_sinks.tcl w]
+puts $file "# Clock-tree branch of each sink on clk, written by the stitch stage"
+puts $file "set clock_sinks \[dict create\]"
+set sink_count [dict create]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [origin $inst] x y
+  set region [clock_branch_at $x $y]
+  set name [$inst getName]
+  set branch [expr {[dict exists $sink_branch $name] ? [dict get $sink_branch $name] : $region}]
+  if {$branch ne $region} {
+    error "scan_stitch: $name lies in $region after legalization, not on its branch $branch"
+  }
+  puts $file [list dict set clock_sinks $name $branch]
+  dict incr sink_count $branch
+}
+close $file
+dict for {branch count} $sink_count {
+  puts "scan_stitch: branch $branch takes $count clock sinks"
+}
 
 # Write the chain order for the test team
 # One line per chain element: chain, position, instance, edge, region.

@@ -7,6 +7,8 @@ import sys
 
 CHAINS = 16
 BALANCE = 2
+# Repair may clone a branch buffer (clone_3_clk_branch_pair0); a clone keeps the branch
+BRANCH_BUFFER = re.compile(r"clk_branch_([A-Za-z0-9]+)$")
 
 
 def parse_arguments():
@@ -165,6 +167,39 @@ class Netlist:
         return found
 
 
+def clock_branch(netlist, regions, instance, by_tree):
+    """Name the clock-tree branch that an instance's CLK pin hangs on.
+
+    With a tree, follow the clock back through buffers, inverters and clock
+    gates to the clk_branch_NAME buffer. Before the tree, take the region of
+    the cell whose clock pin sits on the clk port's net: the clock gate of a
+    gated cell, else the cell itself. The tree stage puts that cell on the
+    branch of its region.
+    """
+    sink = instance
+    net = netlist.net(instance, "CLK")
+    while net is not None:
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return "none"
+        if driver[0] == "PIN":
+            if by_tree:
+                return "none"
+            return region_of(regions, netlist.cells[sink]["x"], netlist.cells[sink]["y"])
+        source = driver[0]
+        branch = BRANCH_BUFFER.search(source)
+        if branch:
+            return branch.group(1)
+        if netlist.is_buffer(source) or netlist.is_inverter(source):
+            net = netlist.net(source, "A")
+        elif netlist.master(source).startswith("ICG"):
+            net = netlist.net(source, "CLK")
+        else:
+            return "none"
+        sink = source
+    return "none"
+
+
 def region_of(regions, x, y):
     for name, (x0, y0, x1, y1) in regions.items():
         if x0 <= x < x1 and y0 <= y < y1:
@@ -222,6 +257,14 @@ def main():
     netlist = Netlist(cells, nets, ports)
     print(f"check_scan: {len(cells)} components, {len(nets)} nets, {len(regions)} regions")
     failures = []
+
+    # Judge branches by the tree when the layout has one
+    branch_buffers = sorted(name for name in cells if BRANCH_BUFFER.search(name))
+    by_tree = bool(branch_buffers)
+    if by_tree:
+        print(f"check_scan: branches traced through the clock tree to {len(branch_buffers)} branch buffers")
+    else:
+        print("check_scan: no branch buffers, branches taken from the region of each clock sink")
 
     # Sort the registers by clock
     registers = {}
@@ -286,8 +329,9 @@ def main():
             failures.append(f"chain {chain}: does not reach tst_so")
             summary.append((chain, len(names), 0, 0, 0))
             continue
+        # Look through the port buffer that the tree stage may add
         output = netlist.net(end, "Y")
-        reached = [pin for instance, pin in netlist.loads.get(output, []) if instance == "PIN"]
+        reached = [pin for instance, pin, inverted in netlist.trace_forward(output) if instance == "PIN" and not inverted]
         if reached != [f"tst_so[{chain}]"]:
             failures.append(f"chain {chain}: ends on {reached}, not on tst_so[{chain}]")
         other = [pin for pin in ("A", "B") if netlist.net(end, pin) != net][0]
@@ -301,25 +345,29 @@ def main():
         if not re.fullmatch(r"R+(F+R+)?", edges):
             runs = re.sub(r"(.)\1+", r"\1+", edges)
             failures.append(f"chain {chain}: edge order {runs}, not rising, one falling group, rising")
+        branches = {name: clock_branch(netlist, regions, name, by_tree) for name in names}
+        for name in names:
+            if branches[name] == "none":
+                failures.append(f"chain {chain}: {name} hangs on no clock-tree branch")
         for (first_index, first), (second_index, second) in zip(flops, flops[1:]):
             between = names[first_index + 1:second_index]
-            first_region = region_of(regions, cells[first]["x"], cells[first]["y"])
-            second_region = region_of(regions, cells[second]["x"], cells[second]["y"])
-            change = first_region != second_region or elements[first_index] != elements[second_index]
+            first_branch = branches[first]
+            second_branch = branches[second]
+            change = first_branch != second_branch or elements[first_index] != elements[second_index]
             if change and len(between) != 1:
-                failures.append(f"chain {chain}: {first} ({first_region}, {elements[first_index]}) to "
-                                f"{second} ({second_region}, {elements[second_index]}) without one lockup")
+                failures.append(f"chain {chain}: {first} ({first_branch}, {elements[first_index]}) to "
+                                f"{second} ({second_branch}, {elements[second_index]}) without one lockup")
             if not change and between:
                 failures.append(f"chain {chain}: lockup {between[0]} where nothing changes")
             if not between:
                 continue
-            latch_region = region_of(regions, cells[between[0]]["x"], cells[between[0]]["y"])
-            if latch_region != first_region:
-                failures.append(f"chain {chain}: lockup {between[0]} in {latch_region}, "
-                                f"not on the branch of the cell before it ({first_region})")
-            if elements[first_index] == "rise" and elements[second_index] == "fall" and second_region != first_region:
-                failures.append(f"chain {chain}: entry of the falling group crosses from {first_region} "
-                                f"to {second_region}")
+            latch_branch = branches[between[0]]
+            if latch_branch != first_branch:
+                failures.append(f"chain {chain}: lockup {between[0]} on {latch_branch}, "
+                                f"not on the branch of the cell before it ({first_branch})")
+            if elements[first_index] == "rise" and elements[second_index] == "fall" and second_branch != first_branch:
+                failures.append(f"chain {chain}: entry of the falling group crosses from {first_branch} "
+                                f"to {second_branch}")
         for latch in [name for index, name in enumerate(names) if elements[index] == "lockup"]:
             driver, _ = netlist.trace_back(netlist.net(latch, "CLK"))
             if driver != ("PIN", "clk"):
