@@ -6,11 +6,9 @@ The block's size is counted in synthesis at the slow corner (SS, 0.63 V,
 The eight ``fakeram_256x128`` macros are not in the counts. Both lanes of a
 per-lane unit are added together.
 
-Run: ``make size``, at ``NPAIRS`` = 16, on the RTL of the first landing (the
-repository had no commit before it). The run keeps each unit as a module,
-built in place with the timing of the whole design, so that each cell can be
-given to its unit. The flat netlist of ``make synth`` from the same RTL has
-37,937 cells, 11,132 of them registers, and 1,587 SLVT cells (4.2%).
+Run: ``make size``, at ``NPAIRS`` = 16, on the RTL of commit 14401de (the
+RTL freeze). Synthesis keeps each unit as a module, built in place with the
+timing of the whole design, and names every cell after its unit.
 
 .. list-table::
    :header-rows: 1
@@ -22,14 +20,14 @@ given to its unit. The flat netlist of ``make synth`` from the same RTL has
      - SLVT cells
    * - ``scs_in``
      - input register, packet pipeline
-     - 1,331
+     - 1,332
      - 625
-     - 6
+     - 43
    * - ``scs_cordic``
      - CORDIC, both lanes
-     - 5,626
+     - 5,746
      - 1,238
-     - 440
+     - 606
    * - ``scs_quant``
      - quantizer, both lanes
      - 16
@@ -42,56 +40,61 @@ given to its unit. The flat netlist of ``make synth`` from the same RTL has
      - 0
    * - ``scs_maps``
      - map channels, BIST compare
-     - 11,657
-     - 3,368
-     - 75
+     - 13,451
+     - 3,488
+     - 268
    * - ``scs_score``
      - score variants, both lanes
-     - 6,027
+     - 6,044
      - 2,176
-     - 70
+     - 758
    * - ``scs_argmin``
      - compare trees, both lanes
      - 11,600
      - 2,496
-     - 991
+     - 1,594
    * - ``scs_select``
      - loop closure
      - 1,647
      - 776
-     - 16
+     - 8
    * - ``scs_out``
      - output stage
-     - 733
+     - 720
      - 57
-     - 59
+     - 126
    * - ``scs_cfg``
      - weights, status, responses
-     - 498
+     - 493
      - 150
-     - 18
+     - 30
    * - ``scs_mbist``
      - BIST controller
-     - 215
+     - 221
      - 37
-     - 4
+     - 5
    * - ``scs_tap``
      - test access port
-     - 194
+     - 198
      - 59
      - 0
    * - ``scs``
      - top: synchronizers, glue
-     - 41
+     - 39
      - 4
      - 13
    * - Total
      - 
-     - 40,015
-     - 11,154
-     - 1,692
+     - 41,937
+     - 11,274
+     - 3,451
 
-SLVT share of the unit run: 4.2% of 40,015 cells.
+SLVT share at synthesis: 8.2% of 41,937 cells. The layout stages swap the CORDIC's SLVT
+cells to LVT and bar SLVT in every repair (see SLVT below).
+
+The first synthesis, on the first complete RTL with the units flattened, gave
+37,937 cells, 11,132 of them registers, and 1,587 SLVT cells (4.2%). That
+count set ``NPAIRS`` (next section).
 
 Candidate pairs
 ---------------
@@ -127,7 +130,6 @@ same RTL compare the choices, by the synthesis estimate of the layout:
      - -64.4 (fold into S1)
 
 The CORDIC's worst paths are no better with SLVT, so it gains nothing from
-it. Its SLVT cells must be taken out after synthesis, by swapping each SLVT
-cell in the fan-in of the CORDIC's registers for its LVT twin of the same
-footprint, and timing again. The fold into S1 is the CORDIC's longest stage
-in both runs.
+it. The placement stage therefore swaps every SLVT cell of the CORDICs for
+its LVT twin of the same footprint before global placement, and bars SLVT in
+that stage's repair and in every later one.
