@@ -13,7 +13,7 @@ export NETLIST FUNC_SDC
 export RESULTS_DIR := $(BUILD)/pnr
 export THREADS := $(PNR_THREADS)
 
-.PHONY: all ci model vectors bench synth size floorplan pdn scan-swap place placed-reports stitch cts route eco final skew scan-check scan-flush checks scan-final util-check floorplan-check slvt-check early equiv fourstate signoff versions clean
+.PHONY: all ci model vectors bench bench-fourstate synth size floorplan pdn scan-swap place placed-reports stitch cts route eco final skew scan-check scan-flush checks scan-final util-check floorplan-check slvt-check early equiv fourstate signoff versions clean
 
 all: synth
 
@@ -34,6 +34,19 @@ R := $(RESULTS_DIR)
 STAGE = $(PYTHON) scripts/stage.py --stamps $(R)/stamps
 SDC_FILES := $(wildcard flow/scs_*.sdc)
 FLOW_COMMON := flow/setup.tcl $(SDC_FILES) tools/tools.mk
+
+# Every bench run in the four-state simulator, with the kit cells' models of
+# the testbench
+BENCH_RUNS := workload packets corners reset random tap bist bist_fault
+BENCH_FILES := $(RTL_FILES) $(wildcard tb/cells/*.sv) tb/scs_tb_pkg.sv tb/fakeram_256x128.sv tb/scs_tb.sv
+
+bench-fourstate:
+	mkdir -p $(BUILD)/bench-fourstate
+	for run in $(BENCH_RUNS); do \
+	  $(SIM) $(BENCH_FILES) --top scs_tb +test=$$run +period_ns=0.88889 > $(BUILD)/bench-fourstate/$$run.log 2>&1; \
+	  tail -1 $(BUILD)/bench-fourstate/$$run.log | grep -q '^BENCH PASS' || { echo "bench-fourstate: $$run FAIL"; exit 1; }; \
+	  echo "bench-fourstate: $$run PASS"; \
+	done
 
 # Synthesis at the slow corner, functional constraints
 # The netlist's folder takes the reports, so that NETLIST=build/synth-x/scs.v

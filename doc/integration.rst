@@ -621,28 +621,37 @@ falling edge of ``clk`` (the SRAM input relaunch registers). The latch at the
 entry of that group adds one cycle, so the group counts one cycle a
 flip-flop.
 
-.. list-table:: Chains of the complete layout run in ``build/pnr-full``
+.. list-table:: Chains of the final layout of commit 7ef665c (whole sign-off run S3)
    :header-rows: 1
 
    * - Chains
      - Flip-flops
      - Shift cycles
      - Lockup latches
-   * - 0
-     - 693
-     - 693
+   * - 0 to 6, 10 to 13
+     - 701
+     - 701
      - 3
-   * - 1 to 7, 10 to 15
-     - 692
-     - 692
-     - 3
-   * - 8, 9
-     - 692
-     - 692
+   * - 7, 8
+     - 701
+     - 701
+     - 7
+   * - 9
+     - 701
+     - 701
+     - 24
+   * - 14
+     - 701
+     - 701
+     - 4
+   * - 15
+     - 700
+     - 700
      - 4
 
-The chains hold 11,073 flip-flops and 50 lockup latches. Their lengths differ
-by one cycle.
+The chains hold 11,215 flip-flops and 79 lockup latches. Their lengths differ
+by one cycle. Chain 9 crosses the most clock-gate branches, since it takes
+the middle gap between the lanes.
 
 Chain order
 ~~~~~~~~~~~
@@ -666,9 +675,12 @@ element of a chain, from ``tst_si`` to ``tst_so``:
    * - edge
      - ``rise``, ``fall`` or ``lockup``
    * - region
-     - the floorplan region that the element lies in
+     - the floorplan region that the element lies in; for a lockup latch this
+       is also its clock-tree branch
 
 To regenerate it, run the layout again to ``make stitch``. ``make
 scan-check`` then checks every chain's connection, the lockups and the length
 balance on the stitched layout, and ``make scan-flush`` shifts a pattern
-through every chain of the stitched netlist in simulation.
+through every chain of the stitched netlist in simulation. ``make
+scan-final`` does both on the final layout and netlist, where the check
+follows each cell's clock to the branch buffer it hangs on.

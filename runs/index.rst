@@ -172,3 +172,59 @@ The first form of repair (R3 to R5, R8) ran repair_timing with every
 threshold voltage free, swapped the CORDIC's SLVT cells to LVT after it, and
 repaired again with SLVT barred. R9 showed that one repair with SLVT barred
 does as well, so the stage now bars SLVT throughout.
+
+Whole sign-off runs
+-------------------
+
+Each is ``make signoff`` on a clean clone; the record of these runs is
+``signoff.rst``. WNS is the worst flip-flop setup at SS over all modes (lockup
+latches that borrow time show 0 and pass), hold the worst at any corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Verdict
+   * - S1
+     - 5b4aa44
+     - sign-off
+     - +18.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 49,556
+     - 7,752.6
+     - FAIL (slew, reset crossing, record)
+   * - S2
+     - 6a99f3f
+     - sign-off
+     - +40.5
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 49,694
+     - 7,807.4
+     - FAIL (stale pending rows, record); own scan check failed
+   * - S3
+     - 7ef665c
+     - sign-off
+     - +47.8
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 50,279
+     - 7,847.6
+     - PASS
+

@@ -83,3 +83,38 @@ passed from ``u_out.o_phase_b[7]`` (pair3) to ``u_out.o_phase_a[21]``
 its clock gate's branch and cells move after stitching, while the stitch took
 each flip-flop's own region. The flush of all 16 chains through the final
 netlist passed (700 to 701 shift cycles, 0 errors).
+
+S3: commit 7ef665c
+------------------
+
+Verdict: **SIGNOFF PASS** (27 checks passed; not applicable: lock, which
+needs the locked folder beside the clone, frozen, antenna, which ASAP7 has
+no rules for, rebuilt, levels, faults, record). Recorded with ``--record``
+into ``runs/signoff.csv``. The project's own checks all passed: skew 42.3 /
+37.2 / 36.8 ps at SS / TT / FF, scan structure (16 chains, 700 to 701 shift
+cycles, 79 lockups) and the flush of every chain through the final netlist,
+utilization 52.0% at the floorplan, floorplan targets, SLVT 0.5% (240 of
+50,279 cells, none in the CORDICs), M7 reservation on the GDS, equivalence of
+the synthesized netlist with the RTL, and the four-state check.
+
+.. code-block:: text
+
+   func SS: 77 latch setup checks (lockups that borrow time)
+     setup     47.8 ps  g_lane[1].u_cordic.g_iter[8].g_y.y_stage[19]$_DFF_P_/QN -> g_lane[1].u_cordic.g_iter[9].x_stage[19]$_DFF_P_/D
+     setup     48.9 ps  g_lane[0].u_score.g_pair[10].g_candidate.score_q[1][0]$_DFF_P_/QN -> g_lane[0].u_argmin.group_idx_q[2][1][2][0]$_DFF_P_/D
+     setup     49.0 ps  s_data[63] -> u_in.u_cg_arg.u_icg/ENA
+   func FF:
+     setup    241.7 ps  u_maps.g_chan[0].ce_relaunch$_DFF_N_/QN -> u_maps.g_chan[0].u_ram.u_mem/ce_in
+     hold      15.7 ps  u_out.o_level_a[2]$_SDFF_PP0_/QN -> g_lane[1].u_score.g_pair[11].g_candidate.score_q[1][9]$_DFF_P_/SI
+   shift SS: 83 latch setup checks (lockups that borrow time)
+     setup   3879.5 ps  tst_scan_en -> u_maps.g_chan[6].u_cg_cap.u_icg/SE
+   capture and mbist: as func at each corner
+
+Figures: 41,937 synthesized cells, 50,279 placed cells, cell area 7,847.6
+um2, utilization 57.4% final, wire 531,240 um on M2 to M7, 0 router
+violations, 0 DRC violations beyond the stock markers, LVS clean, 78.96 mW at
+TT (macros 41.38 mW), static drop 1.33% (9.3 mV), worst hold 15.7 ps (FF),
+clock latency 246 ps, skew 45.5 ps, clock slew 49.9 ps at TT, coverage 99.7%
+of lines and 99.5% of branches, mutants 30 of 30 and 18 of 20. Sign-off
+marks every figure that rests on the SRAM's typical-only abstract as an
+estimate.
