@@ -81,7 +81,7 @@ First round
      - Chains start and end on rising-edge flip-flops; the falling-edge group
        in the middle behind a lockup; its scan enable through a ``DLLx1``.
      - Shift-mode timing of scan pins; chain flush; chain checker.
-     - fixed for timing: shift setup and hold pass in sign-off; chain flush passes
+     - fixed: shift setup and hold pass in sign-off; chain check and flush pass on the final layout (whole run S3, commit 7ef665c)
    * - DR9
      - A literal 10 ns TDO output delay leaves a falling-edge TDO nothing.
      - medium

@@ -95,8 +95,8 @@ testbench package selects into the macro whose instance path holds
 Coverage and mutants
 --------------------
 
-Figures from ``signoff run signoff/scs.toml --only coverage,mutants`` on the
-RTL of commit 7138a65, where the tests below were added:
+Figures from the whole sign-off run S3 of commit 7ef665c (the tests below
+were added in commit 7138a65):
 
 .. list-table::
    :header-rows: 1
