@@ -227,4 +227,14 @@ latches that borrow time show 0 and pass), hold the worst at any corner.
      - 50,279
      - 7,847.6
      - PASS
-
+   * - S4
+     - f64a093
+     - sign-off
+     - +47.8
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 50,279
+     - 7,847.6
+     - PASS, lock and record included

@@ -118,3 +118,13 @@ clock latency 246 ps, skew 45.5 ps, clock slew 49.9 ps at TT, coverage 99.7%
 of lines and 99.5% of branches, mutants 30 of 30 and 18 of 20. Sign-off
 marks every figure that rests on the SRAM's typical-only abstract as an
 estimate.
+
+S4: commit f64a093
+------------------
+
+``make signoff`` on a clean clone of commit f64a093, with the locked limits
+beside it and the layout threads at their pinned default of 8. Verdict:
+**SIGNOFF PASS** (29 checks passed, lock and record among them; not
+applicable: frozen, antenna, rebuilt, levels, faults). The layout repeated
+S3: skew 42.3 / 37.2 / 36.8 ps, and every recorded figure stayed within 2% of
+``runs/signoff.csv``. All own checks passed.

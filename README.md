@@ -49,7 +49,9 @@ count of the four settings, so 16 comes nearest the 50,000-cell estimate
 
 The design is signed off: the whole sign-off run S3 of commit 7ef665c gave
 **SIGNOFF PASS** in every mode (func, shift, capture, mbist) at every corner
-(SS, TT, FF), and every own check passed. Placed timing of the trial netlist
+(SS, TT, FF), and every own check passed. Run S4 of commit f64a093 repeated
+it from a clean clone with the locked limits beside it: SIGNOFF PASS, lock and
+record included. Placed timing of the trial netlist
 met its aim at +32.9 ps in func, capture and mbist (run R11 of
 `runs/placed.rst`, commit 614bf4e, `make place placed-reports`).
 
