@@ -11,7 +11,7 @@ SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 
 # Place and route: OpenROAD's command line and Tcl
 PNR_TOOL := laypnr
-PNR_THREADS ?= 8
+PNR_THREADS := 8
 PNR = $(PNR_TOOL) -no_init -no_splash -threads $(PNR_THREADS) -exit
 
 # Checks of the router's own, which the final stage sources
