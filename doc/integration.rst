@@ -1,7 +1,7 @@
 Reticulum-SCS integration notes
 ===============================
 
-Reticulum-SCS is one flat block, ``scs``, of 218.376 x 157.140 um. This
+Reticulum-SCS is one flat block, ``scs``, of 220.752 x 159.030 um. This
 document gives what you need to place it in the chip: its views, pins and
 port budgets, the M7 tracks that it leaves to the chip, its supply feed and
 the power it draws, and its test access port and scan chains for the chip's
@@ -245,15 +245,16 @@ M7 reservation
 The chip routes the neighbouring paths' sample buses over the block on every
 third M7 track. M7 runs north to south at a pitch of 0.064 um with 0.032 um
 wires. The reserved tracks lie at x = 0.016 + 0.192 k um from the block's
-origin, k = 0 to 1,137, over the whole height of the block. The block keeps
+origin, k = 0 to 1,149, over the whole width and height of the block. The block keeps
 its signal wires and its thin M7 supply straps on the other two tracks of
 each three.
 
-In the abstract, M7 is blocked in 1,138 strips between the reserved tracks.
+In the abstract, M7 is blocked in 1,150 strips between the reserved tracks.
 Each strip stops 0.048 um from a reserved track's centre, half a wire and the
 0.032 um spacing, so your wire on the track keeps its spacing. The check of
-the views found all 1,138 tracks open, and the final stage's M7 check found
-no M7 shape of the GDS on a reserved track.
+the views found all 1,150 tracks open, and the final stage's M7 check found
+no M7 shape of the GDS on a reserved track, with the die taken from the
+DEF's DIEAREA.
 
 Place the block in R0 or MX, with its origin on a multiple of 0.064 um in x
 from the chip's M7 track origin, so that the reserved tracks fall on the

@@ -274,9 +274,37 @@ integration notes once they are stitched.
 Floorplan
 ---------
 
-The floorplan follows the data flow. The numbers below are those of the
-floorplan stage on the 41,580-cell netlist; the stage recomputes them from
-the real cell area.
+The floorplan follows the data flow. The outline was fixed at the RTL freeze
+from the synthesized netlist of that commit, and the floorplan stage holds
+it as constants. The stage stops, rather than resizing the die, when a
+netlist's starting utilization leaves 52% by more than one point.
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Standard cells of the synthesized netlist (before the scan swap)
+     - 6,161.6 um2
+   * - Eight SRAM macros
+     - 11,235.8 um2
+   * - Core area at 52%
+     - 17,397.4 / 0.52 = 33,456.5 um2
+   * - Core width at 1.4:1, whole 0.054 um sites
+     - 216.432 um (4,008 sites)
+   * - Core height, whole 0.270 um rows
+     - 154.710 um (573 rows)
+   * - Core
+     - 216.432 x 154.710 um = 33,484.2 um2, 1.40:1, 51.96% starting
+       utilization
+   * - Die, 2.16 um margin on each side
+     - 220.752 x 159.030 um = 35,106.2 um2
+
+The 52% counts the synthesized netlist, before the scan swap, as cells and
+macros over the core. Tap cells are left out. The scan swap, the lockup
+latches, the clock tree and timing repair raise it later. In the whole run
+S5 (``scripts/check_util.py``, same count) it is 51.96% at the floorplan,
+54.40% after the scan swap, 55.21% placed and 56.96% in the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -284,10 +312,9 @@ the real cell area.
    * - Item
      - Value
    * - Die
-     - 218.4 x 157.1 um
+     - 220.752 x 159.030 um
    * - Core
-     - 2.16 um inside the die, 52% starting utilization (cells and macros
-       over the core), 1.40:1
+     - 216.432 x 154.710 um, 2.16 um inside the die
    * - Macros
      - one row flush with the core's north edge; lane 0 (macros 0 to 3)
        west, lane 1 (macros 4 to 7) east; each pair mirrored to face its
@@ -303,7 +330,7 @@ the real cell area.
        south, each beside the logic that uses it; scan pins under the first
        and last cell of their chain
    * - M7
-     - a routing blockage on every third track over the whole die (1,138
+     - a routing blockage on every third track over the whole die (1,150
        tracks), kept free for the neighbouring paths' sample buses
    * - Grid
      - M1/M2 follow-pins; M5/M6 straps over logic and macros; M7 straps on

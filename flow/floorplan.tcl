@@ -22,20 +22,24 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, %d macros %.1f um2" $cell_area [llength $macros] $macro_area]
 
-# Size the core for 52% utilization at 1.4:1
-# The width is a whole number of sites and the height a whole number of rows.
-set utilization 0.52
-set aspect 1.4
+# Fix the outline of the RTL freeze
+# The specification derives these boxes from the synthesized netlist of the
+# freeze (52% at 1.4:1). They are constants, so that a new synthesis or an ECO
+# cannot move the die, the pins, the macro row or the bumps.
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-
-# Leave a margin of whole sites and rows for the pins
+set core_width 216.432
+set core_height 154.710
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# Stop if the netlist no longer fits the outline's 52% +/- 1 point
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: starting utilization %.2f%% of the fixed core" [expr {100 * $utilization}]]
+if {abs($utilization - 0.52) > 0.01} {
+  error [format "floorplan: starting utilization %.2f%% is outside 52%% +/- 1 point; the outline is fixed" [expr {100 * $utilization}]]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -5,12 +5,17 @@ Every third M7 track (x = 0.016 + 0.192 k um from the die origin) belongs to
 the top level. No M7 shape of the block, supply straps and via pads included,
 may reach into such a track or its spacing (0.032 um each side of the 0.032 um
 wire). Reads a DEF (with the kit's LEF files) or a GDS (M7 is 70/0, its pins
-70/251). Run it with the Python that has the klayout module.
+70/251). The die is the DIEAREA of a DEF or the SIZE of a LEF abstract, never
+the bounding box of the shapes, which stops short of the die's east edge, so
+that every track over the full width is checked. Run it with the Python that
+has the klayout module.
 
-usage: check_m7.py LAYOUT.def|LAYOUT.gds
+usage: check_m7.py LAYOUT.def|LAYOUT.gds [--outline OUTLINE.def|OUTLINE.lef]
 """
 
+import argparse
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -47,11 +52,35 @@ def load_gds(path):
     return layout, [db.LayerInfo(70, 0), db.LayerInfo(70, 251)]
 
 
+def read_outline(path):
+    """Return the die's width and height in um from a DEF's DIEAREA or a LEF's SIZE."""
+    units = 1000.0
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if path.endswith(".def") and words[:1] == ["UNITS"]:
+                units = float(words[3])
+            elif path.endswith(".def") and words[:1] == ["DIEAREA"]:
+                numbers = [float(value) / units for value in re.findall(r"-?\d+", line)]
+                if len(numbers) != 4 or numbers[0] != 0 or numbers[1] != 0:
+                    sys.exit(f"check_m7: FAIL, unreadable DIEAREA in {path}: {line.strip()}")
+                return numbers[2], numbers[3]
+            elif path.endswith(".lef") and words[:1] == ["SIZE"]:
+                return float(words[1]), float(words[3])
+    sys.exit(f"check_m7: FAIL, no DIEAREA or SIZE in {path}")
+
+
 def main():
-    if len(sys.argv) != 2:
-        sys.exit(__doc__)
-    path = sys.argv[1]
-    print(f"check_m7: reading {path}")
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("layout")
+    parser.add_argument("--outline")
+    args = parser.parse_args()
+    path = args.layout
+    outline = args.outline or path
+    if not outline.endswith((".def", ".lef")):
+        sys.exit("check_m7: FAIL, a GDS needs --outline with the DEF or LEF that gives the die")
+    die_width, die_height = read_outline(outline)
+    print(f"check_m7: reading {path}, die {die_width:.3f} x {die_height:.3f} um from {outline}")
     if path.endswith(".gds") or path.endswith(".gds.gz"):
         layout, layers = load_gds(path)
     else:
@@ -66,9 +95,13 @@ def main():
         if index is not None:
             m7.insert(db.Region(top.begin_shapes_rec(index)))
     m7.merge()
-    box = top.bbox()
-    print(f"check_m7: {m7.count()} merged M7 shapes in a die of "
-          f"{box.width() * dbu:.3f} x {box.height() * dbu:.3f} um")
+    shapes = top.bbox()
+    box = db.Box(0, 0, round(die_width / dbu), round(die_height / dbu))
+    print(f"check_m7: {m7.count()} merged M7 shapes; the shapes span "
+          f"{shapes.width() * dbu:.3f} x {shapes.height() * dbu:.3f} um")
+    if not box.contains(shapes.p1) or not box.contains(shapes.p2):
+        print("check_m7: FAIL, shapes lie outside the die")
+        return 1
 
     # Build the keep-out of every reserved track
     keep_half = round((WIRE_HALF + SPACING) / dbu)
