@@ -7,10 +7,13 @@ source [file join [file dirname [info script]] scs_clocks.sdc]
 set_case_analysis 1 [get_ports tst_scan_mode]
 
 # Every pin on clk is driven and strobed by the tester at the scan pins' budget
+# In scan mode the core reset bypasses its synchronizer and reaches every
+# synchronous reset and clock-gate enable directly, so it is a tester input
+# on clk like the scan pins, with its hold check kept.
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
-set_input_delay {*}$clk_outside -max 5000 [get_ports {s_valid s_type s_data* tst_scan_en tst_si*}]
-set_input_delay {*}$clk_outside -min 0 [get_ports {s_valid s_type s_data* tst_scan_en tst_si*}]
+set_input_delay {*}$clk_outside -max 5000 [get_ports {s_valid s_type s_data* tst_scan_en tst_si* rst_n}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {s_valid s_type s_data* tst_scan_en tst_si* rst_n}]
 set_output_delay {*}$clk_outside -max 5000 [get_ports {o_* r_* tst_so*}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {o_* r_* tst_so*}]
 
@@ -19,11 +22,5 @@ set_output_delay {*}$clk_outside -min 0 [get_ports {o_* r_* tst_so*}]
 # strobes tst_so only after a cycle with it high, so this port-to-port path,
 # which the two 5 ns budgets would leave no time, carries no shift data.
 set_false_path -from [get_ports tst_scan_en] -to [get_ports tst_so*]
-
-# In scan mode the core reset bypasses its synchronizer and the tester moves
-# it only between shift pulses, so it keeps the scan pins' bound and no hold
-# check.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 
 source [file join [file dirname [info script]] scs_test_port.sdc]

@@ -19,45 +19,45 @@ workload = "test=workload"
 from_ns = 4580
 to_ns = 8198
 sources.VDD = [
-  ["M9", 12.535, 21.570], ["M9", 12.535, 23.570], ["M9", 12.535, 25.570], ["M9", 12.535, 27.570], ["M9", 12.535, 29.570], ["M9", 12.535, 31.570], ["M9", 12.535, 33.570], ["M9", 12.535, 35.570],
-  ["M9", 6.285, 21.570], ["M9", 6.285, 23.570], ["M9", 6.285, 25.570], ["M9", 6.285, 27.570], ["M9", 6.285, 29.570], ["M9", 6.285, 31.570], ["M9", 6.285, 33.570], ["M9", 6.285, 35.570],
-  ["M9", 112.535, 21.570], ["M9", 112.535, 23.570], ["M9", 112.535, 25.570], ["M9", 112.535, 27.570], ["M9", 112.535, 29.570], ["M9", 112.535, 31.570], ["M9", 112.535, 33.570], ["M9", 112.535, 35.570],
-  ["M9", 106.285, 21.570], ["M9", 106.285, 23.570], ["M9", 106.285, 25.570], ["M9", 106.285, 27.570], ["M9", 106.285, 29.570], ["M9", 106.285, 31.570], ["M9", 106.285, 33.570], ["M9", 106.285, 35.570],
-  ["M9", 212.535, 21.570], ["M9", 212.535, 23.570], ["M9", 212.535, 25.570], ["M9", 212.535, 27.570], ["M9", 212.535, 29.570], ["M9", 212.535, 31.570], ["M9", 212.535, 33.570], ["M9", 212.535, 35.570],
-  ["M9", 206.285, 21.570], ["M9", 206.285, 23.570], ["M9", 206.285, 25.570], ["M9", 206.285, 27.570], ["M9", 206.285, 29.570], ["M9", 206.285, 31.570], ["M9", 206.285, 33.570], ["M9", 206.285, 35.570],
-  ["M9", 62.535, 71.570], ["M9", 62.535, 73.570], ["M9", 62.535, 75.570], ["M9", 62.535, 77.570], ["M9", 62.535, 79.570], ["M9", 62.535, 81.570], ["M9", 62.535, 83.570], ["M9", 62.535, 85.570],
-  ["M9", 56.285, 71.570], ["M9", 56.285, 73.570], ["M9", 56.285, 75.570], ["M9", 56.285, 77.570], ["M9", 56.285, 79.570], ["M9", 56.285, 81.570], ["M9", 56.285, 83.570], ["M9", 56.285, 85.570],
-  ["M9", 162.535, 71.570], ["M9", 162.535, 73.570], ["M9", 162.535, 75.570], ["M9", 162.535, 77.570], ["M9", 162.535, 79.570], ["M9", 162.535, 81.570], ["M9", 162.535, 83.570], ["M9", 162.535, 85.570],
-  ["M9", 156.285, 71.570], ["M9", 156.285, 73.570], ["M9", 156.285, 75.570], ["M9", 156.285, 77.570], ["M9", 156.285, 79.570], ["M9", 156.285, 81.570], ["M9", 156.285, 83.570], ["M9", 156.285, 85.570],
-  ["M9", 12.535, 121.570], ["M9", 12.535, 123.570], ["M9", 12.535, 125.570], ["M9", 12.535, 127.570], ["M9", 12.535, 129.570], ["M9", 12.535, 131.570], ["M9", 12.535, 133.570], ["M9", 12.535, 135.570],
-  ["M9", 6.285, 121.570], ["M9", 6.285, 123.570], ["M9", 6.285, 125.570], ["M9", 6.285, 127.570], ["M9", 6.285, 129.570], ["M9", 6.285, 131.570], ["M9", 6.285, 133.570], ["M9", 6.285, 135.570],
-  ["M9", 112.535, 121.570], ["M9", 112.535, 123.570], ["M9", 112.535, 125.570], ["M9", 112.535, 127.570], ["M9", 112.535, 129.570], ["M9", 112.535, 131.570], ["M9", 112.535, 133.570], ["M9", 112.535, 135.570],
-  ["M9", 106.285, 121.570], ["M9", 106.285, 123.570], ["M9", 106.285, 125.570], ["M9", 106.285, 127.570], ["M9", 106.285, 129.570], ["M9", 106.285, 131.570], ["M9", 106.285, 133.570], ["M9", 106.285, 135.570],
-  ["M9", 212.535, 121.570], ["M9", 212.535, 123.570], ["M9", 212.535, 125.570], ["M9", 212.535, 127.570], ["M9", 212.535, 129.570], ["M9", 212.535, 131.570], ["M9", 212.535, 133.570], ["M9", 212.535, 135.570],
-  ["M9", 206.285, 121.570], ["M9", 206.285, 123.570], ["M9", 206.285, 125.570], ["M9", 206.285, 127.570], ["M9", 206.285, 129.570], ["M9", 206.285, 131.570], ["M9", 206.285, 133.570], ["M9", 206.285, 135.570],
+  ["M9", 12.535, 22.515], ["M9", 12.535, 24.515], ["M9", 12.535, 26.515], ["M9", 12.535, 28.515], ["M9", 12.535, 30.515], ["M9", 12.535, 32.515], ["M9", 12.535, 34.515], ["M9", 12.535, 36.515],
+  ["M9", 6.285, 22.515], ["M9", 6.285, 24.515], ["M9", 6.285, 26.515], ["M9", 6.285, 28.515], ["M9", 6.285, 30.515], ["M9", 6.285, 32.515], ["M9", 6.285, 34.515], ["M9", 6.285, 36.515],
+  ["M9", 112.535, 22.515], ["M9", 112.535, 24.515], ["M9", 112.535, 26.515], ["M9", 112.535, 28.515], ["M9", 112.535, 30.515], ["M9", 112.535, 32.515], ["M9", 112.535, 34.515], ["M9", 112.535, 36.515],
+  ["M9", 106.285, 22.515], ["M9", 106.285, 24.515], ["M9", 106.285, 26.515], ["M9", 106.285, 28.515], ["M9", 106.285, 30.515], ["M9", 106.285, 32.515], ["M9", 106.285, 34.515], ["M9", 106.285, 36.515],
+  ["M9", 212.535, 22.515], ["M9", 212.535, 24.515], ["M9", 212.535, 26.515], ["M9", 212.535, 28.515], ["M9", 212.535, 30.515], ["M9", 212.535, 32.515], ["M9", 212.535, 34.515], ["M9", 212.535, 36.515],
+  ["M9", 206.285, 22.515], ["M9", 206.285, 24.515], ["M9", 206.285, 26.515], ["M9", 206.285, 28.515], ["M9", 206.285, 30.515], ["M9", 206.285, 32.515], ["M9", 206.285, 34.515], ["M9", 206.285, 36.515],
+  ["M9", 62.535, 72.515], ["M9", 62.535, 74.515], ["M9", 62.535, 76.515], ["M9", 62.535, 78.515], ["M9", 62.535, 80.515], ["M9", 62.535, 82.515], ["M9", 62.535, 84.515], ["M9", 62.535, 86.515],
+  ["M9", 56.285, 72.515], ["M9", 56.285, 74.515], ["M9", 56.285, 76.515], ["M9", 56.285, 78.515], ["M9", 56.285, 80.515], ["M9", 56.285, 82.515], ["M9", 56.285, 84.515], ["M9", 56.285, 86.515],
+  ["M9", 162.535, 72.515], ["M9", 162.535, 74.515], ["M9", 162.535, 76.515], ["M9", 162.535, 78.515], ["M9", 162.535, 80.515], ["M9", 162.535, 82.515], ["M9", 162.535, 84.515], ["M9", 162.535, 86.515],
+  ["M9", 156.285, 72.515], ["M9", 156.285, 74.515], ["M9", 156.285, 76.515], ["M9", 156.285, 78.515], ["M9", 156.285, 80.515], ["M9", 156.285, 82.515], ["M9", 156.285, 84.515], ["M9", 156.285, 86.515],
+  ["M9", 12.535, 122.515], ["M9", 12.535, 124.515], ["M9", 12.535, 126.515], ["M9", 12.535, 128.515], ["M9", 12.535, 130.515], ["M9", 12.535, 132.515], ["M9", 12.535, 134.515], ["M9", 12.535, 136.515],
+  ["M9", 6.285, 122.515], ["M9", 6.285, 124.515], ["M9", 6.285, 126.515], ["M9", 6.285, 128.515], ["M9", 6.285, 130.515], ["M9", 6.285, 132.515], ["M9", 6.285, 134.515], ["M9", 6.285, 136.515],
+  ["M9", 112.535, 122.515], ["M9", 112.535, 124.515], ["M9", 112.535, 126.515], ["M9", 112.535, 128.515], ["M9", 112.535, 130.515], ["M9", 112.535, 132.515], ["M9", 112.535, 134.515], ["M9", 112.535, 136.515],
+  ["M9", 106.285, 122.515], ["M9", 106.285, 124.515], ["M9", 106.285, 126.515], ["M9", 106.285, 128.515], ["M9", 106.285, 130.515], ["M9", 106.285, 132.515], ["M9", 106.285, 134.515], ["M9", 106.285, 136.515],
+  ["M9", 212.535, 122.515], ["M9", 212.535, 124.515], ["M9", 212.535, 126.515], ["M9", 212.535, 128.515], ["M9", 212.535, 130.515], ["M9", 212.535, 132.515], ["M9", 212.535, 134.515], ["M9", 212.535, 136.515],
+  ["M9", 206.285, 122.515], ["M9", 206.285, 124.515], ["M9", 206.285, 126.515], ["M9", 206.285, 128.515], ["M9", 206.285, 130.515], ["M9", 206.285, 132.515], ["M9", 206.285, 134.515], ["M9", 206.285, 136.515],
 ]
 sources.VSS = [
-  ["M9", 65.660, 21.570], ["M9", 65.660, 23.570], ["M9", 65.660, 25.570], ["M9", 65.660, 27.570], ["M9", 65.660, 29.570], ["M9", 65.660, 31.570], ["M9", 65.660, 33.570], ["M9", 65.660, 35.570],
-  ["M9", 59.410, 21.570], ["M9", 59.410, 23.570], ["M9", 59.410, 25.570], ["M9", 59.410, 27.570], ["M9", 59.410, 29.570], ["M9", 59.410, 31.570], ["M9", 59.410, 33.570], ["M9", 59.410, 35.570],
-  ["M9", 53.160, 21.570], ["M9", 53.160, 23.570], ["M9", 53.160, 25.570], ["M9", 53.160, 27.570], ["M9", 53.160, 29.570], ["M9", 53.160, 31.570], ["M9", 53.160, 33.570], ["M9", 53.160, 35.570],
-  ["M9", 165.660, 21.570], ["M9", 165.660, 23.570], ["M9", 165.660, 25.570], ["M9", 165.660, 27.570], ["M9", 165.660, 29.570], ["M9", 165.660, 31.570], ["M9", 165.660, 33.570], ["M9", 165.660, 35.570],
-  ["M9", 159.410, 21.570], ["M9", 159.410, 23.570], ["M9", 159.410, 25.570], ["M9", 159.410, 27.570], ["M9", 159.410, 29.570], ["M9", 159.410, 31.570], ["M9", 159.410, 33.570], ["M9", 159.410, 35.570],
-  ["M9", 153.160, 21.570], ["M9", 153.160, 23.570], ["M9", 153.160, 25.570], ["M9", 153.160, 27.570], ["M9", 153.160, 29.570], ["M9", 153.160, 31.570], ["M9", 153.160, 33.570], ["M9", 153.160, 35.570],
-  ["M9", 15.660, 71.570], ["M9", 15.660, 73.570], ["M9", 15.660, 75.570], ["M9", 15.660, 77.570], ["M9", 15.660, 79.570], ["M9", 15.660, 81.570], ["M9", 15.660, 83.570], ["M9", 15.660, 85.570],
-  ["M9", 9.410, 71.570], ["M9", 9.410, 73.570], ["M9", 9.410, 75.570], ["M9", 9.410, 77.570], ["M9", 9.410, 79.570], ["M9", 9.410, 81.570], ["M9", 9.410, 83.570], ["M9", 9.410, 85.570],
-  ["M9", 3.160, 71.570], ["M9", 3.160, 73.570], ["M9", 3.160, 75.570], ["M9", 3.160, 77.570], ["M9", 3.160, 79.570], ["M9", 3.160, 81.570], ["M9", 3.160, 83.570], ["M9", 3.160, 85.570],
-  ["M9", 115.660, 71.570], ["M9", 115.660, 73.570], ["M9", 115.660, 75.570], ["M9", 115.660, 77.570], ["M9", 115.660, 79.570], ["M9", 115.660, 81.570], ["M9", 115.660, 83.570], ["M9", 115.660, 85.570],
-  ["M9", 109.410, 71.570], ["M9", 109.410, 73.570], ["M9", 109.410, 75.570], ["M9", 109.410, 77.570], ["M9", 109.410, 79.570], ["M9", 109.410, 81.570], ["M9", 109.410, 83.570], ["M9", 109.410, 85.570],
-  ["M9", 103.160, 71.570], ["M9", 103.160, 73.570], ["M9", 103.160, 75.570], ["M9", 103.160, 77.570], ["M9", 103.160, 79.570], ["M9", 103.160, 81.570], ["M9", 103.160, 83.570], ["M9", 103.160, 85.570],
-  ["M9", 215.660, 71.570], ["M9", 215.660, 73.570], ["M9", 215.660, 75.570], ["M9", 215.660, 77.570], ["M9", 215.660, 79.570], ["M9", 215.660, 81.570], ["M9", 215.660, 83.570], ["M9", 215.660, 85.570],
-  ["M9", 209.410, 71.570], ["M9", 209.410, 73.570], ["M9", 209.410, 75.570], ["M9", 209.410, 77.570], ["M9", 209.410, 79.570], ["M9", 209.410, 81.570], ["M9", 209.410, 83.570], ["M9", 209.410, 85.570],
-  ["M9", 203.160, 71.570], ["M9", 203.160, 73.570], ["M9", 203.160, 75.570], ["M9", 203.160, 77.570], ["M9", 203.160, 79.570], ["M9", 203.160, 81.570], ["M9", 203.160, 83.570], ["M9", 203.160, 85.570],
-  ["M9", 65.660, 121.570], ["M9", 65.660, 123.570], ["M9", 65.660, 125.570], ["M9", 65.660, 127.570], ["M9", 65.660, 129.570], ["M9", 65.660, 131.570], ["M9", 65.660, 133.570], ["M9", 65.660, 135.570],
-  ["M9", 59.410, 121.570], ["M9", 59.410, 123.570], ["M9", 59.410, 125.570], ["M9", 59.410, 127.570], ["M9", 59.410, 129.570], ["M9", 59.410, 131.570], ["M9", 59.410, 133.570], ["M9", 59.410, 135.570],
-  ["M9", 53.160, 121.570], ["M9", 53.160, 123.570], ["M9", 53.160, 125.570], ["M9", 53.160, 127.570], ["M9", 53.160, 129.570], ["M9", 53.160, 131.570], ["M9", 53.160, 133.570], ["M9", 53.160, 135.570],
-  ["M9", 165.660, 121.570], ["M9", 165.660, 123.570], ["M9", 165.660, 125.570], ["M9", 165.660, 127.570], ["M9", 165.660, 129.570], ["M9", 165.660, 131.570], ["M9", 165.660, 133.570], ["M9", 165.660, 135.570],
-  ["M9", 159.410, 121.570], ["M9", 159.410, 123.570], ["M9", 159.410, 125.570], ["M9", 159.410, 127.570], ["M9", 159.410, 129.570], ["M9", 159.410, 131.570], ["M9", 159.410, 133.570], ["M9", 159.410, 135.570],
-  ["M9", 153.160, 121.570], ["M9", 153.160, 123.570], ["M9", 153.160, 125.570], ["M9", 153.160, 127.570], ["M9", 153.160, 129.570], ["M9", 153.160, 131.570], ["M9", 153.160, 133.570], ["M9", 153.160, 135.570],
+  ["M9", 65.660, 22.515], ["M9", 65.660, 24.515], ["M9", 65.660, 26.515], ["M9", 65.660, 28.515], ["M9", 65.660, 30.515], ["M9", 65.660, 32.515], ["M9", 65.660, 34.515], ["M9", 65.660, 36.515],
+  ["M9", 59.410, 22.515], ["M9", 59.410, 24.515], ["M9", 59.410, 26.515], ["M9", 59.410, 28.515], ["M9", 59.410, 30.515], ["M9", 59.410, 32.515], ["M9", 59.410, 34.515], ["M9", 59.410, 36.515],
+  ["M9", 53.160, 22.515], ["M9", 53.160, 24.515], ["M9", 53.160, 26.515], ["M9", 53.160, 28.515], ["M9", 53.160, 30.515], ["M9", 53.160, 32.515], ["M9", 53.160, 34.515], ["M9", 53.160, 36.515],
+  ["M9", 165.660, 22.515], ["M9", 165.660, 24.515], ["M9", 165.660, 26.515], ["M9", 165.660, 28.515], ["M9", 165.660, 30.515], ["M9", 165.660, 32.515], ["M9", 165.660, 34.515], ["M9", 165.660, 36.515],
+  ["M9", 159.410, 22.515], ["M9", 159.410, 24.515], ["M9", 159.410, 26.515], ["M9", 159.410, 28.515], ["M9", 159.410, 30.515], ["M9", 159.410, 32.515], ["M9", 159.410, 34.515], ["M9", 159.410, 36.515],
+  ["M9", 153.160, 22.515], ["M9", 153.160, 24.515], ["M9", 153.160, 26.515], ["M9", 153.160, 28.515], ["M9", 153.160, 30.515], ["M9", 153.160, 32.515], ["M9", 153.160, 34.515], ["M9", 153.160, 36.515],
+  ["M9", 15.660, 72.515], ["M9", 15.660, 74.515], ["M9", 15.660, 76.515], ["M9", 15.660, 78.515], ["M9", 15.660, 80.515], ["M9", 15.660, 82.515], ["M9", 15.660, 84.515], ["M9", 15.660, 86.515],
+  ["M9", 9.410, 72.515], ["M9", 9.410, 74.515], ["M9", 9.410, 76.515], ["M9", 9.410, 78.515], ["M9", 9.410, 80.515], ["M9", 9.410, 82.515], ["M9", 9.410, 84.515], ["M9", 9.410, 86.515],
+  ["M9", 3.160, 72.515], ["M9", 3.160, 74.515], ["M9", 3.160, 76.515], ["M9", 3.160, 78.515], ["M9", 3.160, 80.515], ["M9", 3.160, 82.515], ["M9", 3.160, 84.515], ["M9", 3.160, 86.515],
+  ["M9", 115.660, 72.515], ["M9", 115.660, 74.515], ["M9", 115.660, 76.515], ["M9", 115.660, 78.515], ["M9", 115.660, 80.515], ["M9", 115.660, 82.515], ["M9", 115.660, 84.515], ["M9", 115.660, 86.515],
+  ["M9", 109.410, 72.515], ["M9", 109.410, 74.515], ["M9", 109.410, 76.515], ["M9", 109.410, 78.515], ["M9", 109.410, 80.515], ["M9", 109.410, 82.515], ["M9", 109.410, 84.515], ["M9", 109.410, 86.515],
+  ["M9", 103.160, 72.515], ["M9", 103.160, 74.515], ["M9", 103.160, 76.515], ["M9", 103.160, 78.515], ["M9", 103.160, 80.515], ["M9", 103.160, 82.515], ["M9", 103.160, 84.515], ["M9", 103.160, 86.515],
+  ["M9", 215.660, 72.515], ["M9", 215.660, 74.515], ["M9", 215.660, 76.515], ["M9", 215.660, 78.515], ["M9", 215.660, 80.515], ["M9", 215.660, 82.515], ["M9", 215.660, 84.515], ["M9", 215.660, 86.515],
+  ["M9", 209.410, 72.515], ["M9", 209.410, 74.515], ["M9", 209.410, 76.515], ["M9", 209.410, 78.515], ["M9", 209.410, 80.515], ["M9", 209.410, 82.515], ["M9", 209.410, 84.515], ["M9", 209.410, 86.515],
+  ["M9", 203.160, 72.515], ["M9", 203.160, 74.515], ["M9", 203.160, 76.515], ["M9", 203.160, 78.515], ["M9", 203.160, 80.515], ["M9", 203.160, 82.515], ["M9", 203.160, 84.515], ["M9", 203.160, 86.515],
+  ["M9", 65.660, 122.515], ["M9", 65.660, 124.515], ["M9", 65.660, 126.515], ["M9", 65.660, 128.515], ["M9", 65.660, 130.515], ["M9", 65.660, 132.515], ["M9", 65.660, 134.515], ["M9", 65.660, 136.515],
+  ["M9", 59.410, 122.515], ["M9", 59.410, 124.515], ["M9", 59.410, 126.515], ["M9", 59.410, 128.515], ["M9", 59.410, 130.515], ["M9", 59.410, 132.515], ["M9", 59.410, 134.515], ["M9", 59.410, 136.515],
+  ["M9", 53.160, 122.515], ["M9", 53.160, 124.515], ["M9", 53.160, 126.515], ["M9", 53.160, 128.515], ["M9", 53.160, 130.515], ["M9", 53.160, 132.515], ["M9", 53.160, 134.515], ["M9", 53.160, 136.515],
+  ["M9", 165.660, 122.515], ["M9", 165.660, 124.515], ["M9", 165.660, 126.515], ["M9", 165.660, 128.515], ["M9", 165.660, 130.515], ["M9", 165.660, 132.515], ["M9", 165.660, 134.515], ["M9", 165.660, 136.515],
+  ["M9", 159.410, 122.515], ["M9", 159.410, 124.515], ["M9", 159.410, 126.515], ["M9", 159.410, 128.515], ["M9", 159.410, 130.515], ["M9", 159.410, 132.515], ["M9", 159.410, 134.515], ["M9", 159.410, 136.515],
+  ["M9", 153.160, 122.515], ["M9", 153.160, 124.515], ["M9", 153.160, 126.515], ["M9", 153.160, 128.515], ["M9", 153.160, 130.515], ["M9", 153.160, 132.515], ["M9", 153.160, 134.515], ["M9", 153.160, 136.515],
 ]
 
 # Modes, in the architecture's order; func is the main mode
@@ -76,6 +76,14 @@ sdc = ["flow/scs_capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["flow/scs_mbist.sdc"]
+
+# In scan mode the core reset bypasses its synchronizer and reaches every
+# synchronous reset and clock-gate enable, so in shift it is a tester input on
+# clk with the scan pins' budget. In capture the protocol holds it at 1.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
 
 # The kit's model ORs the write data into the word; the bench's model writes it
 [[macro]]
