@@ -14,7 +14,8 @@ file copy -force $results_dir/8_route.odb $results_dir/8_eco.odb
 # Time the routed design on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_modes eco_before
-set worst_setup [tcl::mathfunc::min {*}[lmap mode $modes {worst_flop_slack ${mode}_ss}]]
+# The stop condition counts every endpoint, lockup latches included
+set worst_setup [tcl::mathfunc::min {*}[lmap mode $modes {worst_slack -max -scene ${mode}_ss}]]
 set worst_hold [worst_slack -min]
 set slew_faults [sta::max_slew_violation_count]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew faults" $worst_setup $worst_hold $slew_faults]

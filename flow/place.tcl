@@ -5,9 +5,6 @@ read_db $results_dir/3_scan.odb
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "flow"}]
 set start [clock seconds]
 
-# Run on four threads always, so that a rerun gives the same placement
-set_thread_count 4
-
 # Keep SLVT out of the CORDICs, and out of every cell that this stage sizes
 # or adds: the budgets bar it from the CORDIC and cap it at 32% of cells,
 # and repair cannot tell the units apart. Timed placement then sees the
@@ -76,7 +73,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 set minutes [expr {([clock seconds] - $start) / 60.0}]
-puts [format "place: placed in %.1f min with 4 threads" $minutes]
+puts [format "place: placed in %.1f min with %d threads" $minutes $threads]
 
 # Save the placement
 write_db $results_dir/4_place.odb

@@ -71,31 +71,54 @@ proc reread_constraints {} {
   set_mode func
 }
 
-# Find the worst setup slack at an endpoint that is no latch
-# A lockup latch that borrows time shows a slack of exactly zero, which hides
-# the margin of the flip-flop paths behind it.
-proc worst_flop_slack {scene} {
-  foreach path [find_timing_paths -scenes $scene -path_delay max -group_path_count 200 -endpoint_count 1 -sort_by_slack] {
-    set cell [get_cells -of_objects [get_property $path endpoint]]
-    if {![regexp {^(DLL|DHL)} [get_property $cell ref_name]]} {
+# Find the worst slack at flip-flop or at latch endpoints
+# A lockup latch that borrows time shows a setup slack of exactly zero, which
+# hides the margin of the flip-flop paths behind it, so the two are apart.
+proc is_latch {path} {
+  set cell [get_cells -of_objects [get_property $path endpoint]]
+  return [regexp {^(DLL|DHL)} [get_property $cell ref_name]]
+}
+
+proc worst_flop_slack {scene {side max}} {
+  foreach path [find_timing_paths -scenes $scene -path_delay $side -group_path_count 200 -endpoint_count 1 -sort_by_slack] {
+    if {![is_latch $path]} {
       return [get_property $path slack]
     }
   }
-  return [worst_slack -max -scene $scene]
+  return [worst_slack -$side -scene $scene]
+}
+
+proc worst_latch_slack {scene {side max}} {
+  set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ DLL*"] -filter "direction == input"]
+  set worst ""
+  foreach path [find_timing_paths -scenes $scene -path_delay $side -to $pins -group_path_count 1000 -endpoint_count 1] {
+    if {[is_latch $path] && ($worst eq "" || [get_property $path slack] < $worst)} {
+      set worst [get_property $path slack]
+    }
+  }
+  return $worst
 }
 
 # Report setup and hold slack of every mode
 # Setup counts at SS, hold at SS and FF, as the specification's targets say.
+# Latch endpoints are reported apart from flip-flop endpoints.
 proc report_modes {stage} {
   global modes
   foreach mode $modes {
     set setup_wns [worst_flop_slack ${mode}_ss]
     set setup_tns [total_negative_slack -max -scene ${mode}_ss]
-    set hold_ss [worst_slack -min -scene ${mode}_ss]
-    set hold_ff [worst_slack -min -scene ${mode}_ff]
+    set hold_ss [worst_flop_slack ${mode}_ss min]
+    set hold_ff [worst_flop_slack ${mode}_ff min]
     set hold_tns [expr {[total_negative_slack -min -scene ${mode}_ss] + [total_negative_slack -min -scene ${mode}_ff]}]
-    puts [format "%s: %-8s setup WNS %7.1f ps TNS %9.1f ps, hold WNS SS %6.1f ps FF %6.1f ps TNS %8.1f ps" \
+    puts [format "%s: %-8s flip-flops setup WNS %7.1f ps TNS %9.1f ps, hold WNS SS %6.1f ps FF %6.1f ps TNS %8.1f ps" \
       $stage $mode $setup_wns $setup_tns $hold_ss $hold_ff $hold_tns]
+    set latch_setup [worst_latch_slack ${mode}_ss]
+    if {$latch_setup eq ""} {
+      puts [format "%s: %-8s latches none timed" $stage $mode]
+      continue
+    }
+    puts [format "%s: %-8s latches setup WNS %7.1f ps, hold WNS SS %6.1f ps FF %6.1f ps" \
+      $stage $mode $latch_setup [worst_latch_slack ${mode}_ss min] [worst_latch_slack ${mode}_ff min]]
   }
 }
 

@@ -5,7 +5,7 @@ set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR)
 set results_dir  [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/pnr"}]
 set netlist      [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/scs.v"}]
 set func_sdc     [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "flow/scs_func.sdc"}]
-set threads      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set threads      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 file mkdir $results_dir
 set_thread_count $threads
 
