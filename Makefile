@@ -120,7 +120,7 @@ final: eco
 	  tools/final_checks.tcl scripts/stream_gds.py \
 	  --out $(R)/final.odb $(R)/final.def $(R)/final.v $(R)/final.gds \
 	  -- sh -c '$(PNR) flow/final.tcl && $(PYTHON) scripts/stream_gds.py $(R)/final.def $(R)/final.gds'
-	$(PYTHON) scripts/check_m7.py $(RESULTS_DIR)/final.gds
+	$(PYTHON) scripts/check_m7.py $(RESULTS_DIR)/final.gds --outline $(RESULTS_DIR)/final.def
 
 # Hand-off views of the final layout: abstract, netlist, parasitics and
 # constraints in one session, then each corner's timing model in its own
@@ -177,6 +177,12 @@ early: stitch
 equiv: synth
 	$(EQUIV_SCRIPT) --out $(BUILD)/equiv --netlist $(NETLIST) $(FUNC_SDC) $(RTL_FILES)
 
+# Equivalence of the stitched placement's netlist with the RTL, scan held off
+# It reuses the reference and the stages of make equiv.
+.PHONY: equiv-stitch
+equiv-stitch: equiv stitch
+	$(EQUIV_SCRIPT) --out $(BUILD)/equiv-stitch --reuse $(BUILD)/equiv --candidate $(R)/5_stitch.v $(FUNC_SDC) $(RTL_FILES)
+
 # No control output unknown after reset, on the RTL and the synthesized netlist
 fourstate: synth
 	mkdir -p $(BUILD)/fourstate
@@ -190,7 +196,7 @@ fourstate: synth
 # floorplan, SLVT share, the M7 reservation (in final), equivalence of the
 # synthesized netlist and the four-state check
 # Each check is a target of its own, so that make -k runs them all.
-checks: skew scan-final util-check floorplan-check slvt-check equiv fourstate
+checks: skew scan-final util-check floorplan-check slvt-check equiv equiv-stitch fourstate
 
 scan-final:
 	$(MAKE) scan-check scan-flush SCAN_STAGE=final
@@ -207,14 +213,14 @@ slvt-check:
 # Whole sign-off from a clean build: the own checks and the views run first,
 # each failure is kept, and the sign-off command runs in any case
 signoff: final
-	$(MAKE) -k checks views views-check; echo $$? > $(BUILD)/checks.status
+	$(MAKE) -k checks views views-check tdo; echo $$? > $(BUILD)/checks.status
 	$(SIGNOFF)
 	test "$$(cat $(BUILD)/checks.status)" = 0
 
 # Landing checks: lock, design, bench, coverage and mutants, the model's tests,
 # the flow through global placement and stitching, the early sign-off on its
 # DEF, the floorplan, utilization and scan targets, and equivalence of the
-# synthesized netlist
+# synthesized and the stitched netlists with the RTL
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(PYTHON) -m pytest -q tests
@@ -222,7 +228,7 @@ ci:
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
 	$(PYTHON) scripts/check_util.py $(RESULTS_DIR)/1_floorplan.def
 	$(MAKE) scan-check
-	$(MAKE) equiv
+	$(MAKE) equiv equiv-stitch
 
 versions:
 	@$(TOOL_VERSIONS)
