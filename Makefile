@@ -37,7 +37,7 @@ FLOW_COMMON := flow/setup.tcl $(SDC_FILES) tools/tools.mk
 
 # Every bench run in the four-state simulator, with the kit cells' models of
 # the testbench
-BENCH_RUNS := workload packets corners reset random tap bist bist_fault
+BENCH_RUNS := workload packets corners reset random tap bist bist_fault reset_alone reset_both
 BENCH_FILES := $(RTL_FILES) $(wildcard tb/cells/*.sv) tb/scs_tb_pkg.sv tb/fakeram_256x128.sv tb/scs_tb.sv
 
 bench-fourstate:
@@ -123,24 +123,66 @@ final: eco
 	$(PYTHON) scripts/check_m7.py $(RESULTS_DIR)/final.gds --outline $(RESULTS_DIR)/final.def
 
 # Hand-off views of the final layout: abstract, netlist, parasitics and
-# constraints in one session, then each corner's timing model in its own
-.PHONY: views views-check
-VIEWS = VIEWS_DIR=$(BUILD)/views
+# constraints in one session, each corner's functional and shift timing
+# model in a session of its own, the GDS, the chain order traced in the final
+# netlist, and the test-port description with its SVF sequence
+.PHONY: views views-check svf-replay
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS = VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
 
 views: final
 	$(VIEWS) $(PNR) flow/views.tcl
-	$(VIEWS) VIEWS_CORNER=SS $(PNR) flow/views.tcl
-	$(VIEWS) VIEWS_CORNER=TT $(PNR) flow/views.tcl
-	$(VIEWS) VIEWS_CORNER=FF $(PNR) flow/views.tcl
-	cp $(RESULTS_DIR)/final.gds $(BUILD)/views/scs.gds
+	$(VIEWS) VIEWS_CORNER=SS VIEWS_MODE=func $(PNR) flow/views.tcl
+	$(VIEWS) VIEWS_CORNER=TT VIEWS_MODE=func $(PNR) flow/views.tcl
+	$(VIEWS) VIEWS_CORNER=FF VIEWS_MODE=func $(PNR) flow/views.tcl
+	$(VIEWS) VIEWS_CORNER=SS VIEWS_MODE=shift $(PNR) flow/views.tcl
+	$(VIEWS) VIEWS_CORNER=TT VIEWS_MODE=shift $(PNR) flow/views.tcl
+	$(VIEWS) VIEWS_CORNER=FF VIEWS_MODE=shift $(PNR) flow/views.tcl
+	cp $(RESULTS_DIR)/final.gds $(VIEWS_DIR)/scs.gds
+	$(PYTHON) scripts/write_chain_order.py --netlist $(RESULTS_DIR)/final.v --def $(RESULTS_DIR)/final.def \
+	  --branches $(RESULTS_DIR)/clock_branches.tcl --stitched $(RESULTS_DIR)/scan_chains.txt \
+	  --out $(VIEWS_DIR)/scs_scan_chains.txt
+	$(PYTHON) scripts/write_test_port.py --out $(VIEWS_DIR)
 
-# Views read back under a small top at each corner, and the SS model
-# compared port by port with the flat timing of the final database
+# Views read back: the abstract against the die and the netlist, then for
+# each mode and corner the final database timed flat and the model under a
+# small top, compared port by port; then the SVF replay. Every session runs,
+# and any failure fails the target.
 views-check:
-	$(VIEWS) VIEWS_CHECK=flat $(PNR) scripts/check_views.tcl
-	$(VIEWS) VIEWS_CORNER=SS $(PNR) scripts/check_views.tcl
-	$(VIEWS) VIEWS_CORNER=TT $(PNR) scripts/check_views.tcl
-	$(VIEWS) VIEWS_CORNER=FF $(PNR) scripts/check_views.tcl
+	status=0; \
+	$(VIEWS) VIEWS_CHECK=abstract $(PNR) scripts/check_views.tcl || status=1; \
+	for mode in $(VIEWS_MODES); do \
+	  for corner in $(VIEWS_CORNERS); do \
+	    $(VIEWS) VIEWS_CHECK=flat VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(PNR) scripts/check_views.tcl || status=1; \
+	    $(VIEWS) VIEWS_CHECK=top VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(PNR) scripts/check_views.tcl || status=1; \
+	  done; \
+	done; \
+	$(MAKE) svf-replay || status=1; \
+	exit $$status
+
+# Picture of the final layout for the README: logic cells coloured by
+# floorplan unit, the macros, the pin edges and a legend
+# The viewer draws highlights only in its window, here on the offscreen
+# display. 128 colours keep the file under 300 kB.
+.PHONY: picture
+PICTURE_DEF ?= $(RESULTS_DIR)/final.def
+PICTURE_PNG ?= $(RESULTS_DIR)/layout.png
+PICTURE_WIDTH ?= 1000
+
+picture:
+	DEF=$(PICTURE_DEF) PNG=$(PICTURE_PNG) WIDTH=$(PICTURE_WIDTH) $(PICTURE) -gui flow/picture_final.tcl
+	convert $(PICTURE_PNG) +dither -colors 128 PNG8:$(PICTURE_PNG)
+	test $$(wc -c < $(PICTURE_PNG)) -le 300000 || { echo "picture: $(PICTURE_PNG) is over 300 kB"; exit 1; }
+
+# The test-port sequence replayed on the final netlist, the full BIST run
+# included, with the kit's cell models and the SRAM model of the testbench
+# SVF_REPLAY_ARGS="--plusargs +fault_macro=5 +fault_bit=77 +fault_value=1"
+# sticks one SRAM read bit, for a replay that must fail.
+svf-replay:
+	$(PYTHON) scripts/svf_replay.py --svf $(VIEWS_DIR)/scs_test_port.svf --netlist $(RESULTS_DIR)/final.v \
+	  --out $(BUILD)/svf_replay $(SVF_REPLAY_ARGS)
 
 # Clock skew over the clk registers, one session a corner
 skew:

@@ -12,23 +12,27 @@ R0.
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/views/``.
-It runs after ``make final`` and takes about 40 s. Each corner's timing model
-is written in a session of its own, with only that corner's Liberty loaded.
+``make views`` writes the views of the final layout into ``build/views/``
+(``VIEWS_DIR`` names another folder). It runs after ``make final`` and takes
+about a minute. Each corner's timing models are written in sessions of their
+own, with only that corner's Liberty loaded.
 
-.. list-table:: Views
+The figures of this section, of section Test access port and of section Scan
+test come from release build 4, a routed database with a die of 220.752 x
+159.030 um. Each table names the output lines of ``make views`` or ``make
+views-check`` that print its figures.
+
+.. list-table:: Files of the views folder
    :header-rows: 1
-   :widths: 28 72
+   :widths: 32 68
 
    * - File
      - Content
    * - ``scs.gds``
      - The layout, a copy of the final stage's GDS.
    * - ``scs.lef``
-     - Abstract: size, signal pins, supply pins and blockages.
-   * - ``scs_SS.lib``, ``scs_TT.lib``, ``scs_FF.lib``
-     - Timing model, one cell ``scs`` a corner, from the functional
-       constraints.
+     - Abstract: size, signal pins, supply pins and blockages, with the
+       reserved M7 tracks open.
    * - ``scs.v``
      - Netlist, without fillers and decaps.
    * - ``scs_SS.spef``, ``scs_TT.spef``, ``scs_FF.spef``
@@ -37,6 +41,26 @@ is written in a session of its own, with only that corner's Liberty loaded.
        ``scs_mbist.sdc``
      - The constraints of each mode as the block was signed off, written
        from the routed layout.
+   * - ``scs_SS.lib``, ``scs_TT.lib``, ``scs_FF.lib``
+     - Timing model of the functional mode, library ``scs_CORNER``, cell
+       ``scs``.
+   * - ``scs_shift_SS.lib``, ``scs_shift_TT.lib``, ``scs_shift_FF.lib``
+     - Timing model of the scan shift mode, library ``scs_shift_CORNER``,
+       cell ``scs``.
+   * - ``scs_scan_chains.txt``
+     - Chain order, traced in the final netlist (section Chain order).
+   * - ``scs_test_port.rst``
+     - Description of the test access port and the memory BIST procedure
+       for the chip's test team (section Test access port).
+   * - ``scs_test_port.svf``
+     - The test access port's checks and the memory BIST run as an SVF
+       sequence.
+   * - ``model_sdc/scs_*.sdc``
+     - Copies of the constraint files without ``set_driving_cell``, from
+       which the models are written.
+   * - ``check/``
+     - Written by ``make views-check``: the port tables of the flat timing
+       and of each model, and the check's top netlists.
 
 .. list-table:: Corners
    :header-rows: 1
@@ -66,100 +90,295 @@ estimate.
 Using the timing model
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The model's setup and hold arcs carry the block's 5% OCV. Its
+Time the functional mode and memory BIST with the functional model,
+``scs_CORNER.lib``. It is written with ``tst_scan_mode`` and ``tst_scan_en``
+held at 0, so it has no arcs on ``tst_so`` and ``tst_scan_en`` and only a
+setup bound on ``tst_si``. Time scan shift with the shift model,
+``scs_shift_CORNER.lib``, with ``clk`` at 10 ns and ``tst_scan_mode`` at 1.
+It has setup and hold arcs on every ``tst_si`` pin and on ``tst_scan_en``,
+clock-to-output arcs on every ``tst_so`` pin, and the arcs of the other
+ports at the scan pins' 5 ns budget.
+
+The models' setup and hold arcs carry the block's 5% OCV. Their
 clock-to-output arcs do not. Set the specification's 5% cell derate at the
 chip, which then applies to those arcs and leaves the check arcs alone.
 
-The model was written with no driving cell on ``clk``. Your own clock driver
-counts at the chip.
+The models were written with no driving cell on ``clk``. Your own clock
+driver counts at the chip.
 
-The model carries the block's clock insertion delay from the ``clk`` pin to
-its registers and SRAMs. At 0 ps input slew on ``clk`` (rising edge) it is:
+The model writer keeps an arc that an exception of the block's shift
+constraints removes, so repeat it at the chip when you use the shift model:
+no path from ``tst_scan_en`` to ``tst_so``, since the tester holds the
+enable through a whole unload (``set_false_path -from`` your enable's source
+``-through [get_pins u_scs/tst_so*]``).
 
-.. list-table:: Clock insertion delay in the models
+In scan mode ``rst_n`` bypasses the reset synchronizer and reaches every
+synchronous reset and clock-gate enable directly. The shift model therefore
+times it as a scan input on ``clk``, with setup and hold arcs, at the scan
+pins' 5 ns budget. In capture the test protocol holds ``rst_n`` at 1 from
+the last shift pulse through the capture pulses; the block's capture
+constraints hold it there by case analysis.
+
+The block's constraints bound every path between ``tst_tck`` and ``clk`` to
+one ``clk`` period with the clock latency ignored (888.89 ps in the
+functional mode, 10 ns in the scan modes) and give them no hold check. These
+paths carry the BIST start level into the core and the done and fail flags
+into the test access port. They start and end inside the block, each ends on
+a synchronizer, and they were signed off there. The models therefore hold no
+arc between the two clocks, and no path between them crosses the block's
+pins. With the models, time ``tst_tck`` and ``clk`` as asynchronous clocks
+(``set_clock_groups -asynchronous``). For flat timing with ``scs.v``, a clock
+group would drop the block's bounds. Keep them instead: apply the
+``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` lines
+between ``tck`` and ``clk`` of the views' SDC files to your clocks at the
+block's ``tst_tck`` and ``clk`` pins, limited to the block (for example
+``-to [get_cells u_scs/*]``).
+
+The models carry the block's clock insertion delay from the ``clk`` pin to
+its registers, as clock tree path tables on ``clk``. At 0 ps input slew on
+``clk`` (rising edge) they give:
+
+.. list-table:: Clock insertion delay in the models, release build 4,
+   lines ``check_views: CORNER MODE clk insertion in the model``
    :header-rows: 1
 
    * - Corner
      - Min, ps
      - Max, ps
    * - SS
-     - 218.5
-     - 260.7
+     - 205.3
+     - 265.6
    * - TT
-     - 167.2
-     - 199.5
+     - 155.2
+     - 204.8
    * - FF
-     - 136.1
-     - 166.8
+     - 126.5
+     - 171.3
 
-The hold arcs of the inputs include this delay. Your clock tree must give the
-registers that drive the block's inputs about the same insertion delay as
-the block's own registers. With an ideal chip clock and no such balance, the
-check below fails hold into ``s_valid`` by 65.5 ps at SS, 76.2 ps at TT and
-81.3 ps at FF.
+The functional and the shift model give the same figures. The hold arcs of
+the inputs include this delay. The chip must therefore clock the registers
+that drive the block's inputs and capture its outputs within the block's own
+insertion range: no earlier than the model's minimum and no later than its
+maximum, at every corner. This holds for the chip's scan registers on
+``tst_si`` and ``tst_so`` too, if the chip has any. The check below times its
+top by this rule. With an ideal chip clock instead, hold into the block
+fails:
 
-Check of the views
-~~~~~~~~~~~~~~~~~~
-
-``make views-check`` reads the abstract and each model back in a fresh
-session, under a small top that instantiates ``scs``, drives ``s_valid``
-from a flip-flop and captures ``o_valid`` in another. It also times the
-final database flat at SS and compares every port with the SS model. Both
-sides use the constraints of the functional mode with port delays against
-the ``clk`` edge, 4 fF on each output and the 5% derate.
-
-.. list-table:: SS model against flat timing, every ``s_``, ``o_`` and ``r_`` port
-   :header-rows: 1
-
-   * - Arc
-     - Largest difference, ps
-     - Port
-   * - input setup
-     - +0.1
-     - ``s_data[35]``
-   * - input hold
-     - -0.1
-     - ``s_data[61]``
-   * - output, late
-     - +0.9
-     - ``o_phase_a[19]``
-   * - output, early
-     - -0.3
-     - ``o_level_a[0]``
-
-A positive difference means that the model is later than the flat timing.
-Without the chip's 5% derate the outputs came out 18 to 25 ps early on the
-late side and late on the early side. These figures are from the complete
-layout run in ``build/pnr-full``.
-
-.. list-table:: Register paths through the block under the check's top
+.. list-table:: Hold into the block with an ideal top clock, not judged,
+   release build 4, lines ``check_views: CORNER MODE into_block hold slack
+   with an ideal top clock``
    :header-rows: 1
 
    * - Corner
-     - Into the block, setup slack, ps
-     - Out of the block, setup slack, ps
-     - Out of the block, hold slack, ps
-     - ``clk`` to ``o_valid``, late, ps
+     - ``s_valid``, functional model, ps
+     - ``tst_si[0]``, shift model, ps
    * - SS
-     - 697.4
-     - 371.1
-     - 378.9
-     - 460.8
+     - -11.3
+     - 14.7
    * - TT
-     - 775.6
-     - 513.2
-     - 269.2
-     - 327.8
+     - -36.9
+     - -17.4
    * - FF
-     - 817.4
-     - 594.1
-     - 203.9
-     - 252.9
+     - -51.1
+     - -44.3
 
 For flat timing at the chip, read ``scs.v`` and each corner's SPEF with
 ``read_spef -path`` for the instance. The SDC views name an internal
 register's clock pin as the reference of the port delays (the mean clock
 arrival at the block's registers), so they serve flat timing only.
+
+Check of the views
+~~~~~~~~~~~~~~~~~~
+
+``make views-check`` reads the views back in fresh sessions and then replays
+the SVF sequence (section SVF replay). Each session prints its faults as
+``check_views: ... FAIL`` lines, ends with one PASS or FAIL line and exits
+non-zero on a fault. Every session runs, and the target fails if any of them
+failed. A session that cannot run fails too.
+
+.. list-table:: Sessions of the check
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Session
+     - Fails when
+   * - abstract
+     - The abstract's size differs from the die of the final DEF's DIEAREA.
+       Any reserved M7 track (x = 0.016 + 0.192 k um) has M7 blockage
+       within 0.048 um of its centre. The number of open reserved tracks
+       differs from the number that fit in the die's width (1,150 for
+       220.752 um). A port of ``scs.v`` has no pin in the abstract, or the
+       reverse, or a direction differs. The supply pins are not one power
+       and one ground pin on M9 alone.
+   * - flat, each mode and corner
+     - A compared port has no setup or no hold path in the final database.
+   * - top, each mode and corner
+     - A port of ``scs.v`` has no pin in the model, or the reverse, or a
+       direction differs. The model lacks a required arc (table below). A
+       register path of the top has negative setup or hold slack. A
+       compared port's figure under the model differs from the flat figure
+       by more than 2.0 ps, or is timed on one side only.
+
+The flat session times the final database with the model's constraints at
+one corner, with the port delays counted from the ``clk`` edge. The top
+session links a small top that instantiates ``scs`` and drives one input
+from a flip-flop and captures one output in another: ``s_valid`` and
+``o_valid`` for the functional model, ``tst_si[0]`` and ``tst_so[0]`` for
+the shift model. Every other block pin is a top port. Both sides use the
+mode's port budgets against the ``clk`` edge, 10 ns against ``tst_tck`` for
+the test access port, 4 fF on each output and the 5% derate. In shift the top
+repeats the false path from ``tst_scan_en`` to ``tst_so``.
+
+The top's two flip-flops are clocked as the chip must clock its own. Their
+clock pins take the model's insertion delay as latency, its minimum as the
+early and its maximum as the late arrival. The session reads both from the
+model's ``clk`` pin (first entry of the clock tree path tables, 0 ps slew).
+
+The ports compared are ``s_``, ``o_`` and ``r_`` and ``tst_tms``,
+``tst_tdi``, ``tst_tdo`` and ``tst_tdo_en`` in both modes, and ``tst_si``,
+``tst_so`` and ``tst_scan_en`` in shift. For an input the figure is the
+latest (setup) or earliest (hold) arrival that just meets. For an output it
+is the arrival at the pin. A lockup latch that borrows time shows zero setup
+slack at any arrival, so an input's setup figure is taken over the other
+endpoints. The path through the latch is judged at the register after it.
+The models' tables are interpolated between slew and load points, which
+moved figures by up to 0.9 ps, hence the 2.0 ps tolerance.
+
+.. list-table:: Arcs that each model must carry
+   :header-rows: 1
+
+   * - Pins
+     - Related pin
+     - Arcs
+   * - ``s_valid``, ``s_type``, ``s_data``, and in shift also ``tst_si``
+       and ``tst_scan_en``
+     - ``clk``
+     - setup, hold
+   * - ``o_``, ``r_``, and in shift also ``tst_so``
+     - ``clk``
+     - clock to output
+   * - ``tst_tms``, ``tst_tdi``
+     - ``tst_tck``
+     - setup, hold
+   * - ``tst_tdo``, ``tst_tdo_en``
+     - ``tst_tck``
+     - clock to output
+   * - ``clk``
+     - ``clk``
+     - min and max clock tree path
+
+.. list-table:: Model against flat timing, largest difference of each kind,
+   release build 4, lines ``check_views: CORNER MODE KIND largest
+   difference``
+   :header-rows: 1
+
+   * - Model
+     - Input setup, ps
+     - Input hold, ps
+     - Output late, ps
+     - Output early, ps
+   * - ``scs_SS``
+     - +0.1
+     - +0.1
+     - +0.9
+     - -0.2
+   * - ``scs_TT``
+     - +0.1
+     - -0.1
+     - +0.3
+     - -0.1
+   * - ``scs_FF``
+     - +0.1
+     - -0.1
+     - +0.5
+     - -0.1
+   * - ``scs_shift_SS``
+     - -0.1
+     - +0.1
+     - +0.9
+     - -0.2
+   * - ``scs_shift_TT``
+     - -0.1
+     - +0.1
+     - +0.3
+     - -0.1
+   * - ``scs_shift_FF``
+     - -0.1
+     - -0.1
+     - +0.5
+     - -0.1
+
+A positive difference means that the model is later than the flat timing.
+The output late difference lies on ``o_phase_b[5]``, ``o_phase_a[21]`` or
+``tst_so[7]``, and the output early one on ``tst_tdo``.
+
+.. list-table:: Register paths under the check's top, release build 4,
+   lines ``check_views: CORNER MODE into_block`` and ``from_block``
+   :header-rows: 1
+
+   * - Model
+     - Into the block, setup slack, ps
+     - Into the block, hold slack, ps
+     - Out of the block, setup slack, ps
+     - Out of the block, hold slack, ps
+   * - ``scs_SS``
+     - 412.5
+     - 194.0
+     - 599.7
+     - 87.9
+   * - ``scs_TT``
+     - 558.6
+     - 118.3
+     - 688.8
+     - 44.1
+   * - ``scs_FF``
+     - 639.6
+     - 75.3
+     - 739.0
+     - 15.0
+   * - ``scs_shift_SS``
+     - 9551.0
+     - 220.0
+     - 9718.0
+     - 89.8
+   * - ``scs_shift_TT``
+     - 9697.6
+     - 137.8
+     - 9791.7
+     - 52.7
+   * - ``scs_shift_FF``
+     - 9774.7
+     - 82.1
+     - 9830.6
+     - 30.3
+
+The abstract session of release build 4 found the abstract at 220.752 x
+159.030 um, equal to the die, all 1,150 reserved M7 tracks open and 182
+signal pins, equal to the netlist's ports (lines ``check_views: abstract``).
+The target takes about two minutes, most of it to build the replay's bench.
+
+The check was seen to fail on bad copies of the views of release build 4,
+each a copy of the views folder with one file changed:
+
+.. list-table:: Bad copies
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Copy
+     - Lines printed
+   * - Abstract with one M7 rectangle at x = 19.190 to 19.240 um, y = 0 to
+       10 um, on reserved track 100
+     - ``abstract FAIL reserved M7 track 100 at x = 19.216 um is blocked``,
+       ``1149 reserved M7 tracks open, 1150 expected``
+   * - ``scs_SS.lib`` without the hold arc of ``s_data[5]``
+     - ``model has no hold arc from clk to s_data[5]``, ``no min path at
+       port s_data[5]``, ``s_data[5] min is timed flat but not under the
+       model``
+   * - ``scs_SS.lib`` with 300 ps added to the hold arc of ``s_valid``
+     - ``into_block hold slack -106.0 ps``
+   * - ``scs_SS.lib`` with 5 ps added to one clock-to-output table of
+       ``o_phase_b[5]``
+     - ``o_phase_b[5] min differs by +3.9 ps from the flat timing``
 
 Pins and port budgets
 ---------------------
@@ -279,8 +498,8 @@ with the following bump map, which you must reproduce at the chip or judge
 again:
 
 * bumps on a 50 um pitch in both directions, 16 um square pads;
-* the grid centred on the block: columns at x = 9.188, 59.188, 109.188,
-  159.188 and 209.188, rows at y = 28.570, 78.570 and 128.570, so that every
+* the grid centred on the block: columns at x = 10.376, 60.376, 110.376,
+  160.376 and 210.376, rows at y = 29.515, 79.515 and 129.515, so that every
   pad lies inside the block;
 * ``VDD`` and ``VSS`` alternating in a checkerboard, with ``VDD`` at the
   south-west bump.
@@ -290,24 +509,24 @@ again:
    :stub-columns: 1
 
    * - y \\ x
-     - 9.188
-     - 59.188
-     - 109.188
-     - 159.188
-     - 209.188
-   * - 128.570
+     - 10.376
+     - 60.376
+     - 110.376
+     - 160.376
+     - 210.376
+   * - 129.515
      - VDD
      - VSS
      - VDD
      - VSS
      - VDD
-   * - 78.570
+   * - 79.515
      - VSS
      - VDD
      - VSS
      - VDD
      - VSS
-   * - 28.570
+   * - 29.515
      - VDD
      - VSS
      - VDD
@@ -328,47 +547,45 @@ configuration's ``[power]`` table and judge the drop again.
 Measured power
 ~~~~~~~~~~~~~~
 
-Power was measured by sign-off's power check (``--only power,ir``) on the
-routed layout, with the activity of the testbench's workload run simulated on
-the final netlist. The workload is the peak one: a full-scale 400 MHz
-multicarrier signal, a zero switching penalty and every map read each cycle.
-The activity is taken over the run's throughput window (4,580 to 8,198 ns,
-3,618 ns), where the pipeline streams two samples a cycle. The configuration
-load before it draws less: over the whole run, an earlier routed layout read
-62.5 mW. Figures are at the typical corner (0.70 V, 25 C), at 1.125 GHz, and
-count 2.0 mW more than Liberty for each SRAM, so that each counts 5 mW as the
-requirements ask.
+Power was measured by sign-off's power check in the whole run S5 (``make
+signoff``, see ``runs/signoff.rst``) on the routed layout, with the activity
+of the testbench's workload run simulated on the final netlist. The workload
+is the peak one: a full-scale 400 MHz multicarrier signal, a zero switching
+penalty and every map read each cycle. The activity is taken over the run's
+throughput window (4,580 to 8,198 ns, 3,618 ns), where the pipeline streams
+two samples a cycle. Figures are at the typical corner (0.70 V, 25 C), at
+1.125 GHz, and count 2.0 mW more than Liberty for each SRAM, so that each
+counts 5 mW as the requirements ask. ``scripts/report_power.py`` prints them
+from the run's sign-off folder.
 
-.. list-table:: Power at the workload
+.. list-table:: Power at the workload, run S5
    :header-rows: 1
    :widths: 40 20
 
    * - Part
      - mW
    * - Internal
-     - 46.38
+     - 47.04
    * - Switching
-     - 14.64
+     - 14.77
    * - Leakage
      - 1.05
-   * - Added for the SRAMs (8 x 2.0)
-     - 16.00
-   * - Total
-     - 78.07
+   * - Total, with 8 x 2.0 mW added for the SRAMs
+     - 78.86
    * - of which clock network
-     - 7.03
+     - 6.86
    * - of which flip-flops and latches
-     - 19.72
+     - 19.85
    * - of which combinational logic
-     - 9.85
+     - 10.77
    * - of which SRAMs
-     - 41.47
+     - 41.38
 
-The total is 2.39 W/mm2 over the core of 214.056 x 152.820 um. The plan had
+The total is 2.36 W/mm2 over the core of 216.432 x 154.710 um. The plan had
 estimated about 106 mW. The difference is in the logic: the SRAMs come to
-41.5 mW against 40 mW planned.
+41.4 mW against 40 mW planned.
 
-.. list-table:: Power of each SRAM
+.. list-table:: Power of each SRAM, run S5
    :header-rows: 1
    :widths: 40 15 15 15
 
@@ -377,52 +594,53 @@ estimated about 106 mW. The difference is in the logic: the SRAMs come to
      - Counted, mW
      - Plan, mW
    * - ``u_maps.g_chan[0].u_ram.u_mem``
-     - 3.188
-     - 5.188
+     - 3.170
+     - 5.170
      - 5.0
    * - ``u_maps.g_chan[1].u_ram.u_mem``
-     - 3.190
-     - 5.190
+     - 3.175
+     - 5.175
      - 5.0
    * - ``u_maps.g_chan[2].u_ram.u_mem``
-     - 3.184
-     - 5.184
+     - 3.172
+     - 5.172
      - 5.0
    * - ``u_maps.g_chan[3].u_ram.u_mem``
-     - 3.176
-     - 5.176
+     - 3.172
+     - 5.172
      - 5.0
    * - ``u_maps.g_chan[4].u_ram.u_mem``
-     - 3.180
-     - 5.180
+     - 3.171
+     - 5.171
      - 5.0
    * - ``u_maps.g_chan[5].u_ram.u_mem``
-     - 3.182
-     - 5.182
+     - 3.172
+     - 5.172
      - 5.0
    * - ``u_maps.g_chan[6].u_ram.u_mem``
-     - 3.184
-     - 5.184
+     - 3.179
+     - 5.179
      - 5.0
    * - ``u_maps.g_chan[7].u_ram.u_mem``
-     - 3.187
-     - 5.187
+     - 3.170
+     - 5.170
      - 5.0
 
 Of each SRAM's Liberty power, 3.026 mW is internal (clock and access
-energy), 0.021 to 0.035 mW is the switching of its pins and 0.129 mW is
-leakage. Each counts 3.5 to 3.8% more than the 5 mW plan. The SRAM views are
+energy), 0.015 to 0.024 mW is the switching of its pins and 0.129 mW is
+leakage. Each counts 3.4 to 3.6% more than the 5 mW plan. The SRAM views are
 abstract, so these figures and the drop below are estimates.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The drop was judged by sign-off's ir check at the power above, with the
-supplies held ideal at the feed points. The specification's limit is 3% of
-the supply at 1.25 times the peak workload's power. Static drop is linear in
-the current, so this is 2.4% at the workload's power.
+The drop was judged by sign-off's ir check in run S5 at the power above, with
+the supplies held ideal at the feed points of the bump map. The
+specification's limit is 3% of the supply at 1.25 times the peak workload's
+power. Static drop is linear in the current, so this is 2.4% at the
+workload's power.
 
-.. list-table:: Static IR drop at the workload's power
+.. list-table:: Static IR drop at the workload's power, run S5
    :header-rows: 1
    :widths: 10 12 12 12 12 42
 
@@ -433,28 +651,28 @@ the current, so this is 2.4% at the workload's power.
      - Limit, %
      - Worst place
    * - ``VDD``
-     - 8.73
-     - 1.25
-     - 1.56
+     - 9.08
+     - 1.30
+     - 1.62
      - 2.4
-     - (69.1, 139.1), clock branch buffer in the channel of the second SRAM
-       pair
+     - (69.1, 134.2), clock branch buffer of the second SRAM pair
    * - ``VSS``
-     - 8.11
-     - 1.16
-     - 1.45
+     - 7.84
+     - 1.12
+     - 1.40
      - 2.4
-     - (145.2, 62.6), clock leaf buffer in the logic below the SRAMs
+     - (86.3, 65.3), clock leaf buffer in lane 0's logic below the SRAMs
 
-Cell pins under a bump see about 1.6 mV on either net; that is the drop down
-the via stacks and rails. The median pin sees 4.7 mV on ``VDD`` and 3.4 mV on
-``VSS``. The largest drop is in the 15 um channels between the SRAMs of a
-pair, where the rows are short and the flip-flops at the SRAM pins are dense.
-The SRAM supply pins see at most 6.3 mV on ``VDD`` and 4.8 mV on ``VSS``.
+The median cell pin sees 4.6 mV on ``VDD`` and 3.4 mV on ``VSS``. The
+largest drop is in the 15 um channels between the SRAMs of a pair and in the
+clock buffers, where the rows are short and the load is dense. The SRAM
+supply pins see at most 6.2 mV on ``VDD`` and 5.1 mV on ``VSS``.
 
 These figures are the block's own. The drop of the chip's package, bumps and
-redistribution comes on top of them, so the chip must share out the 3% with
-the block's 1.56% (at 1.25 times) in mind.
+redistribution comes on top of them. Budget the chip's share of the 3% (at
+1.25 times the peak power) as 3% less the block's 1.62%, that is 1.38% of
+the supply, and judge the block again if your bump map differs from the one
+above.
 
 Test access port
 ----------------
@@ -462,50 +680,64 @@ Test access port
 The block has an IEEE 1149.1 test access port with a 4-bit instruction
 register, for daisy-chaining into the chip's. It has no boundary register:
 the chip's boundary register serves the block's pins, so EXTEST and
-SAMPLE/PRELOAD select the bypass register. Capture-IR loads 0001, and IDCODE
-is selected after Test-Logic-Reset. Every register shifts from TDI towards
-TDO, least significant bit first.
+SAMPLE/PRELOAD select the bypass register. Capture-IR loads 0001, IDCODE
+(0x105C5001) is selected after Test-Logic-Reset, and every register shifts
+from TDI towards TDO, least significant bit first. TDO and TDO enable change
+only on the falling edge of TCK.
 
-.. list-table:: Instructions
+The views folder holds two files for the chip's test team. Both are written
+by ``scripts/write_test_port.py`` from the tables and text of the interface
+document (*Reticulum-SCS interface*, sections Test access port and Memory
+BIST), and each states so in its first lines. The script also reads the
+IDCODE from the RTL's package and the instruction codes and register widths
+from the test access port's RTL, and stops if any of them differs from the
+document.
+
+.. list-table:: Test-port files
    :header-rows: 1
+   :widths: 28 72
 
-   * - Code
-     - Instruction
-     - Data register
-     - Length, bits
-   * - 0000
-     - EXTEST
-     - bypass
-     - 1
-   * - 0001
-     - IDCODE
-     - device identification
-     - 32
-   * - 0010
-     - SAMPLE/PRELOAD
-     - bypass
-     - 1
-   * - 1000
-     - MBIST_START
-     - bypass
-     - 1
-   * - 1001
-     - MBIST_STATUS
-     - BIST status
-     - 9
-   * - 1111 and all others
-     - BYPASS
-     - bypass
-     - 1
+   * - File
+     - Content
+   * - ``scs_test_port.rst``
+     - Instruction length, Capture-IR value and the instruction after
+       reset. Every one of the 16 codes with its data register, length and
+       capture value. The IDCODE's fields and the BIST status register's
+       bits. TDO on the falling edge of TCK. The memory BIST procedure with
+       its expected status.
+   * - ``scs_test_port.svf``
+     - The same facts as a vector sequence (table below), ending in ENDIR
+       and ENDDR in Run-Test/Idle. HIR, TIR, HDR and TDR are 0: set them for
+       the block's place in the chip's chain. SCK stands for ``clk``.
 
-The identification register captures 0x105C5001: version 1, part number
-0x05C5, manufacturer code 0 (set at chip integration by a parameter of the
-design) and bit 0 set. The bypass register captures 0.
+.. list-table:: Parts of the SVF sequence
+   :header-rows: 1
+   :widths: 30 38 32
 
-The BIST status register captures {fail[7:0], done}, so done is the first
-bit out. Done is the core's BIST done flag after a two-stage synchronizer on
-``tst_tck``. Each fail bit belongs to one SRAM, macro m = 4 lane + bank
-(instance ``u_maps.g_chan[m].u_ram.u_mem``), and is masked by that done.
+   * - Part
+     - Statements
+     - Compared on TDO
+   * - Reset
+     - ``TRST OFF``, ``STATE RESET``, ``STATE IDLE``
+     - nothing
+   * - IDCODE after reset
+     - ``SDR 32``
+     - 0x105C5001
+   * - Instruction length
+     - ``SIR 8 TDI (1A)``, which leaves IDCODE loaded
+     - 0xA1: Capture-IR 0001, then the first four bits in
+   * - Each code but 1000
+     - ``SIR 4`` with the code, then ``SDR`` of the register's length plus
+       8, with 0xA5 shifted in
+     - Capture-IR 0001, the register's capture value, and 0xA5 after
+       exactly the register's length
+   * - Memory BIST
+     - ``SIR 4 TDI (8)``, ``RUNTEST IDLE 3 SCK``, ``RUNTEST IDLE 20509
+       SCK``, ``SIR 4 TDI (9)``, ``SDR 9``
+     - status 0x001: done 1, every fail bit 0
+   * - End
+     - ``SIR 4 TDI (F)``, ``STATE RESET``
+     - Capture-IR 0001
 
 Memory BIST procedure
 ~~~~~~~~~~~~~~~~~~~~~
@@ -515,21 +747,86 @@ Run the test in the memory BIST mode: ``clk`` at 1.125 GHz, ``rst_n`` high,
 
 1. Load MBIST_START (1000). The run starts once Update-IR makes it the
    current instruction and the level has passed the core's two-stage
-   synchronizer.
+   synchronizer. The start is taken at the third ``clk`` edge.
 2. Wait in Run-Test/Idle. A run holds the core busy for exactly 20,509
    ``clk`` cycles (18.23 us): 24 cycles of pipeline drain, 20,480 March C-
    operations (eight data backgrounds on all eight SRAMs in parallel) and 5
-   to flush the last compare. 1,000 TCK cycles (20 us at 50 MHz) cover the
-   run and the synchronizers.
-3. Load MBIST_STATUS (1001) and shift its 9 bits out. The run passed if done
-   is 1 and every fail bit is 0.
+   to flush the last compare. Count at least 20,512 ``clk`` cycles after
+   Update-IR, as the SVF does. With ``clk`` running freely, 1,000 TCK cycles
+   (20 us at 50 MHz) cover the run and the synchronizers.
+3. Load MBIST_STATUS (1001) and shift its 9 bits out. Done passes two TCK
+   edges of synchronizer, which the instruction scan gives. The run passed if
+   done is 1 and every fail bit is 0 (0x001).
 4. To start another run, make another instruction current first.
 
 A run overwrites every SRAM word and the staging row. The maps must be
 loaded again afterwards, and the status word's MAPS_INVALID bit stays set
 until the first commit. A test reset alone does not stop a run. The
 interface document (*Reticulum-SCS interface*, sections Test access port and
-Memory BIST) gives the algorithm and the data backgrounds.
+Memory BIST) gives the algorithm and the data backgrounds. Fail bit m
+belongs to macro m = 4 lane + bank, instance ``u_maps.g_chan[m].u_ram.u_mem``.
+
+SVF replay
+~~~~~~~~~~
+
+``make svf-replay``, which ``make views-check`` also runs, applies
+``scs_test_port.svf`` to the final netlist (``build/pnr/final.v``) in
+simulation. ``scripts/svf_replay.py`` turns the SVF into TCK cycles with
+their TMS, TDI and expected TDO, and into ``clk`` pulses for each ``RUNTEST
+... SCK``. The bench ``tests/svf/svf_replay_tb.sv`` applies them to the
+netlist with the kit's cell models, made from the slow corner's Liberty,
+and the testbench's SRAM model, in Verilator (two states, every cell from a
+random value, no delays). TCK runs at 50 MHz. ``clk`` runs at 1.125 GHz and
+only during ``RUNTEST ... SCK``, so the SVF's own counts must cover the BIST
+run. The bench resets the core and the test access port first, compares TDO
+just before each rising edge of TCK, and fails if TDO or TDO enable changes
+anywhere but at a falling edge of TCK.
+
+The replay runs the whole BIST on all eight SRAMs of the final netlist and
+reads done 1 and no fail bit, so it answers the exit criterion that a BIST
+run on all SRAMs passes on the final netlist.
+
+.. list-table:: SVF replay on the final netlist of release build 4, lines
+   ``svf_replay:``
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - TCK cycles, ``clk`` cycles in RUNTEST
+     - 505, 20,512
+   * - TDO bits compared, errors
+     - 295, 0
+   * - Simulated time
+     - 28.375 us
+   * - Bench build, replay
+     - 110 to 169 s, 0.4 to 1.2 s
+   * - Random start states (seeds) passed
+     - 1, 2, 3, 4
+
+The replay was seen to fail as follows:
+
+.. list-table:: Replays that must fail
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Result
+   * - Netlist copy with the D input of ``u_tap.idcode_shift[1]`` tied to 1
+     - 52 TDO errors, the first in the IDCODE read after reset
+   * - SRAM model of macro 5 with read bit 77 stuck at 1, by ``make
+       svf-replay`` with ``SVF_REPLAY_ARGS="--plusargs +fault_macro=5
+       +fault_bit=77 +fault_value=1"``
+     - 1 error at the status read, bit 6 (fail flag of macro 5) read 1
+   * - SVF copy with ``RUNTEST IDLE 20508 SCK``, 20,511 ``clk`` cycles in
+       all
+     - 1 error at the status read, done read 0
+   * - SVF copy with ``RUNTEST IDLE 2 SCK`` before the run, 20,511 ``clk``
+       cycles in all
+     - 1 error at the status read, done read 0
+
+The last two show that the run takes exactly the 20,509 cycles that the
+interface document states, and that the SVF's 20,512 are the least that
+pass.
 
 Test access port timing
 -----------------------
@@ -603,7 +900,8 @@ Shift
    * - ``clk``
      - 100 MHz (10 ns)
    * - ``rst_n``
-     - 1, or moved only between clock pulses
+     - 5 ns budget against ``clk`` in shift, as a scan input; held at 1
+       from the last shift pulse through the capture pulses
    * - ``tst_si``, ``tst_so``
      - 5 ns budget against ``clk``
 
@@ -622,7 +920,8 @@ falling edge of ``clk`` (the SRAM input relaunch registers). The latch at the
 entry of that group adds one cycle, so the group counts one cycle a
 flip-flop.
 
-.. list-table:: Chains of the final layout of commit 7ef665c (whole sign-off run S3)
+.. list-table:: Chains of release build 4, lines ``write_chain_order: chain``
+   of ``make views``
    :header-rows: 1
 
    * - Chains
@@ -658,9 +957,24 @@ Chain order
 ~~~~~~~~~~~
 
 The chains are ordered by placement, so their order belongs to one layout.
-The stitch stage (``make stitch``) writes it to ``build/pnr/scan_chains.txt``.
-Always take the file of the same run as the GDS. One line describes one
-element of a chain, from ``tst_si`` to ``tst_so``:
+Always take the chain order of the same run as the GDS. The stitch stage
+(``make stitch``) writes it to ``build/pnr/scan_chains.txt``. ``make views``
+writes the copy for the chip's test team, ``build/views/scs_scan_chains.txt``,
+from the final netlist. ``scripts/write_chain_order.py`` traces every chain
+from ``tst_si[n]``, through buffers, through each scan flip-flop (SI to QN)
+and lockup latch (D to Q), to the output gate and ``tst_so[n]``. It takes
+each element's region from the final DEF and compares the chains position by
+position with the stitch stage's file. The script fails, and writes no file,
+if an instance, an edge or a lockup's branch differs, if a chain does not
+reach its own ``tst_so``, or if a chain's length differs. A flip-flop that
+placement moved into another region after stitching is only counted: 31 in
+release build 4, each from a lane region across its edge into the pair or
+middle region above (line ``write_chain_order: ... placed in another
+region``). A copy of the
+stitch stage's file with two instances of chain 4 swapped made the script
+fail (``write_chain_order: FAIL chain 4: netlist has 100 ...``).
+
+One line describes one element of a chain, from ``tst_si`` to ``tst_so``:
 
 .. list-table:: Chain order file
    :header-rows: 1
@@ -676,10 +990,10 @@ element of a chain, from ``tst_si`` to ``tst_so``:
    * - edge
      - ``rise``, ``fall`` or ``lockup``
    * - region
-     - the floorplan region that the element lies in; for a lockup latch this
-       is also its clock-tree branch
+     - The floorplan region of a flip-flop's final placement, or the
+       clock-tree branch that a lockup latch's clock pin is traced to
 
-To regenerate it, run the layout again to ``make stitch``. ``make
+To regenerate the order, run the layout again to ``make stitch``. ``make
 scan-check`` then checks every chain's connection, the lockups and the length
 balance on the stitched layout, and ``make scan-flush`` shifts a pattern
 through every chain of the stitched netlist in simulation. ``make

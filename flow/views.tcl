@@ -1,12 +1,14 @@
 # Hand-off views of scs
 
 # Locate the kit, the final database and the views folder
-# VIEWS_CORNER names one corner for its timing model; without it the session
-# writes the corner-free views and the parasitics.
+# VIEWS_CORNER names one corner for its timing model and VIEWS_MODE the mode
+# whose constraints it is written from (func or shift). Without a corner the
+# session writes the corner-free views and the parasitics.
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set results_dir  [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/pnr"}]
 set views_dir    [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
 set corner       [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : ""}]
+set model_mode   [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : "func"}]
 set threads      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set sdc_dir flow
 set modes {func shift capture mbist}
@@ -40,17 +42,22 @@ read_liberty -corner $lib_corner $lib_dir/fakeram_256x128.lib
 read_db $results_dir/final.odb
 puts "views: read $results_dir/final.odb, corner $lib_corner"
 
-# Write the timing model of one corner and end
+# Write the timing model of one corner and mode, and end
 # The constraints come from a copy without set_driving_cell: the model writer
 # counts the clock port's driver into every arc (about 25 ps on ASAP7), and
-# the top puts its own driver in front of the pin.
+# the top puts its own driver in front of the pin. The functional model keeps
+# the name scs_CORNER; a model of another mode carries the mode in its name.
 if {$corner ne ""} {
+  if {$model_mode ni {func shift}} {
+    error "views: VIEWS_MODE must be func or shift, not $model_mode"
+  }
   read_spef -corner $corner $views_dir/scs_$corner.spef
   set ::clock_tree_built 1
-  read_sdc $views_dir/model_sdc/scs_func.sdc
+  read_sdc $views_dir/model_sdc/scs_$model_mode.sdc
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name scs_$corner -cell_name scs $views_dir/scs_$corner.lib
-  puts "views: wrote $views_dir/scs_$corner.lib"
+  set model_name [expr {$model_mode eq "func" ? "scs_$corner" : "scs_${model_mode}_$corner"}]
+  write_timing_model -library_name $model_name -cell_name scs $views_dir/$model_name.lib
+  puts "views: wrote $views_dir/$model_name.lib, $model_mode constraints"
   exit
 }
 
