@@ -40,7 +40,11 @@
       "+test=random",
       "+test=tap",
       "+test=bist",
-      "+test=bist_fault"
+      "+test=bist_fault",
+      "+test=reset_alone +verilator+rand+reset+2 +half=0",
+      "+test=reset_alone +verilator+rand+reset+2 +half=1",
+      "+test=reset_both +verilator+rand+reset+2 +half=0",
+      "+test=reset_both +verilator+rand+reset+2 +half=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -36,6 +36,11 @@ Testbench runs
 every output on every checked cycle, valid or not. Each streaming run prints
 ``FIGURE latency_cycles``; the workload run also prints
 ``FIGURE samples_per_cycle`` from 2,000 cycles or more of continuous input.
+The reset sweep runs start from a random state: design.json gives them
+``+verilator+rand+reset+2``, and in the four-state simulator they start from
+unknown values. Sign-off runs each sweep in two halves (``+half=0`` and
+``+half=1``), so that no run grows long on the netlists; the four-state loop
+runs each sweep whole.
 
 .. list-table::
    :header-rows: 1
@@ -82,21 +87,241 @@ every output on every checked cycle, valid or not. Each streaming run prints
        reset in scan mode
      - DR5, SR1, OF4
    * - ``bist_fault``
-     - Stuck-at bits in macros 3 and 1 and a short between ``rd_out`` bits 5
-       and 6 of macro 6, each flagged alone; a core reset just before the
-       Capture-DR of MBIST_STATUS; a core reset ending a run
+     - One BIST run for each macro in turn, each with one fault in that
+       macro, and the exact 8-bit fail mask through MBIST_STATUS and the
+       status word; a core reset just before the Capture-DR of MBIST_STATUS;
+       a core reset ending a run
      - SR2, SR4
+   * - ``reset_alone``
+     - ``rst_n`` alone from the random start, then ``tst_trst_n`` alone from
+       the TAP's power-up state; then each alone in every cycle of the start
+       transfer and of the status transfer (``tst_trst_n`` in every TCK
+       cycle of the status transfer)
+     - none
+   * - ``reset_both``
+     - Both resets at the same instant from the random start, then in every
+       cycle of both transfers
+     - none
+
+Every run also carries the clock gate check (see `Clock gate check`_).
+
+Run lengths
+~~~~~~~~~~~
+
+Figures from ``signoff run signoff/scs.toml --only design,bench -j 4``
+(sign-off 1.6d, Verilator, processor seconds of each run, four runs at a
+time) and from the loop of ``make bench-fourstate`` run by hand (the
+four-state simulator with two threads, wall seconds). The sign-off command
+allows 40 s for all runs together. Processor time grows with the machine's
+load: the same runs took 22.6 s in all in the bench step of the coverage
+and mutant run below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core clock cycles
+     - Verilator, s
+     - Four-state, s
+   * - ``workload``
+     - 9,267
+     - 0.12
+     - 0.5
+   * - ``packets``
+     - 333
+     - 0.01
+     - 0.1
+   * - ``corners``
+     - 4,169
+     - 0.07
+     - 0.3
+   * - ``reset``
+     - 609
+     - 0.01
+     - 0.1
+   * - ``random``
+     - 6,531
+     - 0.08
+     - 0.3
+   * - ``tap``
+     - 11,721
+     - 0.15
+     - 0.3
+   * - ``bist``
+     - 44,999
+     - 0.38
+     - 0.4
+   * - ``bist_fault``
+     - 173,700
+     - 1.39
+     - 0.7
+   * - ``reset_alone``, half 0
+     - 703,815
+     - 5.65
+     - 2.7 (whole)
+   * - ``reset_alone``, half 1
+     - 577,508
+     - 4.61
+     -
+   * - ``reset_both``, half 0
+     - 601,975
+     - 4.90
+     - 2.4 (whole)
+   * - ``reset_both``, half 1
+     - 534,439
+     - 4.27
+     -
+   * - all 12
+     - 2,669,066
+     - 21.6
+     - 7.9
+
+Resets in the transfers between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two transfers cross between ``clk`` and ``tst_tck``. The start transfer
+begins at the TCK edge into Update-IR of MBIST_START. The start level rises
+on the falling edge in Update-IR, the core samples it on the next ``clk``
+edge n1 and takes the start at n1 + 2, about 14 cycles after Update-IR
+begins. The status transfer begins at the edge d at which BIST_DONE rises,
+20,509 edges after the start. The first rising TCK edge after d (T1) samples
+done, the next passes it on, and the Capture-DR edge after that
+(T3 = T1 + 40 ns) takes it into MBIST_STATUS.
+
+Each status position needs a BIST run that reaches done. To keep those runs
+few, the testbench stops TCK low for a few nanoseconds while the run goes
+and the TAP idles, as IEEE 1149.1 allows, so that T1 comes 2.5 ``clk``
+cycles after d. The status transfer then spans about 48 ``clk`` cycles
+instead of about 62, and two positions still clear done before T1 samples
+it.
+
+The sweeps place each reset in every cycle of both transfers, each at its
+minimum length: ``rst_n`` low at exactly 4 ``clk`` edges, and ``tst_trst_n``
+low for exactly 20 ns. Both together fall at the same instant. The start
+positions all go with half 0, and the status positions are shared out, even
+ones to half 0 and odd ones to half 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Start transfer
+     - Status transfer
+   * - ``rst_n`` alone (``reset_alone``)
+     - 42 positions, one a ``clk`` cycle, from the TCK edge into Exit1-IR,
+       20 ns before Update-IR, to 6 cycles after the start edge
+     - 50 positions, one a ``clk`` cycle, from the edge before d to the edge
+       after T3; one BIST run each
+   * - ``tst_trst_n`` alone (``reset_alone``)
+     - the same 42 positions
+     - 5 positions, one in each TCK cycle from T0 = T1 - 20 ns to T4; one
+       BIST run each
+   * - both (``reset_both``)
+     - the same 42 positions
+     - the same 50 positions as ``rst_n`` alone; one BIST run each
+
+A test reset acts on no ``clk`` register and the done synchronizer has no
+reset, so only its place among the TCK edges changes the status transfer.
+The sweep of both resets places it at every ``clk`` cycle of that transfer
+as well.
+The status sweeps hold 105 of the testbench's 115 full BIST runs.
+
+Each case checks the following:
+
+* No BIST run starts that was not asked for. The testbench works out from
+  the specification's timing whether the start is taken, dropped in reset,
+  or ended by the reset, and a probe read well after the start edge tells
+  whether a run is going. Where a ``clk`` edge falls exactly on a TCK edge
+  either order is accepted.
+* A status read gives either the true flags or not-done. In the status
+  transfer one macro carries a stuck-at bit, so the true flags are not
+  zero. The Capture-DR at T3 must give done 1 with that macro's flag where
+  done was still high at T1, and done 0 with no flag where the reset had
+  cleared it. After the reset MBIST_STATUS gives not-done after a core
+  reset and the true flags after a test reset alone.
+* No port accepts a transfer while the logic behind it is in reset. Around
+  each core reset a read or a sample beat is driven in every cycle from 8
+  cycles before it; none is answered, and no ``o_valid`` appears. From the
+  first falling TCK edge of a test reset the TAP driver holds TMS high, and
+  the TAP must leave Test-Logic-Reset on the first rising edge after it.
+* The first access after each reset ends works. A status read in the first
+  ``clk`` cycle out of a core reset is answered with the reset status. In
+  the status transfer and at power-up a sample beat in the next cycle gives
+  its output beat 20 edges later. The first rising TCK edge at least 1 ns
+  after ``tst_trst_n`` rises moves the TAP to Run-Test/Idle, and IDCODE
+  (start transfer) or MBIST_STATUS (status transfer) follows.
+* A run that is going after the reset, such as one that a test reset left
+  alone, is still busy 40 cycles later. A core reset then ends it.
+
+The power-up of ``reset_alone`` applies ``rst_n`` alone with TCK stopped
+low, so that the TAP keeps its power-up state and its start level cannot
+change, and then ``tst_trst_n`` alone on that TAP state. ``reset_both``
+applies both at once. The core's outputs are not judged until its reset has
+acted. The first accesses after each of these resets are checked as above.
+
+Memory BIST faults
+~~~~~~~~~~~~~~~~~~
+
+``bist_fault`` runs the BIST eight times, once for each macro, with one
+fault in that macro, and checks the exact fail mask, a single bit, through
+MBIST_STATUS and through the status word. With its eight full runs of
+20,509 cycles the run took 1.49 s of the 40 s, so every macro gets a run of
+its own and no run carries two faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Fault
+   * - 0
+     - ``rd_out`` bit 127 stuck at 1
+   * - 1
+     - ``rd_out`` bit 0 stuck at 0, which only the inverted writes find
+   * - 2
+     - address decoder: address A5 decoded as 5A, for reads and writes
+   * - 3
+     - ``rd_out`` bit 77 stuck at 1
+   * - 4
+     - ``rd_out`` bits 63 and 64 shorted (read as their AND)
+   * - 5
+     - address decoder: address FF decoded as 00
+   * - 6
+     - ``rd_out`` bits 5 and 6 shorted
+   * - 7
+     - ``rd_out`` bit 64 stuck at 0
 
 The testbench's own macro model (``tb/fakeram_256x128.sv``) overwrites on a
-write, unlike the platform's, which ORs. It injects the faults that the
+write, unlike the platform's, which ORs. It injects the fault that the
 testbench package selects into the macro whose instance path holds
-``g_chan[M]``.
+``g_chan[M]``. With an address fault, word A5 (or FF) is never written, and
+reads of it return word 5A (or 00).
+
+The exit criterion that a BIST run on all SRAMs passes on the final netlist
+is answered by the SVF replay (*Reticulum-SCS integration notes*, section
+SVF replay).
+
+Clock gate check
+~~~~~~~~~~~~~~~~
+
+The testbench defines the clock gate cell ``ICGx1_ASAP7_75t_R`` itself, with
+the cell's function. Sign-off's RTL runs and the four-state loop use it in
+place of the kit's model. An instance whose path holds ``u_score.u_cg``,
+``u_argmin.u_cg17`` or ``u_argmin.u_cg18`` gates a stage of the candidate
+array, which loads 16, 17 or 18 edges after the edge that accepted its
+sample. Such a gate may open only for a sample beat accepted that many edges
+before, in a cycle of core reset, in scan mode, or before the first core
+reset has acted. The testbench counts beats that a BIST run drops as
+accepted, which only widens what is allowed. Every run prints the number of
+gates watched (6) and the openings in idle cycles, and fails on any. The
+netlists of gate simulation hold no gate instances, so the check does not
+run there.
 
 Coverage and mutants
 --------------------
 
-Figures from the whole sign-off run S3 of commit 7ef665c (the tests below
-were added in commit 7138a65):
+Figures from ``signoff run signoff/scs.toml --only
+design,bench,coverage,mutants -j 4`` (sign-off 1.6d) on the RTL of commit
+788d233 with the testbench described here:
 
 .. list-table::
    :header-rows: 1
@@ -105,35 +330,54 @@ were added in commit 7138a65):
      - Result
      - Bar
    * - Lines
-     - 99.7% (371 of 372)
+     - 99.7% (382 of 383)
      - 90%
    * - Branches
      - 99.5% (184 of 185)
      - 90%
    * - Mutants over all modules
-     - 30 of 30 caught
+     - 30 of 30 caught (1 other proved equivalent)
      - 26 of 30
    * - Mutants in control logic
-     - 18 of 20 caught
+     - 19 of 20 caught (3 others proved equivalent, 1 set aside by rule)
      - 14 of 20
 
 Not covered: the ``default`` arm of the BIST controller's state case, which
 is reached only when ``tst_scan_en`` opens the controller's clock gate while
 it is idle.
 
-Surviving mutants, each without a test that could catch it:
+The stage gate of ``scs_score`` with its enable ``en | rst`` stuck open
+changes only clock activity, because the registers behind it are read only
+on valid beats. The clock gate check catches it: ``packets`` fails on it at
+the first idle cycle after reset (mutant 93 of this draw).
 
-* ``scs_score``, the stage gate's enable ``en | rst`` with ``rst`` stuck at 1.
-  The gate then runs in every cycle, which costs power only: the registers
-  behind it are read only on valid beats.
-* ``scs_in``, the reset of one stage of the opcode pipeline lost. The stage
-  before it is cleared by the first reset edge, so the mutated stage holds 0
-  from the second. Only a reset shorter than the specified 4 cycles shows it.
+Surviving mutant, without a test that could catch it:
+
+* ``scs_mbist``, the core reset taken out of the logic of ``pol``, the
+  polarity of the present BIST operation. ``pol`` has no reset of its own.
+  With the mutant, the first reset edge of a run that a core reset ends moves
+  ``pol`` as a step of the run would. ``pol`` reaches only the channels'
+  write pattern and expected word, which are used only while the BIST owns
+  the macros, and the next run's drain sets it to 0 before the BIST owns
+  them again. No port shows the change. The start sweeps end runs by a core
+  reset and start new ones many times, and pass with the mutant.
+
+An earlier draw, on the RTL before commit 14401de rebuilt the reset
+synchronizer's scan bypass, left a survivor that the present draw does not
+hold: ``scs_in`` with the reset of one stage of the
+opcode pipeline lost. The stage before it is cleared by the first reset
+edge, so the mutated stage holds 0 from the second, and only a reset shorter
+than the specified 4 cycles shows it. This was established by simulation.
+A copy of ``scs_in`` with the reset of stage k lost, for k = 1 to 15 in
+turn, passed all twelve runs from a start of zeros, of ones and of random
+values (540 runs). The same copy, with the reset of stage 8 lost, answers a
+status read that a core reset of one cycle must drop, so the fault was in
+place.
 
 Gate simulation, equivalence and four-state check
 -------------------------------------------------
 
-``signoff run --only gatesim`` runs all eight runs on the synthesized and the
+``signoff run --only gatesim`` runs all twelve runs on the synthesized and the
 final netlists, from three random start states and from all ones. ``make
 equiv`` proves the synthesized netlist equal to the RTL with the scan inputs
 held off (mode replace, clocks ``clk`` and ``tst_tck``). A copy with one AND2
@@ -162,8 +406,11 @@ What is not verified here
 * The real SRAM's read data during a write and its timing: the macro has a
   typical-only abstract view, and every figure that rests on it is an
   estimate.
-* Resets in every cycle of a transfer between the clocks: the testbench
-  places a core reset at one point of a status read (SR4) and TAP resets at
-  several points of traffic, not in every cycle.
+* Resets at other phases of the two clocks: the sweeps place the resets in
+  every cycle of each transfer at the testbench's phase of ``clk`` and TCK,
+  and a test reset alone once in each TCK cycle of the status transfer.
+  Metastability is not modelled. Where a ``clk`` edge falls exactly on a TCK
+  edge either order is accepted, and elsewhere the synchronizers act as the
+  interface specification states.
 * Scan capture patterns (ATPG): the flush proves the chains shift, not the
   fault coverage of capture.
