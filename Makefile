@@ -255,7 +255,7 @@ slvt-check:
 # Whole sign-off from a clean build: the own checks and the views run first,
 # each failure is kept, and the sign-off command runs in any case
 signoff: final
-	$(MAKE) -k checks views views-check tdo; echo $$? > $(BUILD)/checks.status
+	$(MAKE) -k checks views views-check tdo picture; echo $$? > $(BUILD)/checks.status
 	$(SIGNOFF)
 	test "$$(cat $(BUILD)/checks.status)" = 0
 

@@ -1,17 +1,17 @@
 name,figure,value
 scs,bench_latency_cycles,20
 scs,bench_samples_per_cycle,2
-scs,cell_area_um2,7847.58
+scs,cell_area_um2,7838.18
 scs,core_area_um2,33484.2
 scs,die_area_um2,35106.2
-scs,excepted_endpoints,1816
-scs,exceptions,30
-scs,hold_slack_ns,0.015667
+scs,excepted_endpoints,288
+scs,exceptions,27
+scs,hold_slack_ns,0.014768
 scs,max_delays_ns,15.8889
 scs,period_ns,0.88889
-scs,power_mw,78.9643
+scs,power_mw,78.8628
 scs,setup_slack_ns,0
 scs,synth_cells,41937
 scs,throughput_gsps,2.25
-scs,timed_endpoints,109514
-scs,wire_length_um,531240
+scs,timed_endpoints,109569
+scs,wire_length_um,512108

@@ -2,8 +2,10 @@ Whole sign-off runs
 ===================
 
 Each run is ``make signoff`` on a clean clone of the named commit, with
-``build/`` linked to an empty folder and 8 (S1) or 6 (S2 and later) layout
-threads. It runs the flow to GDS, the project's own checks and the views,
+``build/`` linked to an empty folder. The layout stages ran on 8 threads in
+S1, S3 and S4 and on 6 in S2, with placement fixed at 4 threads in each of
+these. From S5 on, every layout stage runs on the one pinned count of 8
+(``tools/tools.mk``). It runs the flow to GDS, the project's own checks and the views,
 then ``signoff run signoff/scs.toml``. Worst paths come from
 ``scripts/report_worst.py`` on the run's sign-off folder.
 
