@@ -81,7 +81,7 @@ First round
      - Chains start and end on rising-edge flip-flops; the falling-edge group
        in the middle behind a lockup; its scan enable through a ``DLLx1``.
      - Shift-mode timing of scan pins; chain flush; chain checker.
-     - fixed: shift setup and hold pass in sign-off; chain check and flush pass on the final layout (whole run S3, commit 7ef665c)
+     - fixed: shift setup and hold pass in sign-off; chain check and flush pass on the final layout (whole runs S3 and S5)
    * - DR9
      - A literal 10 ns TDO output delay leaves a falling-edge TDO nothing.
      - medium
@@ -89,7 +89,8 @@ First round
        edge; the README gives the block's TCK-to-TDO delay.
      - Bench assertion that TDO changes only after a falling TCK edge (run
        ``tap``); func timing report of ``tst_tdo``.
-     - fixed: bench ``tap`` assertion; TCK-to-TDO 200 to 237 ps at SS, 101 to 117 ps at FF
+     - fixed: bench ``tap`` assertion; TCK-to-TDO 202.7 to 240.9 ps at SS,
+       102.4 to 119.1 ps at FF (``make tdo``, whole run S5)
    * - DR10
      - The power estimate behind the grid plan was about 25% low.
      - medium
@@ -97,7 +98,8 @@ First round
        macro.
      - Sign-off power and IR on the first full layout with bump sources;
        each macro's power from ``power/instances.tsv``.
-     - fixed: each macro 5.18 to 5.19 mW from power/instances.tsv; static drop 1.25% (VDD), 1.16% (VSS) against 2.4%
+     - fixed: each macro 5.17 to 5.18 mW from power/instances.tsv; static
+       drop 1.30% (VDD), 1.12% (VSS) against 2.4% (whole run S5)
 
 Second round
 ------------
@@ -121,8 +123,10 @@ Second round
        and cleared by a TAP reset; the core starts only on its synchronized
        rising edge. The synchronizer and edge history have no reset.
      - Bench BIST run: one BIST, maps loaded, samples streaming, then
-       ``tst_trst_n`` alone; no start, traffic and maps intact.
-     - fixed: bench ``bist``
+       ``tst_trst_n`` alone; no start, traffic and maps intact. Bench
+       ``reset_alone``: ``tst_trst_n`` alone in every cycle of the start
+       transfer starts no run that Update-IR had not made current.
+     - fixed: bench ``bist``, ``reset_alone``
    * - SR2
      - March C- with solid backgrounds never sees a short between two bits of
        a word or of ``rd_out``, and scan does not observe ``rd_out``.
@@ -151,8 +155,10 @@ Second round
      - The fail flags have no core reset and are cleared only by a BIST
        start; the status register masks them with the synchronized done.
      - Bench BIST run: stuck-at fault in macro 3, then ``rst_n`` alone just
-       before Capture-DR of MBIST_STATUS.
-     - fixed: bench ``bist_fault``
+       before Capture-DR of MBIST_STATUS. Benches ``reset_alone`` and
+       ``reset_both``: the resets in every cycle of the status transfer give
+       the true flags or not-done.
+     - fixed: bench ``bist_fault``, ``reset_alone``, ``reset_both``
 
 Findings of the design work
 ---------------------------

@@ -13,14 +13,15 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the final layout into ``build/views/``
-(``VIEWS_DIR`` names another folder). It runs after ``make final`` and takes
-about a minute. Each corner's timing models are written in sessions of their
-own, with only that corner's Liberty loaded.
+(``VIEWS_DIR`` names another folder). It runs after ``make final``. Each
+corner's timing models are written in sessions of their own, with only that
+corner's Liberty loaded.
 
-The figures of this section, of section Test access port and of section Scan
-test come from release build 4, a routed database with a die of 220.752 x
-159.030 um. Each table names the output lines of ``make views`` or ``make
-views-check`` that print its figures.
+The figures of this section, of section Test access port, of section Test
+access port timing and of section Scan test come from whole run S5 (commit
+3515ffa): ``make signoff`` on a clean clone, with a die of 220.752 x 159.030
+um. Each table names the output lines that print its figures. Where a figure
+comes from another run, the text names that run.
 
 .. list-table:: Files of the views folder
    :header-rows: 1
@@ -138,22 +139,22 @@ The models carry the block's clock insertion delay from the ``clk`` pin to
 its registers, as clock tree path tables on ``clk``. At 0 ps input slew on
 ``clk`` (rising edge) they give:
 
-.. list-table:: Clock insertion delay in the models, release build 4,
-   lines ``check_views: CORNER MODE clk insertion in the model``
+.. list-table:: Clock insertion delay in the models, whole run S5 (commit
+   3515ffa), lines ``check_views: CORNER MODE clk insertion in the model``
    :header-rows: 1
 
    * - Corner
      - Min, ps
      - Max, ps
    * - SS
-     - 205.3
-     - 265.6
+     - 222.4
+     - 264.3
    * - TT
-     - 155.2
-     - 204.8
+     - 167.4
+     - 203.8
    * - FF
-     - 126.5
-     - 171.3
+     - 135.7
+     - 169.7
 
 The functional and the shift model give the same figures. The hold arcs of
 the inputs include this delay. The chip must therefore clock the registers
@@ -165,22 +166,22 @@ top by this rule. With an ideal chip clock instead, hold into the block
 fails:
 
 .. list-table:: Hold into the block with an ideal top clock, not judged,
-   release build 4, lines ``check_views: CORNER MODE into_block hold slack
-   with an ideal top clock``
+   whole run S5 (commit 3515ffa), lines ``check_views: CORNER MODE
+   into_block hold slack with an ideal top clock``
    :header-rows: 1
 
    * - Corner
      - ``s_valid``, functional model, ps
      - ``tst_si[0]``, shift model, ps
    * - SS
-     - -11.3
-     - 14.7
-   * - TT
+     - -20.6
      - -36.9
-     - -17.4
+   * - TT
+     - -44.2
+     - -59.9
    * - FF
-     - -51.1
-     - -44.3
+     - -60.5
+     - -73.5
 
 For flat timing at the chip, read ``scs.v`` and each corner's SPEF with
 ``read_spef -path`` for the instance. The SDC views name an internal
@@ -268,8 +269,9 @@ moved figures by up to 0.9 ps, hence the 2.0 ps tolerance.
      - min and max clock tree path
 
 .. list-table:: Model against flat timing, largest difference of each kind,
-   release build 4, lines ``check_views: CORNER MODE KIND largest
-   difference``
+   whole run S5 (commit 3515ffa), lines ``check_views: CORNER MODE KIND
+   largest difference`` (KIND ``input max``, ``input min``, ``output max``,
+   ``output min``)
    :header-rows: 1
 
    * - Model
@@ -281,39 +283,41 @@ moved figures by up to 0.9 ps, hence the 2.0 ps tolerance.
      - +0.1
      - +0.1
      - +0.9
-     - -0.2
+     - -0.4
    * - ``scs_TT``
      - +0.1
      - -0.1
-     - +0.3
-     - -0.1
+     - +0.4
+     - -0.2
    * - ``scs_FF``
-     - +0.1
      - -0.1
+     - +0.1
      - +0.5
      - -0.1
    * - ``scs_shift_SS``
      - -0.1
      - +0.1
      - +0.9
-     - -0.2
+     - -0.4
    * - ``scs_shift_TT``
      - -0.1
-     - +0.1
-     - +0.3
      - -0.1
+     - +0.4
+     - -0.2
    * - ``scs_shift_FF``
      - -0.1
-     - -0.1
+     - +0.1
      - +0.5
      - -0.1
 
 A positive difference means that the model is later than the flat timing.
-The output late difference lies on ``o_phase_b[5]``, ``o_phase_a[21]`` or
-``tst_so[7]``, and the output early one on ``tst_tdo``.
+The output late difference lies on ``o_phase_a[14]`` (SS), ``o_phase_a[8]``
+(TT) or ``o_level_a[0]`` (FF), in both modes. The output early one lies on
+``o_level_a[2]`` (SS), ``o_level_b[3]`` (TT) or ``tst_tdo`` (FF).
 
-.. list-table:: Register paths under the check's top, release build 4,
-   lines ``check_views: CORNER MODE into_block`` and ``from_block``
+.. list-table:: Register paths under the check's top, whole run S5 (commit
+   3515ffa), lines ``check_views: CORNER MODE into_block`` and
+   ``from_block``
    :header-rows: 1
 
    * - Model
@@ -322,43 +326,45 @@ The output late difference lies on ``o_phase_b[5]``, ``o_phase_a[21]`` or
      - Out of the block, setup slack, ps
      - Out of the block, hold slack, ps
    * - ``scs_SS``
-     - 412.5
-     - 194.0
-     - 599.7
-     - 87.9
+     - 450.7
+     - 201.8
+     - 660.8
+     - 59.0
    * - ``scs_TT``
-     - 558.6
-     - 118.3
-     - 688.8
-     - 44.1
+     - 584.5
+     - 123.2
+     - 721.5
+     - 31.1
    * - ``scs_FF``
-     - 639.6
-     - 75.3
-     - 739.0
-     - 15.0
+     - 656.3
+     - 75.2
+     - 755.4
+     - 12.3
    * - ``scs_shift_SS``
-     - 9551.0
-     - 220.0
-     - 9718.0
-     - 89.8
+     - 9630.3
+     - 185.5
+     - 9738.8
+     - 88.4
    * - ``scs_shift_TT``
-     - 9697.6
-     - 137.8
-     - 9791.7
-     - 52.7
+     - 9747.3
+     - 107.4
+     - 9805.2
+     - 52.4
    * - ``scs_shift_FF``
-     - 9774.7
-     - 82.1
-     - 9830.6
-     - 30.3
+     - 9810.0
+     - 62.2
+     - 9840.9
+     - 30.9
 
-The abstract session of release build 4 found the abstract at 220.752 x
-159.030 um, equal to the die, all 1,150 reserved M7 tracks open and 182
-signal pins, equal to the netlist's ports (lines ``check_views: abstract``).
-The target takes about two minutes, most of it to build the replay's bench.
+The abstract session of whole run S5 (commit 3515ffa) found the abstract at
+220.752 x 159.030 um, equal to the die, all 1,150 reserved M7 tracks open
+and 182 signal pins, equal to the netlist's ports (lines ``check_views:
+abstract``). Building the replay's bench took 130 s of the target in whole
+run S5 (line ``svf_replay: bench built in``).
 
-The check was seen to fail on bad copies of the views of release build 4,
-each a copy of the views folder with one file changed:
+The bad copies below were made of the views of release build 4, an older
+routed database. Whole run S5 made none. The check failed on each, a copy
+of the views folder with one file changed:
 
 .. list-table:: Bad copies
    :header-rows: 1
@@ -786,24 +792,28 @@ The replay runs the whole BIST on all eight SRAMs of the final netlist and
 reads done 1 and no fail bit, so it answers the exit criterion that a BIST
 run on all SRAMs passes on the final netlist.
 
-.. list-table:: SVF replay on the final netlist of release build 4, lines
-   ``svf_replay:``
+.. list-table:: SVF replay on the final netlist of whole run S5 (commit
+   3515ffa), lines ``svf_replay:``
    :header-rows: 1
 
    * - Item
      - Value
    * - TCK cycles, ``clk`` cycles in RUNTEST
      - 505, 20,512
+   * - ``clk`` cycles in all, with the bench's 12 reset cycles before the
+       SVF
+     - 20,524
    * - TDO bits compared, errors
      - 295, 0
    * - Simulated time
      - 28.375 us
    * - Bench build, replay
-     - 110 to 169 s, 0.4 to 1.2 s
+     - 130 s, 0.9 s
    * - Random start states (seeds) passed
-     - 1, 2, 3, 4
+     - 1, the default; whole run S5 ran no other
 
-The replay was seen to fail as follows:
+The replays below were run on release build 4, an older routed database.
+Whole run S5 ran none of them. Each failed as follows:
 
 .. list-table:: Replays that must fail
    :header-rows: 1
@@ -846,7 +856,8 @@ propagated ``tst_tck`` tree, a BUFx2 driving ``tst_tck``, 4 fF on each output
 and the specification's 5% OCV (max paths late, min paths early), one corner
 per session.
 
-.. list-table:: TCK-to-TDO delay
+.. list-table:: TCK-to-TDO delay, whole run S5 (commit 3515ffa), lines
+   ``report_tdo: CORNER PIN min delay`` and ``max delay``
    :header-rows: 1
    :widths: 25 15 15 15 15
 
@@ -856,19 +867,20 @@ per session.
      - ``tst_tdo_en`` min, ps
      - ``tst_tdo_en`` max, ps
    * - SS, 0.63 V, 100 C
-     - 200.3
-     - 237.2
-     - 205.2
-     - 244.1
+     - 202.7
+     - 240.9
+     - 203.2
+     - 240.8
    * - FF, 0.77 V, 0 C
-     - 100.8
-     - 117.2
-     - 102.8
-     - 119.7
+     - 102.4
+     - 119.1
+     - 102.4
+     - 119.1
 
-Of the SS maximum on ``tst_tdo``, 90 ps is the ``tst_tck`` input and tree,
-85 ps the flip-flop's clock-to-output and 62 ps the inverter and the port
-buffer.
+Of the SS maximum on ``tst_tdo``, 87 ps is the ``tst_tck`` input and tree,
+87 ps the flip-flop's clock-to-output and 67 ps the inverter and the port
+buffer (whole run S5, the path printed before line ``report_tdo: SS tst_tdo
+max delay``).
 
 If you retime TDO in the chip, the budget above holds and the block uses at
 most 0.25 ns of it. If you chain the block's TDO directly into the next
@@ -913,45 +925,54 @@ The scan flip-flops have only an inverted output, so the data inverts at
 every flip-flop: each holds the complement of the one before it. A bit that
 enters a chain leaves it inverted once for each flip-flop of the chain.
 
-A ``DLLx1`` lockup latch on ``clk``, transparent while ``clk`` is low, sits
-wherever a chain changes clock-tree branch or clock edge. At a change of
-branch it adds no shift cycle. Each chain also passes 69 flip-flops on the
+A lockup latch on ``clk``, transparent while ``clk`` is low, sits wherever a
+chain changes clock-tree branch or clock edge. Stitching inserts ``DLLx1``.
+In the final netlist of whole run S5, 83 are ``DLLx1``, 9 ``DLLx2`` and 1
+``DLLx3`` (instances ``scan_lockup_*`` of ``build/pnr/final.v``). At a change
+of branch it adds no shift cycle. Each chain also passes 69 flip-flops on the
 falling edge of ``clk`` (the SRAM input relaunch registers). The latch at the
 entry of that group adds one cycle, so the group counts one cycle a
 flip-flop.
 
-.. list-table:: Chains of release build 4, lines ``write_chain_order: chain``
-   of ``make views``
+.. list-table:: Chains of whole run S5 (commit 3515ffa), lines
+   ``write_chain_order: chain N`` of ``make views`` and ``check_scan: chain
+   N`` of ``make scan-check``
    :header-rows: 1
 
    * - Chains
      - Flip-flops
      - Shift cycles
      - Lockup latches
-   * - 0 to 6, 10 to 13
+   * - 0 to 6, 10, 11
      - 701
      - 701
      - 3
-   * - 7, 8
+   * - 7, 12
      - 701
      - 701
      - 7
+   * - 8
+     - 701
+     - 701
+     - 9
    * - 9
      - 701
      - 701
-     - 24
-   * - 14
+     - 25
+   * - 13, 14
      - 701
      - 701
-     - 4
+     - 6
    * - 15
      - 700
      - 700
-     - 4
+     - 6
 
-The chains hold 11,215 flip-flops and 79 lockup latches. Their lengths differ
-by one cycle. Chain 9 crosses the most clock-gate branches, since it takes
-the middle gap between the lanes.
+The chains hold 11,215 flip-flops and 93 lockup latches (lines
+``check_scan: 11215 registers on clk`` and ``check_scan: lengths 700 to 701
+shift cycles, 93 lockups in the chains``). Their lengths differ by one
+cycle. Chain 9 crosses the most clock-tree branches, since it takes the
+middle gap between the lanes.
 
 Chain order
 ~~~~~~~~~~~
@@ -967,12 +988,15 @@ each element's region from the final DEF and compares the chains position by
 position with the stitch stage's file. The script fails, and writes no file,
 if an instance, an edge or a lockup's branch differs, if a chain does not
 reach its own ``tst_so``, or if a chain's length differs. A flip-flop that
-placement moved into another region after stitching is only counted: 31 in
-release build 4, each from a lane region across its edge into the pair or
-middle region above (line ``write_chain_order: ... placed in another
-region``). A copy of the
-stitch stage's file with two instances of chain 4 swapped made the script
-fail (``write_chain_order: FAIL chain 4: netlist has 100 ...``).
+placement moved into another region after stitching is only counted: 21 in
+whole run S5 (commit 3515ffa), line ``write_chain_order: ... placed in
+another region since the stitch stage``. Of these, 17 moved from a lane
+region into a pair region or the middle region, 2 from lane 0 into lane 1
+and 2 from the middle region into pair 2 (``build/pnr/scan_chains.txt``
+against ``build/views/scs_scan_chains.txt``). In release build 4, an older
+routed database, a copy of the stitch stage's file with two instances of
+chain 4 swapped made the script fail (``write_chain_order: FAIL chain 4:
+netlist has 100 ...``). Whole run S5 made no such copy.
 
 One line describes one element of a chain, from ``tst_si`` to ``tst_so``:
 

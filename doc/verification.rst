@@ -387,6 +387,50 @@ of the synthesized netlist and fails if ``o_valid``, ``r_valid``,
 ``tst_tdo``, ``tst_tdo_en`` or any ``tst_so`` is unknown after reset; without
 its resets it fails.
 
+``make equiv-stitch`` proves the netlist of the stitched placement
+(``5_stitch.v``), the last netlist of the CI flow, equal to the RTL with the
+same reference and scan held off. In the checker's copy the four
+scan-enable lockup latches become buffers, because the checker cannot pair a
+latch that has no partner in the RTL: with ``tst_scan_en`` held at 0 each is
+transparent while ``clk`` is low and holds 0 from the first low phase on.
+The 79 to 93 chain lockups stay in the copy and are unread with scan off. On
+the stitched layout of commit f64a093 the proof passed in 8 s, and a copy
+with one CORDIC NOR2 made an OR2 was found not equivalent (exit 1, 29 s). In
+whole run S5 both proofs passed, in 7 s and 8 s. Sign-off's ``equiv`` and
+``rtl`` checks prove the final netlist.
+
+Floorplan and M7
+----------------
+
+The floorplan stage holds the outline of the RTL freeze and stops when a
+netlist's starting utilization leaves 52% +/- 1 point. A copy of the
+synthesized netlist with every INVx1 made an INVx13 (8,587.6 um2 of cells)
+stopped it at 59.20%. ``scripts/check_m7.py`` takes the die from the DEF's
+DIEAREA, so that all 1,150 reserved tracks are checked, and refuses a GDS
+given without a DEF or LEF for the die.
+
+Hand-off views
+--------------
+
+``make views-check`` reads the views back and fails on any fault. The
+abstract must match the die of the final DEF, keep every reserved M7 track
+open (1,150 for a die 220.752 um wide) and carry every port of the netlist.
+For each mode (functional, shift) and corner, the final database is timed
+flat and the model under a small top, whose two flip-flops take the model's
+clock insertion range as latency. Every required arc must be present, both
+register paths must meet setup and hold, and every compared port must agree
+with the flat timing within 2.0 ps. ``make svf-replay`` applies the
+generated SVF sequence to the final netlist with the kit's cell models, the
+whole memory BIST run included; it answers the exit criterion that a BIST
+run on all SRAMs passes on the final netlist (whole run S5: 295 TDO bits
+compared, 0 errors). The check was seen to fail on views of the layout of
+commit f64a093: on an abstract with one M7 rectangle on a reserved track, on
+models with one arc removed, a hold arc raised by 300 ps and an output table
+moved by 5 ps, and the replay on a netlist with one IDCODE bit forced, on an
+SRAM read bit stuck at 1 and on a BIST wait one cycle short. The chain order
+in the views is traced in the final netlist and compared with the stitch
+stage's file. A copy of that file with two instances swapped made it fail.
+
 Scan
 ----
 
