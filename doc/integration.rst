@@ -362,7 +362,7 @@ and 182 signal pins, equal to the netlist's ports (lines ``check_views:
 abstract``). Building the replay's bench took 130 s of the target in whole
 run S5 (line ``svf_replay: bench built in``).
 
-The bad copies below were made of the views of release build 4, an older
+The bad copies below were made of the views of the build of whole run S4 (commit f64a093), an older
 routed database. Whole run S5 made none. The check failed on each, a copy
 of the views folder with one file changed:
 
@@ -812,7 +812,7 @@ run on all SRAMs passes on the final netlist.
    * - Random start states (seeds) passed
      - 1, the default; whole run S5 ran no other
 
-The replays below were run on release build 4, an older routed database.
+The replays below were run on the build of whole run S4 (commit f64a093), an older routed database.
 Whole run S5 ran none of them. Each failed as follows:
 
 .. list-table:: Replays that must fail
@@ -993,7 +993,7 @@ whole run S5 (commit 3515ffa), line ``write_chain_order: ... placed in
 another region since the stitch stage``. Of these, 17 moved from a lane
 region into a pair region or the middle region, 2 from lane 0 into lane 1
 and 2 from the middle region into pair 2 (``build/pnr/scan_chains.txt``
-against ``build/views/scs_scan_chains.txt``). In release build 4, an older
+against ``build/views/scs_scan_chains.txt``). In the build of whole run S4 (commit f64a093), an older
 routed database, a copy of the stitch stage's file with two instances of
 chain 4 swapped made the script fail (``write_chain_order: FAIL chain 4:
 netlist has 100 ...``). Whole run S5 made no such copy.

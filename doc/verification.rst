@@ -393,7 +393,7 @@ same reference and scan held off. In the checker's copy the four
 scan-enable lockup latches become buffers, because the checker cannot pair a
 latch that has no partner in the RTL: with ``tst_scan_en`` held at 0 each is
 transparent while ``clk`` is low and holds 0 from the first low phase on.
-The 79 to 93 chain lockups stay in the copy and are unread with scan off. On
+The chain lockups (79 in run S4, 93 in run S5) stay in the copy and are unread with scan off. On
 the stitched layout of commit f64a093 the proof passed in 8 s, and a copy
 with one CORDIC NOR2 made an OR2 was found not equivalent (exit 1, 29 s). In
 whole run S5 both proofs passed, in 7 s and 8 s. Sign-off's ``equiv`` and
