@@ -177,8 +177,11 @@ Whole sign-off runs
 -------------------
 
 Each is ``make signoff`` on a clean clone; the record of these runs is
-``signoff.rst``. WNS is the worst flip-flop setup at SS over all modes (lockup
-latches that borrow time show 0 and pass), hold the worst at any corner.
+``signoff.rst``. WNS is the worst flip-flop setup at SS over all modes, hold
+the worst flip-flop hold at any corner. Lockup latches are counted apart
+(``scripts/report_worst.py``): their setup slack is 0 in every run, since
+each borrows time and passes, and the latch hold column gives their worst
+hold at any corner.
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +192,7 @@ latches that borrow time show 0 and pass), hold the worst at any corner.
      - WNS (ps)
      - TNS (ps)
      - Hold (ps)
+     - Latch hold (ps)
      - Overflow
      - DRC
      - Cells
@@ -200,6 +204,7 @@ latches that borrow time show 0 and pass), hold the worst at any corner.
      - +18.6
      - 0
      - +9.7
+     - +24.6
      - 0
      - 0
      - 49,556
@@ -211,6 +216,7 @@ latches that borrow time show 0 and pass), hold the worst at any corner.
      - +40.5
      - 0
      - +16.1
+     - +22.3
      - 0
      - 0
      - 49,694
@@ -222,6 +228,7 @@ latches that borrow time show 0 and pass), hold the worst at any corner.
      - +47.8
      - 0
      - +15.7
+     - +21.2
      - 0
      - 0
      - 50,279
@@ -233,8 +240,33 @@ latches that borrow time show 0 and pass), hold the worst at any corner.
      - +47.8
      - 0
      - +15.7
+     - +21.2
      - 0
      - 0
      - 50,279
      - 7,847.6
      - PASS, lock and record included
+   * - S5
+     - 3515ffa
+     - sign-off
+     - +33.9
+     - 0
+     - +14.8
+     - +19.9
+     - 0
+     - 0
+     - 50,113
+     - 7,838.2
+     - PASS, lock, outline goal and record included
+   * - S6
+     - 3515ffa
+     - sign-off ``--release`` on the build of S5
+     - +33.9
+     - 0
+     - +14.8
+     - +19.9
+     - 0
+     - 0
+     - 50,113
+     - 7,838.2
+     - PASS at the release bars, nothing open

@@ -130,3 +130,128 @@ beside it and the layout threads at their pinned default of 8. Verdict:
 applicable: frozen, antenna, rebuilt, levels, faults). The layout repeated
 S3: skew 42.3 / 37.2 / 36.8 ps, and every recorded figure stayed within 2% of
 ``runs/signoff.csv``. All own checks passed.
+
+S5: commit 3515ffa, the fixed outline
+-------------------------------------
+
+``make signoff`` on a clean clone of commit 3515ffa, with the locked limits
+beside it (``rsync`` of the lock, which now holds the outline goal
+``die_area_um2`` of 35,100 to 35,110 um2). Every layout stage ran on the one
+pinned count of 8 threads.
+
+Cause. The floorplan stage sized the core from the synthesized cell area on
+every run, so a new synthesis or an ECO could move the die, the pins, the
+macro row and the bumps. The documents gave three different die sizes. In
+scan mode ``rst_n`` was bounded by a 5 ns max-delay with no hold check,
+although the reset bypass drives every synchronous reset and clock-gate
+enable. The ECO stage decided on flip-flop slack alone.
+
+Fix. The outline of the RTL freeze (core 216.432 x 154.710 um, die 220.752 x
+159.030 um) is now a constant of the floorplan stage, which stops if the
+netlist's starting utilization leaves 52% +/- 1 point. ``rst_n`` is a scan
+input on ``clk`` in shift, with its hold check, and held at 1 in capture.
+The bump feed points follow the fixed die. The ECO stops on the worst slack
+over every endpoint, lockup latches included. Placement now runs on 8
+threads like the other stages, so the layout differs from S4's.
+
+Verdict: **SIGNOFF PASS** (29 checks passed, lock, goals and record among
+them; not applicable: frozen, antenna, rebuilt, levels, faults), and every
+own check passed (``build/checks.status`` 0). ``make signoff`` took 49 min
+43 s; the longest check was gate simulation (2,190 s), which now runs the
+reset sweeps on both netlists. The report's last line:
+
+.. code-block:: text
+
+   SIGNOFF PASS scs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - S4 (f64a093)
+     - S5 (3515ffa)
+   * - Die
+     - 220.752 x 159.030 um, sized by the stage
+     - 220.752 x 159.030 um, fixed
+   * - Placed cells
+     - 50,279
+     - 50,113
+   * - Worst flip-flop setup, SS
+     - +47.8 ps
+     - +33.9 ps
+   * - Worst flip-flop hold, FF
+     - +15.7 ps
+     - +14.8 ps
+   * - Worst latch hold, FF
+     - +21.2 ps
+     - +19.9 ps
+   * - Lockup latches in the chains
+     - 79
+     - 93
+   * - Skew SS / TT / FF
+     - 42.3 / 37.2 / 36.8 ps
+     - 27.8 / 22.8 / 25.2 ps
+   * - Wire length
+     - 531,240 um
+     - 512,108 um
+   * - Power (TT)
+     - 78.96 mW
+     - 78.86 mW
+   * - Static drop, worst net
+     - 1.33%
+     - 1.30% (VDD), bumps centred on the fixed die
+   * - Exceptions, excepted endpoints
+     - 30, 1,816
+     - 27, 288
+
+The lower setup margin comes from the new placement on 8 threads: the worst
+path is again inside the CORDIC (iteration 10 to 11 of lane 1). Worst slack
+by mode and corner, from ``scripts/report_worst.py build/signoff/scs
+--table``; latch setup is 0 wherever a lockup borrows time, which passes:
+
+.. code-block:: text
+
+   mode     corner flop setup  flop hold latches latch setup latch hold  (ps)
+   capture  FF          243.8       14.8      93         0.0       19.9
+   capture  SS           33.9       42.7      93         0.0       50.1
+   capture  TT          195.7       27.5      93         0.0       31.6
+   func     FF          263.8       14.8      91         0.0       19.9
+   func     SS           33.9       42.7      91         0.0       50.1
+   func     TT          208.4       27.5      91         0.0       31.6
+   mbist    FF          263.8       14.8      93         0.0       19.9
+   mbist    SS           33.9       42.7      93         0.0       50.1
+   mbist    TT          208.4       27.5      93         0.0       31.6
+   shift    FF         4459.5       14.8      97         0.0       19.9
+   shift    SS         3996.2       42.7      97         0.0       50.1
+   shift    TT         4291.4       27.5      97         0.0       31.6
+
+Worst paths:
+
+.. code-block:: text
+
+   func SS   flop setup  33.9 ps  g_lane[1].u_cordic.g_iter[10].z_stage[0]$_DFF_P_/QN -> g_lane[1].u_cordic.g_iter[11].z_stage[14]$_DFF_P_/D
+   func FF   flop hold   14.8 ps  g_lane[0].u_argmin.g_offs[5].g_candidate.offs17_q[1]$_DFF_P_/QN -> g_lane[0].u_argmin.g_offs[5].g_candidate.offs18_q[1]$_DFF_P_/D
+   func FF   latch hold  19.9 ps  u_maps.g_chan[1].g_word[3].wd_word[6]$_DFF_P_/QN -> scan_lockup_0_392/D
+
+Own checks, all passed: skew 27.8 / 22.8 / 25.2 ps at SS / TT / FF, 16
+chains of 700 to 701 shift cycles with 93 lockups and a flush of every
+chain on the final netlist, utilization 51.96% at the floorplan, SLVT 0.5%
+(237 of 50,113 cells), the M7 check (1,150 tracks), equivalence of the
+synthesized and the stitched netlists (8 s each), the four-state check, the
+views check in both modes at every corner, the chain order, and the SVF
+replay of the whole BIST on the final netlist. ``make tdo`` gave 202.7 to
+240.9 ps at SS and 102.4 to 119.1 ps at FF.
+
+S6: release bars on the build of S5
+-----------------------------------
+
+``signoff run signoff/scs.toml --release --out build/signoff-release`` in the
+same clone, on the build that S5 made, with ``signoff/pending`` empty.
+Verdict: **SIGNOFF PASS** with the release bars (``"release": true`` in its
+report.json, nothing open, nothing left unrun), 29 checks passed, not
+applicable: frozen, antenna, rebuilt, levels, faults. It took 35 min 33 s,
+alongside the end of S5. The figures equal S5's. The report's last line:
+
+.. code-block:: text
+
+   SIGNOFF PASS scs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
