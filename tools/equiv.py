@@ -117,7 +117,7 @@ def main():
     parser = argparse.ArgumentParser(description="Prove a netlist of the flow equal to the RTL")
     parser.add_argument("--out", type=Path, default=Path("build/equiv"))
     parser.add_argument("--netlist", type=Path, default=Path("build/synth/scs.v"),
-                        help="the netlist of make synth, which the rebuilt one must match")
+                        help="the netlist of make synth, which the layout is built from and which is proved")
     parser.add_argument("--candidate", type=Path,
                         help="a stitched netlist to prove in place of the synthesized one")
     parser.add_argument("--reuse", type=Path, default=Path("build/equiv"),
@@ -138,6 +138,11 @@ def main():
         shutil.rmtree(work)
     inputs.mkdir(parents=True)
 
+    # Refuse a missing netlist before the long steps
+    if not args.netlist.is_file():
+        print(f"equiv: {args.netlist} not built; run make synth first")
+        return 5
+
     # Synthesize again with the inner stages and write the reference
     env = dict(os.environ, SYNTH_THREADS=str(args.threads))
     command = ["gatesyn", str(TOOLS / "equiv.tcl"), str(inputs), args.sdc] + args.rtl
@@ -148,12 +153,18 @@ def main():
         print(f"equiv: synthesis failed ({code}), see {work / 'synth.log'}")
         return 5
 
-    # The proof holds for make synth's netlist only if the two are the same
-    if args.netlist.exists():
-        same = (inputs / "scs.v").read_bytes() == args.netlist.read_bytes()
-        print(f"equiv: netlist {'matches' if same else 'differs from'} {args.netlist}")
+    # Prove the layout's own netlist, not the rebuilt one. The stages only
+    # guide the search and the certificate is checked without them, so stages
+    # of another build can end in no answer but never in a false pass.
+    rebuilt = inputs / "rebuilt.v"
+    (inputs / "scs.v").rename(rebuilt)
+    shutil.copyfile(args.netlist, inputs / "scs.v")
+    same = rebuilt.read_bytes() == (inputs / "scs.v").read_bytes()
+    if same:
+        print(f"equiv: proving {args.netlist}, the same as the rebuilt netlist")
     else:
-        print(f"equiv: {args.netlist} not built, proving the rebuilt netlist alone")
+        print(f"equiv: proving {args.netlist}, which differs from the rebuilt netlist"
+              " (RTL or synthesis script changed since, or the netlist edited)")
 
     return run_checker(args, work, inputs)
 
