@@ -201,6 +201,18 @@ tdo:
 	TDO_CORNER=SS $(PNR) scripts/report_tdo.tcl
 	TDO_CORNER=FF $(PNR) scripts/report_tdo.tcl
 
+# Setup and hold slack at the SRAM pins by mode, one session a corner
+# SRAM_DB names another final database, such as an ECO's.
+.PHONY: sram-pins
+SRAM_DB ?= $(RESULTS_DIR)/final.odb
+sram-pins:
+	for corner in SS TT FF; do \
+	  SRAM_CORNER=$$corner SRAM_DB=$(SRAM_DB) $(PNR) scripts/report_sram_pins.tcl > $(dir $(SRAM_DB))sram_pins_$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep '^report_sram_pins:' $(dir $(SRAM_DB))sram_pins_$$corner.log; \
+	  test $$status = 0 || exit 1; \
+	done
+
 # Scan chain structure and a flush of every chain, on the stitched layout
 # SCAN_STAGE=final judges the final layout and netlist
 SCAN_STAGE ?= 5_stitch
@@ -255,7 +267,7 @@ slvt-check:
 # Whole sign-off from a clean build: the own checks and the views run first,
 # each failure is kept, and the sign-off command runs in any case
 signoff: final
-	$(MAKE) -k checks views views-check tdo picture; echo $$? > $(BUILD)/checks.status
+	$(MAKE) -k checks views views-check tdo sram-pins picture; echo $$? > $(BUILD)/checks.status
 	$(SIGNOFF)
 	test "$$(cat $(BUILD)/checks.status)" = 0
 

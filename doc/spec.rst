@@ -252,6 +252,43 @@ Crossings, all through the test access port:
      - 0
      - owns the memories; owner select live
 
+Timing margins
+~~~~~~~~~~~~~~
+
+Every mode is timed with 27 ps of setup and 8 ps of hold uncertainty on both
+clocks and a 5% derate, early and late, on every cell and net delay.
+
+The SRAM macro has one timing view, at the typical corner, which serves SS and
+FF alike. Its arcs therefore take twice the cell margin, 10%, split as the
+specification's 5% of on-chip variation and 5% for a view that was not
+characterized at the corner where it is used. The margin applies to what the
+macro gives and to what it asks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Typical view
+     - Derate
+     - Timed as
+   * - ``clk`` to ``rd_out``
+     - 218 ps
+     - 0.90 early, 1.10 late
+     - 196 ps (hold), 240 ps (setup)
+   * - setup of ``addr_in``, ``wd_in``, ``we_in``, ``ce_in``
+     - 50 ps
+     - 1.10
+     - 55 ps
+   * - hold of the same pins
+     - 50 ps
+     - 1.10
+     - 55 ps
+
+The timer scales a setup requirement by the late factor and a hold
+requirement by the early one, so both check factors are set to 1.10 in the
+constraints (``set_timing_derate -cell_check``). An early factor of 0.90, as
+on the delays, would shrink the hold requirement instead.
+
 Production test
 ---------------
 
