@@ -93,17 +93,65 @@ SLVT share at synthesis: 8.2% of 41,937 cells. The layout stages swap the CORDIC
 cells to LVT and bar SLVT in every repair (see SLVT below).
 
 The first synthesis, on the first complete RTL with the units flattened, gave
-37,937 cells, 11,132 of them registers, and 1,587 SLVT cells (4.2%). That
-count set ``NPAIRS`` (next section).
+37,937 cells, 11,132 of them registers, and 1,587 SLVT cells (4.2%).
 
 Candidate pairs
 ---------------
 
-``NPAIRS`` moves the score and compare units, and the compare trees grow with
-its square. At the largest accepted value, 16, the block has about 40,000
-cells before scan. Scan swaps flip-flops in place and adds only lockup
-latches, so 16 comes nearest the planned 50,000 instances, and no smaller
-value is needed.
+``NPAIRS`` sets how many level pairs the candidate array scores, and with it
+the size of the score units, the compare trees and the loop closure. The
+specification accepts 13 to 16. The table gives one synthesis at each value,
+each in its own copy of commit 762a458 with only ``NPAIRS`` changed in
+``rtl/scs_pkg.sv``. The RTL of that commit is the RTL of the freeze. In each
+copy you run::
+
+   make synth NETLIST=DIR/scs.v
+   make size NETLIST=DIR/scs.v
+
+Synthesis ran on 4 threads, the four copies side by side, each in under 8 s.
+At 16 the netlist is the same, byte for byte, as the synthesized netlist of
+whole run S5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NPAIRS``
+     - Cells
+     - Registers
+     - ``scs_score``
+     - ``scs_argmin``
+     - ``scs_select``
+   * - 13
+     - 38,737
+     - 10,332
+     - 5,344
+     - 9,464
+     - 1,504
+   * - 14
+     - 39,987
+     - 10,646
+     - 5,574
+     - 10,271
+     - 1,553
+   * - 15
+     - 40,629
+     - 10,960
+     - 5,794
+     - 10,879
+     - 1,602
+   * - 16
+     - 41,937
+     - 11,274
+     - 6,044
+     - 11,600
+     - 1,647
+
+On average each pair adds about 1,070 cells, most of them in the compare
+trees. Even at 16 the block has fewer than 42,000 cells before scan. Scan
+swaps flip-flops in place and adds only lockup latches, and the clock tree
+and repair buffers bring the placed design to 50,113 cells (whole run S5).
+The largest value, 16, therefore comes nearest the planned 50,000 instances
+and is the one used.
 
 SLVT
 ----

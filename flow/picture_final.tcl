@@ -1,6 +1,6 @@
 # Picture of the final layout by floorplan unit
-# Runs in openroad -gui -exit on the offscreen display: highlight groups need
-# the window, and laypnr draws no picture.
+# Runs in openroad -gui -exit on the offscreen display, because highlight
+# groups need the window and the router draws no picture.
 
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/pnr/final.def"}]
