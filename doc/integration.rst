@@ -23,6 +23,11 @@ access port timing and of section Scan test come from whole run S5 (commit
 um. Each table names the output lines that print its figures. Where a figure
 comes from another run, the text names that run.
 
+The views rerun on S5 is ``make views-check`` run again on the views of whole
+run S5, after the check had been made to place the abstract under a top and
+to compare the reset bounds. It passed every session and the replay, in 140 s
+with 4 router threads, of which building the replay's bench took 126 s.
+
 .. list-table:: Files of the views folder
    :header-rows: 1
    :widths: 32 68
@@ -120,6 +125,39 @@ pins' 5 ns budget. In capture the test protocol holds ``rst_n`` at 1 from
 the last shift pulse through the capture pulses; the block's capture
 constraints hold it there by case analysis.
 
+In the functional mode ``rst_n`` enters the reset synchronizer, and in every
+mode ``tst_trst_n`` sets and clears the test access port's registers without
+a clock. The block bounds each with a maximum delay and no hold check, with
+the clock latency ignored (section Pins and port budgets). A model cannot
+hold a bound of that form. The functional model gives ``rst_n`` a setup arc
+to ``clk``, and both models give ``tst_trst_n`` setup arcs to both edges of
+``tst_tck``, each with the block's clock tree from the pin to the register
+inside it. Neither model has a hold arc on them. Applied to a model with
+``-ignore_clock_latency``, the bound is therefore looser than the block's own
+by that tree delay:
+
+.. list-table:: Bound of the resets under a model against the block's own,
+   views rerun on S5, lines ``check_views: CORNER MODE PORT under the
+   block's own bound``
+   :header-rows: 1
+
+   * - Corner
+     - ``rst_n``, functional model, ps
+     - ``tst_trst_n``, both models, ps
+   * - SS
+     - 228.5
+     - 62.5
+   * - TT
+     - 175.7
+     - 44.5
+   * - FF
+     - 145.5
+     - 35.2
+
+When you time these two pins with the models, lower their bounds by these
+figures (for example 660.4 ps instead of 888.89 ps on ``rst_n`` at SS), or
+time them flat with ``scs.v``.
+
 The block's constraints bound every path between ``tst_tck`` and ``clk`` to
 one ``clk`` period with the clock latency ignored (888.89 ps in the
 functional mode, 10 ns in the scan modes) and give them no hold check. These
@@ -205,20 +243,31 @@ failed. A session that cannot run fails too.
      - Fails when
    * - abstract
      - The abstract's size differs from the die of the final DEF's DIEAREA.
-       Any reserved M7 track (x = 0.016 + 0.192 k um) has M7 blockage
-       within 0.048 um of its centre. The number of open reserved tracks
-       differs from the number that fit in the die's width (1,150 for
-       220.752 um). A port of ``scs.v`` has no pin in the abstract, or the
-       reverse, or a direction differs. The supply pins are not one power
-       and one ground pin on M9 alone.
+       Placed under the top at its bus phase, an orientation has a bus
+       track blocked, or fewer clear bus tracks than the reserved tracks
+       that fit in the die's width (1,150 for 220.752 um). Placed 0.064 or
+       0.128 um off that phase, an orientation leaves any bus track clear.
+       A port of ``scs.v`` has no pin in the abstract, or the reverse, or a
+       direction differs. The supply pins are not one power and one ground
+       pin on M9 alone.
    * - flat, each mode and corner
-     - A compared port has no setup or no hold path in the final database.
+     - A compared port has no setup or no hold path in the final database,
+       or a reset bound has no setup path.
    * - top, each mode and corner
      - A port of ``scs.v`` has no pin in the model, or the reverse, or a
        direction differs. The model lacks a required arc (table below). A
        register path of the top has negative setup or hold slack. A
        compared port's figure under the model differs from the flat figure
        by more than 2.0 ps, or is timed on one side only.
+
+The abstract session places the abstract in a top of its own, whose sample
+buses run on M7 at x = 0.016 + 0.192 j um from the top's origin. It works out
+each orientation's phase from the abstract's width (section Placement against
+the sample buses) and places the block at X = 19.200 um in R0 and MX and
+19.280 um in MY and R180, then 0.064 and 0.128 um further east. A bus track
+crosses the block where its wire overlaps the block's width, and it is
+blocked where an M7 rectangle of the placed abstract comes within 0.048 um of
+its centre.
 
 The flat session times the final database with the model's constraints at
 one corner, with the port delays counted from the ``clk`` edge. The top
@@ -236,12 +285,22 @@ early and its maximum as the late arrival. The session reads both from the
 model's ``clk`` pin (first entry of the clock tree path tables, 0 ps slew).
 
 The ports compared are ``s_``, ``o_`` and ``r_`` and ``tst_tms``,
-``tst_tdi``, ``tst_tdo`` and ``tst_tdo_en`` in both modes, and ``tst_si``,
-``tst_so`` and ``tst_scan_en`` in shift. For an input the figure is the
-latest (setup) or earliest (hold) arrival that just meets. For an output it
+``tst_tdi``, ``tst_tdo`` and ``tst_tdo_en`` in both modes, and ``rst_n``,
+``tst_si``, ``tst_so`` and ``tst_scan_en`` in shift. The resets that keep
+only a maximum delay, ``rst_n`` in the functional mode (888.89 ps) and
+``tst_trst_n`` in both modes (10 ns), are compared on their setup side. Both
+sessions count that bound from the clock edge at the pin with the clock tree
+included, as the models hold it. Each session also times the two resets with
+the clock latency ignored, as the block's constraints do, and the top session
+prints the difference without judging it (section Using the timing model).
+For an input the figure is the latest (setup) or earliest (hold) arrival that
+just meets. For an output it
 is the arrival at the pin. A lockup latch that borrows time shows zero setup
 slack at any arrival, so an input's setup figure is taken over the other
 endpoints. The path through the latch is judged at the register after it.
+An endpoint that no clock checks is left out as well. With the clock latency
+counted, the ``rst_n`` bound also ends at the reset bypass input, where case
+analysis stops the path.
 The models' tables are interpolated between slew and load points, which
 moved figures by up to 0.9 ps, hence the 2.0 ps tolerance.
 
@@ -251,16 +310,22 @@ moved figures by up to 0.9 ps, hence the 2.0 ps tolerance.
    * - Pins
      - Related pin
      - Arcs
-   * - ``s_valid``, ``s_type``, ``s_data``, and in shift also ``tst_si``
-       and ``tst_scan_en``
+   * - ``s_valid``, ``s_type``, ``s_data``, and in shift also ``rst_n``,
+       ``tst_si`` and ``tst_scan_en``
      - ``clk``
      - setup, hold
+   * - ``rst_n``, functional model
+     - ``clk``
+     - setup
    * - ``o_``, ``r_``, and in shift also ``tst_so``
      - ``clk``
      - clock to output
    * - ``tst_tms``, ``tst_tdi``
      - ``tst_tck``
      - setup, hold
+   * - ``tst_trst_n``
+     - ``tst_tck``
+     - setup
    * - ``tst_tdo``, ``tst_tdo_en``
      - ``tst_tck``
      - clock to output
@@ -313,7 +378,10 @@ moved figures by up to 0.9 ps, hence the 2.0 ps tolerance.
 A positive difference means that the model is later than the flat timing.
 The output late difference lies on ``o_phase_a[14]`` (SS), ``o_phase_a[8]``
 (TT) or ``o_level_a[0]`` (FF), in both modes. The output early one lies on
-``o_level_a[2]`` (SS), ``o_level_b[3]`` (TT) or ``tst_tdo`` (FF).
+``o_level_a[2]`` (SS), ``o_level_b[3]`` (TT) or ``tst_tdo`` (FF). The views
+rerun on S5, with ``rst_n`` and ``tst_trst_n`` among the compared ports, gave
+the same figures in this table and the next. ``rst_n`` and ``tst_trst_n``
+agreed with the flat timing within 0.1 ps.
 
 .. list-table:: Register paths under the check's top, whole run S5 (commit
    3515ffa), lines ``check_views: CORNER MODE into_block`` and
@@ -359,8 +427,12 @@ The output late difference lies on ``o_phase_a[14]`` (SS), ``o_phase_a[8]``
 The abstract session of whole run S5 (commit 3515ffa) found the abstract at
 220.752 x 159.030 um, equal to the die, all 1,150 reserved M7 tracks open
 and 182 signal pins, equal to the netlist's ports (lines ``check_views:
-abstract``). Building the replay's bench took 130 s of the target in whole
-run S5 (line ``svf_replay: bench built in``).
+abstract``). In the views rerun on S5 the abstract session found the bus
+phase 0.016 um in R0 and MX and 0.128 um in MY and R180. In each orientation
+all 1,150 crossings were clear at that phase and all 1,150 were blocked at
+0.064 and 0.128 um off it (lines ``check_views: abstract ORIENTATION at
+x =``). Building the replay's bench took 130 s of the target in whole run S5
+(line ``svf_replay: bench built in``).
 
 The bad copies below were made of the views of the build of whole run S4 (commit f64a093), an older
 routed database. Whole run S5 made none. The check failed on each, a copy
@@ -385,6 +457,41 @@ of the views folder with one file changed:
    * - ``scs_SS.lib`` with 5 ps added to one clock-to-output table of
        ``o_phase_b[5]``
      - ``o_phase_b[5] min differs by +3.9 ps from the flat timing``
+
+In the views rerun on S5, copies of the views of whole run S5 were checked
+the same way, each with one file changed, and the check failed on each. The
+check as it stood before, without the top's placement and the reset bounds,
+passed the first and the fourth copy.
+
+.. list-table:: Bad copies of the views of whole run S5
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Copy
+     - Lines printed
+   * - Abstract without its M7 blockage
+     - ``R0 at x = 19.264 um, 0.064 um off the bus phase: 1150 bus tracks
+       clear, the abstract must block every one``, and the same at 0.128 um
+       off and in MX, MY and R180, 8 faults
+   * - Abstract with one M7 rectangle at x = 19.190 to 19.240 um, y = 0 to
+       10 um, on reserved track 100
+     - ``R0 at x = 19.200 um, on the bus phase: bus track at x = 19.216 um of
+       the block is blocked``, ``1149 bus tracks clear, 1150 expected``, and
+       the same in MX, MY and R180
+   * - Abstract with M7 blocked over the whole die
+     - ``0 bus tracks clear, 1150 expected`` at the bus phase of every
+       orientation
+   * - ``scs_shift_SS.lib`` without the hold arc of ``rst_n``
+     - ``model has no hold arc from clk to rst_n``, ``no min path at port
+       rst_n``, ``rst_n min is timed flat but not under the model``
+   * - ``scs_SS.lib`` without the setup arc of ``rst_n``
+     - ``model has no setup arc from clk to rst_n``, ``no bound path at port
+       rst_n``, ``no max path at port rst_n``, and both sides timed flat but
+       not under the model
+   * - ``scs_shift_SS.lib`` without the two setup arcs of ``tst_trst_n``
+     - ``model has no setup arc from tst_tck to tst_trst_n``, ``no bound
+       path at port tst_trst_n``, ``no max path at port tst_trst_n``, and
+       both sides timed flat but not under the model
 
 Pins and port budgets
 ---------------------
@@ -476,15 +583,61 @@ each three.
 
 In the abstract, M7 is blocked in 1,150 strips between the reserved tracks.
 Each strip stops 0.048 um from a reserved track's centre, half a wire and the
-0.032 um spacing, so your wire on the track keeps its spacing. The check of
-the views found all 1,150 tracks open, and the final stage's M7 check found
-no M7 shape of the GDS on a reserved track, with the die taken from the
-DEF's DIEAREA.
+0.032 um spacing, so your wire on the track keeps its spacing. The gap between
+two strips is therefore exactly one wire with its spacing on each side, and
+a bus track passes only on a reserved track's centre. The final stage's M7
+check found no M7 shape of the GDS on a reserved track, with the die taken
+from the DEF's DIEAREA.
 
-Place the block in R0 or MX, with its origin on a multiple of 0.064 um in x
-from the chip's M7 track origin, so that the reserved tracks fall on the
-chip's tracks. Mirrored about the y axis (MY or R180), the tracks fall off
-the grid.
+Placement against the sample buses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The open tracks repeat every 0.192 um, three M7 pitches. Your sample-bus
+tracks must therefore fall on them modulo 0.192 um, and a bus track one or
+two pitches away runs through a strip. Let X be the x of the block's placed
+lower left corner (the DEF placement point) and B the x of any one of your
+sample-bus tracks, both in your coordinates. W is the block's width, 220.752
+um.
+
+.. list-table:: Bus phase of each orientation
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Orientation
+     - Open tracks in your coordinates, k = 0 to 1,149
+     - Rule
+   * - R0, MX
+     - X + 0.016 + 0.192 k um
+     - X + 0.016 - B is a multiple of 0.192 um
+   * - MY, R180
+     - X + 0.128 + 0.192 k um
+     - X + 0.128 - B is a multiple of 0.192 um
+
+Mirrored about the y axis, a block position x lands at X + W - x. The last
+reserved track, at x = 220.624 um, then lies at X + 0.128 um, and the others
+follow it every 0.192 um. MX mirrors y alone and keeps the x positions of R0,
+and R180 keeps those of MY. Exactly one phase in three works in each
+orientation. At the other two, 0.064 and 0.128 um off, every one of the 1,150
+crossings is blocked. A block turned from R0 to MY at the same X is 0.112 um
+off and loses every crossing as well.
+
+The pins add a condition of their own. The south pins lie on M5 at x = 0.012 +
+0.048 n um and the west and east pins on M4 at y = 0.012 + 0.048 n um, the
+kit's track offsets from the block's origin. If your M5 and M7 tracks keep the
+kit's offsets from one origin, R0 puts the south pins on your M5 tracks and
+the buses on the open tracks together only where X is a multiple of 0.192 um
+from that origin. Your bus tracks must then be the M7 tracks at 0.016 + 0.192
+j um from it. In MY and R180 the south pins land at X + 0.036 um modulo 0.048
+um, and no X puts them on such M5 tracks while the buses fall on the open
+tracks. Place the block in R0 or MX for this reason. In MX the west and east
+pins lie at Y + 0.042 um modulo 0.048 um, where Y is the y of the placed
+corner, so choose Y to put them on your M4 tracks. These pin positions are
+read from the abstract. The views check places the M7 blockage only, not the
+pins.
+
+The views check places the abstract under a small top whose buses run every
+0.192 um, in each orientation at its phase and at the two others (section
+Check of the views).
 
 Power
 -----

@@ -380,7 +380,8 @@ Gate simulation, equivalence and four-state check
 ``signoff run --only gatesim`` runs all twelve runs on the synthesized and the
 final netlists, from three random start states and from all ones. ``make
 equiv`` proves the synthesized netlist equal to the RTL with the scan inputs
-held off (mode replace, clocks ``clk`` and ``tst_tck``). A copy with one AND2
+held off, on clocks ``clk`` and ``tst_tck``. Each start state of the
+netlist must act as some start state of the RTL. A copy with one AND2
 swapped for an OR2 gave no answer (exit 2), which the target counts as a
 failure. ``make fourstate`` runs a short four-state simulation of the RTL and
 of the synthesized netlist and fails if ``o_valid``, ``r_valid``,
@@ -412,24 +413,37 @@ given without a DEF or LEF for the die.
 Hand-off views
 --------------
 
-``make views-check`` reads the views back and fails on any fault. The
-abstract must match the die of the final DEF, keep every reserved M7 track
-open (1,150 for a die 220.752 um wide) and carry every port of the netlist.
-For each mode (functional, shift) and corner, the final database is timed
-flat and the model under a small top, whose two flip-flops take the model's
-clock insertion range as latency. Every required arc must be present, both
-register paths must meet setup and hold, and every compared port must agree
-with the flat timing within 2.0 ps. ``make svf-replay`` applies the
-generated SVF sequence to the final netlist with the kit's cell models, the
-whole memory BIST run included; it answers the exit criterion that a BIST
-run on all SRAMs passes on the final netlist (whole run S5: 295 TDO bits
-compared, 0 errors). The check was seen to fail on views of the layout of
-commit f64a093: on an abstract with one M7 rectangle on a reserved track, on
-models with one arc removed, a hold arc raised by 300 ps and an output table
-moved by 5 ps, and the replay on a netlist with one IDCODE bit forced, on an
-SRAM read bit stuck at 1 and on a BIST wait one cycle short. The chain order
-in the views is traced in the final netlist and compared with the stitch
-stage's file. A copy of that file with two instances swapped made it fail.
+``make views-check`` reads the views back and fails on any fault. The abstract
+must match the die of the final DEF and carry every port of the netlist. It is
+placed under a small top whose sample buses run on every third M7 track, in
+R0, MX, MY and R180. At each orientation's bus phase all 1,150 crossings must
+be clear, and 0.064 and 0.128 um off it every one must be blocked. An origin
+0.064 um off the phase, which a rule of multiples of 0.064 um would allow,
+puts the buses at x = 0.144 + 0.192 k um of the block, inside the abstract's
+M7 strips. The check finds all 1,150 crossings blocked there in every
+orientation. For each mode (functional, shift) and corner, the final database
+is timed flat and the model under a small top, whose two flip-flops take the
+model's clock insertion range as latency. Every required arc must be present,
+among them the setup and hold arcs of ``rst_n`` in shift and the setup arcs
+that hold the bounds of ``rst_n`` (functional) and ``tst_trst_n``. Both
+register paths must meet setup and hold, and every compared port, the two
+resets included, must agree with the flat timing within 2.0 ps. ``make
+svf-replay`` applies the generated SVF sequence to the final netlist with the
+kit's cell models, the whole memory BIST run included; it answers the exit
+criterion that a BIST run on all SRAMs passes on the final netlist (whole run
+S5: 295 TDO bits compared, 0 errors). The check was seen to fail on views of
+the layout of commit f64a093: on an abstract with one M7 rectangle on a
+reserved track, on models with one arc removed, a hold arc raised by 300 ps
+and an output table moved by 5 ps, and the replay on a netlist with one IDCODE
+bit forced, on an SRAM read bit stuck at 1 and on a BIST wait one cycle short.
+In the views rerun on S5 (*Reticulum-SCS integration notes*, section Check of
+the views) it failed on copies of the views of whole run S5: an abstract
+without M7 blockage, a shift model without the hold arc of ``rst_n``, an
+abstract blocked over the whole die and models without the functional
+``rst_n`` arc or the ``tst_trst_n`` arcs. The check as it stood before that
+rerun passed the first two. The chain order in the views is traced in the
+final netlist and compared with the stitch stage's file. A copy of that file
+with two instances swapped made it fail.
 
 Scan
 ----

@@ -47,7 +47,26 @@ proc finish {} {
 # Every one must show a setup and a hold figure in the flat timing and under
 # the model.
 set compared_ports(func) {s_* o_* r_* tst_tms tst_tdi tst_tdo tst_tdo_en}
-set compared_ports(shift) {s_* o_* r_* tst_si* tst_so* tst_scan_en tst_tms tst_tdi tst_tdo tst_tdo_en}
+set compared_ports(shift) {s_* o_* r_* rst_n tst_si* tst_so* tst_scan_en tst_tms tst_tdi tst_tdo tst_tdo_en}
+
+# Resets that keep only a maximum delay in each mode, with its bound in ps
+# The block's constraints ignore the clock latency on these bounds, while
+# the models hold each as a setup arc at the clock pin with the block's
+# clock tree inside. Both sides are therefore compared with the latency
+# counted; the figure of the block's own form is printed and not judged.
+set reset_bounds(func) {rst_n 888.89 tst_trst_n 10000}
+set reset_bounds(shift) {tst_trst_n 10000}
+proc bound_resets {bounds form} {
+  foreach {port bound} $bounds {
+    unset_path_exceptions -from [get_ports $port]
+    if {$form eq "block"} {
+      set_max_delay $bound -ignore_clock_latency -from [get_ports $port]
+    } else {
+      set_max_delay $bound -from [get_ports $port]
+    }
+    set_false_path -hold -from [get_ports $port]
+  }
+}
 
 # Read the technology, the cells and, for the top, the block's abstract
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -117,31 +136,89 @@ if {$check eq "abstract"} {
     fail "abstract size differs from the die"
   }
 
-  # Count the reserved M7 tracks that the abstract blocks
-  set expected [expr {int(floor(($die_width - $track_offset) / $track_step)) + 1}]
-  set blocked 0
-  set open 0
-  for {set track 0} {$track_offset + $track * $track_step < $die_width} {incr track} {
-    set x [expr {$track_offset + $track * $track_step}]
-    set low [expr {round(($x - $track_clearance) * $dbu)}]
-    set high [expr {round(($x + $track_clearance) * $dbu)}]
-    set hit 0
-    foreach box [$master getObstructions] {
-      if {[[$box getTechLayer] getName] eq "M7" && [$box xMin] < $high && [$box xMax] > $low} {
-        set hit 1
-        break
+  # Find the bus phase of each orientation, modulo the track step
+  # The open tracks lie at x = 0.016 + 0.192 k um in R0 and MX. Mirrored
+  # about the y axis, the last of them sets the phase, which equals the R0
+  # phase only where the width less twice the offset is a multiple of the
+  # step. The number of tracks comes from the die of the DEF.
+  set step [expr {round($track_step * $dbu)}]
+  set offset [expr {round($track_offset * $dbu)}]
+  set expected [expr {(round($die_width * $dbu) - $offset - 1) / $step + 1}]
+  set width_dbu [$master getWidth]
+  set last [expr {$offset + (($width_dbu - $offset - 1) / $step) * $step}]
+  set mirrored [expr {($width_dbu - $last) % $step}]
+  set phases [dict create R0 $offset MX $offset MY $mirrored R180 $mirrored]
+  puts [format "check_views: abstract has %d reserved M7 tracks, bus phase %.3f um in R0 and MX, %.3f um in MY and R180 (modulo %.3f um)" \
+    $expected [expr {double($offset) / $dbu}] [expr {double($mirrored) / $dbu}] $track_step]
+
+  # Count the bus tracks that cross a placed block, and list the blocked ones
+  # A track is blocked when an M7 shape of the abstract comes within the
+  # clearance of its centre. The shapes are merged as the tracks are swept.
+  proc bus_crossings {instance bus_offset step half_width clearance} {
+    set transform [$instance getTransform]
+    set spans {}
+    foreach box [[$instance getMaster] getObstructions] {
+      if {[[$box getTechLayer] getName] eq "M7"} {
+        set rect [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        $transform apply $rect
+        lappend spans [list [$rect xMin] [$rect xMax]]
       }
     }
-    if {$hit} {
-      incr blocked
-      fail [format "reserved M7 track %d at x = %.3f um is blocked" $track $x]
-    } else {
-      incr open
+    set spans [lsort -integer -index 0 $spans]
+    set low [[$instance getBBox] xMin]
+    set high [[$instance getBBox] xMax]
+    set reach [expr {$low - $half_width - $clearance}]
+    set index 0
+    set count 0
+    set blocked {}
+    set centre [expr {$bus_offset + (($low - $half_width - $bus_offset) / $step + 1) * $step}]
+    for {} {$centre - $half_width < $high} {incr centre $step} {
+      while {$index < [llength $spans] && [lindex $spans $index 0] < $centre + $clearance} {
+        set reach [expr {max($reach, [lindex $spans $index 1])}]
+        incr index
+      }
+      incr count
+      if {$reach > $centre - $clearance} {
+        lappend blocked $centre
+      }
     }
+    return [list $count $blocked]
   }
-  puts "check_views: reserved M7 tracks, $open open and $blocked blocked in the abstract, $expected expected from the die width"
-  if {$open != $expected} {
-    fail "$open reserved M7 tracks open, $expected expected"
+
+  # Place the abstract under a test top, in each orientation
+  # The top's sample buses run on every third M7 track from its own origin,
+  # as the floorplan reserves them. Each orientation is placed at its bus
+  # phase, where every crossing must be clear, and 0.064 and 0.128 um off
+  # it, where every crossing must be blocked.
+  set top [odb::dbBlock_create [odb::dbChip_create [ord::get_db]] views_top]
+  set base [expr {100 * $step}]
+  $top setDieArea [odb::new_Rect 0 0 [expr {2 * $base + $width_dbu}] [expr {2 * $base + [$master getHeight]}]]
+  set instance [odb::dbInst_create $top $master u_scs]
+  set half_width [expr {[[[ord::get_db_tech] findLayer M7] getWidth] / 2}]
+  set clearance [expr {round($track_clearance * $dbu)}]
+  foreach orientation {R0 MX MY R180} {
+    set phase [dict get $phases $orientation]
+    foreach shift {0 1 2} {
+      set location [expr {$base + ($offset - $phase) % $step + $shift * $step / 3}]
+      $instance setOrient $orientation
+      $instance setLocation $location $base
+      lassign [bus_crossings $instance $offset $step $half_width $clearance] count blocked
+      set clear [expr {$count - [llength $blocked]}]
+      set place [format "%s at x = %.3f um, %s" $orientation [expr {double($location) / $dbu}] \
+        [expr {$shift == 0 ? "on the bus phase" : [format "%.3f um off the bus phase" [expr {double($shift * $step / 3) / $dbu}]]}]]
+      puts "check_views: abstract $place, $count bus tracks cross, $clear clear, [llength $blocked] blocked"
+      if {$shift == 0} {
+        foreach centre [lrange $blocked 0 4] {
+          set x [expr {$orientation in {R0 MX} ? $centre - $location : $location + $width_dbu - $centre}]
+          fail [format "%s: bus track at x = %.3f um of the block is blocked" $place [expr {double($x) / $dbu}]]
+        }
+        if {$clear != $expected} {
+          fail "$place: $clear bus tracks clear, $expected expected"
+        }
+      } elseif {$clear > 0} {
+        fail "$place: $clear bus tracks clear, the abstract must block every one"
+      }
+    }
   }
 
   # Compare the pins with the netlist's ports
@@ -201,28 +278,35 @@ read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
 # count from the ideal clock edge at the block's clock pin, so that the model
 # under the top and the flat database give the same figure when they agree.
 # A port without a path is a fault: its arc is missing or it is unconstrained.
+# The side "bound" is the setup side of a reset under the block's own form
+# of its bound.
 # A latch that borrows time shows zero setup slack at any arrival, so the
 # setup figure of an input skips latch endpoints; the path through such a
-# latch is judged at the register after it.
-proc write_port_table {file_name ports} {
+# latch is judged at the register after it. It also skips endpoints that no
+# clock checks: a reset bound with the clock latency counted ends at the
+# reset bypass input too, where case analysis stops the path.
+proc write_port_table {file_name ports sides {access w}} {
   set latch_inputs [all_registers -level_sensitive -data_pins]
-  set table [open $file_name w]
-  puts $table "# port side figure_ps slack_ps"
+  set table [open $file_name $access]
+  if {$access eq "w"} {
+    puts $table "# port side figure_ps slack_ps"
+  }
   foreach port $ports {
     set name [get_full_name $port]
     set input [expr {[get_property $port direction] eq "input"}]
-    foreach side {max min} {
-      if {$input && $side eq "max"} {
+    foreach side $sides {
+      set delay [expr {$side eq "min" ? "min" : "max"}]
+      if {$input && $delay eq "max"} {
         set paths {}
         foreach path [find_timing_paths -from $port -path_delay max -group_path_count 100 -endpoint_path_count 1] {
-          if {[get_property $path endpoint] ni $latch_inputs} {
+          if {[get_property $path endpoint] ni $latch_inputs && [get_property $path endpoint_clock] ne ""} {
             lappend paths $path
           }
         }
       } elseif {$input} {
         set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
       } else {
-        set paths [find_timing_paths -to $port -path_delay $side -group_path_count 1]
+        set paths [find_timing_paths -to $port -path_delay $delay -group_path_count 1]
       }
       if {![llength $paths]} {
         fail "no $side path at port $name"
@@ -232,7 +316,7 @@ proc write_port_table {file_name ports} {
       set slack [get_property $path slack]
       if {$input} {
         set arrival [get_property [lindex [get_property $path points] 0] arrival]
-        set figure [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
+        set figure [expr {$delay eq "max" ? $arrival + $slack : $arrival - $slack}]
       } else {
         set figure [get_property $path arrival]
       }
@@ -240,7 +324,7 @@ proc write_port_table {file_name ports} {
     }
   }
   close $table
-  puts "check_views: $::label port table $file_name, [llength $ports] ports"
+  puts "check_views: $::label port table $file_name, [llength $ports] ports, sides [join $sides]"
 }
 
 # Time the final database flat
@@ -251,7 +335,12 @@ if {$check eq "flat"} {
   read_spef -corner $corner $views_dir/scs_$corner.spef
   read_sdc $views_dir/model_sdc/scs_$mode.sdc
   set_propagated_clock [all_clocks]
-  write_port_table $check_dir/ports_flat_${mode}_$corner.txt [get_ports $compared_ports($mode)]
+  set table $check_dir/ports_flat_${mode}_$corner.txt
+  set reset_ports [get_ports [dict keys $reset_bounds($mode)]]
+  write_port_table $table $reset_ports bound
+  bound_resets $reset_bounds($mode) model
+  write_port_table $table [get_ports $compared_ports($mode)] {max min} a
+  write_port_table $table $reset_ports max a
   finish
 }
 
@@ -371,15 +460,18 @@ foreach arc_set [get_timing_edges -of_objects [get_lib_cells $model_name/scs]] {
 }
 set required_arcs(func) {
   {s_valid s_type s_data*}              clk     {setup hold}
+  {rst_n}                               clk     {setup}
   {o_* r_*}                             clk     {{Reg Clk to Q}}
   {tst_tms tst_tdi}                     tst_tck {setup hold}
+  {tst_trst_n}                          tst_tck {setup}
   {tst_tdo tst_tdo_en}                  tst_tck {{Reg Clk to Q}}
   {clk}                                 clk     {{min clock tree path} {max clock tree path}}
 }
 set required_arcs(shift) {
-  {s_valid s_type s_data* tst_si* tst_scan_en} clk {setup hold}
+  {s_valid s_type s_data* rst_n tst_si* tst_scan_en} clk {setup hold}
   {o_* r_* tst_so*}                     clk     {{Reg Clk to Q}}
   {tst_tms tst_tdi}                     tst_tck {setup hold}
+  {tst_trst_n}                          tst_tck {setup}
   {tst_tdo tst_tdo_en}                  tst_tck {{Reg Clk to Q}}
   {clk}                                 clk     {{min clock tree path} {max clock tree path}}
 }
@@ -430,7 +522,7 @@ if {$mode eq "func"} {
   set_output_delay -clock clk -min 0 [get_ports r_*]
   set_case_analysis 0 [get_ports {tst_scan_mode tst_scan_en}]
 } else {
-  set scan_inputs [get_ports {s_valid s_type s_data* tst_scan_en tst_si*}]
+  set scan_inputs [get_ports {s_valid s_type s_data* rst_n tst_scan_en tst_si*}]
   set scan_outputs [get_ports {o_* r_* tst_so*}]
   set_input_delay -clock clk -max 5000 $scan_inputs
   set_input_delay -clock clk -min 0 $scan_inputs
@@ -443,6 +535,7 @@ if {$mode eq "func"} {
   # declare false; the chip repeats the exception.
   set_false_path -from [get_ports tst_scan_en] -through [get_pins u_scs/tst_so*]
 }
+bound_resets $reset_bounds($mode) model
 
 # Clock the top's flip-flops as the chip must clock its own
 # The chip balances its tree to the block's insertion delay, so the top's
@@ -493,7 +586,13 @@ foreach port [get_ports $compared_ports($mode)] {
     lappend table_ports $port
   }
 }
-write_port_table $check_dir/ports_model_${mode}_$corner.txt $table_ports
+set table $check_dir/ports_model_${mode}_$corner.txt
+set reset_ports [get_ports [dict keys $reset_bounds($mode)]]
+bound_resets $reset_bounds($mode) block
+write_port_table $table $reset_ports bound
+bound_resets $reset_bounds($mode) model
+write_port_table $table $table_ports {max min} a
+write_port_table $table $reset_ports max a
 
 # Compare the model with the flat database
 # The flat table comes from the session with VIEWS_CHECK=flat, run first.
@@ -528,6 +627,11 @@ dict for {key flat_figure} $flat {
   }
   if {![dict exists $model $key]} {
     fail "$port $side is timed flat but not under the model"
+    continue
+  }
+  if {$side eq "bound"} {
+    puts [format "check_views: %s %s under the block's own bound, clock latency ignored, latest arrival flat %.1f ps, model %.1f ps, model later by %.1f ps, not judged" \
+      $label $port $flat_figure [dict get $model $key] [expr {[dict get $model $key] - $flat_figure}]]
     continue
   }
   set kind "[expr {[dict get $model_pins $port] eq "input" ? "input" : "output"}] $side"
