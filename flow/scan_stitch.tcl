@@ -335,6 +335,47 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set name [lindex $order $index]
     set order [concat [lreplace $order $index $index] [list $name]]
   }
+
+  # Follow a synchronizer's first stage with a cell of its own branch
+  # A lockup latch after it would be a second load on the first stage, which
+  # the crossing check refuses. The stage moves in front of the nearest
+  # rising cell of its branch, and a lockup then comes before it instead.
+  foreach name $synchronizers {
+    set index [lsearch -exact $order $name]
+    if {$index < 0 || $index == [llength $order] - 1} {
+      continue
+    }
+    set branch [dict get $cells $name branch]
+    set next [lindex $order [expr {$index + 1}]]
+    if {[dict get $cells $next branch] eq $branch && [dict get $cells $next edge] eq "rise"} {
+      continue
+    }
+    set rest [lreplace $order $index $index]
+    set target -1
+    for {set distance 0} {$distance < [llength $rest]} {incr distance} {
+      foreach candidate [list [expr {$index + $distance}] [expr {$index - $distance - 1}]] {
+        if {$candidate < 0 || $candidate >= [llength $rest]} {
+          continue
+        }
+        set cell [lindex $rest $candidate]
+        if {[dict exists $synchronizer_set $cell]} {
+          continue
+        }
+        if {[dict get $cells $cell branch] eq $branch && [dict get $cells $cell edge] eq "rise"} {
+          set target $candidate
+          break
+        }
+      }
+      if {$target >= 0} {
+        break
+      }
+    }
+    if {$target < 0} {
+      error "scan_stitch: chain $chain has no rising cell on $branch to follow $name"
+    }
+    set order [linsert $rest $target $name]
+    puts "scan_stitch: chain $chain puts $name in front of [lindex $rest $target]"
+  }
   dict set chains $chain $order
 }
 
