@@ -11,13 +11,25 @@ set block [ord::get_db_block]
 # Extraction drops the router's patches, so the saved copy is taken first.
 file copy -force $results_dir/8_route.odb $results_dir/8_eco.odb
 
+# Free the static scan mode for slew
+# tst_scan_mode is held by case analysis in every mode, so no mode carries a
+# slew along its buffer tree, which sign-off still judges. Slew is counted
+# and repaired in the functional mode with the pin free, and the constraints
+# are read again before timing repair.
+proc free_scan_mode {} {
+  set_mode func
+  unset_case_analysis [get_ports tst_scan_mode]
+}
+
 # Time the routed design on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_modes eco_before
 # The stop condition counts every endpoint, lockup latches included
 set worst_setup [tcl::mathfunc::min {*}[lmap mode $modes {worst_slack -max -scene ${mode}_ss}]]
 set worst_hold [worst_slack -min]
+free_scan_mode
 set slew_faults [sta::max_slew_violation_count]
+reread_constraints
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew faults" $worst_setup $worst_hold $slew_faults]
 
 # Keep the routed design where nothing is left to mend
@@ -53,6 +65,9 @@ foreach net [$block getNets] {
 # Mend slew, setup and hold on the extracted wires
 remove_fillers
 global_route -start_incremental
+free_scan_mode
+repair_design
+reread_constraints
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin [expr {max($hold_margin, 10)}]
@@ -107,4 +122,7 @@ write_def $results_dir/8_eco.def
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_tree eco
 report_modes eco
+free_scan_mode
+puts "eco: after, [sta::max_slew_violation_count] slew faults"
+reread_constraints
 report_cost eco $start
