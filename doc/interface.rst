@@ -234,7 +234,12 @@ sample stream: it produces no output beat. Its opcode is ``s_data[63:60]``.
      - STATUS_READ
      - none
      - 1 response beat: the status word
-   * - 0, 8 to 15
+   * - 8
+     - LEVEL_FORCE
+     - [3:0] pair f, [4] enable
+     - Release 1.1 only: sets or ends the level force (see
+       `Level force (release 1.1)`_). No operation in release 1.0
+   * - 0, 9 to 15
      - none
      - none
      - No operation
@@ -257,6 +262,8 @@ before the packet sees the old state, and every sample after it the new.
      - 14 (memory written or read)
    * - WEIGHT_WRITE
      - 16 (weights written)
+   * - LEVEL_FORCE (release 1.1)
+     - 16 (force state written)
    * - every read
      - 16 (first response beat launched)
 
@@ -306,7 +313,10 @@ Status word
      - READ_DROPPED
      - A read was dropped; cleared by each STATUS_READ that is answered, after
        its value is taken
-   * - 15:12
+   * - 12
+     - FORCE_ON
+     - Release 1.1 only: the enable of the level force. 0 in release 1.0
+   * - 15:13
      - none
      - 0
 
@@ -420,3 +430,109 @@ and the core is not in reset. From the next edge:
 
 After a run every word holds P_7 (bits [127:64] ones) and c_prev is pair 0.
 The maps must be loaded again; MAPS_INVALID stays 1 until the first COMMIT.
+
+Level force (release 1.1)
+-------------------------
+
+Release 1.1 adds the packet LEVEL_FORCE, with which you can hold both lanes on
+one level pair, for example while the modulator's calibration measures that
+pair's amplifier response. This section applies to release 1.1 only. In
+release 1.0 opcode 8 is a no-operation and FORCE_ON reads 0. Everything else
+in this document holds for both releases.
+
+.. list-table:: LEVEL_FORCE packet
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:60]
+     - Opcode 8
+   * - [3:0]
+     - Pair f
+   * - [4]
+     - Enable
+   * - all others
+     - Ignored
+
+The force state is an enable and a pair. A LEVEL_FORCE writes it at edge 16,
+counted from the edge that accepted the packet, which is the edge at which a
+WEIGHT_WRITE writes the weights. It acts at the selection stage in order with
+the samples around it. With the LEVEL_FORCE accepted at edge 0, every sample
+beat accepted at edge -1 or earlier is chosen under the old force state, and
+every sample beat accepted at edge 1 or later under the new one. The first
+output beat under the new state leaves at edge 21 at the earliest.
+
+While the force is on, both lanes of every sample beat choose pair f, so
+c0 = c1 = f. Each lane's output carries the offsets of entry f in its own maps
+at the sample's own amplitude bin, also where that entry holds the infeasible
+code. The errors and the weights play no part in a forced choice. Each forced
+sample beat leaves c_prev = f.
+
+A LEVEL_FORCE with enable 0 ends the force. Selection then runs from c_prev as
+in `Selection`_, so the first sample beat after the release is scored against
+f if a forced sample beat came before it (c0 = T0(f)). A LEVEL_FORCE with
+enable 1 while a force is on moves the force to its own pair for the samples
+after it. An enable of 0 while no force is on changes nothing, and c_prev is left as
+it is.
+
+Status bit 12, FORCE_ON, reads the enable of the force state. A STATUS_READ
+accepted at edge 1 or later, counted from a LEVEL_FORCE at edge 0, reports the
+new value, and one accepted earlier the old value.
+
+A LEVEL_FORCE is a bubble like every packet. Latency stays 20 edges and
+throughput one beat a cycle whether or not a force is on.
+
+Pairs that are not candidates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With NPAIRS below 16, a LEVEL_FORCE whose pair f is not a candidate (see
+`Level pairs`_) is a no-operation whatever its enable bit. It neither sets nor
+ends a force, and FORCE_ON keeps its value. The design keeps no offsets for
+such a pair and gives it T(s) = s, so the lanes could never leave it after a
+release. Send a release with a candidate pair. Pair 0 is a candidate at every
+NPAIRS.
+
+Resets and memory BIST
+~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears the force state. FORCE_ON reads 0 after it, and samples
+accepted after the reset are chosen unforced, starting from c_prev = 0.
+
+A memory BIST run holds the force state clear on every edge at which BIST_BUSY
+is 1. With the start taken at edge T, the force state is cleared at edge T+1
+and at every later edge of the run, whatever packets are in flight. A
+LEVEL_FORCE accepted at edge T or earlier completes like every packet in
+flight, but what it writes is cleared, and a LEVEL_FORCE sent while BIST_BUSY
+is 1 is dropped with every other beat. A STATUS_READ accepted at edge T-14 or
+later reports FORCE_ON 0. After the run no sample is forced until you send a
+new LEVEL_FORCE.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - LEVEL_FORCE and WEIGHT_WRITE in consecutive beats, in either order
+     - Both act, each at its own edge 16, the later one an edge after the
+       earlier. Samples before both are chosen under the old weights and the
+       old force state, samples after both under the new ones.
+   * - Two LEVEL_FORCE packets in consecutive beats
+     - Both act in order. The second one holds for every sample after both.
+   * - LEVEL_FORCE, then STATUS_READ in the next beat
+     - The read reports the new FORCE_ON.
+   * - WEIGHT_WRITE with ``s_data[16]`` = 1
+     - A weight write, as in release 1.0. Bit 16 is ignored.
+   * - LEVEL_FORCE accepted at or before the edge T that takes a BIST start
+     - Cleared at edge T+1, or discarded if it writes later. No sample after
+       the run is forced.
+   * - LEVEL_FORCE while BIST_BUSY is 1
+     - Not accepted.
+   * - Core reset in a forced stream, in reset at edges t to u
+     - Every beat still in flight at edge t is dropped, a LEVEL_FORCE among
+       them included, and the force state is cleared. Beats at edges t to u
+       are not accepted. The first sample beat accepted after edge u is
+       chosen unforced and scored against pair 0.

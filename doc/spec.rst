@@ -117,6 +117,20 @@ their indexes), two in S18. At each node the left entry, which holds the lower
 indexes, wins a tie. If the winner has ``inf`` set, T(s) = s. States that are
 not candidates are never reached and get T(s) = s.
 
+Level force
+~~~~~~~~~~~
+
+Release 1.1 adds the level force (*Reticulum-SCS interface*, section Level
+force (release 1.1)) as an ECO on the routed database of release 1.0.1, with its
+RTL change kept as a patch in ``eco/level_force``. The packet pipeline keeps
+its 3-bit code: S0 gives opcode 8 the code of WEIGHT_WRITE and sets field bit
+16 to 1 for opcode 8 and to 0 for opcode 4, and drops a force of a pair that is
+not a candidate. At S16 ``scs_cfg`` writes the weights when field bit 16 is 0
+and the force state (enable and pair) when it is 1. The force state is copied
+to S17 and S18 with the beats, on the ungated clock, and held clear while BIST
+is busy. S19 takes c0 = f when forced, else T0(c_prev), and c1 = f when forced,
+else T1 of the unforced c0.
+
 Maps
 ----
 
@@ -390,3 +404,56 @@ off the tree while it is built and fed afterwards by one buffer each from the
 nearest leaf, so that each macro is clocked with its own relaunch and capture
 flip-flops. Skew over the ``clk`` registers must stay within 80 ps at every
 corner.
+
+Level-force layout (release 1.1)
+--------------------------------
+
+The level force is put into the routed database of release 1.0.1 by a
+scripted ECO stage (``make level-force-layout``), so that the base's
+placement, clock tree, pins and grid stay as they are. The patched RTL is
+synthesized with the base's script and constraints. Synthesis does not
+repeat its gate names, so the stage finds the changed logic by simulating
+both synthesized netlists on the same random register and port values: an
+endpoint whose values differ is changed. Each changed endpoint's cone is then
+copied from the patched netlist into the database, joined to the layout's
+existing nets wherever they carry the same values, and the gates left
+without loads are removed. The stage then checks the edited layout against
+the patched netlist on a second set of values.
+
+Before the layout run the patch on the release 1.0.1 base counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - Changed endpoints
+     - 13 (``c_prev`` and ``c0_q`` of ``scs_select``, ``op[0][2]`` and
+       ``arg_first[16]`` of ``scs_in``, ``r_data[12]`` of ``scs_cfg`` and
+       two clock-gate enables)
+   * - New flip-flops
+     - 15 (the force state in ``scs_cfg``, its S17 and S18 copies in
+       ``scs_select``)
+   * - New gates
+     - 99
+   * - Gates left without loads
+     - 55
+   * - New nets and rewired layout nets
+     - 114 and 113
+
+The targets of the ECO's sign-off configuration follow from this count.
+Cells added must lie between the 114 patch cells and 258, which allows two
+lockup latches for each new flip-flop and one repair buffer for each patch
+cell. Cells removed must be exactly the 55 dead gates, and no cell may be
+resized. Nets rerouted may reach 544, twice the 227 new and rewired nets
+and the 45 scan, scan-enable and clock connections of the new flip-flops,
+because the router also moves neighbouring wires.
+
+The new flip-flops are swapped to scan flip-flops, each hung on the nearest
+leaf net of its region's clock branch and spliced into the scan chains.
+Chains take them at the highest length floor that keeps all 16 within two
+flip-flops, each between the two chain neighbours nearest to it, with a
+lockup latch wherever the chain then changes branch. Only the new and the
+resized cells are placed. Every other cell is locked, and only nets whose pins
+changed are routed again.
+
