@@ -126,13 +126,20 @@ final: eco
 # constraints in one session, each corner's functional and shift timing
 # model in a session of its own, the GDS, the chain order traced in the final
 # netlist, and the test-port description with its SVF sequence
-.PHONY: views views-check svf-replay
+.PHONY: views views-write views-check svf-replay
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS = VIEWS_DIR=$(VIEWS_DIR)
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 
 views: final
+	$(MAKE) views-write
+
+# The views of whatever final layout RESULTS_DIR holds
+# TEST_PORT_ARGS names the package and test access port of a patched copy.
+TEST_PORT_ARGS ?=
+
+views-write:
 	$(VIEWS) $(PNR) flow/views.tcl
 	$(VIEWS) VIEWS_CORNER=SS VIEWS_MODE=func $(PNR) flow/views.tcl
 	$(VIEWS) VIEWS_CORNER=TT VIEWS_MODE=func $(PNR) flow/views.tcl
@@ -144,7 +151,7 @@ views: final
 	$(PYTHON) scripts/write_chain_order.py --netlist $(RESULTS_DIR)/final.v --def $(RESULTS_DIR)/final.def \
 	  --branches $(RESULTS_DIR)/clock_branches.tcl --stitched $(RESULTS_DIR)/scan_chains.txt \
 	  --out $(VIEWS_DIR)/scs_scan_chains.txt
-	$(PYTHON) scripts/write_test_port.py --out $(VIEWS_DIR)
+	$(PYTHON) scripts/write_test_port.py --out $(VIEWS_DIR) $(TEST_PORT_ARGS)
 
 # Views read back: the abstract against the die and the netlist, then for
 # each mode and corner the final database timed flat and the model under a
@@ -264,12 +271,27 @@ floorplan-check:
 slvt-check:
 	$(PYTHON) scripts/check_slvt.py $(RESULTS_DIR)/final.def
 
-# Whole sign-off from a clean build: the own checks and the views run first,
-# each failure is kept, and the sign-off command runs in any case
-signoff: final
+# Whole sign-off of the base (release 1.0.1) from a clean build: the own
+# checks and the views run first, each failure is kept, and the sign-off
+# command runs in any case
+.PHONY: signoff-base
+signoff-base: final
 	$(MAKE) -k checks views views-check tdo sram-pins picture; echo $$? > $(BUILD)/checks.status
 	$(SIGNOFF)
 	test "$$(cat $(BUILD)/checks.status)" = 0
+
+# Level-force ECO (release 1.1) on the routed base
+include eco/level_force/level_force.mk
+include eco/level_force/layout.mk
+include eco/level_force/signoff.mk
+
+# Whole sign-off of both releases: the base, then the ECO on its database
+# Each runs to its end whatever the other gave.
+signoff:
+	$(MAKE) signoff-base; echo $$? > $(BUILD)/signoff-base.status
+	$(MAKE) level-force-signoff; echo $$? > $(BUILD)/signoff-level-force.status
+	test "$$(cat $(BUILD)/signoff-base.status)" = 0
+	test "$$(cat $(BUILD)/signoff-level-force.status)" = 0
 
 # Landing checks: lock, design, bench, coverage and mutants, the model's tests,
 # the flow through global placement and stitching, the early sign-off on its
@@ -278,6 +300,7 @@ signoff: final
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(PYTHON) -m pytest -q tests
+	$(MAKE) level-force-ci
 	$(MAKE) early
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
 	$(PYTHON) scripts/check_util.py $(RESULTS_DIR)/1_floorplan.def

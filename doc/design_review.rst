@@ -4,7 +4,10 @@ Reticulum-SCS design review
 The plan was reviewed twice before design: a first round on the whole plan
 (DR1 to DR10) and a second on the test access port, the memory BIST and the
 response port (SR1 to SR4). Findings from the design work itself are OF1 to
-OF4. Each finding has the test or run that shows it fixed. The state column
+OF4. A reading of release 1.0's hand-off, as a chip team reads it, gave RR1 to
+RR5, fixed in release 1.0.1. The plan of the level-force ECO (release 1.1)
+was reviewed on its own, ER1 to ER5. Each finding has the test or run that
+shows it fixed. The state column
 names the run or commit that closed it, or says that it is open.
 
 First round
@@ -203,3 +206,139 @@ Findings of the design work
      - The output data registers load only when the beat is emitted.
      - Bench BIST run started mid-stream, checking that ``o_`` data hold.
      - fixed: bench ``bist``
+
+Review of release 1.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 10 25 20 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - RR1
+     - The integration notes placed the block's origin on any multiple of
+       0.064 um from the chip's M7 track origin, but the open tracks repeat
+       every 0.192 um. An origin 0.064 um off the buses' phase puts them at
+       x = 0.144 + 0.192 k um of the block, inside the abstract's M7 strips,
+       and blocks all 1,150 crossings.
+     - high
+     - The notes give the origin against the chip's bus tracks modulo 0.192
+       um for each orientation. The views check places the abstract under a
+       top at that phase and 0.064 and 0.128 um off it.
+     - ``make views-check``: every crossing clear at the phase, every one
+       blocked off it; an abstract without M7 blockage fails.
+     - fixed: views check of whole run S7
+   * - RR2
+     - The typical-only SRAM view was derated on its delays alone, so its
+       setup and hold requirements were the typical 50 ps at SS and FF.
+     - medium
+     - The macro's check arcs take a 1.10 derate, early and late (timing
+       margins in the specification).
+     - ``make sram-pins``: every setup and hold slack at the macro pins
+       fell by exactly 5 ps on the release 1.0 layout; whole run S7 reports
+       them by mode and corner.
+     - fixed: whole run S7
+   * - RR3
+     - The views check left ``rst_n`` and ``tst_trst_n`` out of its ports
+       and required arcs, so a shift model without the ``rst_n`` arc passed.
+     - medium
+     - ``rst_n`` is a compared port of the shift model with setup and hold
+       arcs; the functional ``rst_n`` bound and ``tst_trst_n`` are compared
+       on their setup side.
+     - ``make views-check``: a shift model without the ``rst_n`` hold arc
+       fails.
+     - fixed: views check of whole run S7
+   * - RR4
+     - The equivalence of the synthesized netlist resynthesized the RTL and
+       proved the rebuilt netlist, passing although the layout's netlist
+       differed.
+     - medium
+     - The netlist of ``make synth``, from which the layout is built, is
+       proved, and a missing one stops the check.
+     - ``make equiv``: copies with one gate changed and one register input
+       moved fail.
+     - fixed: ``make ci``, whole run S7
+   * - RR5
+     - A flow script named the layout tool outside the tools folder, and
+       the README's NPAIRS, clock-slew and CI-time figures cited no run.
+     - low
+     - The script speaks of the router. The size document records one
+       synthesis at each NPAIRS, and the run records hold the clock-slew
+       and CI-time lines.
+     - Search of the project for the tool names; *Reticulum-SCS size by
+       unit*, section Candidate pairs.
+     - fixed: commit 0e7c5ac
+
+Review of the level-force ECO
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 10 25 20 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - ER1
+     - A LEVEL_FORCE accepted at edge 0 and a BIST start at edge 3: packets
+       in flight complete, so the force would be set at edge 16 during the
+       run, and the first samples after the run would be forced.
+     - medium
+     - The force register and its S17 and S18 copies are held clear on every
+       edge while BIST is busy.
+     - Bench run ``force``: a force on at the start and a second one
+       accepted three edges before the start edge; FORCE_ON reads 0 after the
+       run and 60 beats come out unforced.
+     - fixed: bench ``force``, run E1
+   * - ER2
+     - NPAIRS 13 and a force of pair 3, which is not a candidate: its offsets
+       are tied to zero and its T(s) is constant, so c_prev would stay on
+       pair 3 for good after the release.
+     - medium
+     - A force of a pair outside the candidates decodes to no operation at
+       S0, whatever its enable bit.
+     - Model tests at NPAIRS 13 (the vectors run at NPAIRS 16, where every
+       pair is a candidate, so the bench cannot reach it).
+     - fixed in the model; the RTL's decode is not simulated below NPAIRS 16
+   * - ER3
+     - Reusing WEIGHT_WRITE's ignored field bit 16 as the internal code: a
+       WEIGHT_WRITE with ``s_data[16]`` set (wA 0x13, wB 0x20) would become a
+       force of pair 3.
+     - medium
+     - S0 sets field bit 16 to (opcode == 8) for opcodes 4 and 8, and the
+       weight write is qualified by bit 16 being 0.
+     - Vectors ``force`` and bench run ``force``: that weight write, read
+       back as 0x2013 with FORCE_ON 0.
+     - fixed: bench ``force``, run E1
+   * - ER4
+     - Copies of the force on the select stage's gated clock, which opens
+       only on a valid sample at S18: from an idle pipeline, a force at edge 0
+       and samples at 1, 2 and 3 would leave the first two unforced. A frozen
+       clock tree also takes no new gate.
+     - medium
+     - The copies run on the free clock, with reset, and no clock gate is
+       added. The new flip-flops hang on existing leaf nets and are listed
+       as new sinks in the sign-off configuration's frozen table.
+     - Vectors ``force`` and bench run ``force``: force set and released
+       from an idle pipeline with samples right behind; sign-off
+       ``frozen:clock_tree``.
+     - fixed: run E1
+   * - ER5
+     - 25 new flip-flops added to the nearest chains would give lengths of
+       700 to about 711; within two flip-flops they must spread over many
+       chains, which the size estimate and the targets left out.
+     - medium
+     - The ECO stage spreads the new flip-flops over the chains at the
+       highest floor that keeps every chain within two, and the restitched
+       scan nets count in the rerouted-net goal.
+     - ``make level-force-scan``: structure and flush of all 16 chains on
+       the ECO's final layout; the ECO's chain order in its views.
+     - fixed: run E1

@@ -1,0 +1,81 @@
+# Level force ECO, checks, views and sign-off
+
+LF_SIGNOFF := signoff run signoff/scs_level_force.toml
+LF_VIEWS_DIR := $(LF_DIR)/views
+LF_VIEWS = RESULTS_DIR=$(LF_PNR) VIEWS_DIR=$(LF_VIEWS_DIR) NETLIST=$(LF_NETLIST)
+LF_BENCH_RUNS := workload packets,reset corners random,force_random force tap bist bist_fault reset_alone reset_both
+LF_BENCH_FILES = $(addprefix $(LF_SRC)/,$(RTL_FILES)) $(wildcard tb/cells/*.sv) \
+  $(LF_SRC)/tb/scs_tb_pkg.sv $(LF_SRC)/tb/fakeram_256x128.sv $(LF_SRC)/tb/scs_tb.sv
+
+.PHONY: level-force-ci level-force-model level-force-bench-fourstate level-force-equiv-final \
+  level-force-fourstate level-force-checks level-force-views level-force-views-check \
+  level-force-reports level-force-signoff
+
+# Landing checks of the patched design: lock, design, bench, coverage and
+# mutants, the patched model's tests, and the patched netlist's equivalence
+level-force-ci: level-force-src
+	$(LF_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(LF_DIR)/signoff-ci
+	$(MAKE) level-force-model
+	$(MAKE) level-force-equiv
+
+level-force-model: level-force-src
+	cd $(LF_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests
+
+# Every bench run of the patched design in the four-state simulator
+level-force-bench-fourstate: level-force-src
+	mkdir -p $(LF_DIR)/bench-fourstate
+	for run in $(LF_BENCH_RUNS); do \
+	  $(SIM) $(LF_BENCH_FILES) --top scs_tb +test=$$run +period_ns=0.88889 > $(LF_DIR)/bench-fourstate/$$run.log 2>&1; \
+	  tail -1 $(LF_DIR)/bench-fourstate/$$run.log | grep -q '^BENCH PASS' || { echo "level-force-bench-fourstate: $$run FAIL"; exit 1; }; \
+	  echo "level-force-bench-fourstate: $$run PASS"; \
+	done
+
+# Equivalence of the ECO's final netlist with the patched RTL, scan held off
+# It reuses the reference and the stages of the patched synthesis.
+level-force-equiv-final: level-force-equiv level-force-layout
+	$(EQUIV_SCRIPT) --out $(LF_DIR)/equiv-final --reuse $(LF_DIR)/equiv --candidate $(LF_PNR)/final.v \
+	  $(FUNC_SDC) $(addprefix $(LF_SRC)/,$(RTL_FILES))
+
+# No control output unknown after reset, on the patched RTL and netlist
+level-force-fourstate: level-force-synth
+	mkdir -p $(LF_DIR)/fourstate
+	$(CELL_MODELS) $(LF_DIR)/fourstate/cells.v > $(LF_DIR)/fourstate/models.log 2>&1
+	$(PYTHON) tests/fourstate.py --sim "$(SIM_FOURSTATE)" --out $(LF_DIR)/fourstate --name rtl $(addprefix $(LF_SRC)/,$(RTL_FILES))
+	$(PYTHON) tests/fourstate.py --sim "$(SIM_FOURSTATE)" --out $(LF_DIR)/fourstate --name netlist --models $(LF_DIR)/fourstate/cells.v $(LF_NETLIST)
+
+# The project's own checks on the ECO's final layout
+# Each names the ECO's files itself, so that no base stage is redone in the
+# ECO's folder.
+level-force-checks: level-force-layout
+	$(MAKE) -k level-force-scan level-force-equiv-final level-force-fourstate level-force-skew level-force-floorplan
+
+.PHONY: level-force-skew level-force-floorplan
+level-force-skew:
+	SKEW_DB=$(LF_PNR)/final.odb SKEW_CORNER=SS $(PNR) scripts/check_skew.tcl
+	SKEW_DB=$(LF_PNR)/final.odb SKEW_CORNER=TT $(PNR) scripts/check_skew.tcl
+	SKEW_DB=$(LF_PNR)/final.odb SKEW_CORNER=FF $(PNR) scripts/check_skew.tcl
+
+level-force-floorplan:
+	$(PYTHON) scripts/check_floorplan.py $(LF_PNR)/final.def
+	$(PYTHON) scripts/check_slvt.py $(LF_PNR)/final.def
+
+# Hand-off views of the ECO, with the patched package and test access port
+level-force-views: level-force-layout
+	$(MAKE) views-write $(LF_VIEWS) \
+	  TEST_PORT_ARGS="--package $(LF_SRC)/rtl/scs_pkg.sv --tap $(LF_SRC)/rtl/scs_tap.sv"
+
+level-force-views-check: level-force-views
+	$(MAKE) views-check $(LF_VIEWS)
+
+# TCK-to-TDO delay, SRAM pin slack and the picture of the ECO's layout
+level-force-reports: level-force-layout
+	TDO_DB=$(LF_PNR)/final.odb $(MAKE) tdo
+	$(MAKE) sram-pins SRAM_DB=$(LF_PNR)/final.odb
+	$(MAKE) picture PICTURE_DEF=$(LF_PNR)/final.def PICTURE_PNG=$(LF_PNR)/layout.png
+
+# Whole sign-off of the ECO: own checks, views and reports first, each
+# failure kept, then the sign-off command in any case
+level-force-signoff: level-force-layout
+	$(MAKE) -k level-force-checks level-force-views-check level-force-reports level-force-bench-fourstate; echo $$? > $(LF_DIR)/checks.status
+	$(LF_SIGNOFF)
+	test "$$(cat $(LF_DIR)/checks.status)" = 0
