@@ -1,17 +1,17 @@
 name,figure,value
 scs,bench_latency_cycles,20
 scs,bench_samples_per_cycle,2
-scs,cell_area_um2,7838.18
+scs,cell_area_um2,7735.36
 scs,core_area_um2,33484.2
 scs,die_area_um2,35106.2
 scs,excepted_endpoints,288
 scs,exceptions,27
-scs,hold_slack_ns,0.014768
+scs,hold_slack_ns,0.017183
 scs,max_delays_ns,15.8889
 scs,period_ns,0.88889
-scs,power_mw,78.8628
+scs,power_mw,78.352
 scs,setup_slack_ns,0
-scs,synth_cells,41937
+scs,synth_cells,41628
 scs,throughput_gsps,2.25
-scs,timed_endpoints,109569
-scs,wire_length_um,512108
+scs,timed_endpoints,109533
+scs,wire_length_um,530461

@@ -255,3 +255,171 @@ alongside the end of S5. The figures equal S5's. The report's last line:
 .. code-block:: text
 
    SIGNOFF PASS scs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 corrects release 1.0 where a reading of its hand-off found
+faults (review table, RR1 to RR5): the M7 placement rule and its check, the
+derate of the SRAM's setup and hold requirements, the reset arcs in the
+views check, the proof of the synthesized netlist itself, and figures that
+cited no run. The derate changes the functional constraints, so synthesis
+and every layout stage ran again. Runs S7 to S9 are ``make signoff`` in the
+working tree, with ``build/`` linked to a folder of its own and each stage
+redone only where its inputs' content changed.
+
+S7: commit ca6f382
+~~~~~~~~~~~~~~~~~~
+
+Verdict: SIGNOFF FAIL on one item, every own check passed, 34 min 20 s.
+
+.. code-block:: text
+
+   FAIL  crossings    13 of 14 items passed, 245 s
+           fail reset/rst_n: rst_n to u_rst_sync.stage[0]: stage 1 of 2 (u_rst_sync.stage[0]) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_7_648, u_rst_sync.stage[1]
+
+Cause. The derated constraints gave a new synthesis (41,628 cells against
+41,937) and so a new placement. The stitch kept a synchronizer's first stage
+off the end of its chain only, and here the next cell of chain 7 hung on
+another clock branch, so a lockup latch became a second load of the reset
+synchronizer's first stage. Fix (commit 8012164): the stitch moves such a
+stage in front of the nearest rising cell of its own branch. On the same
+placement the crossings and structure checks then passed.
+
+S8: commit 8012164
+~~~~~~~~~~~~~~~~~~
+
+Verdict: SIGNOFF FAIL on two items, every own check passed, 38 min 57 s.
+
+.. code-block:: text
+
+   FAIL  electrical   21 of 25 items passed, 197 s
+           fail slew/func/SS: 31 pins over; worst rebuffer3531/A 0.3644 ns (at most 0.32), u_maps._20668_/B1 0.36 ns (at most 0.32)
+   FAIL  record       17 of 18 items passed, 0 s
+           fail wire_length_um: 5.3021e+05, recorded as 5.1211e+05 (within 1.02e+04)
+
+Cause. A BUFx2 drove 30 scan-observe selects of ``u_maps`` over about 40 fF.
+Its input comes from ``tst_scan_mode``, which every mode holds by case
+analysis, so the flow's timer carried no slew along that tree (it read 123
+ps at the pin from the wire alone) and the routed repair counted no fault.
+Sign-off judges the slew there at 364 ps. Fix (commit dc8afa9): the routed
+repair stage counts and mends slew in the functional mode with
+``tst_scan_mode`` free, then reads the constraints again for timing repair.
+It found the 31 pins and mended them with setup at +19.2 ps and hold at
++17.3 ps (FF). The wire length moved with the new placement, 3.6% over the
+record of release 1.0.
+
+S9: commit dc8afa9
+~~~~~~~~~~~~~~~~~~
+
+Verdict: SIGNOFF FAIL on ``record`` alone (wire length 530,461 um against
+512,108 um), 28 checks passed, every own check passed, 32 min 42 s. The
+figures were then recorded into ``runs/signoff.csv`` with ``signoff run
+signoff/scs.toml --only bench,size,placement,routing,power,slack,constrained,exceptions,goals,record --record``
+on the same build.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - S5 (release 1.0)
+     - S9 (release 1.0.1)
+   * - Synthesized cells
+     - 41,937
+     - 41,628
+   * - Placed cells
+     - 50,113
+     - 49,163
+   * - Worst flip-flop setup, SS
+     - +33.9 ps
+     - +24.5 ps
+   * - Worst flip-flop hold, FF
+     - +14.8 ps
+     - +17.2 ps
+   * - Worst latch hold, FF
+     - +19.9 ps
+     - +20.5 ps
+   * - Lockup latches in the chains
+     - 93
+     - 84
+   * - Skew SS / TT / FF
+     - 27.8 / 22.8 / 25.2 ps
+     - 31.3 / 24.5 / 24.9 ps
+   * - Wire length
+     - 512,108 um
+     - 530,461 um
+   * - Power (TT)
+     - 78.86 mW
+     - 78.35 mW
+   * - Static drop, worst net
+     - 1.30%
+     - 1.22% (8.57 mV)
+   * - SLVT
+     - 237 of 50,113 cells
+     - 151 of 49,163 cells
+   * - TCK to TDO, SS / FF
+     - 202.7 to 240.9 / 102.4 to 119.1 ps
+     - 199.7 to 236.8 / 100.3 to 116.7 ps
+
+Worst slack by mode and corner, from ``scripts/report_worst.py
+build/signoff/scs --table``:
+
+.. code-block:: text
+
+   mode     corner flop setup  flop hold latches latch setup latch hold  (ps)
+   capture  FF          245.5       17.2      84         0.0       20.5
+   capture  SS           24.5       40.0      84         0.0       57.7
+   capture  TT          200.9       26.6      84         0.0       34.0
+   func     FF          245.5       17.2      84         0.0       20.5
+   func     SS           24.5       40.0      84         0.0       57.7
+   func     TT          200.9       26.6      84         0.0       34.0
+   mbist    FF          245.5       17.2      84         0.0       20.5
+   mbist    SS           24.5       40.0      84         0.0       57.7
+   mbist    TT          200.9       26.6      84         0.0       34.0
+   shift    FF         4300.0       17.2      88         0.0       20.5
+   shift    SS         3571.1       40.0      88         0.0       57.7
+   shift    TT         4040.0       26.6      88         0.0       34.0
+
+Worst paths:
+
+.. code-block:: text
+
+   func SS   flop setup  24.5 ps  g_lane[0].u_cordic.g_iter[5].x_stage[6]$_DFF_P_/QN -> g_lane[0].u_cordic.g_iter[6].g_y.y_stage[18]$_DFF_P_/D
+   func FF   flop hold   17.2 ps  g_lane[1].u_score.g_pair[13].g_candidate.score_q[1][10]$_DFF_P_/QN -> g_lane[1].u_score.g_pair[15].g_candidate.score_q[0][3]$_DFF_P_/SI
+   func FF   latch hold  20.5 ps  u_maps.g_chan[2].bg_ch[1]$_DFF_P_/QN -> scan_lockup_6_392/D
+
+Worst slack at the SRAM pins, with the 10% check derate, by mode and corner
+(``make sram-pins``, lines of ``build/pnr/sram_pins_CORNER.log``, in ps).
+The read data is timed through ``rd_out`` to the capture flip-flops; in
+shift and capture the scan enable and the observe multiplexer block it, so
+it is timed in func and mbist only:
+
+.. code-block:: text
+
+   mode     corner    addr_in   wd_in   we_in   ce_in  rd_out |  addr_in   wd_in   we_in   ce_in  rd_out
+                      setup                                   |  hold
+   capture  FF          243.3   242.6   249.8   241.2       - |   424.9   420.5   433.8   437.0       -
+   capture  SS          123.3   113.8   136.7   133.7       - |   467.9   461.0   478.2   490.4       -
+   capture  TT          199.8   196.3   208.9   202.4       - |   440.6   436.1   451.9   456.6       -
+   func     FF          243.3   242.6   249.8   241.2   558.3 |   424.9   420.5   433.8   437.0   169.0
+   func     SS          123.3   113.8   136.7   133.7   493.7 |   467.9   461.0   478.2   490.4   147.1
+   func     TT          199.8   196.3   208.9   202.4   534.9 |   440.6   436.1   451.9   456.6   161.4
+   mbist    FF          243.3   242.6   249.8   241.2   558.3 |   424.9   420.5   433.8   437.0   169.0
+   mbist    SS          123.3   113.8   136.7   133.7   493.7 |   467.9   461.0   478.2   490.4   147.1
+   mbist    TT          199.8   196.3   208.9   202.4   534.9 |   440.6   436.1   451.9   456.6   161.4
+   shift    FF         4798.9  4798.1  4805.4  4287.3       - |  4980.5  4976.0  4989.4   359.3       -
+   shift    SS         4678.9  4669.4  4692.2  3612.5       - |  5023.4  5016.5  5033.8   786.3       -
+   shift    TT         4755.4  4751.8  4764.4  4049.4       - |  4996.2  4991.7  5007.4   517.6       -
+
+On the layout of release 1.0 (S5) the derate lowered every SRAM setup and
+hold slack by exactly 5 ps, the 10% of the view's 50 ps requirement (worst
+setup at SS 128.5 ps before, 123.5 ps after, at ``ce_in``).
+
+Own checks, all passed: skew as above, 16 chains of 700 to 701 shift cycles
+with 84 lockups and a flush of every chain on the final netlist,
+utilization 51.85% at the floorplan, SLVT 0.3%, the M7 check (1,150
+tracks), equivalence of the synthesized and the stitched netlists (7 s and
+8 s), the four-state check, the views check in both modes at every corner
+(each orientation of the abstract clear at its bus phase and blocked 0.064
+and 0.128 um off it), the chain order, and the SVF replay of the whole BIST
+on the final netlist.
