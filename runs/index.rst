@@ -176,8 +176,10 @@ does as well, so the stage now bars SLVT throughout.
 Whole sign-off runs
 -------------------
 
-Each is ``make signoff`` on a clean clone; the record of these runs is
-``signoff.rst``. WNS is the worst flip-flop setup at SS over all modes, hold
+Each is ``make signoff`` on a clean clone, or in the working tree where the
+row says so; the record of these runs is ``signoff.rst``, and of the
+level-force ECO runs (E) ``level_force.rst``. Where a run's figures were
+not kept, the cell says n/a. WNS is the worst flip-flop setup at SS over all modes, hold
 the worst flip-flop hold at any corner. Lockup latches are counted apart
 (``scripts/report_worst.py``): their setup slack is 0 in every run, since
 each borrows time and passes, and the latch hold column gives their worst
@@ -270,3 +272,51 @@ hold at any corner.
      - 50,113
      - 7,838.2
      - PASS at the release bars, nothing open
+   * - S7
+     - ca6f382
+     - sign-off, working tree
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - FAIL (reset crossing: a lockup after the synchronizer's first stage)
+   * - S8
+     - 8012164
+     - sign-off, working tree
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - FAIL (slew of the static scan-mode tree, record)
+   * - S9
+     - dc8afa9
+     - sign-off, working tree
+     - +24.5
+     - 0
+     - +17.2
+     - +20.5
+     - 0
+     - 0
+     - 49,163
+     - 7,735.4
+     - FAIL on record of release 1.0 alone; figures recorded (release 1.0.1)
+   * - E1
+     - 2a95920
+     - level-force ECO and sign-off on the base of S9
+     - +24.5
+     - 0
+     - +16.0
+     - +9.8
+     - 0
+     - 0
+     - 49,273
+     - 7,749.4
+     - FAIL on record alone (no row yet); figures recorded (release 1.1)

@@ -11,63 +11,85 @@ scan, a March C- memory BIST and an IEEE 1149.1 test access port.
 
 ![Final layout](runs/layout.png)
 
-Final layout of run S5: logic cells coloured by floorplan unit, the eight
-SRAMs along the north edge, pins on the west (`s_`, `r_`), east (`o_`) and
-south (`clk`, `rst_n`, `tst_`) edges; routing, supply, fill and decap cells
-are not drawn. The M7 reservation (every third track, 0.192 um pitch) is
-finer than a pixel and is given as a note in the picture (`make picture`).
+Final layout of release 1.1 (run E1): logic cells coloured by floorplan
+unit, the eight SRAMs along the north edge, pins on the west (`s_`, `r_`),
+east (`o_`) and south (`clk`, `rst_n`, `tst_`) edges; routing, supply, fill
+and decap cells are not drawn. The M7 reservation (every third track, 0.192
+um pitch) is finer than a pixel and is given as a note in the picture
+(`make level-force-reports`).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the design and flow of commit 3515ffa. Whole run S5 (`make
-signoff` on a clean clone of it, with the locked limits beside it) gave
-**SIGNOFF PASS** in every mode (func, shift, capture, mbist) at every corner
-(SS, TT, FF), with the lock, the outline goal and the run record included,
-and every own check passed. Run S6, `signoff run signoff/scs.toml --release`
-on the same build, passed the release bars with nothing open. The later
-commits add only this README, the run records and documents. The figures
-below are those of run S5 (`runs/signoff.rst`) unless a row names another
-source.
+| Release | Commit | What it is |
+|---|---|---|
+| 1.0 | 3515ffa | the signed-off block (whole runs S5 and S6) |
+| 1.0.1 | dc8afa9 | corrections of the hand-off: the M7 placement rule and its check, a 10% derate on the SRAM's setup and hold requirements, the reset arcs in the views check, the proof of the synthesized netlist itself, and figures that cited no run; the new constraints gave a new layout, with two flow fixes that it needed (scan stitch at a synchronizer, slew of the static scan-mode tree) |
+| 1.1 | this commit | the level force, a functional ECO on release 1.0.1's routed database: packet LEVEL_FORCE (opcode 8) holds both lanes on one level pair, status bit 12 reads FORCE_ON (*Reticulum-SCS interface*, section Level force (release 1.1)) |
+
+The RTL in `rtl/`, the testbench in `tb/`, the model in `model/` and the
+layout stages in `flow/` are release 1.0.1's. Release 1.1 keeps its RTL,
+model and bench changes as patches in `eco/level_force/`, which make applies
+to a copy in `build/level_force/src/`, and puts the change into the routed
+database of 1.0.1 with a scripted ECO stage. Its own sign-off configuration,
+`signoff/scs_level_force.toml`, includes the same locked limits and freezes
+ports, pins, pin order, outline, placement and clock tree against the base.
+
+Release 1.0.1 was signed off by run S9 (every check passed but the record of
+release 1.0, whose figures it then renewed) and release 1.1 by run E1 (every
+check passed but the record, which had no row for it yet). Both ran `make
+signoff` in the working tree. The runs on a clean clone of the final commit
+are in `runs/signoff.rst` and `runs/level_force.rst`. The figures below come
+from S9 and E1.
 
 ## Targets and results
 
-| Target | Limit | Result (run S5) | Source |
-|---|---|---|---|
-| Throughput | 2 samples a cycle (2.25 GS/s) | 2.000 samples a cycle | bench `workload` |
-| Latency | at most 24 cycles | 20 cycles | bench, every streaming run |
-| Setup at SS, 5% OCV, 27 ps uncertainty | >= 0 in func, shift, capture, mbist | +33.9 ps worst flip-flop path; lockup latches borrow time (latch setup slack 0) and pass | sign-off `slack`, `scripts/report_worst.py` |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 in every mode | +14.8 ps at flip-flops, +19.9 ps at lockup latches (FF) | sign-off `slack`, `scripts/report_worst.py` |
-| Port budgets | s_ 360 ps, o_ 445 ps, r_ 400 ps, scan 5 ns, TAP 10 ns | met | sign-off `sdc`, `slack` |
-| Outline | die 35,100 to 35,110 um2, fixed at RTL freeze | 220.752 x 159.030 um = 35,106.2 um2 | sign-off `goals` |
-| Core clock skew | at most 80 ps, each corner | 27.8 / 22.8 / 25.2 ps at SS / TT / FF | `make skew` |
-| Clock-pin slew at TT | at most 60 ps | 49.5 ps | sign-off `clocks` |
-| SLVT share | at most 32% of cells, none in the CORDIC | 0.5% (237 of 50,113 cells), none in the CORDIC | `scripts/check_slvt.py` |
-| Static IR drop | 3% a rail at 1.25 x peak power (2.4% at peak) | 1.30% (9.08 mV, VDD), 1.62% at 1.25 x | sign-off `ir`, `scripts/report_power.py` |
-| Power at the peak workload (TT) | estimate, macros 5 mW each | 78.86 mW, of it 41.38 mW in the macros (each 5.17 to 5.18 mW) | sign-off `power` |
-| Scan | 16 chains within two flip-flops, lockups at branch and edge changes | 16 chains of 700 to 701 shift cycles, 93 lockups; flush of every chain passes on the final netlist | `make scan-final` |
-| Memory BIST | March C-, all eight macros, per-macro result | 8 backgrounds, 20,509 cycles; a fault in each macro in turn gives its exact fail mask; the SVF sequence runs the whole BIST on the final netlist and reads a pass | bench `bist_fault`, `make svf-replay` |
-| Utilization | 52% at the floorplan, about 1.4:1 | 51.96%, 1.40:1 (56.96% final) | `scripts/check_util.py` |
-| Cells | about 50,000 (estimate), NPAIRS 13 to 16 | 41,937 synthesized (NPAIRS 16); 50,113 placed with scan lockups, clock tree and repair buffers | sign-off `size`, `placement` |
-| M7 reservation | every third M7 track free of the block's shapes | 1,150 tracks free in the GDS and open in the abstract | `scripts/check_m7.py`, `make views-check` |
+| Target | Limit | 1.0.1 (run S9) | 1.1 (run E1) | Source |
+|---|---|---|---|---|
+| Throughput | 2 samples a cycle (2.25 GS/s) | 2.000 samples a cycle | 2.000 | bench `workload` |
+| Latency | at most 24 cycles | 20 cycles | 20 | bench, every streaming run |
+| Setup at SS, 5% OCV, 27 ps uncertainty | >= 0 in func, shift, capture, mbist | +24.5 ps worst flip-flop path; lockups borrow time (latch setup 0) and pass | +24.5 ps | sign-off `slack`, `scripts/report_worst.py` |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 in every mode | +17.2 ps at flip-flops, +20.5 ps at lockup latches (FF) | +16.0 ps, +9.8 ps | sign-off `slack`, `scripts/report_worst.py` |
+| SRAM pins, 10% derate on delays and on setup and hold | >= 0 | worst setup +113.8 ps (`wd_in`, SS), worst hold +147.1 ps (`rd_out` capture, SS) | every figure within 1.6 ps of the base's | `make sram-pins` |
+| Selection loop | one select level at most added | +96.3 ps (flow's extraction, SS) | +52.5 ps | ECO stage report |
+| Port budgets | s_ 360 ps, o_ 445 ps, r_ 400 ps, scan 5 ns, TAP 10 ns | met | met | sign-off `sdc`, `slack` |
+| Outline | die 35,100 to 35,110 um2, fixed at RTL freeze | 220.752 x 159.030 um = 35,106.2 um2 | same, LEF identical | sign-off `goals`, `frozen` |
+| Core clock skew | at most 80 ps, each corner | 31.3 / 24.5 / 24.9 ps at SS / TT / FF | 31.3 / 24.5 / 24.8 ps | `make skew` |
+| Clock-pin slew at TT | at most 60 ps (sign-off's limit) | 48.3 ps | 58.6 ps | sign-off `clocks` |
+| SLVT share | at most 32% of cells, none in the CORDIC | 0.3% (151 of 49,163 cells), none in the CORDIC | 0.3% (151 of 49,273 cells), none in the CORDIC | `scripts/check_slvt.py` |
+| Static IR drop | 3% a rail at 1.25 x peak power (2.4% at peak) | 1.22% (8.56 mV, VDD), 1.53% at 1.25 x | 1.22% (8.57 mV), 1.53% at 1.25 x | sign-off `ir`, `scripts/report_power.py` |
+| Power at the peak workload (TT) | estimate, macros 5 mW each | 78.35 mW, of it 41.39 mW in the macros (each 5.17 to 5.18 mW) | 78.41 mW | sign-off `power` |
+| Scan | 16 chains within two flip-flops, lockups at branch and edge changes | 700 to 701 shift cycles, 84 lockups; flush of every chain passes on the final netlist | 701 to 703, 84 lockups; flush passes | `make scan-final`, `make level-force-scan` |
+| Memory BIST | March C-, all eight macros, per-macro result | 20,509 cycles; each macro's fault gives its exact fail mask; the SVF sequence runs the whole BIST on the final netlist and reads a pass | the same on the ECO's netlist | bench `bist_fault`, `make svf-replay` |
+| Utilization | 52% at the floorplan, about 1.4:1 | 51.85%, 1.40:1 (57.07% final) | 57.11% final | `scripts/check_util.py`, sign-off `placement` |
+| Cells | about 50,000 (estimate), NPAIRS 13 to 16 | 41,628 synthesized (NPAIRS 16); 49,163 placed | 41,720 resynthesized; 49,273 placed | sign-off `size`, `placement` |
+| M7 reservation | every third M7 track free of the block's shapes | 1,150 tracks free in the GDS, open in the abstract at the buses' phase | the same | `scripts/check_m7.py`, `make views-check` |
+| ECO targets | from the patch's count | | 165 cells added (114 to 258), 55 removed (55), 0 resized (0), 374 nets rerouted (at most 544) | sign-off `frozen`, `goals` |
 
-TCK-to-TDO delay of the block itself (for a direct daisy-chain hop), from
-`make tdo` in run S5: 202.7 to 240.9 ps at SS and 102.4 to 119.1 ps at FF.
-TDO changes on the falling edge of TCK; its 10 ns output budget is referenced
-to that edge (*Reticulum-SCS interface*, section TDO output timing).
+The clock-slew figure is sign-off's (`runs/signoff_clocks.txt` gives the
+lines of release 1.0's run S5). TCK-to-TDO delay of the block itself (for a
+direct daisy-chain hop), from `make tdo` in run S9: 199.7 to 236.8 ps at SS
+and 100.3 to 116.7 ps at FF, the same in E1. TDO changes on the falling edge
+of TCK; its 10 ns output budget is referenced to that edge (*Reticulum-SCS
+interface*, section TDO output timing).
 
-NPAIRS is 16. The first synthesis gave 37,937 cells at 16 pairs, the largest
-count of the four settings, so 16 comes nearest the 50,000-cell estimate
-(*Reticulum-SCS size by unit*).
+NPAIRS is 16. One synthesis of the released RTL at each accepted value gave
+38,737, 39,987, 40,629 and 41,937 cells for NPAIRS 13, 14, 15 and 16, so 16
+comes nearest the 50,000-cell estimate (*Reticulum-SCS size by unit*,
+section Candidate pairs). With release 1.0.1's constraints the same RTL
+synthesizes to 41,628 cells.
 
 ## What is closed and what is open
 
-Closed in this release: sign-off in every mode and corner at the outline of
+Closed: sign-off of both releases in every mode and corner at the outline of
 the RTL freeze; scan shift through every chain and a BIST run on all eight
-SRAMs, both on the final netlist; static IR at the margin; the hand-off views
-with the chain order and the test-port description; equivalence of the
-synthesized and the stitched netlists with the RTL in CI, and of the final
-netlist in sign-off; resets alone and together, at their minimum lengths,
-in every cycle of both transfers between the clocks.
+SRAMs, both on the final netlists; static IR at the margin; the hand-off
+views of both releases with the chain order and the test-port description;
+the proof of the synthesized netlist that the layout is built from, and of
+the stitched netlist, in CI; resets alone and together, at their minimum
+lengths, in every cycle of both transfers between the clocks; the level
+force with its own bench run, vectors, coverage and mutants, its frozen
+comparison and targets, and the equivalence of its final netlist with the
+patched RTL.
 
 Still open, and why:
 
@@ -79,26 +101,36 @@ Still open, and why:
   inside is not.
 - No ATPG tool is installed, so the fault coverage of capture patterns is
   not measured. The flush proves that the chains shift.
-- One control mutant survives: the core reset taken out of the logic of the
-  BIST controller's operation polarity. No port shows the change, since the
-  next run's drain sets the polarity before the BIST owns the macros again
-  (*Reticulum-SCS verification*, Coverage and mutants).
+- One control mutant survives in both releases: the core reset taken out of
+  the logic of the BIST controller's operation polarity. No port shows the
+  change, since the next run's drain sets the polarity before the BIST owns
+  the macros again (*Reticulum-SCS verification*, Coverage and mutants).
 - The timing models hold no arc between `tst_tck` and `clk`. The chip times
   those bounds as the integration notes say (*Reticulum-SCS integration
-  notes*, Using the timing model).
+  notes*, Using the timing model). The models hold the `rst_n` and
+  `tst_trst_n` bounds with the block's clock tree included; the notes give
+  the difference.
+- A force of a pair outside the candidates is a no-operation only below
+  NPAIRS 16. The model's tests cover it at NPAIRS 13; the RTL was not
+  simulated at another NPAIRS.
+- In release 1.1 the clock-pin slew (58.6 ps against 60 ps) and the lockup
+  hold at FF (+9.8 ps) have the least margin of any figure
+  (`runs/level_force.rst`).
 
 The RTL was frozen at commit 14401de. After it, an RTL change needs a
 reason from a report, a review or a failing test, and its commit message
-gives it.
+gives it; a functional change is made as an ECO.
 
 ## Hand-off views
 
-`make views` writes into `build/views/`: the GDS, the LEF abstract with the
+`make views` writes release 1.0.1's views into `build/views/`, and `make
+level-force-views` release 1.1's into `build/level_force/views/`: the GDS, the LEF abstract with the
 reserved M7 tracks open, the netlist, the SPEF and the SDC of each mode, a
 functional and a shift-mode timing model for each corner, the chain order,
 and the test-port description with its SVF sequence. `make views-check`
-reads them back and fails on any fault; `make svf-replay` applies the SVF to
-the final netlist. The integration notes (*Reticulum-SCS integration notes*)
+reads them back and fails on any fault (`make level-force-views-check` for
+1.1); `make svf-replay` applies the SVF to the final netlist. The two
+releases have the same LEF abstract, pins and test-port description. The integration notes (*Reticulum-SCS integration notes*)
 list every file and give the pin edges and budgets, the M7 reservation, the
 bump and IR assumptions, the test access port, the BIST procedure, the scan
 set-up and the chain order.
@@ -108,17 +140,24 @@ set-up and the chain order.
 The test command is `make ci`: sign-off's lock, design, bench, coverage and
 mutant checks, the model's own tests, the flow through placement and scan
 stitching, the early sign-off on the stitched layout, the floorplan,
-utilization and scan checks, and the equivalence of the synthesized and the
-stitched netlists with the RTL. `.ci/run` installs what it needs and calls
-it. On a clean clone of commit 3515ffa it took 6 min 10 s. `make
-bench-fourstate` runs every bench run in the four-state simulator as well.
+utilization and scan checks, the equivalence of the synthesized and the
+stitched netlists with the RTL, and for release 1.1 the patched design's
+lock, design, bench, coverage and mutant checks, its model tests and the
+equivalence of its synthesized netlist (`make level-force-ci`). `.ci/run`
+installs what it needs and calls it. On a clean clone of release 1.0 it took
+6 min 10 s (`runs/ci_timing.txt`). `make bench-fourstate` and `make
+level-force-bench-fourstate` run every bench run in the four-state
+simulator as well.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, the
-layout stages to GDS (with the ECO stage), the project's own checks (skew,
-scan structure and flush, utilization, floorplan, SLVT, M7, equivalence,
-four-state), the hand-off views and their check, the TCK-to-TDO report, the
-layout picture and then the whole sign-off run. It took about 50 minutes in
-run S5. A stage is redone only when the content of its inputs changes
+`make signoff` rebuilds both releases from a clean checkout and signs off
+each: `make signoff-base` builds release 1.0.1 (synthesis, the layout stages
+to GDS with the routed repair stage, the project's own checks, the views and
+their check, the TCK-to-TDO and SRAM-pin reports, the picture) and runs
+`signoff run signoff/scs.toml`; `make level-force-signoff` then patches and
+resynthesizes the RTL, runs the ECO stage on that database, the same checks,
+views and reports on its result, and `signoff run
+signoff/scs_level_force.toml`. To build release 1.0.1 alone, run `make
+signoff-base`. A stage is redone only when the content of its inputs changes
 (`scripts/stage.py`). Make `build/` a link to a folder of your own, for
 example under /var/cache, before the first run.
 
@@ -137,6 +176,7 @@ picture's colours, Verilator, Yosys and KLayout, and Python 3 with pytest.
 | `flow/` | constraints by mode and the layout stages |
 | `scripts/` | own checks, view writers and reports |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `eco/level_force/` | release 1.1: RTL, model and bench patches, the patched design's description, the ECO layout stage and its make rules |
+| `signoff/` | sign-off configurations of both releases, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes, verification, design review, size |
 | `runs/` | run table, run records, report excerpts and pictures |
