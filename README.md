@@ -144,8 +144,8 @@ utilization and scan checks, the equivalence of the synthesized and the
 stitched netlists with the RTL, and for release 1.1 the patched design's
 lock, design, bench, coverage and mutant checks, its model tests and the
 equivalence of its synthesized netlist (`make level-force-ci`). `.ci/run`
-installs what it needs and calls it. On a clean clone of release 1.0 it took
-6 min 10 s (`runs/ci_timing.txt`). `make bench-fourstate` and `make
+installs what it needs and calls it. On a clean clone of commit e73e531 it
+took 7 min 38 s (`runs/ci_timing.txt`). `make bench-fourstate` and `make
 level-force-bench-fourstate` run every bench run in the four-state
 simulator as well.
 
