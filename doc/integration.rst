@@ -9,24 +9,39 @@ test team.
 Positions are in um from the block's lower left corner, in the orientation
 R0.
 
+These notes serve releases 1.0.1 and 1.1. Release 1.1 adds the level force
+(*Reticulum-SCS interface*, section Level force (release 1.1)) as an ECO on
+the routed layout of release 1.0.1. Both releases have the same LEF
+abstract, pins, M7 reservation and test-port description, and ``diff
+build/views/scs.lef build/level_force/views/scs.lef`` prints nothing. Release
+1.1 differs in its GDS, netlist, SPEF, timing models and chain order. Its 16
+chains are 701 to 703 shift cycles long, against 700 to 701 in release 1.0.1
+(section Scan test).
+
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/views/``
-(``VIEWS_DIR`` names another folder). It runs after ``make final``. Each
-corner's timing models are written in sessions of their own, with only that
-corner's Liberty loaded.
+``make views`` writes release 1.0.1's views of the final layout into
+``build/views/`` (``VIEWS_DIR`` names another folder). It runs after ``make
+final``. ``make level-force-views`` writes release 1.1's views of the ECO's
+final layout into ``build/level_force/views/``, and ``make
+level-force-views-check`` checks them as ``make views-check`` checks those of
+1.0.1. Each corner's timing models are written in sessions of their own,
+with only that corner's Liberty loaded.
 
 The figures of this section, of section Test access port, of section Test
-access port timing and of section Scan test come from whole run S5 (commit
-3515ffa): ``make signoff`` on a clean clone, with a die of 220.752 x 159.030
-um. Each table names the output lines that print its figures. Where a figure
-comes from another run, the text names that run.
+access port timing and of section Scan test come from whole run S9 (commit
+dc8afa9, release 1.0.1): ``make signoff`` in the working tree, with a die of
+220.752 x 159.030 um. Where release 1.1 differs, the text gives the figure of
+run E1, the sign-off of the ECO on the routed layout of S9, with its own
+checks (*Level-force ECO runs*). Each table names the output lines that print
+its figures. Where a figure comes from another run, the text names that run.
 
 The views rerun on S5 is ``make views-check`` run again on the views of whole
-run S5, after the check had been made to place the abstract under a top and
-to compare the reset bounds. It passed every session and the replay, in 140 s
-with 4 router threads, of which building the replay's bench took 126 s.
+run S5 of release 1.0, after the check had been made to place the abstract
+under a top and to compare the reset bounds. It passed every session and
+the replay, in 140 s with 4 router threads, of which building the replay's
+bench took 126 s.
 
 .. list-table:: Files of the views folder
    :header-rows: 1
@@ -89,9 +104,14 @@ with 4 router threads, of which building the replay's bench took 126 s.
      - hold
 
 The kit has one set of extraction rules, so the three SPEF files are equal.
-The SRAMs have a typical view only, which serves every corner under a 10%
-derate. Every figure of the models that passes an SRAM is therefore an
-estimate.
+The SRAM macro has a typical timing view only, which serves every corner.
+Its delays are derated by 10%, and so are its setup and hold requirements
+(*Reticulum-SCS design specification*, section Timing margins). Every figure
+of the models that passes an SRAM is therefore an estimate. With this derate
+the worst slack at the SRAM pins in run S9 was +113.8 ps for setup
+(``wd_in``, SS) and +147.1 ps for hold (``rd_out`` into the capture
+flip-flops, SS), lines ``report_sram_pins:`` of ``make sram-pins``. In run E1
+every one of these figures lay within 1.6 ps of S9's.
 
 Using the timing model
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -137,26 +157,27 @@ inside it. Neither model has a hold arc on them. Applied to a model with
 by that tree delay:
 
 .. list-table:: Bound of the resets under a model against the block's own,
-   views rerun on S5, lines ``check_views: CORNER MODE PORT under the
-   block's own bound``
+   whole run S9 (commit dc8afa9), lines ``check_views: CORNER MODE PORT
+   under the block's own bound``
    :header-rows: 1
 
    * - Corner
      - ``rst_n``, functional model, ps
      - ``tst_trst_n``, both models, ps
    * - SS
-     - 228.5
-     - 62.5
+     - 204.5
+     - 61.7
    * - TT
-     - 175.7
-     - 44.5
+     - 153.6
+     - 43.6
    * - FF
-     - 145.5
-     - 35.2
+     - 124.7
+     - 34.0
 
-When you time these two pins with the models, lower their bounds by these
-figures (for example 660.4 ps instead of 888.89 ps on ``rst_n`` at SS), or
-time them flat with ``scs.v``.
+In run E1 the ``rst_n`` figures are 0.1 ps larger at each corner, and the
+``tst_trst_n`` figures are the same. When you time these two pins with the
+models, lower their bounds by these figures (for example 684.4 ps instead of
+888.89 ps on ``rst_n`` at SS), or time them flat with ``scs.v``.
 
 The block's constraints bound every path between ``tst_tck`` and ``clk`` to
 one ``clk`` period with the clock latency ignored (888.89 ps in the
@@ -177,24 +198,34 @@ The models carry the block's clock insertion delay from the ``clk`` pin to
 its registers, as clock tree path tables on ``clk``. At 0 ps input slew on
 ``clk`` (rising edge) they give:
 
-.. list-table:: Clock insertion delay in the models, whole run S5 (commit
-   3515ffa), lines ``check_views: CORNER MODE clk insertion in the model``
+.. list-table:: Clock insertion delay in the models, whole run S9 (commit
+   dc8afa9) and run E1, lines ``check_views: CORNER MODE clk insertion in
+   the model``
    :header-rows: 1
 
    * - Corner
-     - Min, ps
-     - Max, ps
+     - Min, 1.0.1, ps
+     - Max, 1.0.1, ps
+     - Min, 1.1, ps
+     - Max, 1.1, ps
    * - SS
-     - 222.4
-     - 264.3
+     - 208.5
+     - 255.1
+     - 208.7
+     - 255.3
    * - TT
-     - 167.4
-     - 203.8
+     - 156.4
+     - 191.2
+     - 156.7
+     - 191.4
    * - FF
-     - 135.7
-     - 169.7
+     - 125.9
+     - 155.4
+     - 126.2
+     - 155.5
 
-The functional and the shift model give the same figures. The hold arcs of
+The functional and the shift model give the same figures. Take the range of
+the release that you integrate. The hold arcs of
 the inputs include this delay. The chip must therefore clock the registers
 that drive the block's inputs and capture its outputs within the block's own
 insertion range: no earlier than the model's minimum and no later than its
@@ -204,7 +235,7 @@ top by this rule. With an ideal chip clock instead, hold into the block
 fails:
 
 .. list-table:: Hold into the block with an ideal top clock, not judged,
-   whole run S5 (commit 3515ffa), lines ``check_views: CORNER MODE
+   whole run S9 (commit dc8afa9), lines ``check_views: CORNER MODE
    into_block hold slack with an ideal top clock``
    :header-rows: 1
 
@@ -212,14 +243,16 @@ fails:
      - ``s_valid``, functional model, ps
      - ``tst_si[0]``, shift model, ps
    * - SS
-     - -20.6
-     - -36.9
+     - -70.7
+     - -57.7
    * - TT
-     - -44.2
-     - -59.9
+     - -73.6
+     - -64.4
    * - FF
-     - -60.5
-     - -73.5
+     - -74.2
+     - -68.9
+
+Run E1 gave the same figures within 0.8 ps.
 
 For flat timing at the chip, read ``scs.v`` and each corner's SPEF with
 ``read_spef -path`` for the instance. The SDC views name an internal
@@ -334,7 +367,7 @@ moved figures by up to 0.9 ps, hence the 2.0 ps tolerance.
      - min and max clock tree path
 
 .. list-table:: Model against flat timing, largest difference of each kind,
-   whole run S5 (commit 3515ffa), lines ``check_views: CORNER MODE KIND
+   whole run S9 (commit dc8afa9), lines ``check_views: CORNER MODE KIND
    largest difference`` (KIND ``input max``, ``input min``, ``output max``,
    ``output min``)
    :header-rows: 1
@@ -345,46 +378,47 @@ moved figures by up to 0.9 ps, hence the 2.0 ps tolerance.
      - Output late, ps
      - Output early, ps
    * - ``scs_SS``
-     - +0.1
-     - +0.1
+     - -0.1
+     - -0.1
      - +0.9
-     - -0.4
+     - -0.1
    * - ``scs_TT``
      - +0.1
      - -0.1
      - +0.4
-     - -0.2
-   * - ``scs_FF``
      - -0.1
+   * - ``scs_FF``
      - +0.1
+     - -0.1
      - +0.5
      - -0.1
    * - ``scs_shift_SS``
      - -0.1
-     - +0.1
-     - +0.9
-     - -0.4
-   * - ``scs_shift_TT``
      - -0.1
+     - +0.9
+     - -0.1
+   * - ``scs_shift_TT``
+     - -0.2
      - -0.1
      - +0.4
-     - -0.2
+     - -0.1
    * - ``scs_shift_FF``
      - -0.1
-     - +0.1
+     - -0.1
      - +0.5
      - -0.1
 
 A positive difference means that the model is later than the flat timing.
-The output late difference lies on ``o_phase_a[14]`` (SS), ``o_phase_a[8]``
-(TT) or ``o_level_a[0]`` (FF), in both modes. The output early one lies on
-``o_level_a[2]`` (SS), ``o_level_b[3]`` (TT) or ``tst_tdo`` (FF). The views
-rerun on S5, with ``rst_n`` and ``tst_trst_n`` among the compared ports, gave
-the same figures in this table and the next. ``rst_n`` and ``tst_trst_n``
-agreed with the flat timing within 0.1 ps.
+The output late difference lies on ``o_phase_b[23]`` (SS), ``o_level_b[3]``
+(TT) or ``o_level_a[3]`` (FF), in both modes. The output early one lies on
+``tst_tdo`` (SS) or ``o_phase_b[17]`` (FF) in both modes, and at TT on
+``o_level_a[1]`` in the functional and ``o_valid`` in the shift model.
+``rst_n`` and ``tst_trst_n`` agreed exactly with the flat timing (the port
+tables in ``check/``). In run E1 the largest difference was again +0.9 ps
+(output late at SS), and no input differed by more than 0.1 ps.
 
-.. list-table:: Register paths under the check's top, whole run S5 (commit
-   3515ffa), lines ``check_views: CORNER MODE into_block`` and
+.. list-table:: Register paths under the check's top, whole run S9 (commit
+   dc8afa9), lines ``check_views: CORNER MODE into_block`` and
    ``from_block``
    :header-rows: 1
 
@@ -394,49 +428,52 @@ agreed with the flat timing within 0.1 ps.
      - Out of the block, setup slack, ps
      - Out of the block, hold slack, ps
    * - ``scs_SS``
-     - 450.7
-     - 201.8
-     - 660.8
-     - 59.0
+     - 495.0
+     - 137.9
+     - 573.6
+     - 129.9
    * - ``scs_TT``
-     - 584.5
-     - 123.2
-     - 721.5
-     - 31.1
+     - 614.4
+     - 82.8
+     - 668.4
+     - 79.7
    * - ``scs_FF``
-     - 656.3
-     - 75.2
-     - 755.4
-     - 12.3
+     - 679.4
+     - 51.6
+     - 720.4
+     - 47.9
    * - ``scs_shift_SS``
-     - 9630.3
-     - 185.5
-     - 9738.8
-     - 88.4
+     - 9663.4
+     - 150.8
+     - 9730.0
+     - 90.4
    * - ``scs_shift_TT``
-     - 9747.3
-     - 107.4
-     - 9805.2
-     - 52.4
+     - 9767.6
+     - 92.0
+     - 9807.3
+     - 52.0
    * - ``scs_shift_FF``
-     - 9810.0
-     - 62.2
-     - 9840.9
-     - 30.9
+     - 9823.1
+     - 57.0
+     - 9848.5
+     - 29.3
 
-The abstract session of whole run S5 (commit 3515ffa) found the abstract at
-220.752 x 159.030 um, equal to the die, all 1,150 reserved M7 tracks open
-and 182 signal pins, equal to the netlist's ports (lines ``check_views:
-abstract``). In the views rerun on S5 the abstract session found the bus
-phase 0.016 um in R0 and MX and 0.128 um in MY and R180. In each orientation
-all 1,150 crossings were clear at that phase and all 1,150 were blocked at
-0.064 and 0.128 um off it (lines ``check_views: abstract ORIENTATION at
-x =``). Building the replay's bench took 130 s of the target in whole run S5
-(line ``svf_replay: bench built in``).
+In run E1 the setup slack into the block under the functional models was
+402.2, 539.0 and 615.9 ps at SS, TT and FF. Every other figure lay within
+1.1 ps of the table.
 
-The bad copies below were made of the views of the build of whole run S4 (commit f64a093), an older
-routed database. Whole run S5 made none. The check failed on each, a copy
-of the views folder with one file changed:
+In run S9 the abstract session found the abstract at 220.752 x 159.030 um,
+equal to the die, with 1,150 reserved M7 tracks and 182 signal pins, equal
+to the netlist's ports. It found the bus phase at 0.016 um in R0 and MX and
+0.128 um in MY and R180. In each orientation all 1,150 crossings were clear
+at that phase and all 1,150 were blocked 0.064 and 0.128 um off it (lines
+``check_views: abstract``). Run E1 found the same. Building the replay's
+bench took 101 s of the target in run S9 and 160 s in run E1 (line
+``svf_replay: bench built in``).
+
+The bad copies below were made of the views of the build of whole run S4
+(commit f64a093), an older routed database. Runs S5, S9 and E1 made none.
+The check failed on each, a copy of the views folder with one file changed:
 
 .. list-table:: Bad copies
    :header-rows: 1
@@ -586,8 +623,9 @@ Each strip stops 0.048 um from a reserved track's centre, half a wire and the
 0.032 um spacing, so your wire on the track keeps its spacing. The gap between
 two strips is therefore exactly one wire with its spacing on each side, and
 a bus track passes only on a reserved track's centre. The final stage's M7
-check found no M7 shape of the GDS on a reserved track, with the die taken
-from the DEF's DIEAREA.
+check found no M7 shape of the GDS on any of the 1,150 reserved tracks, with
+the die taken from the DEF's DIEAREA, in run S9 and on the ECO's GDS in run
+E1 (line ``check_m7: PASS``).
 
 Placement against the sample buses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -706,9 +744,10 @@ configuration's ``[power]`` table and judge the drop again.
 Measured power
 ~~~~~~~~~~~~~~
 
-Power was measured by sign-off's power check in the whole run S5 (``make
-signoff``, see ``runs/signoff.rst``) on the routed layout, with the activity
-of the testbench's workload run simulated on the final netlist. The workload
+Power was measured by sign-off's power check in whole run S9 (``make
+signoff``, *Whole sign-off runs*) and in run E1, each on its routed layout,
+with the activity of the testbench's workload run simulated on its final
+netlist. The workload
 is the peak one: a full-scale 400 MHz multicarrier signal, a zero switching
 penalty and every map read each cycle. The activity is taken over the run's
 throughput window (4,580 to 8,198 ns, 3,618 ns), where the pipeline streams
@@ -717,34 +756,43 @@ two samples a cycle. Figures are at the typical corner (0.70 V, 25 C), at
 counts 5 mW as the requirements ask. ``scripts/report_power.py`` prints them
 from the run's sign-off folder.
 
-.. list-table:: Power at the workload, run S5
+.. list-table:: Power at the workload, runs S9 and E1
    :header-rows: 1
-   :widths: 40 20
+   :widths: 40 20 20
 
    * - Part
-     - mW
+     - 1.0.1 (S9), mW
+     - 1.1 (E1), mW
    * - Internal
-     - 47.04
+     - 46.55
+     - 46.58
    * - Switching
-     - 14.77
+     - 14.75
+     - 14.78
    * - Leakage
      - 1.05
+     - 1.05
    * - Total, with 8 x 2.0 mW added for the SRAMs
-     - 78.86
+     - 78.35
+     - 78.41
    * - of which clock network
-     - 6.86
+     - 6.55
+     - 6.56
    * - of which flip-flops and latches
-     - 19.85
+     - 19.80
+     - 19.82
    * - of which combinational logic
-     - 10.77
+     - 10.62
+     - 10.64
    * - of which SRAMs
-     - 41.38
+     - 41.39
+     - 41.39
 
-The total is 2.36 W/mm2 over the core of 216.432 x 154.710 um. The plan had
+The total is 2.34 W/mm2 over the core of 216.432 x 154.710 um. The plan had
 estimated about 106 mW. The difference is in the logic: the SRAMs come to
 41.4 mW against 40 mW planned.
 
-.. list-table:: Power of each SRAM, run S5
+.. list-table:: Power of each SRAM, run S9, the same in run E1
    :header-rows: 1
    :widths: 40 15 15 15
 
@@ -786,20 +834,20 @@ estimated about 106 mW. The difference is in the logic: the SRAMs come to
      - 5.0
 
 Of each SRAM's Liberty power, 3.026 mW is internal (clock and access
-energy), 0.015 to 0.024 mW is the switching of its pins and 0.129 mW is
+energy), 0.014 to 0.026 mW is the switching of its pins and 0.129 mW is
 leakage. Each counts 3.4 to 3.6% more than the 5 mW plan. The SRAM views are
 abstract, so these figures and the drop below are estimates.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The drop was judged by sign-off's ir check in run S5 at the power above, with
+The drop was judged by sign-off's ir check in run S9 at the power above, with
 the supplies held ideal at the feed points of the bump map. The
 specification's limit is 3% of the supply at 1.25 times the peak workload's
 power. Static drop is linear in the current, so this is 2.4% at the
 workload's power.
 
-.. list-table:: Static IR drop at the workload's power, run S5
+.. list-table:: Static IR drop at the workload's power, run S9
    :header-rows: 1
    :widths: 10 12 12 12 12 42
 
@@ -810,28 +858,32 @@ workload's power.
      - Limit, %
      - Worst place
    * - ``VDD``
-     - 9.08
-     - 1.30
-     - 1.62
+     - 8.56
+     - 1.22
+     - 1.53
      - 2.4
-     - (69.1, 134.2), clock branch buffer of the second SRAM pair
+     - (69.1, 93.7), capture clock gate of channel 2
+       (``u_maps.g_chan[2].u_cg_cap.u_icg``)
    * - ``VSS``
-     - 7.84
-     - 1.12
-     - 1.40
+     - 7.93
+     - 1.13
+     - 1.42
      - 2.4
-     - (86.3, 65.3), clock leaf buffer in lane 0's logic below the SRAMs
+     - (69.1, 93.4), the same clock gate
 
-The median cell pin sees 4.6 mV on ``VDD`` and 3.4 mV on ``VSS``. The
-largest drop is in the 15 um channels between the SRAMs of a pair and in the
-clock buffers, where the rows are short and the load is dense. The SRAM
-supply pins see at most 6.2 mV on ``VDD`` and 5.1 mV on ``VSS``.
+The median cell pin sees 4.5 mV on ``VDD`` and 3.3 mV on ``VSS``. The
+largest drop is in the 15 um channels between the SRAMs of a pair, here the
+channel of the second pair, where the rows are short and the clock cells
+load them densely. The SRAM supply pins see at most 6.2 mV on ``VDD`` and
+5.1 mV on ``VSS``. In run E1 the worst ``VDD`` drop was 8.57 mV at the same
+place, with the same percentages, and the ``VSS`` figures were unchanged
+(``scripts/report_power.py`` on each run's sign-off folder).
 
 These figures are the block's own. The drop of the chip's package, bumps and
 redistribution comes on top of them. Budget the chip's share of the 3% (at
-1.25 times the peak power) as 3% less the block's 1.62%, that is 1.38% of
-the supply, and judge the block again if your bump map differs from the one
-above.
+1.25 times the peak power) as 3% less the block's 1.53%, that is 1.47% of
+the supply, for either release, and judge the block again if your bump map
+differs from the one above.
 
 Test access port
 ----------------
@@ -945,8 +997,8 @@ The replay runs the whole BIST on all eight SRAMs of the final netlist and
 reads done 1 and no fail bit, so it answers the exit criterion that a BIST
 run on all SRAMs passes on the final netlist.
 
-.. list-table:: SVF replay on the final netlist of whole run S5 (commit
-   3515ffa), lines ``svf_replay:``
+.. list-table:: SVF replay on the final netlist of whole run S9 (commit
+   dc8afa9), lines ``svf_replay:``
    :header-rows: 1
 
    * - Item
@@ -961,12 +1013,17 @@ run on all SRAMs passes on the final netlist.
    * - Simulated time
      - 28.375 us
    * - Bench build, replay
-     - 130 s, 0.9 s
+     - 101 s, 0.4 s
    * - Random start states (seeds) passed
-     - 1, the default; whole run S5 ran no other
+     - 1, the default; run S9 ran no other
 
-The replays below were run on the build of whole run S4 (commit f64a093), an older routed database.
-Whole run S5 ran none of them. Each failed as follows:
+In run E1 ``make level-force-views-check`` replayed the same SVF on the ECO's
+final netlist (``build/level_force/pnr/final.v``) with the same counts and 0
+errors, in 0.9 s after a bench build of 160 s.
+
+The replays below were run on the build of whole run S4 (commit f64a093), an
+older routed database. Runs S5, S9 and E1 ran none of them. Each failed as
+follows:
 
 .. list-table:: Replays that must fail
    :header-rows: 1
@@ -1009,7 +1066,7 @@ propagated ``tst_tck`` tree, a BUFx2 driving ``tst_tck``, 4 fF on each output
 and the specification's 5% OCV (max paths late, min paths early), one corner
 per session.
 
-.. list-table:: TCK-to-TDO delay, whole run S5 (commit 3515ffa), lines
+.. list-table:: TCK-to-TDO delay, whole run S9 (commit dc8afa9), lines
    ``report_tdo: CORNER PIN min delay`` and ``max delay``
    :header-rows: 1
    :widths: 25 15 15 15 15
@@ -1020,20 +1077,21 @@ per session.
      - ``tst_tdo_en`` min, ps
      - ``tst_tdo_en`` max, ps
    * - SS, 0.63 V, 100 C
-     - 202.7
-     - 240.9
-     - 203.2
-     - 240.8
+     - 200.0
+     - 236.8
+     - 199.7
+     - 236.6
    * - FF, 0.77 V, 0 C
-     - 102.4
-     - 119.1
-     - 102.4
-     - 119.1
+     - 100.4
+     - 116.7
+     - 100.3
+     - 116.7
 
-Of the SS maximum on ``tst_tdo``, 87 ps is the ``tst_tck`` input and tree,
-87 ps the flip-flop's clock-to-output and 67 ps the inverter and the port
-buffer (whole run S5, the path printed before line ``report_tdo: SS tst_tdo
-max delay``).
+Run E1 gave the same figures, except 116.6 ps for the FF maximum on
+``tst_tdo_en``. Of the SS maximum on ``tst_tdo``, 88 ps is the ``tst_tck``
+input and tree, 87 ps the flip-flop's clock-to-output and 62 ps the inverter
+and the port buffer (run S9, the path printed before line ``report_tdo: SS
+tst_tdo max delay``).
 
 If you retime TDO in the chip, the budget above holds and the block uses at
 most 0.25 ns of it. If you chain the block's TDO directly into the next
@@ -1080,76 +1138,85 @@ enters a chain leaves it inverted once for each flip-flop of the chain.
 
 A lockup latch on ``clk``, transparent while ``clk`` is low, sits wherever a
 chain changes clock-tree branch or clock edge. Stitching inserts ``DLLx1``.
-In the final netlist of whole run S5, 83 are ``DLLx1``, 9 ``DLLx2`` and 1
-``DLLx3`` (instances ``scan_lockup_*`` of ``build/pnr/final.v``). At a change
+In the final netlist of run S9, 76 are ``DLLx1`` and 8 ``DLLx2`` (instances
+``scan_lockup_*`` of ``build/pnr/final.v``), and the ECO of run E1 added or
+resized none. At a change
 of branch it adds no shift cycle. Each chain also passes 69 flip-flops on the
 falling edge of ``clk`` (the SRAM input relaunch registers). The latch at the
 entry of that group adds one cycle, so the group counts one cycle a
 flip-flop.
 
-.. list-table:: Chains of whole run S5 (commit 3515ffa), lines
-   ``write_chain_order: chain N`` of ``make views`` and ``check_scan: chain
-   N`` of ``make scan-check``
+.. list-table:: Chains of whole run S9 (commit dc8afa9) and run E1, lines
+   ``write_chain_order: chain N`` of the views and ``check_scan: chain N`` of
+   ``make scan-final`` and ``make level-force-scan``
    :header-rows: 1
 
    * - Chains
-     - Flip-flops
-     - Shift cycles
+     - Flip-flops and shift cycles, 1.0.1
+     - Flip-flops and shift cycles, 1.1
      - Lockup latches
-   * - 0 to 6, 10, 11
+   * - 0, 1, 10, 11
+     - 701
+     - 703
+     - 3
+   * - 2, 12
+     - 701
+     - 702
+     - 3
+   * - 3 to 6, 13
      - 701
      - 701
      - 3
-   * - 7, 12
+   * - 7, 8
      - 701
      - 701
      - 7
-   * - 8
-     - 701
-     - 701
-     - 9
    * - 9
      - 701
+     - 703
+     - 29
+   * - 14
      - 701
-     - 25
-   * - 13, 14
      - 701
-     - 701
-     - 6
+     - 5
    * - 15
      - 700
-     - 700
-     - 6
+     - 703
+     - 3
 
-The chains hold 11,215 flip-flops and 93 lockup latches (lines
-``check_scan: 11215 registers on clk`` and ``check_scan: lengths 700 to 701
-shift cycles, 93 lockups in the chains``). Their lengths differ by one
-cycle. Chain 9 crosses the most clock-tree branches, since it takes the
-middle gap between the lanes.
+In release 1.0.1 the chains hold 11,215 flip-flops and 84 lockup latches
+(run S9, lines ``check_scan: 11215 registers on clk`` and ``check_scan:
+lengths 700 to 701 shift cycles, 84 lockups in the chains``), and their
+lengths differ by one cycle. Release 1.1 adds the ECO's 15 flip-flops to
+eight of the chains, for 11,230 flip-flops and the same 84 lockups, with
+lengths of 701 to 703 shift cycles (run E1, the same lines). Chain 9 crosses
+the most clock-tree branches, since it takes the middle gap between the
+lanes.
 
 Chain order
 ~~~~~~~~~~~
 
 The chains are ordered by placement, so their order belongs to one layout.
-Always take the chain order of the same run as the GDS. The stitch stage
-(``make stitch``) writes it to ``build/pnr/scan_chains.txt``. ``make views``
-writes the copy for the chip's test team, ``build/views/scs_scan_chains.txt``,
-from the final netlist. ``scripts/write_chain_order.py`` traces every chain
-from ``tst_si[n]``, through buffers, through each scan flip-flop (SI to QN)
+Always take the chain order of the same run as the GDS, and never mix the
+two releases. The stitch stage (``make stitch``) writes it to
+``build/pnr/scan_chains.txt``. ``make views`` writes the copy for the chip's
+test team, ``build/views/scs_scan_chains.txt``, from the final netlist. For
+release 1.1 the ECO stage writes ``build/level_force/pnr/scan_chains.txt``,
+and ``make level-force-views`` writes
+``build/level_force/views/scs_scan_chains.txt``.
+``scripts/write_chain_order.py`` traces every chain from ``tst_si[n]``, through buffers, through each scan flip-flop (SI to QN)
 and lockup latch (D to Q), to the output gate and ``tst_so[n]``. It takes
 each element's region from the final DEF and compares the chains position by
 position with the stitch stage's file. The script fails, and writes no file,
 if an instance, an edge or a lockup's branch differs, if a chain does not
 reach its own ``tst_so``, or if a chain's length differs. A flip-flop that
-placement moved into another region after stitching is only counted: 21 in
-whole run S5 (commit 3515ffa), line ``write_chain_order: ... placed in
-another region since the stitch stage``. Of these, 17 moved from a lane
-region into a pair region or the middle region, 2 from lane 0 into lane 1
-and 2 from the middle region into pair 2 (``build/pnr/scan_chains.txt``
-against ``build/views/scs_scan_chains.txt``). In the build of whole run S4 (commit f64a093), an older
-routed database, a copy of the stitch stage's file with two instances of
-chain 4 swapped made the script fail (``write_chain_order: FAIL chain 4:
-netlist has 100 ...``). Whole run S5 made no such copy.
+placement moved into another region after stitching is only counted: none
+in runs S9 and E1, against 21 in whole run S5 of release 1.0 (line
+``write_chain_order: ... placed in another region since the stitch
+stage``). In the build of whole run S4 (commit f64a093), an older routed
+database, a copy of the stitch stage's file with two instances of chain 4
+swapped made the script fail (``write_chain_order: FAIL chain 4: netlist has
+100 ...``). Runs S5, S9 and E1 made no such copy.
 
 One line describes one element of a chain, from ``tst_si`` to ``tst_so``:
 
@@ -1175,4 +1242,5 @@ scan-check`` then checks every chain's connection, the lockups and the length
 balance on the stitched layout, and ``make scan-flush`` shifts a pattern
 through every chain of the stitched netlist in simulation. ``make
 scan-final`` does both on the final layout and netlist, where the check
-follows each cell's clock to the branch buffer it hangs on.
+follows each cell's clock to the branch buffer it hangs on. ``make
+level-force-scan`` does both on the ECO's final layout and netlist.

@@ -5,7 +5,9 @@ The block is verified against its interface specification (*Reticulum-SCS
 interface*) by a self-checking top-level testbench, a bit-exact reference
 model, the sign-off command's coverage, mutant, gate-simulation and
 equivalence checks, and the project's own scan and four-state checks. This
-document says what each covers and what it leaves open.
+document says what each covers and what it leaves open. The level force of
+release 1.1 is verified by the same means on a patched copy of the design
+(section Level force (release 1.1)).
 
 Reference model
 ---------------
@@ -114,7 +116,7 @@ time) and from the loop of ``make bench-fourstate`` run by hand (the
 four-state simulator with two threads, wall seconds). The sign-off command
 allows 40 s for all runs together. Processor time grows with the machine's
 load: the same runs took 22.6 s in all in the bench step of the coverage
-and mutant run below.
+and mutant run on commit 788d233 (section Coverage and mutants).
 
 .. list-table::
    :header-rows: 1
@@ -319,9 +321,10 @@ run there.
 Coverage and mutants
 --------------------
 
-Figures from ``signoff run signoff/scs.toml --only
-design,bench,coverage,mutants -j 4`` (sign-off 1.6d) on the RTL of commit
-788d233 with the testbench described here:
+Figures from the coverage and mutant checks of whole run S9 (commit dc8afa9,
+release 1.0.1, ``build/signoff/scs/report.json``). ``signoff run
+signoff/scs.toml --only design,bench,coverage,mutants -j 4`` (sign-off 1.6d)
+on the RTL of commit 788d233 gave the same counts.
 
 .. list-table::
    :header-rows: 1
@@ -330,10 +333,10 @@ design,bench,coverage,mutants -j 4`` (sign-off 1.6d) on the RTL of commit
      - Result
      - Bar
    * - Lines
-     - 99.7% (382 of 383)
+     - 99.74% (382 of 383)
      - 90%
    * - Branches
-     - 99.5% (184 of 185)
+     - 99.46% (184 of 185)
      - 90%
    * - Mutants over all modules
      - 30 of 30 caught (1 other proved equivalent)
@@ -349,7 +352,7 @@ it is idle.
 The stage gate of ``scs_score`` with its enable ``en | rst`` stuck open
 changes only clock activity, because the registers behind it are read only
 on valid beats. The clock gate check catches it: ``packets`` fails on it at
-the first idle cycle after reset (mutant 93 of this draw).
+the first idle cycle after reset (mutant 93 of the draw, in run S9 too).
 
 Surviving mutant, without a test that could catch it:
 
@@ -379,14 +382,15 @@ Gate simulation, equivalence and four-state check
 
 ``signoff run --only gatesim`` runs all twelve runs on the synthesized and the
 final netlists, from three random start states and from all ones. ``make
-equiv`` proves the synthesized netlist equal to the RTL with the scan inputs
-held off, on clocks ``clk`` and ``tst_tck``. Each start state of the
-netlist must act as some start state of the RTL. A copy with one AND2
-swapped for an OR2 gave no answer (exit 2), which the target counts as a
-failure. ``make fourstate`` runs a short four-state simulation of the RTL and
-of the synthesized netlist and fails if ``o_valid``, ``r_valid``,
-``tst_tdo``, ``tst_tdo_en`` or any ``tst_so`` is unknown after reset; without
-its resets it fails.
+equiv`` proves the netlist of ``make synth``, from which the layout is built,
+equal to the RTL with the scan inputs held off, on clocks ``clk`` and
+``tst_tck``, and stops at once if that netlist is missing. Each start state
+of the netlist must act as some start state of the RTL. Copies of the
+netlist with one NOR2 made an OR2 and with one register's D pin moved failed
+with exit 1 (commit 56b851e). ``make fourstate`` runs a short four-state
+simulation of the RTL and of the synthesized netlist and fails if
+``o_valid``, ``r_valid``, ``tst_tdo``, ``tst_tdo_en`` or any ``tst_so`` is
+unknown after reset; without its resets it fails.
 
 ``make equiv-stitch`` proves the netlist of the stitched placement
 (``5_stitch.v``), the last netlist of the CI flow, equal to the RTL with the
@@ -394,11 +398,12 @@ same reference and scan held off. In the checker's copy the four
 scan-enable lockup latches become buffers, because the checker cannot pair a
 latch that has no partner in the RTL: with ``tst_scan_en`` held at 0 each is
 transparent while ``clk`` is low and holds 0 from the first low phase on.
-The chain lockups (79 in run S4, 93 in run S5) stay in the copy and are unread with scan off. On
-the stitched layout of commit f64a093 the proof passed in 8 s, and a copy
-with one CORDIC NOR2 made an OR2 was found not equivalent (exit 1, 29 s). In
-whole run S5 both proofs passed, in 7 s and 8 s. Sign-off's ``equiv`` and
-``rtl`` checks prove the final netlist.
+The chain lockups (79 in run S4, 93 in run S5, 84 in run S9) stay in the
+copy and are unread with scan off. On the stitched layout of commit f64a093
+the proof passed in 8 s, and a copy with one CORDIC NOR2 made an OR2 was
+found not equivalent (exit 1, 29 s). In whole runs S5 and S9 both proofs
+passed, in 7 s and 8 s. Sign-off's ``equiv`` and ``rtl`` checks prove the
+final netlist.
 
 Floorplan and M7
 ----------------
@@ -431,7 +436,8 @@ resets included, must agree with the flat timing within 2.0 ps. ``make
 svf-replay`` applies the generated SVF sequence to the final netlist with the
 kit's cell models, the whole memory BIST run included; it answers the exit
 criterion that a BIST run on all SRAMs passes on the final netlist (whole run
-S5: 295 TDO bits compared, 0 errors). The check was seen to fail on views of
+S9: 295 TDO bits compared, 0 errors, and the same in run E1 on the ECO's
+final netlist). The check was seen to fail on views of
 the layout of commit f64a093: on an abstract with one M7 rectangle on a
 reserved track, on models with one arc removed, a hold arc raised by 300 ps
 and an output table moved by 5 ps, and the replay on a netlist with one IDCODE
@@ -458,6 +464,187 @@ shifts a pattern through all 16 chains at once in a simulation of the netlist
 and compares ``tst_so``. Each was seen to fail on a bad copy (a bypassed
 lockup; an SI pin tied low).
 
+Level force (release 1.1)
+-------------------------
+
+Release 1.1 adds the packet LEVEL_FORCE (*Reticulum-SCS interface*, section
+Level force (release 1.1)). Its RTL, model and testbench changes are kept as
+patches in ``eco/level_force/``, and ``make level-force-src`` applies them to
+a copy of the released sources in ``build/level_force/src/``. Every check of
+this section runs on that patched copy, which ``eco/level_force/design.json``
+describes to sign-off.
+
+Model
+~~~~~
+
+The patched model adds the force and a port-level BIST, and its generator
+writes the release 1.1 vectors (``tests/cases/level_force/force.hex`` and
+``random.hex``) while it still writes the released runs byte for byte. ``make
+level-force-model`` runs its 29 tests, and all pass. The tests were seen to
+fail on each of ten broken copies of the model:
+
+* the force not carried with the beats
+* the force acting one sample late
+* ``c_prev`` not set to f by a forced beat
+* lane 1 not forced
+* a BIST run keeping the force
+* a force of a pair outside the candidates acting
+* a WEIGHT_WRITE with bit 16 set becoming a force
+* a core reset keeping the force
+* no FORCE_ON bit in the status word
+* a forced infeasible pair not shown with its entry's offsets
+
+The rule that a force of a pair outside the candidates does nothing is
+tested in the model at NPAIRS 13 only, because at NPAIRS 16 every pair is a
+candidate.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+The patched testbench takes a comma-separated list of runs in ``+test=``.
+``eco/level_force/design.json`` gives ``+test=packets,reset`` and
+``+test=random,force_random`` and adds ``+test=force``, so that twelve runs
+remain, as in release 1.0.1.
+
+The released random vectors hold 112 packets of opcode 8, a no-operation in
+release 1.0, and 63 of them have the enable bit set, so they would act in
+release 1.1. The ``random`` run therefore sends those packets as opcode 9,
+which is a no-operation in both releases, and the expected outputs still
+hold. ``force_random`` plays the release 1.1 random vectors, whose opcode-8
+packets act.
+
+The ``force`` run plays ``tests/cases/level_force/force.hex`` and then a
+series of directed checks on the maps that a BIST run leaves. The testbench
+predicts every output of these checks from the specification, not from the
+model. The checks send forces of pairs 10, 6, 15, 14 and 11, which are
+infeasible in every bin of those maps. In every forced beat both lanes must
+choose f, with the offsets of entry f, and the first sample after a release
+must be scored against f.
+
+.. list-table:: Directed checks of the ``force`` run
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Expected
+   * - WEIGHT_WRITE with ``s_data[16]`` set (wA 0x13, wB 0x20)
+     - A weight write: WEIGHT_READ gives 0x2013 and FORCE_ON reads 0
+   * - Force set, moved and released in mid-traffic, with STATUS_READ and
+       WEIGHT_READ right behind
+     - Samples before each change chosen under the old state, samples after
+       it under the new one, FORCE_ON following each change
+   * - LEVEL_FORCE and WEIGHT_WRITE in consecutive beats, in both orders
+     - Both act
+   * - Force set and released from an idle pipeline, samples right behind
+     - The first sample behind the set is forced, and the first behind the
+       release is unforced
+   * - Two forces in consecutive beats, a release, and a release with no force
+       on
+     - The second force holds, and the last release changes nothing
+   * - A force on at a BIST start, and a second force accepted three edges
+       before the start edge
+     - FORCE_ON 0 after the run, and 60 beats come out unforced
+   * - Core reset in a forced stream with a force in flight, and a
+       STATUS_READ in the first cycle after the reset
+     - The read gives 0x0400, and the samples after the reset are unforced
+
+In run E1 the ``force`` run took 43,704 ``clk`` edges in the four-state
+simulator and checked 350 forced and 188 scored beats
+(``build/level_force/bench-fourstate/force.log``).
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Check
+     - Result
+     - Run
+   * - Bench, the twelve runs
+     - 16 of 16 items
+     - E1, sign-off ``bench``
+   * - Bench with the patched testbench on the released RTL
+     - 14 of 16 items: ``force`` and ``random,force_random`` fail, the
+       first at ``MISMATCH cycle 132 port r_data expected 001000 actual
+       000000``
+     - commit b3b0772
+   * - Coverage
+     - 99.75% of lines (401 of 402), 99.49% of branches (197 of 198)
+     - E1, sign-off ``coverage``
+   * - Mutants over all modules
+     - 30 of 30 caught
+     - E1, sign-off ``mutants``
+   * - Mutants in control logic
+     - 19 of 20 caught
+     - E1, sign-off ``mutants``
+   * - Hand mutants of the force logic
+     - 10 of 11 caught
+     - table below
+   * - Model tests (``make level-force-model``)
+     - 29 of 29 pass
+     - commit ea61a60
+   * - Gate simulation, patched synthesized and ECO final netlists
+     - 24 of 24 items
+     - E1, sign-off ``gatesim``
+   * - Equivalence with the patched RTL, synthesized netlist (``make
+       level-force-equiv``) and ECO final netlist (``make
+       level-force-equiv-final``)
+     - equivalent, in 7 s and 14 s
+     - E1
+   * - Sign-off ``equiv`` and ``rtl``
+     - pass
+     - E1
+   * - ``make level-force-fourstate``, and every bench run in the
+       four-state simulator (``make level-force-bench-fourstate``)
+     - pass
+     - E1
+
+The one uncovered line and branch are the ``default`` arm of the BIST
+controller's state case in ``scs_mbist``, as in release 1.0. The surviving
+control mutant is the lost core reset of ``u_mbist.pol``, as in release 1.0
+(section Coverage and mutants). In the final netlist's proof the four
+scan-enable lockup latches become buffers, as in ``make equiv-stitch``.
+
+Each hand mutant is a copy of the patched RTL with one change, run through
+``force``, ``packets,reset``, ``random,force_random``, ``corners`` and
+``bist``:
+
+.. list-table:: Hand mutants of the force logic
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Runs that failed
+   * - No BIST clear of the force state
+     - ``force`` (status after the run read 0x1402, not 0x0402)
+   * - No reset of the force state
+     - ``force``
+   * - Bit 16 not rewritten at decode
+     - ``force``
+   * - Force copied one stage early
+     - ``force``, ``random,force_random``
+   * - Force written by every WEIGHT_WRITE
+     - ``force``, ``packets,reset``, ``random,force_random``, ``corners``
+   * - Weights written by every LEVEL_FORCE
+     - ``force``, ``packets,reset``, ``random,force_random``
+   * - Status bit 12 stuck at 0
+     - ``force``, ``random,force_random``
+   * - Prior pair not forced
+     - ``force``, ``random,force_random``
+   * - Bit 0 of the pair stuck at 0
+     - ``force``, ``random,force_random``
+   * - Enable read from bit 5
+     - ``force``, ``packets,reset``, ``random,force_random``
+   * - BIST clear removed from the S17 and S18 copies
+     - none
+
+No port can show the last change. The force register is held clear from the
+edge after the start, so the copies clear one and two edges later, the
+samples in flight are dropped, and ``c_prev`` is held at 0 for the whole
+run.
+
 What is not verified here
 -------------------------
 
@@ -472,3 +659,8 @@ What is not verified here
   interface specification states.
 * Scan capture patterns (ATPG): the flush proves the chains shift, not the
   fault coverage of capture.
+* A force of a pair outside the candidates, which exists only below NPAIRS
+  16: the model's tests cover it at NPAIRS 13, and the RTL was not simulated
+  at another NPAIRS.
+* The BIST clear of the force state's S17 and S18 copies, which no port
+  shows (section Level force (release 1.1)).
