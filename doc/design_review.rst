@@ -232,7 +232,7 @@ Review of release 1.0
        top at that phase and 0.064 and 0.128 um off it.
      - ``make views-check``: every crossing clear at the phase, every one
        blocked off it; an abstract without M7 blockage fails.
-     - fixed: views check of whole run S7
+     - fixed: views check of whole runs S9 and S10
    * - RR2
      - The typical-only SRAM view was derated on its delays alone, so its
        setup and hold requirements were the typical 50 ps at SS and FF.
@@ -240,9 +240,9 @@ Review of release 1.0
      - The macro's check arcs take a 1.10 derate, early and late (timing
        margins in the specification).
      - ``make sram-pins``: every setup and hold slack at the macro pins
-       fell by exactly 5 ps on the release 1.0 layout; whole run S7 reports
+       fell by exactly 5 ps on the release 1.0 layout; whole run S9 reports
        them by mode and corner.
-     - fixed: whole run S7
+     - fixed: whole runs S9 and S10
    * - RR3
      - The views check left ``rst_n`` and ``tst_trst_n`` out of its ports
        and required arcs, so a shift model without the ``rst_n`` arc passed.
@@ -252,7 +252,7 @@ Review of release 1.0
        on their setup side.
      - ``make views-check``: a shift model without the ``rst_n`` hold arc
        fails.
-     - fixed: views check of whole run S7
+     - fixed: views check of whole runs S9 and S10
    * - RR4
      - The equivalence of the synthesized netlist resynthesized the RTL and
        proved the rebuilt netlist, passing although the layout's netlist
@@ -262,7 +262,7 @@ Review of release 1.0
        proved, and a missing one stops the check.
      - ``make equiv``: copies with one gate changed and one register input
        moved fail.
-     - fixed: ``make ci``, whole run S7
+     - fixed: ``make ci``, whole run S10
    * - RR5
      - A flow script named the layout tool outside the tools folder, and
        the README's NPAIRS, clock-slew and CI-time figures cited no run.
@@ -297,7 +297,7 @@ Review of the level-force ECO
      - Bench run ``force``: a force on at the start and a second one
        accepted three edges before the start edge; FORCE_ON reads 0 after the
        run and 60 beats come out unforced.
-     - fixed: bench ``force``, run E1
+     - fixed: bench ``force``, runs E1 and E2
    * - ER2
      - NPAIRS 13 and a force of pair 3, which is not a candidate: its offsets
        are tied to zero and its T(s) is constant, so c_prev would stay on
@@ -317,7 +317,7 @@ Review of the level-force ECO
        weight write is qualified by bit 16 being 0.
      - Vectors ``force`` and bench run ``force``: that weight write, read
        back as 0x2013 with FORCE_ON 0.
-     - fixed: bench ``force``, run E1
+     - fixed: bench ``force``, runs E1 and E2
    * - ER4
      - Copies of the force on the select stage's gated clock, which opens
        only on a valid sample at S18: from an idle pipeline, a force at edge 0
@@ -330,7 +330,7 @@ Review of the level-force ECO
      - Vectors ``force`` and bench run ``force``: force set and released
        from an idle pipeline with samples right behind; sign-off
        ``frozen:clock_tree``.
-     - fixed: run E1
+     - fixed: runs E1 and E2
    * - ER5
      - 25 new flip-flops added to the nearest chains would give lengths of
        700 to about 711; within two flip-flops they must spread over many
@@ -341,4 +341,4 @@ Review of the level-force ECO
        scan nets count in the rerouted-net goal.
      - ``make level-force-scan``: structure and flush of all 16 chains on
        the ECO's final layout; the ECO's chain order in its views.
-     - fixed: run E1
+     - fixed: runs E1 and E2

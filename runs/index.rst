@@ -320,3 +320,51 @@ hold at any corner.
      - 49,273
      - 7,749.4
      - FAIL on record alone (no row yet); figures recorded (release 1.1)
+   * - S10
+     - e73e531
+     - sign-off of both releases, clean clone (base)
+     - +24.5
+     - 0
+     - +17.2
+     - +20.5
+     - 0
+     - 0
+     - 49,163
+     - 7,735.4
+     - PASS, lock and record included (release 1.0.1)
+   * - S11
+     - e73e531
+     - sign-off ``--release`` on the build of S10
+     - +24.5
+     - 0
+     - +17.2
+     - +20.5
+     - 0
+     - 0
+     - 49,163
+     - 7,735.4
+     - PASS at the release bars, nothing open
+   * - E2
+     - e73e531
+     - level-force ECO and sign-off in S10, clean clone
+     - +24.5
+     - 0
+     - +16.0
+     - +9.8
+     - 0
+     - 0
+     - 49,273
+     - 7,749.4
+     - PASS, lock, frozen, goals and record included (release 1.1)
+   * - E3
+     - e73e531
+     - sign-off ``--release`` of the ECO on the build of E2
+     - +24.5
+     - 0
+     - +16.0
+     - +9.8
+     - 0
+     - 0
+     - 49,273
+     - 7,749.4
+     - PASS at the release bars, nothing open

@@ -171,3 +171,37 @@ did not change. ``make tdo`` on the ECO gave the base's figures (199.7 to
 Not checked: the force of a pair outside the candidates is only reachable
 below NPAIRS 16, so it rests on the model's tests; the RTL was not simulated
 at another NPAIRS.
+
+E2: clean clone of commit e73e531
+---------------------------------
+
+The ECO part of whole run S10 (``runs/signoff.rst``): ``make
+level-force-signoff`` after the base's sign-off, on the base that S10 had
+just built from a clean clone. The ECO stage, its checks, views and reports
+and the sign-off run all passed, with lock, frozen, goals and record
+included:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 143 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS scs_level_force: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure repeated E1 exactly: the base's selection loop at +96.3 ps and
+the ECO's at +52.5 ps, 165 cells added, 55 removed, 0 resized, 374 nets
+rerouted, chains of 701 to 703 shift cycles with 84 lockups, hold 9.786 ps
+at the worst lockup, 78.408 mW and the same slack table.
+
+E3: release bars on the build of E2
+-----------------------------------
+
+``signoff run signoff/scs_level_force.toml --release --out
+build/signoff-release-lf`` in the same clone, on the build that S10 and E2
+made, with ``signoff/pending`` empty. Verdict: **SIGNOFF PASS** with the
+release bars (``"release": true`` in its report.json, nothing open), 30
+checks passed, frozen and goals among them, in 17 min 53 s. The figures equal E2's.
+
+.. code-block:: text
+
+   SIGNOFF PASS scs_level_force: 30 passed; not applicable: antenna, rebuilt, levels, faults

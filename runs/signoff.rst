@@ -423,3 +423,38 @@ tracks), equivalence of the synthesized and the stitched netlists (7 s and
 (each orientation of the abstract clear at its bus phase and blocked 0.064
 and 0.128 um off it), the chain order, and the SVF replay of the whole BIST
 on the final netlist.
+
+S10: clean clone of commit e73e531, both releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` on a clean clone of commit e73e531, with the locked limits
+beside it and ``build/`` linked to an empty folder, rebuilt release 1.0.1
+from synthesis to GDS and then release 1.1 on its routed database (run E2 in
+``level_force.rst``). It took 71 min 26 s and ended with exit 0: both
+sign-off runs passed and every own check of both releases passed
+(``build/checks.status``, ``build/signoff-base.status``,
+``build/signoff-level-force.status`` and ``build/level_force/checks.status``
+all 0). The base's verdict:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS scs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure repeated S9 exactly: the same line of figures (setup 0 at the
+borrowing lockups, hold 17.183 ps, wire 530,461 um, 78.352 mW), the same
+slack table, skew 31.3 / 24.5 / 24.9 ps, 16 chains of 700 to 701 shift
+cycles with 84 lockups.
+
+S11: release bars on the build of S10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/scs.toml --release --out build/signoff-release`` in the
+same clone, on the build that S10 made, with ``signoff/pending`` empty.
+Verdict: **SIGNOFF PASS** with the release bars (``"release": true`` in its
+report.json, nothing open), 29 checks passed, in 31 min 38 s, alongside the
+ECO part of S10. The figures equal S10's.
+
+.. code-block:: text
+
+   SIGNOFF PASS scs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -24,7 +24,7 @@ um pitch) is finer than a pixel and is given as a note in the picture
 |---|---|---|
 | 1.0 | 3515ffa | the signed-off block (whole runs S5 and S6) |
 | 1.0.1 | dc8afa9 | corrections of the hand-off: the M7 placement rule and its check, a 10% derate on the SRAM's setup and hold requirements, the reset arcs in the views check, the proof of the synthesized netlist itself, and figures that cited no run; the new constraints gave a new layout, with two flow fixes that it needed (scan stitch at a synchronizer, slew of the static scan-mode tree) |
-| 1.1 | this commit | the level force, a functional ECO on release 1.0.1's routed database: packet LEVEL_FORCE (opcode 8) holds both lanes on one level pair, status bit 12 reads FORCE_ON (*Reticulum-SCS interface*, section Level force (release 1.1)) |
+| 1.1 | e73e531 | the level force, a functional ECO on release 1.0.1's routed database: packet LEVEL_FORCE (opcode 8) holds both lanes on one level pair, status bit 12 reads FORCE_ON (*Reticulum-SCS interface*, section Level force (release 1.1)) |
 
 The RTL in `rtl/`, the testbench in `tb/`, the model in `model/` and the
 layout stages in `flow/` are release 1.0.1's. Release 1.1 keeps its RTL,
@@ -34,12 +34,16 @@ database of 1.0.1 with a scripted ECO stage. Its own sign-off configuration,
 `signoff/scs_level_force.toml`, includes the same locked limits and freezes
 ports, pins, pin order, outline, placement and clock tree against the base.
 
-Release 1.0.1 was signed off by run S9 (every check passed but the record of
-release 1.0, whose figures it then renewed) and release 1.1 by run E1 (every
-check passed but the record, which had no row for it yet). Both ran `make
-signoff` in the working tree. The runs on a clean clone of the final commit
-are in `runs/signoff.rst` and `runs/level_force.rst`. The figures below come
-from S9 and E1.
+Both releases were signed off together: `make signoff` on a clean clone of
+commit e73e531, with the locked limits beside it (runs S10 and E2), gave
+**SIGNOFF PASS** for `signoff/scs.toml` and for
+`signoff/scs_level_force.toml`, with lock, record and, for 1.1, frozen and
+its goals included, and every own check of both passed (71 min 26 s). `signoff
+run --release` on that build passed the release bars with nothing open for
+the base (run S11) and for the ECO (run E3). The later commits add only this
+README, the run records and documents. Every figure of S10 and E2 equals
+that of the working-tree runs S9 and E1, which the table below cites
+(`runs/signoff.rst`, `runs/level_force.rst`).
 
 ## Targets and results
 
