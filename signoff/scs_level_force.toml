@@ -20,6 +20,8 @@ gds = "build/level_force/pnr/final.gds"
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The grid alone uses V7 and above, since signals route on M2 to M7
+layers = ["V7", "M8", "V8", "M9"]
 reason = "functional ECO: the level force is copied into the routed base as new cones and 15 flip-flops; the dead gates of the old cones go, and the new flip-flops hang on existing leaves of the clock tree"
 except = [
   # gates left without loads by the changed cones

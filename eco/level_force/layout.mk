@@ -11,7 +11,7 @@ LF_BASE_SYNTH ?= $(NETLIST)
 LF_SYNTH ?= $(LF_DIR)/synth/scs.v
 LF_STAGE = $(PYTHON) scripts/stage.py --stamps $(LF_PNR)/stamps
 
-.PHONY: level-force-cones level-force-layout level-force-scan
+.PHONY: level-force-cones level-force-leaves level-force-layout level-force-scan level-force-clock-report
 
 # Compare the synthesized netlists and write the layout edits
 level-force-cones: final level-force-synth
@@ -22,20 +22,29 @@ level-force-cones: final level-force-synth
 	  -- $(PYTHON) eco/level_force/cones.py --base $(LF_BASE_SYNTH) --patched $(LF_SYNTH) \
 	  --layout $(LF_BASE_NETLIST) --edits $(LF_PNR)/edits.tcl --summary $(LF_PNR)/cones.txt
 
+# Loads of the base's clock leaves at TT, which bound the new sinks
+level-force-leaves: final
+	mkdir -p $(LF_PNR)
+	$(LF_STAGE) --name level-force-leaves \
+	  --in $(LF_BASE_DIR)/final.odb scripts/report_clock_leaves.tcl \
+	  --out $(LF_PNR)/base_leaves_TT.txt \
+	  -- sh -c 'LEAVES_CORNER=TT LEAVES_DB=$(LF_BASE_DIR)/final.odb LEAVES_OUT=$(LF_PNR)/base_leaves_TT.txt \
+	  $(PNR) scripts/report_clock_leaves.tcl > $(LF_PNR)/base_leaves_TT.log 2>&1 || (tail -5 $(LF_PNR)/base_leaves_TT.log; exit 1)'
+
 # Edit, place, stitch, route and fill the patch, then stream the GDS
 # The clock regions are the base's; they are copied beside the results for
 # the scan checks.
-level-force-layout: level-force-cones
+level-force-layout: level-force-cones level-force-leaves
 	cp $(LF_BASE_DIR)/clock_branches.tcl $(LF_PNR)/clock_branches.tcl
 	$(LF_STAGE) --name level-force-layout \
 	  --in $(LF_BASE_DB) $(LF_BASE_DIR)/scan_chains.txt $(LF_BASE_DIR)/clock_sinks.tcl \
-	  $(LF_BASE_DIR)/clock_branches.tcl $(LF_PNR)/edits.tcl $(FLOW_COMMON) flow/scenes.tcl \
+	  $(LF_BASE_DIR)/clock_branches.tcl $(LF_PNR)/edits.tcl $(LF_PNR)/base_leaves_TT.txt $(FLOW_COMMON) flow/scenes.tcl \
 	  flow/clock_branches.tcl eco/level_force/layout.tcl eco/level_force/scan.tcl scripts/stream_gds.py \
 	  --out $(LF_PNR)/final.odb $(LF_PNR)/final.def $(LF_PNR)/final.v $(LF_PNR)/final.gds \
 	  $(LF_PNR)/scan_chains.txt $(LF_PNR)/clock_sinks.tcl $(LF_PNR)/level_force.rpt \
-	  $(LF_PNR)/level_force_frozen.toml \
+	  $(LF_PNR)/level_force_frozen.toml $(LF_PNR)/touched_leaves.txt \
 	  -- sh -c 'RESULTS_DIR=$(LF_PNR) LF_BASE_DIR=$(LF_BASE_DIR) LF_BASE_DB=$(LF_BASE_DB) \
-	  LF_EDITS=$(LF_PNR)/edits.tcl $(PNR) eco/level_force/layout.tcl \
+	  LF_EDITS=$(LF_PNR)/edits.tcl LF_LEAVES=$(LF_PNR)/base_leaves_TT.txt $(PNR) eco/level_force/layout.tcl \
 	  && $(PYTHON) scripts/stream_gds.py $(LF_PNR)/final.def $(LF_PNR)/final.gds'
 	$(PYTHON) scripts/check_m7.py $(LF_PNR)/final.gds --outline $(LF_PNR)/final.def
 	grep -E '^(cells|nets|chains|before|after)' $(LF_PNR)/level_force.rpt
@@ -45,3 +54,25 @@ level-force-scan: level-force-layout
 	$(PYTHON) scripts/check_scan.py --branches $(LF_PNR)/clock_branches.tcl $(LF_PNR)/final.def
 	$(PYTHON) scripts/scan_flush.py --netlist $(LF_PNR)/final.v --chains $(LF_PNR)/scan_chains.txt \
 	  --out $(LF_DIR)/scan
+
+# Touched clock leaves and the worst latch hold, base against the ECO
+# Leaves at every corner, latch hold at FF with the ECO's worst latch named
+# on both layouts.
+LF_CLOCK_DIR := $(LF_DIR)/clock
+level-force-clock-report: level-force-layout
+	mkdir -p $(LF_CLOCK_DIR)
+	for corner in SS TT FF; do \
+	  for side in base eco; do \
+	    db=$$( [ $$side = base ] && echo $(LF_BASE_DIR)/final.odb || echo $(LF_PNR)/final.odb ); \
+	    LEAVES_CORNER=$$corner LEAVES_DB=$$db LEAVES_NETS=$(LF_PNR)/touched_leaves.txt \
+	      LEAVES_OUT=$(LF_CLOCK_DIR)/leaves_$${side}_$$corner.txt \
+	      $(PNR) scripts/report_clock_leaves.tcl > $(LF_CLOCK_DIR)/leaves_$${side}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	LATCH_CORNER=FF LATCH_DB=$(LF_PNR)/final.odb $(PNR) scripts/report_latch_hold.tcl > $(LF_CLOCK_DIR)/latch_eco_FF.log 2>&1
+	worst=$$(sed -n 's/^report_latch_hold: every latch, [a-z]*: .* endpoint \([^/]*\)\/D.*/\1/p' $(LF_CLOCK_DIR)/latch_eco_FF.log); \
+	test -n "$$worst" || { echo "level-force-clock-report: no worst latch in the ECO's report"; exit 1; }; \
+	LATCH_CORNER=FF LATCH_DB=$(LF_BASE_DIR)/final.odb LATCH_NAMES="$$worst" $(PNR) scripts/report_latch_hold.tcl > $(LF_CLOCK_DIR)/latch_base_FF.log 2>&1 && \
+	LATCH_CORNER=FF LATCH_DB=$(LF_PNR)/final.odb LATCH_NAMES="$$worst" $(PNR) scripts/report_latch_hold.tcl > $(LF_CLOCK_DIR)/latch_eco_FF.log 2>&1
+	$(PYTHON) scripts/compare_leaves.py --dir $(LF_CLOCK_DIR)
+	grep -h '^report_latch_hold: [^ ]*, ' $(LF_CLOCK_DIR)/latch_base_FF.log $(LF_CLOCK_DIR)/latch_eco_FF.log

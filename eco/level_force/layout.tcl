@@ -276,6 +276,45 @@ proc neighbour_points {inst} {
   }
   return $points
 }
+# Keep each new flip-flop within its unit
+# The box holds the middle 80% of the unit's cells in x and y, cut to the
+# clock region of the unit's median cell, so that the select stage's copies
+# sit beside scs_select on its branch and not beside the far driver of
+# their data.
+proc unit_box {unit} {
+  global block masters
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[string match "${unit}.*" [$inst getName]] && [dict exists $masters [$inst getName]]} {
+      lassign [origin $inst] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 10} {
+    error "lf_layout: unit $unit has too few placed cells for a box"
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set count [llength $xs]
+  set low [expr {$count / 10}]
+  set high [expr {$count - 1 - $count / 10}]
+  set region [clock_branch_at [lindex $xs [expr {$count / 2}]] [lindex $ys [expr {$count / 2}]]]
+  lassign [dict get $::clock_branches $region] x0 y0 x1 y1
+  set box [list [expr {max([lindex $xs $low], $x0 + 2.0)}] [expr {max([lindex $ys $low], $y0 + 2.0)}] \
+    [expr {min([lindex $xs $high], $x1 - 3.0)}] [expr {min([lindex $ys $high], $y1 - 2.0)}]]
+  note [format "unit %s: new flip-flops kept within %.1f %.1f %.1f %.1f in %s" $unit {*}$box $region]
+  return $box
+}
+set unit_boxes [dict create]
+foreach inst $new_flops {
+  set unit [lindex [split [$inst getName] .] 0]
+  if {![dict exists $unit_boxes $unit]} {
+    dict set unit_boxes $unit [unit_box $unit]
+  }
+}
+
 set unplaced $new_cells
 for {set pass 0} {$pass < 20 && [llength $unplaced] > 0} {incr pass} {
   set waiting {}
@@ -296,6 +335,11 @@ for {set pass 0} {$pass < 20 && [llength $unplaced] > 0} {incr pass} {
   }
   foreach item $located {
     lassign $item inst x y
+    if {$inst in $new_flops} {
+      lassign [dict get $unit_boxes [lindex [split [$inst getName] .] 0]] x0 y0 x1 y1
+      set x [expr {min(max($x, $x0), $x1)}]
+      set y [expr {min(max($y, $y0), $y1)}]
+    }
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
   }
@@ -329,6 +373,8 @@ legalize_new
 # A new flip-flop on clk takes the branch of the region where it now lies,
 # as the stitch stage decides for every ungated sink.
 map_clock_tree
+read_leaf_loads $::env(LF_LEAVES)
+set touched_leaves [dict create]
 set new_sinks [dict create]
 foreach inst $new_flops {
   lassign [origin $inst] x y
@@ -476,9 +522,8 @@ note "chains of [tcl::mathfunc::min {*}$lengths_after] to [tcl::mathfunc::max {*
 
 # Remove the wires of every net whose pins changed since a snapshot, and
 # route them
-# The router can stop on a pin without an access point (DRT-1231) of a net
-# that the patch did not touch. The wires of the nets that its message names
-# are then removed too, and it runs again.
+# A stop of the detailed router ends the stage with its message, so that no
+# wire of a net that the patch did not touch is removed.
 proc route_changed {snapshot round} {
   global block results_dir
   set changed {}
@@ -493,31 +538,11 @@ proc route_changed {snapshot round} {
   }
   note "round $round: [llength $changed] nets to route"
   global_route -end_incremental
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set failed [catch {
-      detailed_route \
-        -bottom_routing_layer M2 \
-        -top_routing_layer M7 \
-        -output_drc $results_dir/level_force_drc.rpt \
-        -verbose 1
-    } message]
-    if {!$failed} {
-      break
-    }
-    set named {}
-    foreach {match name} [regexp -all -inline {net (\S+)} $message] {
-      set net [$block findNet [string trim $name "'\".,"]]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend named [$net getName]
-      }
-    }
-    if {![string match *DRT-1231* $message] || [llength $named] == 0 || $attempt == 3} {
-      error "lf_layout: detailed routing failed: $message"
-    }
-    note "round $round: detailed routing stopped on $named (DRT-1231), their wires removed, routing again"
-    lappend changed {*}$named
-  }
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $results_dir/level_force_drc.rpt \
+    -verbose 1
   return $changed
 }
 
@@ -647,6 +672,14 @@ foreach line $resized {
 dict for {name branch} $new_sinks {
   note "new clock sink $name on $branch"
 }
+
+# Write the leaves that took new sinks
+set file [open $results_dir/touched_leaves.txt w]
+puts $file "# Clock leaves that took new sinks, written by eco/level_force/layout.tcl"
+dict for {leaf sinks} $touched_leaves {
+  puts $file "$leaf [llength $sinks] [join [lmap sink $sinks {string map {\\ ""} $sink}]]"
+}
+close $file
 
 # Write the clock sinks and the chain order
 set file [open $results_dir/clock_sinks.tcl w]

@@ -54,10 +54,11 @@ proc nearest_net {nets x y} {
 # the walk goes on through buffers, inverters and clock gates, but only
 # ungated nets count as leaves.
 proc map_clock_tree {} {
-  global block sink_branch branch_leaves gate_leaves
+  global block sink_branch branch_leaves gate_leaves lockup_leaves
   set sink_branch [dict create]
   set branch_leaves [dict create]
   set gate_leaves [dict create]
+  set lockup_leaves [dict create]
   foreach inst [$block getInsts] {
     if {![regexp {clk_branch_([A-Za-z0-9]+)$} [$inst getName] -> branch]} {
       continue
@@ -84,6 +85,9 @@ proc map_clock_tree {} {
         } elseif {[[$sink getMaster] isSequential]} {
           dict set sink_branch [$sink getName] $branch
           set is_leaf 1
+          if {[string match DLL* $master]} {
+            dict set lockup_leaves [$net getName] 1
+          }
         }
       }
       if {$is_leaf && $gate eq ""} {
@@ -98,9 +102,55 @@ proc map_clock_tree {} {
   }
 }
 
-# Hang a new clock sink on the nearest leaf of a branch or clock gate
+# Read the base's leaf loads at TT
+# A leaf takes new sinks only while its estimated capacitance stays within
+# the base's most loaded leaf with the same driver. A leaf that clocks a
+# lockup latch of the base takes no new flip-flop, because any delay added
+# to its clock comes off the latch's hold margin against a flip-flop on
+# another branch. A new lockup latch, under 1 fF with its wire, may join it.
+proc read_leaf_loads {path} {
+  global leaf_loads leaf_limits
+  set leaf_loads [dict create]
+  set leaf_limits [dict create]
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line net master x y sinks pin wire total
+    dict set leaf_loads $net [list $master $sinks $total]
+    if {![dict exists $leaf_limits $master] || $total > [dict get $leaf_limits $master]} {
+      dict set leaf_limits $master $total
+    }
+  }
+  close $file
+  if {[dict size $leaf_loads] == 0} {
+    error "lf_layout: no leaf loads in $path"
+  }
+  dict for {master limit} $leaf_limits {
+    note [format "leaf rule: %s leaves up to %.2f fF" $master $limit]
+  }
+}
+
+# Give the distance from a point to the nearest clock sink of a leaf
+proc sink_distance {net x y} {
+  set best 1e12
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [origin [$iterm getInst]] sink_x sink_y
+      set best [expr {min($best, abs($sink_x - $x) + abs($sink_y - $y))}]
+    }
+  }
+  return $best
+}
+
+# Hang a new clock sink on the nearest leaf with headroom
+# The new wire is estimated from the nearest sink of the leaf at the clock
+# layer's capacitance, and the estimate stays with the leaf for later sinks.
+# A leaf with no sink within 25 um is not taken, to keep the new clock wire
+# short.
 proc hang_clock {inst source branch} {
-  global branch_leaves gate_leaves
+  global branch_leaves gate_leaves lockup_leaves leaf_loads leaf_limits touched_leaves
   lassign [origin $inst] x y
   if {$source eq "clk"} {
     set leaves [dict get $branch_leaves $branch]
@@ -111,8 +161,30 @@ proc hang_clock {inst source branch} {
     }
     set leaves [dict get $gate_leaves [$gate getName]]
   }
-  set leaf [nearest_net $leaves $x $y]
+  set master [[$inst getMaster] getName]
+  set pin_cap [get_property [lindex [get_lib_pins */$master/CLK] 0] capacitance]
+  set best ""
+  foreach leaf $leaves {
+    set name [$leaf getName]
+    if {([dict exists $lockup_leaves $name] && ![string match DLL* $master]) || ![dict exists $leaf_loads $name]} {
+      continue
+    }
+    lassign [dict get $leaf_loads $name] driver sinks total
+    set distance [sink_distance $leaf $x $y]
+    set estimate [expr {$total + $pin_cap + 0.1716 * $distance}]
+    if {$distance <= 25.0 && $estimate <= [dict get $leaf_limits $driver] && ($best eq "" || $distance < [lindex $best 1])} {
+      set best [list $leaf $distance $estimate [expr {$sinks + 1}] $driver]
+    }
+  }
+  if {$best eq ""} {
+    error "lf_layout: no leaf of $branch has headroom for [$inst getName]"
+  }
+  lassign $best leaf distance estimate sinks driver
   [$inst findITerm CLK] connect $leaf
+  dict set leaf_loads [$leaf getName] [list $driver $sinks $estimate]
+  dict lappend touched_leaves [$leaf getName] [$inst getName]
+  note [format "clock of %s on %s, %.1f um from its nearest sink, %d sinks, %.2f fF estimated" \
+    [$inst getName] [$leaf getName] $distance $sinks $estimate]
   return [$leaf getName]
 }
 
