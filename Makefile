@@ -153,12 +153,14 @@ views-write:
 	  --out $(VIEWS_DIR)/scs_scan_chains.txt
 	$(PYTHON) scripts/write_test_port.py --out $(VIEWS_DIR) $(TEST_PORT_ARGS)
 
-# Views read back: the abstract against the die and the netlist, then for
+# Views read back: the test-port description and SVF against the interface
+# document and the RTL, the abstract against the die and the netlist, then for
 # each mode and corner the final database timed flat and the model under a
 # small top, compared port by port; then the SVF replay. Every session runs,
 # and any failure fails the target.
 views-check:
 	status=0; \
+	$(PYTHON) scripts/write_test_port.py --check --out $(VIEWS_DIR) $(TEST_PORT_ARGS) || status=1; \
 	$(VIEWS) VIEWS_CHECK=abstract $(PNR) scripts/check_views.tcl || status=1; \
 	for mode in $(VIEWS_MODES); do \
 	  for corner in $(VIEWS_CORNERS); do \

@@ -304,10 +304,12 @@ Review of the level-force ECO
        pair 3 for good after the release.
      - medium
      - A force of a pair outside the candidates decodes to no operation at
-       S0, whatever its enable bit.
-     - Model tests at NPAIRS 13 (the vectors run at NPAIRS 16, where every
-       pair is a candidate, so the bench cannot reach it).
-     - fixed in the model; the RTL's decode is not simulated below NPAIRS 16
+       S0. Release 1.1 dropped a release with such a pair field as well, so
+       the force stayed on. Release 1.1.1 drops only a force (enable 1).
+     - Model tests at NPAIRS 13, and the bench runs ``force`` and
+       ``force_random`` on the RTL at NPAIRS 13 (``make
+       level-force-npairs13``).
+     - fixed in release 1.1.1: ``make level-force-ci``
    * - ER3
      - Reusing WEIGHT_WRITE's ignored field bit 16 as the internal code: a
        WEIGHT_WRITE with ``s_data[16]`` set (wA 0x13, wB 0x20) would become a

@@ -9,24 +9,29 @@ test team.
 Positions are in um from the block's lower left corner, in the orientation
 R0.
 
-These notes serve releases 1.0.1 and 1.1. Release 1.1 adds the level force
+These notes serve releases 1.0.1 and 1.1.1. Release 1.1 added the level force
 (*Reticulum-SCS interface*, section Level force (release 1.1)) as an ECO on
-the routed layout of release 1.0.1. Both releases have the same LEF
-abstract, pins, M7 reservation and test-port description, and ``diff
-build/views/scs.lef build/level_force/views/scs.lef`` prints nothing. Release
-1.1 differs in its GDS, netlist, SPEF, timing models and chain order. Its 16
-chains are 701 to 703 shift cycles long, against 700 to 701 in release 1.0.1
-(section Scan test).
+the routed layout of release 1.0.1, and release 1.1.1 replaces it with the
+same ECO corrected: the IDCODE carries version 2, and a release of the force
+acts whatever its pair field. Both releases have the same LEF abstract, pins
+and M7 reservation, and ``diff build/views/scs.lef
+build/level_force/views/scs.lef`` prints nothing. Their test-port
+descriptions differ only in the IDCODE (section Telling the releases apart).
+The level-force release differs in its GDS, netlist, SPEF, timing models and
+chain order. In release 1.1 its 16 chains are 701 to 703 shift cycles long,
+against 700 to 701 in release 1.0.1 (section Scan test). The figures of the
+level-force release in these notes are those of release 1.1 (run E1), because
+the layout of release 1.1.1 had not been run when they were written.
 
 Hand-off views
 --------------
 
 ``make views`` writes release 1.0.1's views of the final layout into
 ``build/views/`` (``VIEWS_DIR`` names another folder). It runs after ``make
-final``. ``make level-force-views`` writes release 1.1's views of the ECO's
+final``. ``make level-force-views`` writes release 1.1.1's views of the ECO's
 final layout into ``build/level_force/views/``, and ``make
 level-force-views-check`` checks them as ``make views-check`` checks those of
-1.0.1. Each corner's timing models are written in sessions of their own,
+1.0.1, with the IDCODE of release 1.1.1. Each corner's timing models are written in sessions of their own,
 with only that corner's Liberty loaded.
 
 The figures of this section, of section Test access port, of section Test
@@ -262,11 +267,15 @@ arrival at the block's registers), so they serve flat timing only.
 Check of the views
 ~~~~~~~~~~~~~~~~~~
 
-``make views-check`` reads the views back in fresh sessions and then replays
-the SVF sequence (section SVF replay). Each session prints its faults as
-``check_views: ... FAIL`` lines, ends with one PASS or FAIL line and exits
-non-zero on a fault. Every session runs, and the target fails if any of them
-failed. A session that cannot run fails too.
+``make views-check`` first compares the test-port files with those that
+``scripts/write_test_port.py --check`` makes from the interface document and
+the RTL of the release (section Test access port). It fails on the first
+line that differs in each file, such as an IDCODE of the other release. It
+then reads the views back in fresh sessions and replays the SVF sequence
+(section SVF replay). Each session prints its faults as ``check_views: ...
+FAIL`` lines, ends with one PASS or FAIL line and exits non-zero on a fault.
+Every session runs, and the target fails if any of them failed. A session
+that cannot run fails too.
 
 .. list-table:: Sessions of the check
    :header-rows: 1
@@ -891,9 +900,9 @@ Test access port
 The block has an IEEE 1149.1 test access port with a 4-bit instruction
 register, for daisy-chaining into the chip's. It has no boundary register:
 the chip's boundary register serves the block's pins, so EXTEST and
-SAMPLE/PRELOAD select the bypass register. Capture-IR loads 0001, IDCODE
-(0x105C5001) is selected after Test-Logic-Reset, and every register shifts
-from TDI towards TDO, least significant bit first. TDO and TDO enable change
+SAMPLE/PRELOAD select the bypass register. Capture-IR loads 0001, IDCODE is
+selected after Test-Logic-Reset, and every register shifts from TDI towards
+TDO, least significant bit first. TDO and TDO enable change
 only on the falling edge of TCK.
 
 The views folder holds two files for the chip's test team. Both are written
@@ -902,7 +911,9 @@ document (*Reticulum-SCS interface*, sections Test access port and Memory
 BIST), and each states so in its first lines. The script also reads the
 IDCODE from the RTL's package and the instruction codes and register widths
 from the test access port's RTL, and stops if any of them differs from the
-document.
+document. Its option ``--release`` names the release whose IDCODE the
+document's table must give (1.0.1 unless named), and ``make
+level-force-views`` names 1.1.1.
 
 .. list-table:: Test-port files
    :header-rows: 1
@@ -933,7 +944,7 @@ document.
      - nothing
    * - IDCODE after reset
      - ``SDR 32``
-     - 0x105C5001
+     - 0x105C5001 (release 1.0.1) or 0x205C5001 (release 1.1.1)
    * - Instruction length
      - ``SIR 8 TDI (1A)``, which leaves IDCODE loaded
      - 0xA1: Capture-IR 0001, then the first four bits in
@@ -949,6 +960,39 @@ document.
    * - End
      - ``SIR 4 TDI (F)``, ``STATE RESET``
      - Capture-IR 0001
+
+Telling the releases apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The releases differ at the ports only in the level force and in the version
+field [31:28] of the IDCODE (*Reticulum-SCS interface*, section Test access
+port). Read the version before you use opcode 8.
+
+.. list-table:: IDCODE by release
+   :header-rows: 1
+
+   * - Release
+     - IDCODE
+     - Opcode 8
+   * - 1.0.1
+     - 0x105C5001
+     - No operation
+   * - 1.1.1
+     - 0x205C5001
+     - LEVEL_FORCE
+
+The chip's test program reads the IDCODE through the test access port.
+IDCODE is the current instruction after Test-Logic-Reset, so a 32-bit
+Shift-DR returns it, as the first ``SDR`` of ``scs_test_port.svf`` does. Use
+the SVF of the release under test, because on a part of the other release it
+fails with errors at bits 28 and 29 of each IDCODE read.
+
+The calibration firmware reads the IDCODE with ID_READ (opcode 6). Its second
+response beat is IDCODE[31:16], whose bits [15:12] are the version. Send
+LEVEL_FORCE only to a part that reads version 2. A STATUS_READ cannot tell
+the releases apart, because FORCE_ON reads 0 in both until a force is set.
+Parts of release 1.1 read version 1 and so look like release 1.0.1, which is
+why release 1.1.1 replaces it.
 
 Memory BIST procedure
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1018,8 +1062,10 @@ run on all SRAMs passes on the final netlist.
      - 1, the default; run S9 ran no other
 
 In run E1 ``make level-force-views-check`` replayed the same SVF on the ECO's
-final netlist (``build/level_force/pnr/final.v``) with the same counts and 0
-errors, in 0.9 s after a bench build of 160 s.
+final netlist of release 1.1 (``build/level_force/pnr/final.v``) with the
+same counts and 0 errors, in 0.9 s after a bench build of 160 s. That netlist
+carries the IDCODE 0x105C5001, so the SVF of release 1.1.1 fails on it
+(*Reticulum-SCS verification*, section Level force (release 1.1)).
 
 The replays below were run on the build of whole run S4 (commit f64a093), an
 older routed database. Runs S5, S9 and E1 ran none of them. Each failed as

@@ -237,8 +237,8 @@ sample stream: it produces no output beat. Its opcode is ``s_data[63:60]``.
    * - 8
      - LEVEL_FORCE
      - [3:0] pair f, [4] enable
-     - Release 1.1 only: sets or ends the level force (see
-       `Level force (release 1.1)`_). No operation in release 1.0
+     - Release 1.1.1 only: sets or ends the level force (see
+       `Level force (release 1.1)`_). No operation in release 1.0.1
    * - 0, 9 to 15
      - none
      - none
@@ -262,7 +262,7 @@ before the packet sees the old state, and every sample after it the new.
      - 14 (memory written or read)
    * - WEIGHT_WRITE
      - 16 (weights written)
-   * - LEVEL_FORCE (release 1.1)
+   * - LEVEL_FORCE (release 1.1.1)
      - 16 (force state written)
    * - every read
      - 16 (first response beat launched)
@@ -315,7 +315,7 @@ Status word
        its value is taken
    * - 12
      - FORCE_ON
-     - Release 1.1 only: the enable of the level force. 0 in release 1.0
+     - Release 1.1.1 only: the enable of the level force. 0 in release 1.0.1
    * - 15:13
      - none
      - 0
@@ -379,9 +379,24 @@ Capture-IR loads 0001. IDCODE is selected after Test-Logic-Reset. The bypass
 register captures 0. Shift registers shift from TDI towards TDO, least
 significant bit first.
 
-The device identification register captures 0x105C5001: version [31:28] = 1,
-part number [27:12] = 0x05C5, manufacturer [11:1] = 0 (assigned at chip
-integration, a parameter of the design), bit 0 = 1.
+The device identification register captures 0x105C5001 in release 1.0.1:
+version [31:28] = 1, part number [27:12] = 0x05C5, manufacturer [11:1] = 0
+(assigned at chip integration, a parameter of the design), bit 0 = 1. ID_READ
+returns the same value. Only the version field differs between releases, so
+read it to tell which release a part is.
+
+.. list-table:: Device identification by release
+   :header-rows: 1
+
+   * - Release
+     - Version [31:28]
+     - IDCODE
+   * - 1.0.1
+     - 1
+     - 0x105C5001
+   * - 1.1.1
+     - 2
+     - 0x205C5001
 
 The BIST status register captures {fail[7:0], done} (done at bit 0), where done
 is the core's BIST_DONE passed through a two-stage synchronizer on TCK, and
@@ -434,11 +449,19 @@ The maps must be loaded again; MAPS_INVALID stays 1 until the first COMMIT.
 Level force (release 1.1)
 -------------------------
 
-Release 1.1 adds the packet LEVEL_FORCE, with which you can hold both lanes on
-one level pair, for example while the modulator's calibration measures that
-pair's amplifier response. This section applies to release 1.1 only. In
-release 1.0 opcode 8 is a no-operation and FORCE_ON reads 0. Everything else
-in this document holds for both releases.
+Release 1.1 added the packet LEVEL_FORCE, with which you can hold both lanes
+on one level pair, for example while the modulator's calibration measures that
+pair's amplifier response. Release 1.1.1 replaces release 1.1 and is the one
+described here. This section applies to release 1.1.1 only. In release 1.0.1
+opcode 8 is a no-operation and FORCE_ON reads 0. Everything else in this
+document holds for both releases.
+
+A part of release 1.1.1 reads IDCODE version 2 (see `Test access port`_).
+Read the IDCODE through ID_READ or the test access port and check bits
+[31:28] before you send opcode 8, because FORCE_ON reads 0 in both releases
+until a force is set. Release 1.1 differs from release 1.1.1 in two points.
+Its IDCODE carries version 1, and below NPAIRS 16 it drops a release whose
+pair field is not a candidate.
 
 .. list-table:: LEVEL_FORCE packet
    :header-rows: 1
@@ -485,12 +508,12 @@ throughput one beat a cycle whether or not a force is on.
 Pairs that are not candidates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With NPAIRS below 16, a LEVEL_FORCE whose pair f is not a candidate (see
-`Level pairs`_) is a no-operation whatever its enable bit. It neither sets nor
-ends a force, and FORCE_ON keeps its value. The design keeps no offsets for
-such a pair and gives it T(s) = s, so the lanes could never leave it after a
-release. Send a release with a candidate pair. Pair 0 is a candidate at every
-NPAIRS.
+With NPAIRS below 16, a LEVEL_FORCE with enable 1 whose pair f is not a
+candidate (see `Level pairs`_) is a no-operation. It neither sets nor moves a
+force, and FORCE_ON keeps its value. The design keeps no offsets for such a
+pair and gives it T(s) = s, so the lanes could never leave it after a release.
+
+A LEVEL_FORCE with enable 0 ends the force whatever its pair field holds.
 
 Resets and memory BIST
 ~~~~~~~~~~~~~~~~~~~~~~

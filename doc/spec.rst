@@ -122,10 +122,13 @@ Level force
 
 Release 1.1 adds the level force (*Reticulum-SCS interface*, section Level
 force (release 1.1)) as an ECO on the routed database of release 1.0.1, with its
-RTL change kept as a patch in ``eco/level_force``. The packet pipeline keeps
-its 3-bit code: S0 gives opcode 8 the code of WEIGHT_WRITE and sets field bit
-16 to 1 for opcode 8 and to 0 for opcode 4, and drops a force of a pair that is
-not a candidate. At S16 ``scs_cfg`` writes the weights when field bit 16 is 0
+RTL change kept as a patch in ``eco/level_force``. Release 1.1.1 replaces it
+with the same patch corrected in two places: the IDCODE carries version 2
+(0x205C5001), and a release passes the decode whatever its pair field. The
+packet pipeline keeps its 3-bit code: S0 gives opcode 8 the code of
+WEIGHT_WRITE and sets field bit 16 to 1 for opcode 8 and to 0 for opcode 4. It
+drops a LEVEL_FORCE with enable 1 whose pair is not a candidate, and passes
+every LEVEL_FORCE with enable 0. At S16 ``scs_cfg`` writes the weights when field bit 16 is 0
 and the force state (enable and pair) when it is 1. The force state is copied
 to S17 and S18 with the beats, on the ungated clock, and held clear while BIST
 is busy. S19 takes c0 = f when forced, else T0(c_prev), and c1 = f when forced,

@@ -6,8 +6,8 @@ interface*) by a self-checking top-level testbench, a bit-exact reference
 model, the sign-off command's coverage, mutant, gate-simulation and
 equivalence checks, and the project's own scan and four-state checks. This
 document says what each covers and what it leaves open. The level force of
-release 1.1 is verified by the same means on a patched copy of the design
-(section Level force (release 1.1)).
+release 1.1.1, which replaces release 1.1, is verified by the same means on a
+patched copy of the design (section Level force (release 1.1)).
 
 Reference model
 ---------------
@@ -418,8 +418,10 @@ given without a DEF or LEF for the die.
 Hand-off views
 --------------
 
-``make views-check`` reads the views back and fails on any fault. The abstract
-must match the die of the final DEF and carry every port of the netlist. It is
+``make views-check`` reads the views back and fails on any fault. The
+test-port description and SVF must equal, line for line, the files that
+``scripts/write_test_port.py --check`` makes from the interface document and
+the release's RTL. The abstract must match the die of the final DEF and carry every port of the netlist. It is
 placed under a small top whose sample buses run on every third M7 track, in
 R0, MX, MY and R180. At each orientation's bus phase all 1,150 crossings must
 be clear, and 0.064 and 0.128 um off it every one must be blocked. An origin
@@ -467,21 +469,28 @@ lockup; an SI pin tied low).
 Level force (release 1.1)
 -------------------------
 
-Release 1.1 adds the packet LEVEL_FORCE (*Reticulum-SCS interface*, section
-Level force (release 1.1)). Its RTL, model and testbench changes are kept as
-patches in ``eco/level_force/``, and ``make level-force-src`` applies them to
-a copy of the released sources in ``build/level_force/src/``. Every check of
-this section runs on that patched copy, which ``eco/level_force/design.json``
-describes to sign-off.
+Release 1.1 added the packet LEVEL_FORCE (*Reticulum-SCS interface*, section
+Level force (release 1.1)), and release 1.1.1 replaces it. Release 1.1.1
+raises the IDCODE's version field to 2 (0x205C5001) and lets a release of the
+force pass the decode whatever its pair field holds. Its RTL, model and
+testbench changes are kept as patches in ``eco/level_force/``, and ``make
+level-force-src`` applies them to a copy of the released sources in
+``build/level_force/src/``. Every check of this section runs on that patched
+copy, which ``eco/level_force/design.json`` describes to sign-off. Figures
+marked E1 are those of release 1.1. The figures of release 1.1.1 come from
+``make level-force-ci`` and ``make level-force-bench-fourstate`` on the
+release 1.1.1 patches, run before the ECO's layout was rebuilt.
 
 Model
 ~~~~~
 
-The patched model adds the force and a port-level BIST, and its generator
-writes the release 1.1 vectors (``tests/cases/level_force/force.hex`` and
-``random.hex``) while it still writes the released runs byte for byte. ``make
-level-force-model`` runs its 29 tests, and all pass. The tests were seen to
-fail on each of ten broken copies of the model:
+The patched model adds the force, a port-level BIST and the IDCODE of
+release 1.1.1, and its generator writes the release 1.1.1 vectors
+(``tests/cases/level_force/force.hex`` and ``random.hex``) while it still
+writes the released runs byte for byte. With ``--npairs 13`` it writes the
+same runs at NPAIRS 13 into ``tests/cases/level_force/npairs13/``. ``make
+level-force-model`` runs its 35 tests, and all pass. The tests were seen to
+fail on each of ten broken copies of the release 1.1 model:
 
 * the force not carried with the beats
 * the force acting one sample late
@@ -494,9 +503,14 @@ fail on each of ten broken copies of the model:
 * no FORCE_ON bit in the status word
 * a forced infeasible pair not shown with its entry's offsets
 
-The rule that a force of a pair outside the candidates does nothing is
-tested in the model at NPAIRS 13 only, because at NPAIRS 16 every pair is a
-candidate.
+For release 1.1.1 they were seen to fail on two more copies. A model that
+drops a release of a pair outside the candidates, as release 1.1 did, fails
+2 tests (the release with pair 12 at NPAIRS 13, and the NPAIRS 13 vectors).
+A model that answers ID_READ with 0x105C5001 fails 5 tests. The model's
+tests at NPAIRS 13 cover a force of a pair outside the candidates (a
+no-operation, from off and while a force is on), a release with such a pair
+field (pair 12, which ends the force) and a release with a candidate pair
+(pair 0).
 
 Testbench runs
 ~~~~~~~~~~~~~~
@@ -508,16 +522,21 @@ remain, as in release 1.0.1.
 
 The released random vectors hold 112 packets of opcode 8, a no-operation in
 release 1.0, and 63 of them have the enable bit set, so they would act in
-release 1.1. The ``random`` run therefore sends those packets as opcode 9,
-which is a no-operation in both releases, and the expected outputs still
-hold. ``force_random`` plays the release 1.1 random vectors, whose opcode-8
-packets act.
+release 1.1.1. The released vectors also expect 0x105C in the upper beat of
+every ID_READ (4 in ``packets``, 121 in ``random``). The testbench therefore
+plays every released vector run as release 1.1.1 answers it. It sends
+opcode 8 as opcode 9, which is a no-operation in both releases, and expects
+0x205C where the file holds the upper ID beat and while ``r_data`` holds it.
+The model's tests replay the released files with the same two changes.
+``force_random`` plays the release 1.1.1 random vectors, whose opcode-8
+packets act. The release 1.1.1 testbench expects IDCODE 0x205C5001 through
+the test access port and ID_READ.
 
 The ``force`` run plays ``tests/cases/level_force/force.hex`` and then a
 series of directed checks on the maps that a BIST run leaves. The testbench
 predicts every output of these checks from the specification, not from the
-model. The checks send forces of pairs 10, 6, 15, 14 and 11, which are
-infeasible in every bin of those maps. In every forced beat both lanes must
+model, at the NPAIRS of the vector file. The checks send forces of pairs 10,
+6, 15, 14 and 11, which are infeasible in every bin of those maps. In every forced beat both lanes must
 choose f, with the offsets of entry f, and the first sample after a release
 must be scored against f.
 
@@ -541,6 +560,10 @@ must be scored against f.
    * - Two forces in consecutive beats, a release, and a release with no force
        on
      - The second force holds, and the last release changes nothing
+   * - Force of pair 12 from off, a force of pair 6, a force of pair 12, and
+       a release with pair 12, each with a STATUS_READ behind
+     - At NPAIRS 16 the forces of pair 12 act. Below it they change nothing
+       (FORCE_ON 0, then pair 6 stays forced), and the release ends the force
    * - A force on at a BIST start, and a second force accepted three edges
        before the start edge
      - FORCE_ON 0 after the run, and 60 beats come out unforced
@@ -549,11 +572,131 @@ must be scored against f.
      - The read gives 0x0400, and the samples after the reset are unforced
 
 In run E1 the ``force`` run took 43,704 ``clk`` edges in the four-state
-simulator and checked 350 forced and 188 scored beats
-(``build/level_force/bench-fourstate/force.log``).
+simulator and checked 350 forced and 188 scored beats. With the release
+1.1.1 patches it took 43,771 edges and checked 373 forced and 198 scored
+beats (``build/level_force/bench-fourstate/force.log``).
+
+NPAIRS 13
+~~~~~~~~~
+
+At NPAIRS 16 every pair is a candidate, so the twelve sign-off runs cannot
+reach a force or a release of a pair outside the candidates. ``make
+level-force-npairs13``, part of ``make level-force-ci``, runs the patched RTL
+at NPAIRS 13 in the four-state simulator. NPAIRS is a parameter of the
+package, which the simulator cannot override from outside, so the target
+copies the patched package into ``build/level_force/npairs13/`` with NPAIRS
+13 and checks that the copy says so. ``rtl/`` and the patched copy stay at
+16. The testbench, with ``+force_cases=level_force/npairs13``, plays two runs
+from ``tests/cases/level_force/npairs13/``:
+
+.. list-table:: Runs at NPAIRS 13
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - Content
+     - Result
+   * - ``force``
+     - ``force.hex`` (448 cycles, with 6 forces and 5 releases of pairs
+       13, 3 and 12, which are not candidates at NPAIRS 13), then the
+       directed checks at NPAIRS 13
+     - 43,771 edges, 363 forced and 208 scored beats, 0 errors
+   * - ``force_random``
+     - ``random.hex`` (6,527 cycles, with 12 forces and 12 releases of
+       pairs outside the candidates among 112 LEVEL_FORCE packets)
+     - 6,531 edges, 2,750 output beats, 0 errors
+
+Both runs take about 1 s. A run fails the target when its last line is not
+``BENCH PASS`` or when it played no vectors made for NPAIRS 13. The target
+was seen to fail three times:
+
+.. list-table:: Runs at NPAIRS 13 that must fail
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - First failing line
+   * - Copy of the patched RTL whose decode drops a release of a pair
+       outside the candidates, as release 1.1 did (``make
+       level-force-npairs13 LF_NPAIRS13_RTL=``\ *copy*)
+     - ``MISMATCH cycle 325 port r_data expected 000000 actual 001000``
+       (FORCE_ON still 1 after the release with pair 13), then the
+       directed checks fail from the release with pair 3
+   * - Copy of ``tests/cases`` with bit 0 of the expected ``o_level_a`` of
+       the first output beat of ``npairs13/force.hex`` inverted (``make
+       level-force-npairs13 LF_NPAIRS13_CASES=``\ *copy*)
+     - ``MISMATCH cycle 129 port o_level_a expected 000001 actual 000000``
+   * - The target's ``force`` run with the patched package left at NPAIRS
+       16, run by hand
+     - ``MISMATCH cycle 276 port o_phase_a expected b52692 actual daf460``
+
+The RTL copy of the first row passes the ``force`` run at NPAIRS 16, as it
+must, since there every pair is a candidate.
+
+Release identification
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make level-force-views-check`` checks the views with the IDCODE of release
+1.1.1 in two ways. ``scripts/write_test_port.py --check --release 1.1.1``
+compares the views' ``scs_test_port.svf`` and ``scs_test_port.rst`` with the
+files that the interface document and the patched package give, and the SVF
+replay compares the IDCODE that the ECO's final netlist shifts out. Views
+written with the IDCODE of release 1.0.1 fail the first of these on any
+netlist, and the replay on a netlist of release 1.1.1.
+
+The release 1.1 views of run E1 carry 0x105C5001. A copy of them was checked
+as release 1.1.1 by the recipe of ``make level-force-views-check`` without
+its layout prerequisite, on E1's final layout:
+
+``make views-check VIEWS_DIR=``\ *copy* ``RESULTS_DIR=build/level_force/pnr
+BUILD=``\ *scratch* ``TEST_PORT_ARGS="--package
+build/level_force/src/rtl/scs_pkg.sv --tap build/level_force/src/rtl/scs_tap.sv
+--release 1.1.1"``
+
+It failed in 2 min 18 s. Every session of ``check_views`` passed, and so did
+the replay, because E1's netlist carries the same IDCODE as its SVF. The
+test-port check failed with
+
+``write_test_port: .../scs_test_port.svf:19: 'SDR 32 TDI (00000000) TDO
+(105C5001) MASK (FFFFFFFF);', expected 'SDR 32 TDI (00000000) TDO (205C5001)
+MASK (FFFFFFFF);'``
+
+and at line 44 of the description. The base's views in ``build/views`` pass
+the same check as release 1.0.1. The script stops when the package and the
+interface document disagree, such as the package of release 1.0.1 with
+``--release 1.1.1``.
+
+The SVF replay was run with ``python3 scripts/svf_replay.py --svf``
+*SVF* ``--netlist`` *netlist* on two netlists, the ECO's layout of release
+1.1.1 not having been built yet:
+
+.. list-table:: SVF replays by release
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Netlist
+     - SVF of release 1.0.1
+     - SVF of release 1.1.1
+   * - Final netlist of run E1 (release 1.1, IDCODE 0x105C5001)
+     - 0 errors (run E1, and the check above)
+     - 4 errors, the first ``svf_replay: SVF line 19, TCK cycle 37: TDO 1,
+       expected 0``
+   * - Synthesized netlist of the release 1.1.1 patches
+       (``build/level_force/synth/scs.v``)
+     - 4 errors, the first ``svf_replay: SVF line 19, TCK cycle 37: TDO 0,
+       expected 1``
+     - 0 errors, 295 TDO bits compared, the BIST run included
+
+The 4 errors are bits 28 and 29 of the IDCODE, in the read after reset and
+in the read of code 0001.
 
 Results
 ~~~~~~~
+
+The run named 1.1.1 is ``make level-force-ci`` (3 min 26 s) with ``make
+level-force-bench-fourstate`` on the release 1.1.1 patches. Run E1 is the
+sign-off of release 1.1, and its rows have not been repeated for release
+1.1.1, because they need the ECO's new layout.
 
 .. list-table::
    :header-rows: 1
@@ -563,41 +706,54 @@ Results
      - Result
      - Run
    * - Bench, the twelve runs
-     - 16 of 16 items
-     - E1, sign-off ``bench``
-   * - Bench with the patched testbench on the released RTL
-     - 14 of 16 items: ``force`` and ``random,force_random`` fail, the
-       first at ``MISMATCH cycle 132 port r_data expected 001000 actual
-       000000``
-     - commit b3b0772
+     - 16 of 16 items, 24.1 s of simulation
+     - 1.1.1, sign-off ``bench``
+   * - Bench at NPAIRS 13 (``make level-force-npairs13``)
+     - 2 of 2 runs pass
+     - 1.1.1
+   * - Bench of release 1.1.1 on the released RTL, in the four-state
+       simulator
+     - 3 of 10 runs pass (``workload``, ``corners``, ``bist_fault``). The
+       ``force`` run fails at ``MISMATCH cycle 132 port r_data expected
+       001000 actual 000000``, and the other six at the IDCODE, the first
+       of ``tap`` at ``IDCODE after tst_trst_n: read 105c5001, expected
+       205c5001``
+     - 1.1.1
    * - Coverage
      - 99.75% of lines (401 of 402), 99.49% of branches (197 of 198)
-     - E1, sign-off ``coverage``
+     - 1.1.1, sign-off ``coverage``
    * - Mutants over all modules
      - 30 of 30 caught
-     - E1, sign-off ``mutants``
+     - 1.1.1, sign-off ``mutants``
    * - Mutants in control logic
      - 19 of 20 caught
-     - E1, sign-off ``mutants``
+     - 1.1.1, sign-off ``mutants``
    * - Hand mutants of the force logic
-     - 10 of 11 caught
-     - table below
+     - 10 of 11 caught in release 1.1, and the release rule of release 1.1
+       caught at NPAIRS 13
+     - table below, and section NPAIRS 13
    * - Model tests (``make level-force-model``)
-     - 29 of 29 pass
-     - commit ea61a60
+     - 35 of 35 pass
+     - 1.1.1
+   * - Equivalence of the patched synthesized netlist with the patched RTL
+       (``make level-force-equiv``)
+     - equivalent, in 8 s
+     - 1.1.1
+   * - Every bench run in the four-state simulator (``make
+       level-force-bench-fourstate``)
+     - 10 of 10 runs pass
+     - 1.1.1
    * - Gate simulation, patched synthesized and ECO final netlists
      - 24 of 24 items
      - E1, sign-off ``gatesim``
-   * - Equivalence with the patched RTL, synthesized netlist (``make
-       level-force-equiv``) and ECO final netlist (``make
+   * - Equivalence of the ECO final netlist with the patched RTL (``make
        level-force-equiv-final``)
-     - equivalent, in 7 s and 14 s
+     - equivalent, in 14 s
      - E1
    * - Sign-off ``equiv`` and ``rtl``
      - pass
      - E1
-   * - ``make level-force-fourstate``, and every bench run in the
-       four-state simulator (``make level-force-bench-fourstate``)
+   * - ``make level-force-fourstate``
      - pass
      - E1
 
@@ -607,9 +763,9 @@ control mutant is the lost core reset of ``u_mbist.pol``, as in release 1.0
 (section Coverage and mutants). In the final netlist's proof the four
 scan-enable lockup latches become buffers, as in ``make equiv-stitch``.
 
-Each hand mutant is a copy of the patched RTL with one change, run through
-``force``, ``packets,reset``, ``random,force_random``, ``corners`` and
-``bist``:
+Each hand mutant is a copy of the release 1.1 patched RTL with one change,
+run through ``force``, ``packets,reset``, ``random,force_random``,
+``corners`` and ``bist``:
 
 .. list-table:: Hand mutants of the force logic
    :header-rows: 1
@@ -659,8 +815,8 @@ What is not verified here
   interface specification states.
 * Scan capture patterns (ATPG): the flush proves the chains shift, not the
   fault coverage of capture.
-* A force of a pair outside the candidates, which exists only below NPAIRS
-  16: the model's tests cover it at NPAIRS 13, and the RTL was not simulated
-  at another NPAIRS.
+* The RTL at NPAIRS 14 and 15, and at NPAIRS 13 in any run but ``force`` and
+  ``force_random``. Gate simulation, coverage and mutants run at NPAIRS 16
+  only.
 * The BIST clear of the force state's S17 and S18 copies, which no port
   shows (section Level force (release 1.1)).

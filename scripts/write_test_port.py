@@ -2,6 +2,7 @@
 """Test-port description and SVF sequence of scs, from the interface document"""
 
 import argparse
+import itertools
 import os
 import re
 import sys
@@ -19,7 +20,10 @@ def parse_arguments():
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--package", default="rtl/scs_pkg.sv")
     parser.add_argument("--tap", default="rtl/scs_tap.sv")
+    parser.add_argument("--release", default="1.0.1", help="release whose IDCODE the views carry")
     parser.add_argument("--out", default="build/views", help="folder of scs_test_port.rst and .svf")
+    parser.add_argument("--check", action="store_true",
+                        help="compare the files in --out with what would be written, and write nothing")
     return parser.parse_args()
 
 
@@ -56,7 +60,7 @@ def list_table(text):
     return rows[1:]
 
 
-def read_interface(path):
+def read_interface(path, release):
     """Take the port's facts from the interface document's text and tables."""
     text = open(path).read()
     port = section(text, "Test access port")
@@ -67,7 +71,8 @@ def read_interface(path):
     facts["reset_instruction"] = find(r"(\w+) is selected after\s+Test-Logic-Reset", port,
                                       "the instruction after reset")[0]
     facts["bypass_capture"] = int(find(r"bypass\s+register captures ([01])\.", port, "the bypass capture value")[0])
-    facts["idcode"] = int(find(r"identification register captures 0x([0-9A-Fa-f]+)", port, "the IDCODE")[0], 16)
+    facts["release"] = release
+    facts["idcode"] = read_idcode(port, release)
     fail_high, = find(r"status register captures \{fail\[(\d+):0\], done\} \(done at bit 0\)", port,
                       "the status register")
     facts["fail_bits"] = int(fail_high) + 1
@@ -95,13 +100,29 @@ def read_interface(path):
     return facts, instructions
 
 
+def read_idcode(port, release):
+    """Find the release's IDCODE in the table of releases and check its version field."""
+    title = ".. list-table:: Device identification by release"
+    if title not in port:
+        fail("no table of IDCODEs by release in section Test access port")
+    rows = {row[0]: row[1:] for row in list_table(port[port.index(title):])}
+    if release not in rows:
+        fail(f"release {release} is not in the table of IDCODEs, which lists {', '.join(rows)}")
+    version, value = rows[release]
+    idcode = int(find(r"^0x([0-9A-Fa-f]{8})$", value, f"the IDCODE of release {release}")[0], 16)
+    if idcode >> 28 != int(version):
+        fail(f"IDCODE 0x{idcode:08X} of release {release} does not carry version {version}")
+    return idcode
+
+
 def check_against_rtl(facts, instructions, package_path, tap_path):
     """Stop if the RTL's constants differ from the document."""
     package = open(package_path).read()
     tap = open(tap_path).read()
     idcode = int(find(r"IDCODE = 32'h([0-9A-Fa-f_]+);", package, "IDCODE in the package")[0].replace("_", ""), 16)
     if idcode != facts["idcode"]:
-        fail(f"IDCODE {idcode:08X} in {package_path}, {facts['idcode']:08X} in the interface document")
+        fail(f"IDCODE {idcode:08X} in {package_path}, {facts['idcode']:08X} for release {facts['release']} "
+             "in the interface document")
     by_name = {entry["name"]: entry for entry in instructions}
     codes = re.findall(r"INSTR_(\w+)\s*=\s*\d+'b([01]+);", tap)
     for name, code in codes:
@@ -143,7 +164,7 @@ def scan(kind, length, tdi, tdo):
             f"MASK ({hex_value((1 << length) - 1, length)});")
 
 
-def write_svf(path, facts, instructions, source):
+def svf_text(facts, instructions, source):
     by_name = {entry["name"]: entry for entry in instructions}
     ir_length = facts["ir_length"]
     start = by_name["MBIST_START"]
@@ -208,12 +229,10 @@ def write_svf(path, facts, instructions, source):
               "! Leave the BIST start instruction, so that a later load starts a new run",
               scan("SIR", ir_length, by_name[facts["other_instruction"]]["code"], facts["ir_capture"]),
               "STATE RESET;"]
-    with open(path, "w") as output:
-        output.write("\n".join(lines) + "\n")
-    print(f"write_test_port: wrote {path}, {sum(1 for line in lines if line[:3] in ('SIR', 'SDR'))} scans")
+    return "\n".join(lines) + "\n"
 
 
-def write_description(path, facts, instructions, source):
+def description_text(facts, instructions, source):
     ir_length = facts["ir_length"]
     idcode = facts["idcode"]
     fail_bits = facts["fail_bits"]
@@ -321,21 +340,55 @@ def write_description(path, facts, instructions, source):
         f"standing for ``clk`` ({facts['clk_ghz']:g} GHz). A run overwrites every SRAM word, so the",
         "maps must be loaded again afterwards.",
     ]
-    with open(path, "w") as output:
-        output.write("\n".join(lines) + "\n")
-    print(f"write_test_port: wrote {path}")
+    return "\n".join(lines) + "\n"
+
+
+def compare(path, text):
+    """Report the first line in which a file differs from the text; True if none."""
+    if not os.path.exists(path):
+        print(f"write_test_port: {path} is missing")
+        return False
+    with open(path) as existing:
+        lines = existing.read().splitlines()
+    wanted = text.splitlines()
+    for number, (line, expected) in enumerate(itertools.zip_longest(lines, wanted), start=1):
+        if line != expected:
+            print(f"write_test_port: {path}:{number}: {line!r}, expected {expected!r}")
+            return False
+    print(f"write_test_port: {path} agrees, {len(lines)} lines")
+    return True
 
 
 def main():
     arguments = parse_arguments()
-    facts, instructions = read_interface(arguments.interface)
+    facts, instructions = read_interface(arguments.interface, arguments.release)
     check_against_rtl(facts, instructions, arguments.package, arguments.tap)
     print(f"write_test_port: {facts['ir_length']}-bit instruction register, {len(instructions)} instructions, "
-          f"IDCODE 0x{facts['idcode']:08X}, BIST run {facts['bist_cycles']} clk cycles")
+          f"IDCODE 0x{facts['idcode']:08X} (release {arguments.release}), "
+          f"BIST run {facts['bist_cycles']} clk cycles")
     source = "the interface document (*Reticulum-SCS interface*, sections Test access port and Memory BIST)"
+    files = {
+        "scs_test_port.svf": svf_text(facts, instructions, source),
+        "scs_test_port.rst": description_text(facts, instructions, source),
+    }
+
+    # Compare the views' files with the document and the RTL
+    if arguments.check:
+        agreed = [compare(os.path.join(arguments.out, name), text) for name, text in files.items()]
+        if not all(agreed):
+            print("write_test_port: FAIL")
+            return 1
+        print("write_test_port: PASS")
+        return 0
+
     os.makedirs(arguments.out, exist_ok=True)
-    write_svf(os.path.join(arguments.out, "scs_test_port.svf"), facts, instructions, source)
-    write_description(os.path.join(arguments.out, "scs_test_port.rst"), facts, instructions, source)
+    for name, text in files.items():
+        path = os.path.join(arguments.out, name)
+        with open(path, "w") as output:
+            output.write(text)
+        print(f"write_test_port: wrote {path}")
+    scans = sum(1 for line in files["scs_test_port.svf"].splitlines() if line[:3] in ("SIR", "SDR"))
+    print(f"write_test_port: the SVF sequence has {scans} scans")
     return 0
 
 

@@ -1,6 +1,14 @@
 --- a/model/scs_model.py
 +++ b/model/scs_model.py
-@@ -23,6 +23,7 @@
+@@ -10,6 +10,7 @@
+ ATAN_TABLE = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5]
+ CORDIC_GAIN = 1.64676
+ IDCODE = 0x105C5001
++IDCODE_LEVEL_FORCE = 0x205C5001
+ INFEASIBLE = 255
+ LANES = 2
+ BANKS = 4
+@@ -23,6 +24,7 @@
  OP_WEIGHT_READ = 5
  OP_ID_READ = 6
  OP_STATUS_READ = 7
@@ -8,7 +16,7 @@
  READ_OPS = (OP_ROW_READ, OP_WEIGHT_READ, OP_ID_READ, OP_STATUS_READ)
  
  # Edges after acceptance at which each stage acts
-@@ -33,8 +34,16 @@
+@@ -33,8 +35,16 @@
  EDGE_OUTPUT = 20
  
  # Status word bits
@@ -25,7 +33,7 @@
  
  Outputs = namedtuple(
      "Outputs",
-@@ -145,6 +154,7 @@
+@@ -145,6 +155,7 @@
          self.entries = None
          self.weights = None
          self.read_beats = None
@@ -33,13 +41,13 @@
          self.choice = None
  
  
-@@ -155,13 +165,18 @@
+@@ -155,13 +166,19 @@
      rising edge. It returns the outputs after the edge. A value of None
      means the model does not know it (before the first core reset, or
      when it depends on a map word that was never written).
 +
 +    With level_force False the model is release 1.0, where opcode 8 is
-+    no operation. The macros are taken to be free of faults, so a BIST
++    no operation and the IDCODE has version 1. The macros are taken to be free of faults, so a BIST
 +    run leaves BIST_FAIL at 0.
      """
  
@@ -50,10 +58,11 @@
              raise ValueError(f"NPAIRS {self.npairs} outside 13 to 16")
          self.candidates = PAIR_ORDER[: self.npairs]
 +        self.level_force = level_force
++        self.idcode = IDCODE_LEVEL_FORCE if level_force else IDCODE
  
          # Maps and staging row are not reset, so they are unknown until written
          self.memory = [[[None] * 16 for _ in range(BINS)] for _ in range(LANES)]
-@@ -177,6 +192,10 @@
+@@ -177,6 +194,10 @@
          self.weight_b = None
          self.maps_invalid = None
          self.read_dropped = None
@@ -64,7 +73,7 @@
          self.response_queue = []
          self.outputs = Outputs(None, None, None, None, None, None, None)
  
-@@ -198,6 +217,11 @@
+@@ -198,6 +219,11 @@
              if beat.opcode == OP_COMMIT and age == EDGE_MEMORY:
                  self.commit(beat.data, unknown=True)
  
@@ -76,7 +85,7 @@
          self.initialized = True
          self.in_flight = []
          self.c_prev = 0
-@@ -205,6 +229,10 @@
+@@ -205,6 +231,10 @@
          self.weight_b = 0
          self.maps_invalid = True
          self.read_dropped = False
@@ -87,7 +96,7 @@
          self.response_queue = []
          self.outputs = Outputs(0, 0, 0, 0, 0, 0, 0)
  
-@@ -267,10 +295,16 @@
+@@ -267,10 +297,16 @@
  
      def status_word(self):
          status = 0
@@ -104,7 +113,12 @@
          return status
  
      def read_beats_of(self, beat):
-@@ -283,12 +317,20 @@
+@@ -279,16 +315,26 @@
+         if beat.opcode == OP_WEIGHT_READ:
+             return [(self.weight_b << 8) | self.weight_a]
+         if beat.opcode == OP_ID_READ:
+-            return [IDCODE & 0xFFFF, IDCODE >> 16]
++            return [self.idcode & 0xFFFF, self.idcode >> 16]
          return [self.status_word()]
  
      def stage_config(self, beat):
@@ -117,15 +131,17 @@
              self.weight_a = beat.data & 0xFF
              self.weight_b = (beat.data >> 8) & 0xFF
 +        elif beat.opcode == OP_LEVEL_FORCE and self.level_force:
-+            # A pair that is not a candidate makes the packet no operation
++            # A force of a pair that is not a candidate is no operation, and
++            # a release acts whatever its pair field holds
 +            pair = beat.data & 0xF
-+            if pair in self.candidates:
-+                self.force_on = bool((beat.data >> 4) & 1)
++            enable = bool((beat.data >> 4) & 1)
++            if pair in self.candidates or not enable:
++                self.force_on = enable
 +                self.force_pair = pair
          elif beat.opcode == OP_COMMIT:
              # Cleared here, in order with the reads, so a STATUS_READ accepted
              # before the COMMIT still reports MAPS_INVALID.
-@@ -309,6 +351,10 @@
+@@ -309,6 +355,10 @@
      # Selection loop, edge 19
  
      def stage_select(self, beat):
@@ -136,7 +152,7 @@
          weight_a, weight_b = beat.weights
          prior = self.c_prev
          choices = []
-@@ -339,13 +385,39 @@
+@@ -339,13 +389,39 @@
              levels_b |= level_b(pair) << (2 * lane)
          return Outputs(1, phase_a, phase_b, levels_a, levels_b, None, None)
  
@@ -177,7 +193,7 @@
  
          # Stages act oldest beat first, so a stage reads state before
          # a younger beat at an earlier stage writes it at the same edge
-@@ -360,9 +432,11 @@
+@@ -360,9 +436,11 @@
                  self.stage_config(beat)
              elif age == EDGE_SELECT and not beat.is_packet:
                  self.stage_select(beat)
@@ -190,7 +206,7 @@
  
          # Output register holds while o_valid is low
          held = self.outputs
-@@ -381,5 +455,8 @@
+@@ -381,5 +459,8 @@
              r_valid, r_data = None, None
  
          self.outputs = o_part._replace(r_valid=r_valid, r_data=r_data)
@@ -222,7 +238,7 @@
      def load_row(self, bin_index, bank, lane_mask, entries):
          """Stage the four entries of one bank word and commit them."""
          for word in range(4):
-@@ -496,6 +501,132 @@
+@@ -496,6 +501,139 @@
          stim.packet(opcode, rng.getrandbits(60))
  
  
@@ -313,16 +329,23 @@
 +    stim.level_force(6, 0)
 +    traffic(3)
 +
-+    # Pairs 13, 3 and 12 are not candidates below NPAIRS 14, 15 and 16,
-+    # where these forces do nothing and the force on pair 10 stays
-+    stim.level_force(10, 1)
-+    traffic(3)
++    # Pairs 13, 3 and 12 are not candidates below NPAIRS 14, 15 and 16. There
++    # a force of one leaves the force on pair 10 as it is, and a release with
++    # its pair field still ends the force.
 +    for pair in (13, 3, 12):
-+        stim.level_force(pair, 1)
++        stim.level_force(10, 1)
 +        traffic(3)
-+        stim.level_force(pair, 0)
++        stim.level_force(pair, 1)
 +        stim.packet(scs.OP_STATUS_READ)
 +        traffic(3)
++        stim.level_force(pair, 0, rng.getrandbits(55))
++        stim.packet(scs.OP_STATUS_READ)
++        traffic(3)
++
++    # Set from off with pair 13, which does nothing below NPAIRS 14
++    stim.level_force(13, 1)
++    stim.packet(scs.OP_STATUS_READ)
++    traffic(3)
 +    stim.level_force(0, 0)
 +    traffic(3)
 +
@@ -355,12 +378,12 @@
  RUNS = {
      "workload": run_workload,
      "packets": run_packets,
-@@ -504,6 +635,13 @@
+@@ -504,6 +642,13 @@
      "random": run_random,
  }
  
-+# Release 1.1 runs. The random run sends opcode 8 with random fields, which
-+# release 1.1 takes as level forces, so its vectors are written again.
++# Release 1.1.1 runs. The random run sends opcode 8 with random fields, which
++# release 1.1.1 takes as level forces, so its vectors are written again.
 +LEVEL_FORCE_RUNS = {
 +    "force": run_force,
 +    "random": run_random,
@@ -369,7 +392,7 @@
  
  # Expected outputs and file format
  
-@@ -521,10 +659,10 @@
+@@ -521,10 +666,10 @@
      return word
  
  
@@ -382,12 +405,12 @@
      words = []
      for cycle, inputs in enumerate(stim.cycles, start=1):
          outputs = model.step(*inputs)
-@@ -535,13 +673,19 @@
+@@ -535,17 +680,50 @@
      return words
  
  
 -def write_hex(path, words, npairs, run):
-+def write_hex(path, words, npairs, run, level_force=False):
++def write_hex(path, words, npairs, run, level_force=False, command=COMMAND):
      header = len(words) | (npairs << 32)
 -    lines = [
 -        f"// {run} vectors for scs, NPAIRS {npairs}",
@@ -396,8 +419,8 @@
 -    ]
 +    if level_force:
 +        lines = [
-+            f"// {run} vectors for scs release 1.1, NPAIRS {npairs}",
-+            f"// Generated by {COMMAND}, as patched by {PATCH}. Do not edit.",
++            f"// {run} vectors for scs release 1.1.1, NPAIRS {npairs}",
++            f"// Generated by {command}, as patched by {PATCH}. Do not edit.",
 +        ]
 +    else:
 +        lines = [
@@ -408,21 +431,57 @@
      lines += [f"{word:048x}" for word in words]
      path.write_text("\n".join(lines) + "\n")
  
-@@ -563,16 +707,23 @@
+ 
++def as_release_1_1_1(words):
++    """Give release 1.0 vector words as release 1.1.1 answers them, as the
++    testbench plays them. Opcode 8 goes out as 9, a no-operation in both
++    releases, and the upper beat of each answered ID_READ has version 2, as
++    has r_data while it holds that beat."""
++    words = list(words)
++    upper_id = scs.IDCODE >> 16
++    change = (upper_id ^ (scs.IDCODE_LEVEL_FORCE >> 16)) << 128
++    for index, word in enumerate(words):
++        if (word >> 64) & 7 != 7:
++            continue
++        opcode = (word >> 60) & 15
++        if opcode == scs.OP_LEVEL_FORCE:
++            words[index] = word ^ (1 << 60)
++        upper = index + scs.EDGE_CONFIG + 1
++        if opcode != scs.OP_ID_READ or upper >= len(words):
++            continue
++        if not (words[upper] >> 125) & 1 or (words[upper] >> 128) & 0xFFFF != upper_id:
++            continue
++        words[upper] ^= change
++        held = upper + 1
++        while held < len(words) and not (words[held] >> 125) & 1 and (words[held] >> 128) & 0xFFFF == upper_id:
++            words[held] ^= change
++            held += 1
++    return words
++
++
+ def read_hex(path):
+     """Return (NPAIRS, cycle words) of a vector file."""
+     words = []
+@@ -563,16 +741,28 @@
  def main():
      parser = argparse.ArgumentParser(description="Write the scs vector files")
      parser.add_argument("--npairs", type=int, default=None, help="override NPAIRS of the package")
 -    parser.add_argument("--out", type=Path, default=CASES)
-+    parser.add_argument("--release", choices=["1.0", "1.1"], default="1.1",
++    parser.add_argument("--release", choices=["1.0", "1.1.1"], default="1.1.1",
 +                        help="1.0 writes the released runs, in which opcode 8 is no operation")
 +    parser.add_argument("--out", type=Path, default=None)
      args = parser.parse_args()
      npairs = scs.read_npairs() if args.npairs is None else args.npairs
-+    level_force = args.release == "1.1"
++    level_force = args.release == "1.1.1"
 +    runs = LEVEL_FORCE_RUNS if level_force else RUNS
++    command = COMMAND if args.npairs is None else f"{COMMAND} --npairs {npairs}"
++
++    # Keep level force runs at another NPAIRS apart from those of the package's
 +    out = args.out
 +    if out is None:
 +        out = LEVEL_FORCE_CASES if level_force else CASES
++        if level_force and npairs != scs.read_npairs():
++            out = LEVEL_FORCE_CASES / f"npairs{npairs}"
  
 -    args.out.mkdir(parents=True, exist_ok=True)
 -    for run, build in RUNS.items():
@@ -434,26 +493,39 @@
 -        write_hex(path, words, npairs, run)
 +        words = simulate(stim, npairs, level_force)
 +        path = out / f"{run}.hex"
-+        write_hex(path, words, npairs, run, level_force)
++        write_hex(path, words, npairs, run, level_force, command)
          # Count output beats, because beats sent in reset are dropped
          output_beats = sum((word >> 124) & 1 for word in words)
          response_beats = sum((word >> 125) & 1 for word in words)
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -19,10 +19,10 @@
+@@ -19,10 +19,13 @@
  
  # Vector file checker
  
 -def check_vectors(path):
-+def check_vectors(path, level_force=True):
-     """Replay a vector file through a fresh model; return mismatching cycles."""
+-    """Replay a vector file through a fresh model; return mismatching cycles."""
++def check_vectors(path, level_force=True, released=False):
++    """Replay a vector file through a fresh model; return mismatching cycles.
++    With released set, release 1.0 vectors are played as release 1.1.1."""
      npairs, words = gen.read_hex(path)
 -    model = scs.ScsModel(npairs)
++    if released:
++        words = gen.as_release_1_1_1(words)
 +    model = scs.ScsModel(npairs, level_force)
      mismatches = []
      for cycle, word in enumerate(words, start=1):
          rst_n = (word >> 66) & 1
-@@ -211,7 +211,24 @@
+@@ -189,7 +192,7 @@
+     outputs = run_cycles(model, cycles)
+ 
+     beats = [out.r_data for out in outputs if out.r_valid]
+-    assert beats == [0x5001, 0x105C, 0x0000, 0x0C00, 0x0400]
++    assert beats == [0x5001, 0x205C, 0x0000, 0x0C00, 0x0400]
+ 
+ 
+ def test_checker_sees_a_flipped_bit(tmp_path):
+@@ -211,7 +214,38 @@
      files = sorted((ROOT / "tests" / "cases").glob("*.hex"))
      assert {f.stem for f in files} >= set(gen.RUNS)
      for path in files:
@@ -469,17 +541,31 @@
 +        assert gen.simulate(build(npairs), npairs, level_force=False) == words
 +
 +
-+def test_release_1_1_vectors_match_the_model():
-+    # Release 1.1 takes its own files, and the released ones of every other run
++def test_release_1_1_1_vectors_match_the_model():
 +    own = sorted(gen.LEVEL_FORCE_CASES.glob("*.hex"))
 +    assert {f.stem for f in own} == set(gen.LEVEL_FORCE_RUNS)
-+    released = [gen.CASES / f"{run}.hex" for run in gen.RUNS if run not in gen.LEVEL_FORCE_RUNS]
-+    for path in own + released:
-+        print(f"checking {path.relative_to(ROOT)} as release 1.1")
++    for path in own:
++        print(f"checking {path.relative_to(ROOT)} as release 1.1.1")
++        assert check_vectors(path) == []
++
++    # The testbench plays every released run on release 1.1.1 as well
++    for run in gen.RUNS:
++        path = gen.CASES / f"{run}.hex"
++        print(f"checking {path.relative_to(ROOT)} as release 1.1.1 answers it")
++        assert check_vectors(path, released=True) == []
++    assert check_vectors(gen.CASES / "packets.hex") != []
++
++
++def test_npairs_13_vectors_match_the_model():
++    files = sorted((gen.LEVEL_FORCE_CASES / "npairs13").glob("*.hex"))
++    assert {f.stem for f in files} == set(gen.LEVEL_FORCE_RUNS)
++    for path in files:
++        print(f"checking {path.relative_to(ROOT)} as release 1.1.1")
++        assert gen.read_hex(path)[0] == 13
          assert check_vectors(path) == []
  
  
-@@ -220,3 +237,226 @@
+@@ -220,3 +254,248 @@
      assert scs.ScsModel(13).candidates == scs.PAIR_ORDER[:13]
      with pytest.raises(ValueError):
          scs.ScsModel(12)
@@ -673,16 +759,38 @@
 +    assert output_pairs(outputs) == [(5, 5)]
 +    assert responses(outputs) == [0x0000]
 +
-+    # Nor does its release end a force, which pair 0 does
-+    cycles = [force_packet(6, 1), force_packet(12, 0), ZERO_SAMPLE, force_packet(0, 0), ZERO_SAMPLE]
-+    outputs = run_cycles(force_model(13), cycles + [IDLE] * 22)
-+    assert output_pairs(outputs) == [(6, 6), (5, 5)]
++    # Nor does it move a force that is on
++    cycles = [force_packet(6, 1), ZERO_SAMPLE, force_packet(3, 1), status, ZERO_SAMPLE] + [IDLE] * 22
++    outputs = run_cycles(force_model(13), cycles)
++    assert output_pairs(outputs) == [(6, 6), (6, 6)]
++    assert responses(outputs) == [scs.STATUS_FORCE_ON]
 +
 +    # At NPAIRS 16 the same force acts
 +    cycles = [force_packet(3, 1), status, ZERO_SAMPLE] + [IDLE] * 22
 +    outputs = run_cycles(force_model(16), cycles)
 +    assert output_pairs(outputs) == [(3, 3)]
 +    assert responses(outputs) == [scs.STATUS_FORCE_ON]
++
++
++@pytest.mark.parametrize("pair", [12, 0])
++def test_release_ends_the_force_whatever_its_pair(pair):
++    # At NPAIRS 13 pair 12 is not a candidate and pair 0 is
++    status = read_packet(scs.OP_STATUS_READ)
++    cycles = [force_packet(6, 1), ZERO_SAMPLE, status, force_packet(pair, 0, ignored=(1 << 55) - 1), status]
++    outputs = run_cycles(force_model(13), cycles + [ZERO_SAMPLE] + [IDLE] * 22)
++    assert output_pairs(outputs) == [(6, 6), (5, 5)]
++    assert responses(outputs) == [scs.STATUS_FORCE_ON, 0x0000]
++
++
++@pytest.mark.parametrize("level_force, idcode", [(True, 0x205C5001), (False, 0x105C5001)], ids=["1.1.1", "1.0"])
++def test_id_read_gives_the_version_of_the_release(level_force, idcode):
++    outputs = run_cycles(force_model(16, level_force), [read_packet(scs.OP_ID_READ)] + [IDLE] * 20)
++    assert responses(outputs) == [idcode & 0xFFFF, idcode >> 16]
++
++
++def test_model_idcode_matches_the_package():
++    text = scs.PKG_FILE.read_text()
++    assert f"IDCODE = 32'h{scs.IDCODE_LEVEL_FORCE >> 16:04X}_{scs.IDCODE_LEVEL_FORCE & 0xFFFF:04X};" in text
 +
 +
 +def test_release_1_0_ignores_opcode_8():

@@ -1,13 +1,17 @@
 --- a/rtl/scs_pkg.sv
 +++ b/rtl/scs_pkg.sv
-@@ -32,6 +32,7 @@
+@@ -32,9 +32,10 @@
    localparam logic [3:0] OP_WEIGHT_READ  = 4'd5;
    localparam logic [3:0] OP_ID_READ      = 4'd6;
    localparam logic [3:0] OP_STATUS_READ  = 4'd7;
 +  localparam logic [3:0] OP_LEVEL_FORCE  = 4'd8;
  
    // Device identification
-   localparam logic [31:0] IDCODE = 32'h105C_5001;
+-  localparam logic [31:0] IDCODE = 32'h105C_5001;
++  localparam logic [31:0] IDCODE = 32'h205C_5001;
+ 
+   // Cycles from a BIST start to memory ownership
+   localparam int BIST_DRAIN = 24;
 --- a/rtl/scs_in.sv
 +++ b/rtl/scs_in.sv
 @@ -20,7 +20,13 @@
@@ -24,7 +28,7 @@
    logic        sample_gclk;
    logic        arg_gclk;
    logic [33:0] arg_first;
-@@ -33,8 +39,24 @@
+@@ -33,8 +39,25 @@
    assign accept = s_valid && !rst && !bist_busy;
    assign sample_accept = accept && !s_type;
  
@@ -39,9 +43,10 @@
 +  // A level force travels as a weight write with field bit 16 set. A force of
 +  // a pair outside the candidate set is dropped here, because such a pair has
 +  // zero offsets and a constant choice, which would keep the prior pair on it.
++  // A release passes whatever its pair field holds.
 +  assign packet = accept && s_type;
 +  assign opcode = s_data[63:60];
-+  assign force_packet = packet && opcode == OP_LEVEL_FORCE && candidate[s_data[3:0]];
++  assign force_packet = packet && opcode == OP_LEVEL_FORCE && (!s_data[4] || candidate[s_data[3:0]]);
 +  assign decode_op = force_packet ? OP_WEIGHT_WRITE[2:0] : (packet && !opcode[3]) ? opcode[2:0] : 3'd0;
 +
 +  // Set field bit 16 of a weight write or level force to tell them apart
@@ -51,7 +56,7 @@
  
    // Shift sample valid bits
    always_ff @(posedge clk) begin
-@@ -85,7 +107,7 @@
+@@ -85,7 +108,7 @@
    );
  
    always_ff @(posedge arg_gclk) begin

@@ -7,15 +7,17 @@ LF_BENCH_RUNS := workload packets,reset corners random,force_random force tap bi
 LF_BENCH_FILES = $(addprefix $(LF_SRC)/,$(RTL_FILES)) $(wildcard tb/cells/*.sv) \
   $(LF_SRC)/tb/scs_tb_pkg.sv $(LF_SRC)/tb/fakeram_256x128.sv $(LF_SRC)/tb/scs_tb.sv
 
-.PHONY: level-force-ci level-force-model level-force-bench-fourstate level-force-equiv-final \
-  level-force-fourstate level-force-checks level-force-views level-force-views-check \
-  level-force-reports level-force-signoff
+.PHONY: level-force-ci level-force-model level-force-bench-fourstate level-force-npairs13 \
+  level-force-equiv-final level-force-fourstate level-force-checks level-force-views \
+  level-force-views-check level-force-reports level-force-signoff
 
 # Landing checks of the patched design: lock, design, bench, coverage and
-# mutants, the patched model's tests, and the patched netlist's equivalence
+# mutants, the patched model's tests, the force runs at NPAIRS 13, and the
+# patched netlist's equivalence
 level-force-ci: level-force-src
 	$(LF_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(LF_DIR)/signoff-ci
 	$(MAKE) level-force-model
+	$(MAKE) level-force-npairs13
 	$(MAKE) level-force-equiv
 
 level-force-model: level-force-src
@@ -28,6 +30,31 @@ level-force-bench-fourstate: level-force-src
 	  $(SIM) $(LF_BENCH_FILES) --top scs_tb +test=$$run +period_ns=0.88889 > $(LF_DIR)/bench-fourstate/$$run.log 2>&1; \
 	  tail -1 $(LF_DIR)/bench-fourstate/$$run.log | grep -q '^BENCH PASS' || { echo "level-force-bench-fourstate: $$run FAIL"; exit 1; }; \
 	  echo "level-force-bench-fourstate: $$run PASS"; \
+	done
+
+# Force runs of the patched RTL at NPAIRS 13, in the four-state simulator
+# NPAIRS is a parameter of the package, which no simulator overrides from
+# outside, so the run takes a copy of the patched package with NPAIRS 13.
+# LF_NPAIRS13_RTL and LF_NPAIRS13_CASES can name other copies for a run that
+# must fail.
+LF_NPAIRS13_DIR := $(LF_DIR)/npairs13
+LF_NPAIRS13_RUNS := force force_random
+LF_NPAIRS13_RTL ?= $(LF_SRC)/rtl
+LF_NPAIRS13_CASES ?= tests/cases
+LF_NPAIRS13_FILES = $(LF_NPAIRS13_DIR)/scs_pkg.sv \
+  $(addprefix $(LF_NPAIRS13_RTL)/,$(notdir $(filter-out rtl/scs_pkg.sv,$(RTL_FILES)))) \
+  $(filter-out $(LF_RTL_FILES),$(LF_BENCH_FILES))
+
+level-force-npairs13: level-force-src
+	mkdir -p $(LF_NPAIRS13_DIR)
+	sed 's/parameter int NPAIRS = 16;/parameter int NPAIRS = 13;/' $(LF_NPAIRS13_RTL)/scs_pkg.sv > $(LF_NPAIRS13_DIR)/scs_pkg.sv
+	grep -q 'parameter int NPAIRS = 13;' $(LF_NPAIRS13_DIR)/scs_pkg.sv || { echo "level-force-npairs13: NPAIRS not set"; exit 1; }
+	for run in $(LF_NPAIRS13_RUNS); do \
+	  $(SIM) $(LF_NPAIRS13_FILES) --top scs_tb +test=$$run +cases=$(LF_NPAIRS13_CASES) \
+	    +force_cases=level_force/npairs13 +period_ns=0.88889 > $(LF_NPAIRS13_DIR)/$$run.log 2>&1; \
+	  grep -q 'made for NPAIRS 13' $(LF_NPAIRS13_DIR)/$$run.log || { echo "level-force-npairs13: $$run played no NPAIRS 13 vectors"; exit 1; }; \
+	  tail -1 $(LF_NPAIRS13_DIR)/$$run.log | grep -q '^BENCH PASS' || { grep -m 3 'ERROR\|MISMATCH' $(LF_NPAIRS13_DIR)/$$run.log; echo "level-force-npairs13: $$run FAIL"; exit 1; }; \
+	  echo "level-force-npairs13: $$run PASS, $$(grep '^run .* errors' $(LF_NPAIRS13_DIR)/$$run.log)"; \
 	done
 
 # Equivalence of the ECO's final netlist with the patched RTL, scan held off
@@ -60,12 +87,16 @@ level-force-floorplan:
 	$(PYTHON) scripts/check_slvt.py $(LF_PNR)/final.def
 
 # Hand-off views of the ECO, with the patched package and test access port
-level-force-views: level-force-layout
-	$(MAKE) views-write $(LF_VIEWS) \
-	  TEST_PORT_ARGS="--package $(LF_SRC)/rtl/scs_pkg.sv --tap $(LF_SRC)/rtl/scs_tap.sv"
+# and the IDCODE of release 1.1.1
+LF_TEST_PORT_ARGS = --package $(LF_SRC)/rtl/scs_pkg.sv --tap $(LF_SRC)/rtl/scs_tap.sv --release 1.1.1
 
+level-force-views: level-force-layout
+	$(MAKE) views-write $(LF_VIEWS) TEST_PORT_ARGS="$(LF_TEST_PORT_ARGS)"
+
+# Views read back, the test-port files with the same IDCODE, and the SVF
+# replayed on the ECO's final netlist
 level-force-views-check: level-force-views
-	$(MAKE) views-check $(LF_VIEWS)
+	$(MAKE) views-check $(LF_VIEWS) TEST_PORT_ARGS="$(LF_TEST_PORT_ARGS)"
 
 # TCK-to-TDO delay, SRAM pin slack and the picture of the ECO's layout
 level-force-reports: level-force-layout
