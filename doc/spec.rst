@@ -408,8 +408,8 @@ nearest leaf, so that each macro is clocked with its own relaunch and capture
 flip-flops. Skew over the ``clk`` registers must stay within 80 ps at every
 corner.
 
-Level-force layout (release 1.1)
---------------------------------
+Level-force layout (release 1.1.1)
+----------------------------------
 
 The level force is put into the routed database of release 1.0.1 by a
 scripted ECO stage (``make level-force-layout``), so that the base's
@@ -423,7 +423,8 @@ existing nets wherever they carry the same values, and the gates left
 without loads are removed. The stage then checks the edited layout against
 the patched netlist on a second set of values.
 
-Before the layout run the patch on the release 1.0.1 base counted:
+Before the layout run the patch of release 1.1.1 on the release 1.0.1 base
+counted (``build/level_force/pnr/cones.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -431,32 +432,62 @@ Before the layout run the patch on the release 1.0.1 base counted:
    * - Item
      - Count
    * - Changed endpoints
-     - 13 (``c_prev`` and ``c0_q`` of ``scs_select``, ``op[0][2]`` and
-       ``arg_first[16]`` of ``scs_in``, ``r_data[12]`` of ``scs_cfg`` and
-       two clock-gate enables)
+     - 17 (``c_prev`` and ``c0_q`` of ``scs_select``, ``op[0][2]`` and
+       ``arg_first[16]`` of ``scs_in``, ``r_data[12]`` and the ID_READ
+       response bits ``buffer[12]`` and ``buffer[13]`` of ``scs_cfg``,
+       ``idcode_shift[28]`` and ``idcode_shift[29]`` of the test access port,
+       and two clock-gate enables)
    * - New flip-flops
      - 15 (the force state in ``scs_cfg``, its S17 and S18 copies in
        ``scs_select``)
    * - New gates
-     - 99
+     - 107
    * - Gates left without loads
-     - 55
+     - 59
    * - New nets and rewired layout nets
-     - 114 and 113
+     - 122 and 130
 
 The targets of the ECO's sign-off configuration follow from this count.
-Cells added must lie between the 114 patch cells and 258, which allows two
+Cells added must lie between the 122 patch cells and 274, which allows two
 lockup latches for each new flip-flop and one repair buffer for each patch
-cell. Cells removed must be exactly the 55 dead gates, and no cell may be
-resized. Nets rerouted may reach 544, twice the 227 new and rewired nets
+cell. Cells removed must be exactly the 59 dead gates, and no cell may be
+resized. Nets rerouted may reach 594, twice the 252 new and rewired nets
 and the 45 scan, scan-enable and clock connections of the new flip-flops,
-because the router also moves neighbouring wires.
+because the router also moves neighbouring wires. Release 1.1 counted 13
+endpoints, 99 gates, 55 dead gates and 114 and 113 nets, with targets of 114
+to 258 cells added, 55 removed and 544 nets.
 
-The new flip-flops are swapped to scan flip-flops, each hung on the nearest
-leaf net of its region's clock branch and spliced into the scan chains.
-Chains take them at the highest length floor that keeps all 16 within two
-flip-flops, each between the two chain neighbours nearest to it, with a
-lockup latch wherever the chain then changes branch. Only the new and the
-resized cells are placed. Every other cell is locked, and only nets whose pins
-changed are routed again.
+Each new flip-flop is first kept within its unit: inside the middle 80% of
+the unit's placed cells in x and y, and inside the clock region of the
+unit's median cell. The S17 and S18 copies therefore sit beside
+``scs_select`` on the middle branch, and not beside the far driver of their
+data in ``scs_cfg``. The flip-flops are swapped to scan flip-flops and hung
+on clock leaves by a load rule that is set from the base before the run.
+
+* ``make level-force-leaves`` measures every leaf of the base at TT: sinks,
+  pin and wire capacitance, slew and insertion delay.
+* A leaf may take a new sink only while its estimated capacitance stays
+  within that of the base's most loaded leaf with the same driver (19.45 fF
+  for a BUFx4 leaf). The estimate adds the sink's clock-pin capacitance and
+  0.17 fF per um of Manhattan distance to the leaf's nearest sink, which is
+  the clock layer's capacitance.
+* A leaf whose nearest sink lies more than 25 um away is not taken.
+* A leaf that clocks a lockup latch of the base takes no new flip-flop. A
+  lockup latch holds data against a flip-flop on another branch, so any
+  delay added to its clock comes straight off its hold margin. A new lockup
+  latch, one small pin, may join such a leaf.
+* Among the leaves that pass, the nearest one is taken.
+
+Release 1.1 hung every sink on the leaf with the nearest driver. Its ten
+select-stage copies joined a leaf of 13 lockup latches in ``lane1``, which
+raised that leaf's slew from 29 to 60 ps (the flow's extraction) and took
+10.7 ps of hold from one of its latches.
+
+The flip-flops are then spliced into the scan chains. Chains take them at
+the highest length floor that keeps all 16 within two flip-flops, each
+between the two chain neighbours nearest to it, with a lockup latch wherever
+the chain then changes branch. Only the new and the resized cells are
+placed. Every other cell is locked, and only nets whose pins changed are
+routed again. A stop of the detailed router ends the stage with the router's
+message, so that no wire of a net that the patch did not touch is removed.
 

@@ -22,7 +22,7 @@ start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The grid alone uses V7 and above, since signals route on M2 to M7
 layers = ["V7", "M8", "V8", "M9"]
-reason = "functional ECO: the level force is copied into the routed base as new cones and 15 flip-flops; the dead gates of the old cones go, and the new flip-flops hang on existing leaves of the clock tree"
+reason = "functional ECO: the level force of release 1.1.1 is copied into the routed base as new cones and 15 flip-flops; the dead gates of the old cones go, and the new flip-flops and lockups hang on existing leaves of the clock tree with load headroom"
 except = [
   # gates left without loads by the changed cones
   "u_cfg._0486_",
@@ -102,13 +102,13 @@ except = [
 # specification's section on the level-force layout)
 [[goal]]
 figure = "cells_added"
-min = 114
-max = 258
+min = 122
+max = 274
 
 [[goal]]
 figure = "cells_removed"
-min = 55
-max = 55
+min = 59
+max = 59
 
 [[goal]]
 figure = "cells_resized"
@@ -116,7 +116,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 544
+max = 594
 
 # Peak workload and bump feed points
 # Power counts the workload run's throughput window (edges 5152 to 9223), where
