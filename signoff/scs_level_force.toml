@@ -16,7 +16,9 @@ gds = "build/level_force/pnr/final.gds"
 # final DEF on every kept item, so the final one stands as the start. Every
 # except entry is a gate that the changed cones leave without loads (removed)
 # or a new flip-flop on clk (a new sink of the tree), as the ECO stage lists
-# them in level_force_frozen.toml for this base.
+# them in level_force_frozen.toml for this base. The four lockups are new
+# sinks too, added where the select stage's copies join a chain from another
+# branch.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -26,6 +28,7 @@ reason = "functional ECO: the level force of release 1.1.1 is copied into the ro
 except = [
   # gates left without loads by the changed cones
   "u_cfg._0486_",
+  "u_cfg._0517_",
   "u_cfg._0791_",
   "u_in._1217_",
   "u_in._1220_",
@@ -71,9 +74,12 @@ except = [
   "u_select._1739_",
   "u_select._1740_",
   "u_select._1741_",
+  "u_tap._257_",
+  "u_tap._260_",
   "rebuffer4271",
   "rebuffer4272",
   "rebuffer4274",
+  "remap5092",
   "remap10105",
   "remap10118",
   "remap10119",
@@ -96,6 +102,10 @@ except = [
   "u_select.force18_pair[1]$_SDFF_PP0_",
   "u_select.force18_pair[2]$_SDFF_PP0_",
   "u_select.force18_pair[3]$_SDFF_PP0_",
+  "scan_lockup_eco_9_1",
+  "scan_lockup_eco_11_2",
+  "scan_lockup_eco_10_3",
+  "scan_lockup_eco_15_4",
 ]
 
 # Targets of the patch, from its count before the layout run (the

@@ -107,6 +107,7 @@ level-force-reports: level-force-layout
 # Whole sign-off of the ECO: own checks, views and reports first, each
 # failure kept, then the sign-off command in any case
 level-force-signoff: level-force-layout
-	$(MAKE) -k level-force-checks level-force-views-check level-force-reports level-force-bench-fourstate; echo $$? > $(LF_DIR)/checks.status
+	$(MAKE) -k level-force-checks level-force-views-check level-force-reports level-force-clock-report \
+	  level-force-bench-fourstate; echo $$? > $(LF_DIR)/checks.status
 	$(LF_SIGNOFF)
 	test "$$(cat $(LF_DIR)/checks.status)" = 0
