@@ -6,8 +6,9 @@ The plan was reviewed twice before design: a first round on the whole plan
 response port (SR1 to SR4). Findings from the design work itself are OF1 to
 OF4. A reading of release 1.0's hand-off, as a chip team reads it, gave RR1 to
 RR5, fixed in release 1.0.1. The plan of the level-force ECO (release 1.1)
-was reviewed on its own, ER1 to ER5. Each finding has the test or run that
-shows it fixed. The state column
+was reviewed on its own, ER1 to ER5. A reading of release 1.1 as a hand-off
+gave RV1 to RV6, fixed in release 1.1.1. Each finding has the test or run
+that shows it fixed. The state column
 names the run or commit that closed it, or says that it is open.
 
 First round
@@ -344,3 +345,85 @@ Review of the level-force ECO
      - ``make level-force-scan``: structure and flush of all 16 chains on
        the ECO's final layout; the ECO's chain order in its views.
      - fixed: runs E1 and E2
+
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 10 25 20 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - RV1
+     - The ECO hung each new flip-flop on the leaf with the nearest driver,
+       with no load check. All ten select-stage copies joined one ``lane1``
+       leaf of 13 lockup latches: the clock-pin slew at TT rose from 48.3 to
+       58.6 ps of the 60 ps limit, and a lockup's hold at FF fell from 20.5
+       to 9.8 ps, with no report behind the stated cause.
+     - medium
+     - New flip-flops are kept in their unit's box, so the copies sit beside
+       ``scs_select``. Each sink takes the nearest leaf within a load rule set
+       from the base before the run (capacitance within the base's most
+       loaded leaf of the same driver, a sink within 25 um, no new flip-flop
+       on a leaf of the base's lockups). ``make level-force-clock-report``
+       compares the touched leaves and the worst latch hold before and after.
+     - Run E4: the copies on the middle branch's leaf 0 (slew 17.1 to 42.2
+       ps, flow's extraction), worst latch hold at FF 20.6 ps as in the
+       base. Release 1.1's loss measured on its database: clock arrival
+       +12.5 ps, data arrival +0.2 ps.
+     - fixed: runs E4 and E5
+   * - RV2
+     - Release 1.1 kept IDCODE 0x105C5001, so a 1.0.1 part and a
+       level-force part read the same ID, and firmware could not tell
+       whether opcode 8 forces.
+     - medium
+     - Version field 2 (0x205C5001) in the RTL patch, with the interface
+       document, integration notes, test-port description, SVF, model and
+       bench following.
+     - Views check with the 1.1.1 ID; the same check on views with the
+       1.0.1 ID fails at line 19 of the SVF.
+     - fixed: ``make level-force-views-check`` in run E5
+   * - RV3
+     - README figures cited runs whose lines were not in ``runs/``: the
+       clock-pin slews of 1.0.1 and 1.1, the SRAM-pin comparison of 1.1 and
+       the final utilizations; the VDD drop of S9 read 8.56 mV in one
+       document and 8.57 mV in another.
+     - low
+     - The lines of S9, E1, S10 and E2 are in ``runs/signoff_clocks.txt``,
+       the SRAM-pin table and the utilizations in the run records, and S9's
+       drop reads 8.56 mV, as its report gives, everywhere.
+     - ``runs/signoff_clocks.txt``, ``runs/signoff.rst`` (S9),
+       ``runs/level_force.rst`` (E1).
+     - fixed
+   * - RV4
+     - The ECO stage's router retry parsed a net name from a message that
+       names a pin, so it never fired; had it fired, it would have rerouted
+       nets that the patch never touched.
+     - low
+     - The retry is removed. A router stop ends the stage with the router's
+       message.
+     - Reading of ``eco/level_force/layout.tcl``; run E4 routed without a
+       stop.
+     - fixed
+   * - RV5
+     - Below NPAIRS 16, a LEVEL_FORCE release (enable 0) with a pair field
+       outside the candidates was dropped at decode, so the force stayed on.
+     - low
+     - The candidate test applies only to a force. The RTL is simulated at
+       NPAIRS 13 on model vectors at NPAIRS 13.
+     - ``make level-force-npairs13`` in ``make level-force-ci``, and the
+       model's tests at NPAIRS 13 (as ER2).
+     - fixed
+   * - RV6
+     - The frozen table kept ports, pins, pin order, outline, placement and
+       clock tree, not the power grid, which the ECO must not touch.
+     - low
+     - The frozen table keeps V7, M8, V8 and M9, which only the grid uses.
+     - Sign-off ``frozen``: layer items of V7 to M9 with 0 changes (run
+       E4's ``--only frozen,goals``, and run E5).
+     - fixed: runs E4 and E5

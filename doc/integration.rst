@@ -9,19 +9,19 @@ test team.
 Positions are in um from the block's lower left corner, in the orientation
 R0.
 
-These notes serve releases 1.0.1 and 1.1.1. Release 1.1 added the level force
-(*Reticulum-SCS interface*, section Level force (release 1.1)) as an ECO on
-the routed layout of release 1.0.1, and release 1.1.1 replaces it with the
-same ECO corrected: the IDCODE carries version 2, and a release of the force
-acts whatever its pair field. Both releases have the same LEF abstract, pins
-and M7 reservation, and ``diff build/views/scs.lef
-build/level_force/views/scs.lef`` prints nothing. Their test-port
-descriptions differ only in the IDCODE (section Telling the releases apart).
-The level-force release differs in its GDS, netlist, SPEF, timing models and
-chain order. In release 1.1 its 16 chains are 701 to 703 shift cycles long,
-against 700 to 701 in release 1.0.1 (section Scan test). The figures of the
-level-force release in these notes are those of release 1.1 (run E1), because
-the layout of release 1.1.1 had not been run when they were written.
+These notes serve releases 1.0.1 and 1.1.1. Release 1.1.1 adds the level
+force (*Reticulum-SCS interface*, section Level force (release 1.1)) as an ECO
+on the routed layout of release 1.0.1. It replaces release 1.1, an earlier
+form of the same ECO whose IDCODE read as release 1.0.1's and whose decode
+dropped a release with a pair field outside the candidates. In release 1.1.1
+the IDCODE carries version 2, and a release of the force acts whatever its
+pair field. Both releases have the same LEF abstract, pins and M7
+reservation, and ``diff build/views/scs.lef build/level_force/views/scs.lef``
+prints nothing. Their test-port descriptions differ only in the IDCODE
+(section Telling the releases apart). The level-force release differs in its
+GDS, netlist, SPEF, timing models and chain order. Its 16 chains are 701 to
+703 shift cycles long and hold 88 lockup latches, against 700 to 701 cycles
+and 84 latches in release 1.0.1 (section Scan test).
 
 Hand-off views
 --------------
@@ -37,10 +37,19 @@ with only that corner's Liberty loaded.
 The figures of this section, of section Test access port, of section Test
 access port timing and of section Scan test come from whole run S9 (commit
 dc8afa9, release 1.0.1): ``make signoff`` in the working tree, with a die of
-220.752 x 159.030 um. Where release 1.1 differs, the text gives the figure of
-run E1, the sign-off of the ECO on the routed layout of S9, with its own
-checks (*Level-force ECO runs*). Each table names the output lines that print
-its figures. Where a figure comes from another run, the text names that run.
+220.752 x 159.030 um. Where release 1.1.1 differs, the text gives the
+figure of one of its two runs (*Level-force ECO runs*). Run E4 built the
+ECO's layout, its views and their check in the working tree at commit
+9ece6d2 (``make level-force-layout``, ``make level-force-clock-report`` and
+``make level-force-views-check``), and gives the layout and views figures.
+Run E5 is the level-force part of ``make signoff`` on a clean clone of the
+same commit (whole run S12), and gives the sign-off figures and those of the
+ECO's own checks. The two runs built the same layout. The final DEF and
+netlist of E5 are identical to E4's (``md5sum``), its GDS differs only in
+the time stamps of its library and structure records, and every file of its
+views folder but the GDS equals E4's. Each table names the output lines that
+print its figures. Where a figure comes from another run, the text names
+that run.
 
 The views rerun on S5 is ``make views-check`` run again on the views of whole
 run S5 of release 1.0, after the check had been made to place the abstract
@@ -115,8 +124,12 @@ Its delays are derated by 10%, and so are its setup and hold requirements
 of the models that passes an SRAM is therefore an estimate. With this derate
 the worst slack at the SRAM pins in run S9 was +113.8 ps for setup
 (``wd_in``, SS) and +147.1 ps for hold (``rd_out`` into the capture
-flip-flops, SS), lines ``report_sram_pins:`` of ``make sram-pins``. In run E1
-every one of these figures lay within 1.6 ps of S9's.
+flip-flops, SS), lines ``report_sram_pins:`` of ``make sram-pins``. Run E5
+gave the same +113.8 and +147.1 ps on the ECO's layout (``make
+level-force-reports``, ``build/level_force/pnr/sram_pins_CORNER.log``), and
+every other line of the report lay within 2.4 ps of release 1.0.1's. The
+largest change was the hold slack at ``ce_in`` in shift at TT, 515.2
+against 517.6 ps.
 
 Using the timing model
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -162,27 +175,37 @@ inside it. Neither model has a hold arc on them. Applied to a model with
 by that tree delay:
 
 .. list-table:: Bound of the resets under a model against the block's own,
-   whole run S9 (commit dc8afa9), lines ``check_views: CORNER MODE PORT
-   under the block's own bound``
+   whole run S9 (commit dc8afa9) and run E4, lines ``check_views: CORNER MODE
+   PORT under the block's own bound``
    :header-rows: 1
 
    * - Corner
-     - ``rst_n``, functional model, ps
-     - ``tst_trst_n``, both models, ps
+     - ``rst_n``, functional model, 1.0.1, ps
+     - ``rst_n``, functional model, 1.1.1, ps
+     - ``tst_trst_n``, both models, both releases, ps
    * - SS
      - 204.5
+     - 215.9
      - 61.7
    * - TT
      - 153.6
+     - 161.6
      - 43.6
    * - FF
      - 124.7
+     - 130.9
      - 34.0
 
-In run E1 the ``rst_n`` figures are 0.1 ps larger at each corner, and the
-``tst_trst_n`` figures are the same. When you time these two pins with the
-models, lower their bounds by these figures (for example 684.4 ps instead of
-888.89 ps on ``rst_n`` at SS), or time them flat with ``scs.v``.
+The ``rst_n`` figures of release 1.1.1 are larger because the ECO put 14
+new sinks (the ten select-stage copies and four lockup latches) on
+``clknet_leaf_0_clk_middle``, the leaf that clocks the reset synchronizer.
+Its latest insertion rose from 224.2 to 242.0 ps at SS and from 136.4 to
+147.4 ps at FF (``build/level_force/clock/leaves_base_CORNER.txt`` and
+``leaves_eco_CORNER.txt`` of ``make level-force-clock-report``, run E4).
+When you time these two pins with the models, lower their bounds by the
+figures of your release (for example 684.4 ps instead of 888.89 ps on
+``rst_n`` at SS in release 1.0.1, and 673.0 ps in release 1.1.1), or time
+them flat with ``scs.v``.
 
 The block's constraints bound every path between ``tst_tck`` and ``clk`` to
 one ``clk`` period with the clock latency ignored (888.89 ps in the
@@ -204,15 +227,15 @@ its registers, as clock tree path tables on ``clk``. At 0 ps input slew on
 ``clk`` (rising edge) they give:
 
 .. list-table:: Clock insertion delay in the models, whole run S9 (commit
-   dc8afa9) and run E1, lines ``check_views: CORNER MODE clk insertion in
+   dc8afa9) and run E4, lines ``check_views: CORNER MODE clk insertion in
    the model``
    :header-rows: 1
 
    * - Corner
      - Min, 1.0.1, ps
      - Max, 1.0.1, ps
-     - Min, 1.1, ps
-     - Max, 1.1, ps
+     - Min, 1.1.1, ps
+     - Max, 1.1.1, ps
    * - SS
      - 208.5
      - 255.1
@@ -221,7 +244,7 @@ its registers, as clock tree path tables on ``clk``. At 0 ps input slew on
    * - TT
      - 156.4
      - 191.2
-     - 156.7
+     - 156.8
      - 191.4
    * - FF
      - 125.9
@@ -257,7 +280,9 @@ fails:
      - -74.2
      - -68.9
 
-Run E1 gave the same figures within 0.8 ps.
+In run E4 the functional model gave -62.6, -68.1 and -70.2 ps on
+``s_valid`` at SS, TT and FF, and the shift model's figures on ``tst_si[0]``
+lay within 0.4 ps of the table.
 
 For flat timing at the chip, read ``scs.v`` and each corner's SPEF with
 ``read_spef -path`` for the instance. The SDC views name an internal
@@ -423,8 +448,9 @@ The output late difference lies on ``o_phase_b[23]`` (SS), ``o_level_b[3]``
 ``tst_tdo`` (SS) or ``o_phase_b[17]`` (FF) in both modes, and at TT on
 ``o_level_a[1]`` in the functional and ``o_valid`` in the shift model.
 ``rst_n`` and ``tst_trst_n`` agreed exactly with the flat timing (the port
-tables in ``check/``). In run E1 the largest difference was again +0.9 ps
-(output late at SS), and no input differed by more than 0.1 ps.
+tables in ``check/``). In run E4 the largest difference was again +0.9 ps
+(output late at SS, on ``o_level_a[3]``), no input differed by more than
+0.2 ps, and ``rst_n`` and ``tst_trst_n`` again agreed exactly.
 
 .. list-table:: Register paths under the check's top, whole run S9 (commit
    dc8afa9), lines ``check_views: CORNER MODE into_block`` and
@@ -467,21 +493,23 @@ tables in ``check/``). In run E1 the largest difference was again +0.9 ps
      - 9848.5
      - 29.3
 
-In run E1 the setup slack into the block under the functional models was
-402.2, 539.0 and 615.9 ps at SS, TT and FF. Every other figure lay within
-1.1 ps of the table.
+In run E4 the functional models gave a setup slack into the block of
+423.9, 558.0 and 633.6 ps and a hold slack into the block of 146.1, 88.7 and
+56.0 ps at SS, TT and FF. Every other figure lay within 0.2 ps of the table.
 
 In run S9 the abstract session found the abstract at 220.752 x 159.030 um,
 equal to the die, with 1,150 reserved M7 tracks and 182 signal pins, equal
 to the netlist's ports. It found the bus phase at 0.016 um in R0 and MX and
 0.128 um in MY and R180. In each orientation all 1,150 crossings were clear
 at that phase and all 1,150 were blocked 0.064 and 0.128 um off it (lines
-``check_views: abstract``). Run E1 found the same. Building the replay's
-bench took 101 s of the target in run S9 and 160 s in run E1 (line
+``check_views: abstract``). Run E4 found the same. Building the replay's
+bench took 101 s of the target in run S9 and 130 s in run E4 (line
 ``svf_replay: bench built in``).
 
 The bad copies below were made of the views of the build of whole run S4
-(commit f64a093), an older routed database. Runs S5, S9 and E1 made none.
+(commit f64a093), an older routed database. Runs S5, S9 and E5 made none of
+them, and run E4 checked only a copy with the IDCODE of release 1.0.1
+(*Reticulum-SCS verification*, section Release identification).
 The check failed on each, a copy of the views folder with one file changed:
 
 .. list-table:: Bad copies
@@ -633,8 +661,8 @@ Each strip stops 0.048 um from a reserved track's centre, half a wire and the
 two strips is therefore exactly one wire with its spacing on each side, and
 a bus track passes only on a reserved track's centre. The final stage's M7
 check found no M7 shape of the GDS on any of the 1,150 reserved tracks, with
-the die taken from the DEF's DIEAREA, in run S9 and on the ECO's GDS in run
-E1 (line ``check_m7: PASS``).
+the die taken from the DEF's DIEAREA, in run S9 and on the ECO's GDS in runs
+E4 and E5 (line ``check_m7: PASS``).
 
 Placement against the sample buses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -754,7 +782,7 @@ Measured power
 ~~~~~~~~~~~~~~
 
 Power was measured by sign-off's power check in whole run S9 (``make
-signoff``, *Whole sign-off runs*) and in run E1, each on its routed layout,
+signoff``, *Whole sign-off runs*) and in run E5, each on its routed layout,
 with the activity of the testbench's workload run simulated on its final
 netlist. The workload
 is the peak one: a full-scale 400 MHz multicarrier signal, a zero switching
@@ -765,13 +793,13 @@ two samples a cycle. Figures are at the typical corner (0.70 V, 25 C), at
 counts 5 mW as the requirements ask. ``scripts/report_power.py`` prints them
 from the run's sign-off folder.
 
-.. list-table:: Power at the workload, runs S9 and E1
+.. list-table:: Power at the workload, runs S9 and E5
    :header-rows: 1
    :widths: 40 20 20
 
    * - Part
      - 1.0.1 (S9), mW
-     - 1.1 (E1), mW
+     - 1.1.1 (E5), mW
    * - Internal
      - 46.55
      - 46.58
@@ -801,7 +829,7 @@ The total is 2.34 W/mm2 over the core of 216.432 x 154.710 um. The plan had
 estimated about 106 mW. The difference is in the logic: the SRAMs come to
 41.4 mW against 40 mW planned.
 
-.. list-table:: Power of each SRAM, run S9, the same in run E1
+.. list-table:: Power of each SRAM, run S9
    :header-rows: 1
    :widths: 40 15 15 15
 
@@ -810,42 +838,45 @@ estimated about 106 mW. The difference is in the logic: the SRAMs come to
      - Counted, mW
      - Plan, mW
    * - ``u_maps.g_chan[0].u_ram.u_mem``
-     - 3.170
-     - 5.170
+     - 3.169
+     - 5.169
      - 5.0
    * - ``u_maps.g_chan[1].u_ram.u_mem``
+     - 3.176
+     - 5.176
+     - 5.0
+   * - ``u_maps.g_chan[2].u_ram.u_mem``
      - 3.175
      - 5.175
      - 5.0
-   * - ``u_maps.g_chan[2].u_ram.u_mem``
-     - 3.172
-     - 5.172
-     - 5.0
    * - ``u_maps.g_chan[3].u_ram.u_mem``
-     - 3.172
-     - 5.172
-     - 5.0
-   * - ``u_maps.g_chan[4].u_ram.u_mem``
      - 3.171
      - 5.171
      - 5.0
+   * - ``u_maps.g_chan[4].u_ram.u_mem``
+     - 3.174
+     - 5.174
+     - 5.0
    * - ``u_maps.g_chan[5].u_ram.u_mem``
-     - 3.172
-     - 5.172
+     - 3.174
+     - 5.174
      - 5.0
    * - ``u_maps.g_chan[6].u_ram.u_mem``
-     - 3.179
-     - 5.179
+     - 3.181
+     - 5.181
      - 5.0
    * - ``u_maps.g_chan[7].u_ram.u_mem``
-     - 3.170
-     - 5.170
+     - 3.169
+     - 5.169
      - 5.0
 
-Of each SRAM's Liberty power, 3.026 mW is internal (clock and access
-energy), 0.014 to 0.026 mW is the switching of its pins and 0.129 mW is
-leakage. Each counts 3.4 to 3.6% more than the 5 mW plan. The SRAM views are
-abstract, so these figures and the drop below are estimates.
+Run E5 gave the same figure for each SRAM. An earlier version of this table
+carried figures of another run (3.170 to 3.179 mW); the table now gives
+``scripts/report_power.py build/signoff/scs`` on run S9, which S12 repeats. Of each SRAM's Liberty power, 3.026 mW is internal
+(clock and access energy), 0.014 to 0.026 mW is the switching of its pins
+and 0.129 mW is leakage. Each counts 3.4 to 3.6% more than the 5 mW plan.
+The SRAM views are abstract, so these figures and the drop below are
+estimates.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -884,7 +915,7 @@ The median cell pin sees 4.5 mV on ``VDD`` and 3.3 mV on ``VSS``. The
 largest drop is in the 15 um channels between the SRAMs of a pair, here the
 channel of the second pair, where the rows are short and the clock cells
 load them densely. The SRAM supply pins see at most 6.2 mV on ``VDD`` and
-5.1 mV on ``VSS``. In run E1 the worst ``VDD`` drop was 8.57 mV at the same
+5.1 mV on ``VSS``. In run E5 the worst ``VDD`` drop was 8.57 mV at the same
 place, with the same percentages, and the ``VSS`` figures were unchanged
 (``scripts/report_power.py`` on each run's sign-off folder).
 
@@ -1061,15 +1092,16 @@ run on all SRAMs passes on the final netlist.
    * - Random start states (seeds) passed
      - 1, the default; run S9 ran no other
 
-In run E1 ``make level-force-views-check`` replayed the same SVF on the ECO's
-final netlist of release 1.1 (``build/level_force/pnr/final.v``) with the
-same counts and 0 errors, in 0.9 s after a bench build of 160 s. That netlist
-carries the IDCODE 0x105C5001, so the SVF of release 1.1.1 fails on it
-(*Reticulum-SCS verification*, section Level force (release 1.1)).
+In run E4 ``make level-force-views-check`` replayed the SVF of release 1.1.1
+on the ECO's final netlist (``build/level_force/pnr/final.v``) with the same
+counts and 0 errors, in 0.5 s after a bench build of 130 s, and run E5
+repeated it with the same result after a bench build of 103 s. The SVF of
+release 1.0.1 fails on that netlist at the IDCODE (*Reticulum-SCS
+verification*, section Level force (release 1.1)).
 
 The replays below were run on the build of whole run S4 (commit f64a093), an
-older routed database. Runs S5, S9 and E1 ran none of them. Each failed as
-follows:
+older routed database. Runs S5, S9, E4 and E5 ran none of them. Each
+failed as follows:
 
 .. list-table:: Replays that must fail
    :header-rows: 1
@@ -1133,10 +1165,10 @@ per session.
      - 100.3
      - 116.7
 
-Run E1 gave the same figures, except 116.6 ps for the FF maximum on
-``tst_tdo_en``. Of the SS maximum on ``tst_tdo``, 88 ps is the ``tst_tck``
-input and tree, 87 ps the flip-flop's clock-to-output and 62 ps the inverter
-and the port buffer (run S9, the path printed before line ``report_tdo: SS
+Run E5 gave the same figures on the ECO's layout (``make
+level-force-reports``). Of the SS maximum on ``tst_tdo``, 88 ps is the
+``tst_tck`` input and tree, 87 ps the flip-flop's clock-to-output and 62 ps
+the inverter and the port buffer (run S9, the path printed before line ``report_tdo: SS
 tst_tdo max delay``).
 
 If you retime TDO in the chip, the budget above holds and the block uses at
@@ -1185,59 +1217,82 @@ enters a chain leaves it inverted once for each flip-flop of the chain.
 A lockup latch on ``clk``, transparent while ``clk`` is low, sits wherever a
 chain changes clock-tree branch or clock edge. Stitching inserts ``DLLx1``.
 In the final netlist of run S9, 76 are ``DLLx1`` and 8 ``DLLx2`` (instances
-``scan_lockup_*`` of ``build/pnr/final.v``), and the ECO of run E1 added or
-resized none. At a change
-of branch it adds no shift cycle. Each chain also passes 69 flip-flops on the
-falling edge of ``clk`` (the SRAM input relaunch registers). The latch at the
+``scan_lockup_*`` of ``build/pnr/final.v``). The ECO of run E4 resized none
+and added four ``DLLx1`` (``scan_lockup_eco_9_1``, ``scan_lockup_eco_11_2``,
+``scan_lockup_eco_10_3`` and ``scan_lockup_eco_15_4``), because the
+select-stage copies sit on the middle branch and four of the chains that
+took them change branch to reach them. Release 1.1.1 therefore holds 80
+``DLLx1`` and 8 ``DLLx2`` (``build/level_force/pnr/final.v``). At a change
+of branch a latch adds no shift cycle. Each chain also passes 69 flip-flops
+on the falling edge of ``clk`` (the SRAM input relaunch registers). The latch at the
 entry of that group adds one cycle, so the group counts one cycle a
 flip-flop.
 
-.. list-table:: Chains of whole run S9 (commit dc8afa9) and run E1, lines
-   ``write_chain_order: chain N`` of the views and ``check_scan: chain N`` of
-   ``make scan-final`` and ``make level-force-scan``
+.. list-table:: Chains of whole run S9 (commit dc8afa9) and runs E4 and E5,
+   lines ``write_chain_order: chain N`` of the views and ``check_scan: chain
+   N`` of ``make scan-final`` and ``make level-force-scan``
    :header-rows: 1
 
    * - Chains
      - Flip-flops and shift cycles, 1.0.1
-     - Flip-flops and shift cycles, 1.1
-     - Lockup latches
-   * - 0, 1, 10, 11
+     - Flip-flops and shift cycles, 1.1.1
+     - Lockup latches, 1.0.1
+     - Lockup latches, 1.1.1
+   * - 0, 1
      - 701
      - 703
      - 3
-   * - 2, 12
+     - 3
+   * - 2
      - 701
      - 702
      - 3
-   * - 3 to 6, 13
+     - 3
+   * - 3 to 6, 12, 13
      - 701
      - 701
      - 3
+     - 3
    * - 7, 8
      - 701
-     - 701
+     - 703
+     - 7
      - 7
    * - 9
      - 701
      - 703
      - 29
+     - 30
+   * - 10
+     - 701
+     - 703
+     - 3
+     - 4
+   * - 11
+     - 701
+     - 702
+     - 3
+     - 4
    * - 14
      - 701
      - 701
      - 5
+     - 5
    * - 15
      - 700
-     - 703
+     - 701
      - 3
+     - 4
 
 In release 1.0.1 the chains hold 11,215 flip-flops and 84 lockup latches
 (run S9, lines ``check_scan: 11215 registers on clk`` and ``check_scan:
 lengths 700 to 701 shift cycles, 84 lockups in the chains``), and their
-lengths differ by one cycle. Release 1.1 adds the ECO's 15 flip-flops to
-eight of the chains, for 11,230 flip-flops and the same 84 lockups, with
-lengths of 701 to 703 shift cycles (run E1, the same lines). Chain 9 crosses
-the most clock-tree branches, since it takes the middle gap between the
-lanes.
+lengths differ by one cycle. Release 1.1.1 adds the ECO's 15 flip-flops to
+nine of the chains, for 11,230 flip-flops and 88 lockup latches, with
+lengths of 701 to 703 shift cycles (run E5, the same lines of ``make
+level-force-scan``, and run E4, ``build/level_force/pnr/level_force.rpt``).
+Chain 9 crosses the most clock-tree branches, since it takes the middle gap
+between the lanes.
 
 Chain order
 ~~~~~~~~~~~
@@ -1247,7 +1302,7 @@ Always take the chain order of the same run as the GDS, and never mix the
 two releases. The stitch stage (``make stitch``) writes it to
 ``build/pnr/scan_chains.txt``. ``make views`` writes the copy for the chip's
 test team, ``build/views/scs_scan_chains.txt``, from the final netlist. For
-release 1.1 the ECO stage writes ``build/level_force/pnr/scan_chains.txt``,
+release 1.1.1 the ECO stage writes ``build/level_force/pnr/scan_chains.txt``,
 and ``make level-force-views`` writes
 ``build/level_force/views/scs_scan_chains.txt``.
 ``scripts/write_chain_order.py`` traces every chain from ``tst_si[n]``, through buffers, through each scan flip-flop (SI to QN)
@@ -1257,12 +1312,12 @@ position with the stitch stage's file. The script fails, and writes no file,
 if an instance, an edge or a lockup's branch differs, if a chain does not
 reach its own ``tst_so``, or if a chain's length differs. A flip-flop that
 placement moved into another region after stitching is only counted: none
-in runs S9 and E1, against 21 in whole run S5 of release 1.0 (line
+in runs S9 and E4, against 21 in whole run S5 of release 1.0 (line
 ``write_chain_order: ... placed in another region since the stitch
 stage``). In the build of whole run S4 (commit f64a093), an older routed
 database, a copy of the stitch stage's file with two instances of chain 4
 swapped made the script fail (``write_chain_order: FAIL chain 4: netlist has
-100 ...``). Runs S5, S9 and E1 made no such copy.
+100 ...``). Runs S5, S9, E4 and E5 made no such copy.
 
 One line describes one element of a chain, from ``tst_si`` to ``tst_so``:
 

@@ -438,8 +438,8 @@ resets included, must agree with the flat timing within 2.0 ps. ``make
 svf-replay`` applies the generated SVF sequence to the final netlist with the
 kit's cell models, the whole memory BIST run included; it answers the exit
 criterion that a BIST run on all SRAMs passes on the final netlist (whole run
-S9: 295 TDO bits compared, 0 errors, and the same in run E1 on the ECO's
-final netlist). The check was seen to fail on views of
+S9: 295 TDO bits compared, 0 errors, and the same in runs E4 and E5 on the
+ECO's final netlist). The check was seen to fail on views of
 the layout of commit f64a093: on an abstract with one M7 rectangle on a
 reserved track, on models with one arc removed, a hold arc raised by 300 ps
 and an output table moved by 5 ps, and the replay on a netlist with one IDCODE
@@ -476,10 +476,12 @@ force pass the decode whatever its pair field holds. Its RTL, model and
 testbench changes are kept as patches in ``eco/level_force/``, and ``make
 level-force-src`` applies them to a copy of the released sources in
 ``build/level_force/src/``. Every check of this section runs on that patched
-copy, which ``eco/level_force/design.json`` describes to sign-off. Figures
-marked E1 are those of release 1.1. The figures of release 1.1.1 come from
-``make level-force-ci`` and ``make level-force-bench-fourstate`` on the
-release 1.1.1 patches, run before the ECO's layout was rebuilt.
+copy, which ``eco/level_force/design.json`` describes to sign-off. The
+figures of the RTL and the model come from ``make level-force-ci`` and ``make
+level-force-bench-fourstate`` on the release 1.1.1 patches. Those of the
+ECO's layout come from run E4, the layout, its views and their check in the
+working tree at commit 9ece6d2, and from run E5, the level-force part of
+``make signoff`` on a clean clone of that commit (*Level-force ECO runs*).
 
 Model
 ~~~~~
@@ -571,10 +573,10 @@ must be scored against f.
        STATUS_READ in the first cycle after the reset
      - The read gives 0x0400, and the samples after the reset are unforced
 
-In run E1 the ``force`` run took 43,704 ``clk`` edges in the four-state
-simulator and checked 350 forced and 188 scored beats. With the release
-1.1.1 patches it took 43,771 edges and checked 373 forced and 198 scored
-beats (``build/level_force/bench-fourstate/force.log``).
+In the four-state simulator the ``force`` run takes 43,771 ``clk`` edges
+and checks 373 forced and 198 scored beats
+(``build/level_force/bench-fourstate/force.log`` of ``make
+level-force-bench-fourstate``, the same in the working tree and in run E5).
 
 NPAIRS 13
 ~~~~~~~~~
@@ -644,31 +646,32 @@ replay compares the IDCODE that the ECO's final netlist shifts out. Views
 written with the IDCODE of release 1.0.1 fail the first of these on any
 netlist, and the replay on a netlist of release 1.1.1.
 
-The release 1.1 views of run E1 carry 0x105C5001. A copy of them was checked
-as release 1.1.1 by the recipe of ``make level-force-views-check`` without
-its layout prerequisite, on E1's final layout:
+In run E4 a copy of the views of release 1.1.1 was given the test-port files
+of release 1.0.1 (``scripts/write_test_port.py`` without ``--release``) and
+checked as release 1.1.1 by the recipe of ``make level-force-views-check``
+without its layout prerequisite, on E4's final layout:
 
 ``make views-check VIEWS_DIR=``\ *copy* ``RESULTS_DIR=build/level_force/pnr
 BUILD=``\ *scratch* ``TEST_PORT_ARGS="--package
 build/level_force/src/rtl/scs_pkg.sv --tap build/level_force/src/rtl/scs_tap.sv
 --release 1.1.1"``
 
-It failed in 2 min 18 s. Every session of ``check_views`` passed, and so did
-the replay, because E1's netlist carries the same IDCODE as its SVF. The
-test-port check failed with
+Every session of ``check_views`` passed. The test-port check failed with
 
 ``write_test_port: .../scs_test_port.svf:19: 'SDR 32 TDI (00000000) TDO
 (105C5001) MASK (FFFFFFFF);', expected 'SDR 32 TDI (00000000) TDO (205C5001)
 MASK (FFFFFFFF);'``
 
-and at line 44 of the description. The base's views in ``build/views`` pass
-the same check as release 1.0.1. The script stops when the package and the
-interface document disagree, such as the package of release 1.0.1 with
-``--release 1.1.1``.
+and at line 44 of the description, and the replay failed with 4 errors,
+because the netlist shifts out 0x205C5001. The base's views in
+``build/views`` pass the same check as release 1.0.1. The script stops when
+the package and the interface document disagree, such as the package of
+release 1.0.1 with ``--release 1.1.1``.
 
-The SVF replay was run with ``python3 scripts/svf_replay.py --svf``
-*SVF* ``--netlist`` *netlist* on two netlists, the ECO's layout of release
-1.1.1 not having been built yet:
+The table below gathers the replays by netlist. Those on the synthesized
+netlist of the patches and on the final netlist of release 1.1, which 1.1.1
+replaces, were run with ``python3 scripts/svf_replay.py --svf`` *SVF*
+``--netlist`` *netlist*.
 
 .. list-table:: SVF replays by release
    :header-rows: 1
@@ -677,15 +680,20 @@ The SVF replay was run with ``python3 scripts/svf_replay.py --svf``
    * - Netlist
      - SVF of release 1.0.1
      - SVF of release 1.1.1
-   * - Final netlist of run E1 (release 1.1, IDCODE 0x105C5001)
-     - 0 errors (run E1, and the check above)
-     - 4 errors, the first ``svf_replay: SVF line 19, TCK cycle 37: TDO 1,
-       expected 0``
+   * - Final netlist of run E4 (release 1.1.1,
+       ``build/level_force/pnr/final.v``)
+     - 4 errors, the first ``svf_replay: SVF line 19, TCK cycle 37: TDO 0,
+       expected 1`` (the check of the copy above)
+     - 0 errors, 295 TDO bits compared, the BIST run included (run E4)
    * - Synthesized netlist of the release 1.1.1 patches
        (``build/level_force/synth/scs.v``)
      - 4 errors, the first ``svf_replay: SVF line 19, TCK cycle 37: TDO 0,
        expected 1``
      - 0 errors, 295 TDO bits compared, the BIST run included
+   * - Final netlist of run E1 (release 1.1, IDCODE 0x105C5001)
+     - 0 errors (run E1)
+     - 4 errors, the first ``svf_replay: SVF line 19, TCK cycle 37: TDO 1,
+       expected 0``
 
 The 4 errors are bits 28 and 29 of the IDCODE, in the read after reset and
 in the read of code 0001.
@@ -694,9 +702,10 @@ Results
 ~~~~~~~
 
 The run named 1.1.1 is ``make level-force-ci`` (3 min 26 s) with ``make
-level-force-bench-fourstate`` on the release 1.1.1 patches. Run E1 is the
-sign-off of release 1.1, and its rows have not been repeated for release
-1.1.1, because they need the ECO's new layout.
+level-force-bench-fourstate`` on the release 1.1.1 patches. Run E5 is the
+level-force part of ``make signoff`` on a clean clone of commit 9ece6d2, on
+the ECO's layout of release 1.1.1. Its sign-off repeated the bench, coverage
+and mutant checks with the counts of the run named 1.1.1.
 
 .. list-table::
    :header-rows: 1
@@ -706,8 +715,8 @@ sign-off of release 1.1, and its rows have not been repeated for release
      - Result
      - Run
    * - Bench, the twelve runs
-     - 16 of 16 items, 24.1 s of simulation
-     - 1.1.1, sign-off ``bench``
+     - 16 of 16 items, 24.1 s of simulation (24.5 s in E5)
+     - 1.1.1 and E5, sign-off ``bench``
    * - Bench at NPAIRS 13 (``make level-force-npairs13``)
      - 2 of 2 runs pass
      - 1.1.1
@@ -721,13 +730,13 @@ sign-off of release 1.1, and its rows have not been repeated for release
      - 1.1.1
    * - Coverage
      - 99.75% of lines (401 of 402), 99.49% of branches (197 of 198)
-     - 1.1.1, sign-off ``coverage``
+     - 1.1.1 and E5, sign-off ``coverage``
    * - Mutants over all modules
      - 30 of 30 caught
-     - 1.1.1, sign-off ``mutants``
+     - 1.1.1 and E5, sign-off ``mutants``
    * - Mutants in control logic
      - 19 of 20 caught
-     - 1.1.1, sign-off ``mutants``
+     - 1.1.1 and E5, sign-off ``mutants``
    * - Hand mutants of the force logic
      - 10 of 11 caught in release 1.1, and the release rule of release 1.1
        caught at NPAIRS 13
@@ -737,25 +746,34 @@ sign-off of release 1.1, and its rows have not been repeated for release
      - 1.1.1
    * - Equivalence of the patched synthesized netlist with the patched RTL
        (``make level-force-equiv``)
-     - equivalent, in 8 s
-     - 1.1.1
+     - equivalent, in 8 s (6 s in E5)
+     - 1.1.1 and E5
    * - Every bench run in the four-state simulator (``make
        level-force-bench-fourstate``)
      - 10 of 10 runs pass
-     - 1.1.1
+     - 1.1.1 and E5
    * - Gate simulation, patched synthesized and ECO final netlists
      - 24 of 24 items
-     - E1, sign-off ``gatesim``
+     - E5, sign-off ``gatesim``
    * - Equivalence of the ECO final netlist with the patched RTL (``make
        level-force-equiv-final``)
-     - equivalent, in 14 s
-     - E1
+     - equivalent, in 7 s
+     - E5
    * - Sign-off ``equiv`` and ``rtl``
      - pass
-     - E1
+     - E5
    * - ``make level-force-fourstate``
      - pass
-     - E1
+     - E5
+   * - Chains of the ECO's final layout and netlist (``make
+       level-force-scan``)
+     - 16 chains of 701 to 703 shift cycles, 88 lockups, every chain
+       flushed with 0 errors
+     - E5
+   * - Views of the ECO (``make level-force-views-check``)
+     - every session passes, SVF replay with 295 TDO bits compared and 0
+       errors
+     - E4 and E5
 
 The one uncovered line and branch are the ``default`` arm of the BIST
 controller's state case in ``scs_mbist``, as in release 1.0. The surviving

@@ -120,11 +120,96 @@ through the base's T0 select into the copied T1 select and the force select
 (``eco_37`` to ``eco_25``). The base's own c1 value existed only merged with
 the reset, so the stage copied the T1 select rather than reuse it.
 
-Two margins fell and should be watched in a later ECO. The clock-pin slew
-rose by 10.3 ps because ten new sinks joined one leaf of ``lane1``; it still
-passes the 60 ps limit. The latch hold at FF fell from 20.5 to 9.8 ps at
-``scan_lockup_9_639`` in lane 1's argmin, a lockup whose wires the router
-moved beside the new nets; it still passes.
+Two margins fell. The clock-pin slew rose by 10.3 ps because ten new sinks
+joined one leaf of ``lane1``, ``clknet_leaf_7_clk_lane1``; it still passes
+the 60 ps limit. The latch hold at FF fell from 20.5 to 9.8 ps at
+``scan_lockup_9_639`` in lane 1's argmin, one of the 13 lockups on that same
+leaf. The first version of this record put the loss on the router's moved
+wires, with no report behind it. ``scripts/report_latch_hold.tcl`` and
+``scripts/report_clock_leaves.tcl``, run later on the database of E2 (equal
+to E1) and on the base, show the cause: the leaf went from 13 to 23 sinks
+and from 11.08 to 21.31 fF, its slew at TT from 29.4 to 60.2 ps (the flow's
+extraction), and the latch's clock arrived 12.5 ps later (data required
+155.9 to 168.4 ps at FF) while its data arrival moved by 0.2 ps (178.5 to
+178.7 ps). Release 1.1.1 corrects this (run E4).
+
+Sign-off's ``placement`` check gives a final utilization of 57.11%
+(``utilisation_pct`` in ``build/signoff/scs_level_force/report.json``),
+against 57.07% in S9. The clock-pin slew lines of E1 are in
+``runs/signoff_clocks.txt``.
+
+SRAM-pin slack, from ``make level-force-reports`` (``sram_pins_*.log`` of
+the base and of the ECO) tabled by ``scripts/compare_sram_pins.py``; the
+largest change of any mode's line is 1.6 ps (hold at ``ce_in`` in shift, SS):
+
+.. list-table:: Worst SRAM-pin slack over the modes, ps (base, changed)
+   :header-rows: 1
+
+   * - Corner
+     - Pins
+     - Setup
+     - Hold
+   * - SS
+     - ``addr_in``
+     - 123.3, 123.3
+     - 467.9, 467.9
+   * - SS
+     - ``wd_in``
+     - 113.8, 113.8
+     - 461.0, 461.0
+   * - SS
+     - ``we_in``
+     - 136.7, 136.6
+     - 478.2, 478.2
+   * - SS
+     - ``ce_in``
+     - 133.7, 133.7
+     - 490.4, 490.4
+   * - SS
+     - ``rd_out``
+     - 493.7, 493.7
+     - 147.1, 147.0
+   * - TT
+     - ``addr_in``
+     - 199.8, 199.8
+     - 440.6, 440.6
+   * - TT
+     - ``wd_in``
+     - 196.3, 196.2
+     - 436.1, 436.1
+   * - TT
+     - ``we_in``
+     - 208.9, 208.8
+     - 451.9, 451.9
+   * - TT
+     - ``ce_in``
+     - 202.4, 202.4
+     - 456.6, 456.6
+   * - TT
+     - ``rd_out``
+     - 534.9, 534.9
+     - 161.4, 161.4
+   * - FF
+     - ``addr_in``
+     - 243.3, 243.3
+     - 424.9, 425.0
+   * - FF
+     - ``wd_in``
+     - 242.6, 242.5
+     - 420.5, 420.5
+   * - FF
+     - ``we_in``
+     - 249.8, 249.8
+     - 433.8, 433.8
+   * - FF
+     - ``ce_in``
+     - 241.2, 241.2
+     - 359.3, 358.1
+   * - FF
+     - ``rd_out``
+     - 558.3, 558.3
+     - 169.0, 169.0
+
 
 Worst slack by mode and corner, from ``scripts/report_worst.py
 build/signoff/scs_level_force --table``:
@@ -205,3 +290,101 @@ checks passed, frozen and goals among them, in 17 min 53 s. The figures equal E2
 .. code-block:: text
 
    SIGNOFF PASS scs_level_force: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+E4: release 1.1.1 in the working tree, commit 9ece6d2
+-----------------------------------------------------
+
+Release 1.1 is replaced by 1.1.1 (``eco/level_force/``): IDCODE version 2,
+a release with any pair field, a leaf-load rule for the new clock sinks, no
+router retry, and the grid layers in the frozen table. The ECO stage ran on
+the base of S10 (equal to S9) with ``make level-force-layout`` in 2 min 27 s
+on 8 threads, then ``make level-force-clock-report``, ``make
+level-force-views-check`` and ``signoff run signoff/scs_level_force.toml
+--only frozen,goals``.
+
+The patch counted 17 changed endpoints (the four ID bits are new), 15 new
+flip-flops, 107 gates, 59 gates left without loads, 122 new and 130 rewired
+nets, from which the targets were set before the run (*Reticulum-SCS
+specification*, section Level-force layout (release 1.1.1)). The stage kept
+the select stage's copies in the box of ``scs_select`` on the middle branch
+and hung them by the leaf rule (``level_force.rpt``):
+
+.. code-block:: text
+
+   unit u_cfg: new flip-flops kept within 4.2 44.8 8.5 64.8 in lane0
+   unit u_select: new flip-flops kept within 102.5 78.6 117.8 118.3 in middle
+   leaf rule: BUFx4_ASAP7_75t_L leaves up to 19.45 fF
+   clock of u_cfg.force_pair\[3\]$_SDFFE_PP0P_ on clknet_leaf_29_clk_lane0, 0.8 um from its nearest sink, 20 sinks, 14.19 fF estimated
+   clock of u_select.force18_pair\[3\]$_SDFF_PP0_ on clknet_leaf_0_clk_middle, 1.0 um from its nearest sink, 15 sinks, 14.74 fF estimated
+   clock of scan_lockup_eco_15_4 on clknet_leaf_0_clk_middle, 0.6 um from its nearest sink, 19 sinks, 17.02 fF estimated
+
+The only non-lockup leaf of the middle branch is ``clknet_leaf_0_clk_middle``,
+which clocks the reset and BIST-start synchronizers, so the ten copies and
+the four new lockups went there. The other, ``clknet_leaf_1_clk_middle``,
+clocks four lockups of the base. The copies joined chains 7 to 11 and 15, which need a lockup wherever a chain
+enters the middle branch from a lane, so 4 lockups were added (88 in all),
+where release 1.1 added none.
+
+``make level-force-clock-report`` (flow's extraction, one session a
+corner):
+
+.. list-table:: Touched leaves, base and ECO
+   :header-rows: 1
+
+   * - Leaf
+     - Sinks
+     - Capacitance at TT
+     - Slew at TT
+     - Insertion SS (latest)
+     - Insertion FF (latest)
+   * - ``clknet_leaf_0_clk_middle`` (BUFx4)
+     - 5 to 19
+     - 5.68 to 16.15 fF
+     - 17.1 to 42.2 ps
+     - 224.2 to 242.0 ps
+     - 136.4 to 147.4 ps
+   * - ``clknet_leaf_29_clk_lane0`` (BUFx4)
+     - 15 to 20
+     - 9.59 to 13.80 fF
+     - 25.2 to 32.9 ps
+     - 231.6 to 237.7 ps
+     - 141.5 to 144.6 ps
+
+The middle leaf's insertion rose 18 ps at SS, but it was the earliest of the
+tree before (the base's latency spans 223.8 to 255.1 ps at SS), so it moved
+into the span. ``scripts/check_skew.tcl`` on the ECO stage's database gave
+29.8, 24.5 and 24.7 ps at SS, TT and FF, against the base's 31.3, 24.5 and
+24.9 ps. The worst latch hold at FF is the base's:
+
+.. code-block:: text
+
+   base: scan_lockup_6_392, func: slack 20.6 ps, data arrival 182.6 ps, required 162.0 ps
+   ECO:  scan_lockup_6_392, func: slack 20.6 ps, data arrival 182.7 ps, required 162.1 ps
+   base: scan_lockup_9_639, func: slack 22.6 ps, data arrival 178.5 ps, required 155.9 ps
+   ECO:  scan_lockup_9_639, func: slack 22.4 ps, data arrival 178.7 ps, required 156.3 ps
+   ECO:  scan_lockup_eco_15_4 (worst new lockup), func: slack 46.2 ps
+
+The selection loop's setup at SS went from +96.3 ps on the base to +54.6 ps
+(release 1.1: +52.5 ps). Flip-flop setup at SS stayed at +19.1 ps and hold at
+FF at +16.9 ps in the flow's extraction. The stage routed 320 nets in one
+round with no stop of the router.
+
+Sign-off on this layout, ``--only frozen,goals``: frozen passed 11 of 11
+items (ports, pins, pin order, outline, placement, clock tree, and the layers
+V7, M8, V8 and M9 with 0 changes), and the ECO's goals with 172 cells added
+(122 to 274), 59 removed (59), 0 resized (0) and 407 nets rerouted (at most
+594).
+
+``make level-force-views-check`` passed: the test-port files agree with the
+interface document's ID for release 1.1.1 (0x205C5001), every views session
+passed, and the SVF replay compared 295 TDO bits with 0 errors. The LEF
+abstract is identical to the base's. The same check on a copy of these
+views whose test-port files carry the 1.0.1 ID (written by
+``scripts/write_test_port.py`` without ``--release``) failed, as it must:
+
+.. code-block:: text
+
+   write_test_port: .../scs_test_port.svf:19: 'SDR 32 TDI (00000000) TDO (105C5001) MASK (FFFFFFFF);', expected 'SDR 32 TDI (00000000) TDO (205C5001) MASK (FFFFFFFF);'
+   write_test_port: FAIL
+   svf_replay: 508 vectors, 505 TCK cycles, 20524 clk cycles, 295 TDO bits compared, 4 errors
+   svf_replay: FAIL

@@ -353,13 +353,17 @@ on the same build.
      - 78.35 mW
    * - Static drop, worst net
      - 1.30%
-     - 1.22% (8.57 mV)
+     - 1.22% (8.56 mV)
    * - SLVT
      - 237 of 50,113 cells
      - 151 of 49,163 cells
    * - TCK to TDO, SS / FF
      - 202.7 to 240.9 / 102.4 to 119.1 ps
      - 199.7 to 236.8 / 100.3 to 116.7 ps
+
+The final utilization of S9 is 57.07%, the figure ``utilisation_pct`` of
+sign-off's ``placement`` check in ``build/signoff/scs/report.json``. The
+clock-pin slew lines of S9 are in ``runs/signoff_clocks.txt``.
 
 Worst slack by mode and corner, from ``scripts/report_worst.py
 build/signoff/scs --table``:
