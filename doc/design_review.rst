@@ -375,7 +375,7 @@ Review of release 1.1
      - Run E4: the copies on the middle branch's leaf 0 (slew 17.1 to 42.2
        ps, flow's extraction), worst latch hold at FF 20.6 ps as in the
        base. Release 1.1's loss measured on its database: clock arrival
-       +12.5 ps, data arrival +0.2 ps.
+       +6.6 ps, library hold time +5.9 ps, data arrival +0.2 ps.
      - fixed: runs E4 and E5
    * - RV2
      - Release 1.1 kept IDCODE 0x105C5001, so a 1.0.1 part and a

@@ -368,3 +368,39 @@ hold at any corner.
      - 49,273
      - 7,749.4
      - PASS at the release bars, nothing open
+   * - E4
+     - 9ece6d2
+     - level-force 1.1.1 ECO stage, clock report, views check, ``--only frozen,goals``, working tree
+     - +19.1 (flow)
+     - 0
+     - +16.9 (flow)
+     - +20.6 (flow)
+     - 0
+     - 0
+     - 49,276
+     -
+     - frozen 11 of 11 and ECO goals pass; views check passes (release 1.1.1)
+   * - S12
+     - 9ece6d2
+     - sign-off of both releases, clean clone (base)
+     - +24.5
+     - 0
+     - +17.2
+     - +20.5
+     - 0
+     - 0
+     - 49,163
+     - 7,735.4
+     - PASS, lock and record included (release 1.0.1), figures equal S10's
+   * - E5
+     - 9ece6d2
+     - level-force 1.1.1 ECO and sign-off in S12, clean clone
+     - +24.5
+     - 0
+     - +14.6
+     - +20.5
+     - 0
+     - 0
+     - 49,276
+     - 7,750.4
+     - PASS, lock, frozen, goals and record included (release 1.1.1); figures recorded

@@ -129,9 +129,11 @@ wires, with no report behind it. ``scripts/report_latch_hold.tcl`` and
 ``scripts/report_clock_leaves.tcl``, run later on the database of E2 (equal
 to E1) and on the base, show the cause: the leaf went from 13 to 23 sinks
 and from 11.08 to 21.31 fF, its slew at TT from 29.4 to 60.2 ps (the flow's
-extraction), and the latch's clock arrived 12.5 ps later (data required
-155.9 to 168.4 ps at FF) while its data arrival moved by 0.2 ps (178.5 to
-178.7 ps). Release 1.1.1 corrects this (run E4).
+extraction). At FF the latch's clock arrived 6.6 ps later (157.6 to 164.2
+ps at its CLK pin) and, with the slower clock edge, its library hold time
+rose by 5.9 ps (2.0 to 7.9 ps), so the data required time went from 155.9
+to 168.4 ps, while the data arrival moved by 0.2 ps (178.5 to 178.7 ps).
+Release 1.1.1 corrects this (run E4).
 
 Sign-off's ``placement`` check gives a final utilization of 57.11%
 (``utilisation_pct`` in ``build/signoff/scs_level_force/report.json``),
@@ -364,6 +366,10 @@ into the span. ``scripts/check_skew.tcl`` on the ECO stage's database gave
    ECO:  scan_lockup_9_639, func: slack 22.4 ps, data arrival 178.7 ps, required 156.3 ps
    ECO:  scan_lockup_eco_15_4 (worst new lockup), func: slack 46.2 ps
 
+The clock arrives at ``scan_lockup_6_392/CLK`` at 166.2 ps on the base and
+166.3 ps on the ECO, and at ``scan_lockup_9_639/CLK`` at 157.6 and 158.0 ps
+(FF, from the expanded paths of the same reports).
+
 The selection loop's setup at SS went from +96.3 ps on the base to +54.6 ps
 (release 1.1: +52.5 ps). Flip-flop setup at SS stayed at +19.1 ps and hold at
 FF at +16.9 ps in the flow's extraction. The stage routed 320 nets in one
@@ -388,3 +394,200 @@ views whose test-port files carry the 1.0.1 ID (written by
    write_test_port: FAIL
    svf_replay: 508 vectors, 505 TCK cycles, 20524 clk cycles, 295 TDO bits compared, 4 errors
    svf_replay: FAIL
+
+E5: clean clone of commit 9ece6d2
+---------------------------------
+
+The ECO part of whole run S12 (``runs/signoff.rst``): ``make
+level-force-signoff`` after the base's sign-off, on the base that S12 had
+just built from a clean clone. The ECO stage took 1.1 min on 8 threads. Its
+final DEF and netlist are identical to E4's (``md5sum``). Every own check
+passed: the chain structure and a flush of all 16 chains (701 to 703 shift
+cycles, 88 lockups), the equivalence of the patched synthesized netlist (6
+s) and of the ECO's final netlist (7 s) with the patched RTL, the four-state
+check, skew (29.8 / 24.5 / 24.7 ps), floorplan, SLVT and M7 checks, the
+views check at every corner and mode with the test-port files at IDCODE
+0x205C5001 and the SVF replay of the whole BIST, the TCK-to-TDO report
+(199.7 to 236.8 ps at SS, 100.3 to 116.7 ps at FF, as the base), the clock
+report (the lines of E4) and every bench run of the patched design in the
+four-state simulator. The sign-off verdict:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 173 s
+   PASS  clocks       32 of 32 items passed, 311 s
+   PASS  gatesim      24 of 24 items passed, 1148 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS scs_level_force: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - Base (S12)
+     - 1.1 (E1)
+     - 1.1.1 (E5)
+   * - Synthesized cells
+     - 41,628
+     - 41,720
+     - 41,703
+   * - Placed cells
+     - 49,163
+     - 49,273
+     - 49,276
+   * - Cells added, removed, resized (targets)
+     -
+     - 165, 55, 0 (114 to 258, 55, 0)
+     - 172, 59, 0 (122 to 274, 59, 0)
+   * - Nets rerouted (target)
+     -
+     - 374 (at most 544)
+     - 407 (at most 594)
+   * - Selection loop setup, SS (flow's extraction)
+     - +96.3 ps
+     - +52.5 ps
+     - +54.6 ps
+   * - Worst flip-flop setup, SS
+     - +24.5 ps
+     - +24.5 ps
+     - +24.5 ps
+   * - Worst flip-flop hold, FF
+     - +17.2 ps
+     - +16.0 ps
+     - +14.6 ps (shift, ``rst_n`` into ``u_rst_sync.stage[0]``); +15.8 ps in func
+   * - Worst latch hold, FF
+     - +20.5 ps
+     - +9.8 ps
+     - +20.5 ps
+   * - Clock-pin slew at TT (limit 60 ps)
+     - 48.344 ps
+     - 58.646 ps
+     - 48.344 ps, the base's pin
+   * - Skew SS / TT / FF
+     - 31.3 / 24.5 / 24.9 ps
+     - 31.3 / 24.5 / 24.8 ps
+     - 29.8 / 24.5 / 24.7 ps
+   * - Wire length
+     - 530,461 um
+     - 536,050 um
+     - 536,900 um
+   * - Utilization, final (sign-off ``placement``)
+     - 57.07%
+     - 57.11%
+     - 57.11%
+   * - Power (TT)
+     - 78.35 mW
+     - 78.41 mW
+     - 78.41 mW
+   * - Static drop, worst net
+     - 1.22% (8.56 mV)
+     - 1.22% (8.57 mV)
+     - 1.22% (8.57 mV), 1.53% at 1.25 x
+   * - Scan chains
+     - 700 to 701 shift cycles, 84 lockups
+     - 701 to 703, 84 lockups
+     - 701 to 703, 88 lockups
+
+The clock-pin slew and the latch hold are back at the base's figures, both
+within the targets set for this release (2 ps of 48.3 ps, 3 ps of 20.5 ps).
+The clock-slew lines are in ``runs/signoff_clocks.txt``. The price is on the
+middle leaf, which also clocks the reset synchronizer and the BIST-start
+synchronizer: its clock now arrives 11 ps later at FF. In shift mode, where
+``rst_n`` is a tester input with a 0 ns minimum delay, its hold into
+``u_rst_sync.stage[0]`` fell to +14.6 ps, the worst hold of the release,
+and the scan paths into ``u_mbist.history`` and ``u_bist_req_sync.q`` to
++16.3 and +16.7 ps. Each passes. The functional ``rst_n`` bound of the
+timing models moves by the same delay (*Reticulum-SCS integration notes*,
+Using the timing model).
+
+Worst slack by mode and corner, from ``scripts/report_worst.py
+build/signoff/scs_level_force --table``:
+
+.. code-block:: text
+
+   mode     corner flop setup  flop hold latches latch setup latch hold  (ps)
+   capture  FF          245.4       15.8      88         0.0       20.5
+   capture  SS           24.5       40.0      88         0.0       58.8
+   capture  TT          200.9       26.6      88         0.0       34.0
+   func     FF          245.4       15.8      88         0.0       20.5
+   func     SS           24.5       40.0      88         0.0       58.8
+   func     TT          200.9       26.6      88         0.0       34.0
+   mbist    FF          245.4       15.8      88         0.0       20.5
+   mbist    SS           24.5       40.0      88         0.0       58.8
+   mbist    TT          200.9       26.6      88         0.0       34.0
+   shift    FF         4300.1       14.6      92         0.0       20.5
+   shift    SS         3571.0       40.0      92         0.0       58.8
+   shift    TT         4039.4       23.3      92         0.0       34.0
+
+SRAM-pin slack of S12 and E5, tabled by ``scripts/compare_sram_pins.py
+--base build/pnr --eco build/level_force/pnr``; the largest change of any
+mode's line is 2.4 ps (hold at ``ce_in`` in shift, TT):
+
+.. list-table:: Worst SRAM-pin slack over the modes, ps (base, changed)
+   :header-rows: 1
+
+   * - Corner
+     - Pins
+     - Setup
+     - Hold
+   * - SS
+     - ``addr_in``
+     - 123.3, 123.3
+     - 467.9, 467.9
+   * - SS
+     - ``wd_in``
+     - 113.8, 113.8
+     - 461.0, 461.0
+   * - SS
+     - ``we_in``
+     - 136.7, 136.7
+     - 478.2, 478.2
+   * - SS
+     - ``ce_in``
+     - 133.7, 133.7
+     - 490.4, 490.4
+   * - SS
+     - ``rd_out``
+     - 493.7, 493.7
+     - 147.1, 147.1
+   * - TT
+     - ``addr_in``
+     - 199.8, 199.8
+     - 440.6, 440.6
+   * - TT
+     - ``wd_in``
+     - 196.3, 196.3
+     - 436.1, 436.1
+   * - TT
+     - ``we_in``
+     - 208.9, 208.8
+     - 451.9, 451.9
+   * - TT
+     - ``ce_in``
+     - 202.4, 202.4
+     - 456.6, 456.6
+   * - TT
+     - ``rd_out``
+     - 534.9, 534.9
+     - 161.4, 161.4
+   * - FF
+     - ``addr_in``
+     - 243.3, 243.3
+     - 424.9, 424.9
+   * - FF
+     - ``wd_in``
+     - 242.6, 242.6
+     - 420.5, 420.5
+   * - FF
+     - ``we_in``
+     - 249.8, 249.8
+     - 433.8, 433.8
+   * - FF
+     - ``ce_in``
+     - 241.2, 241.2
+     - 359.3, 358.1
+   * - FF
+     - ``rd_out``
+     - 558.3, 558.4
+     - 169.0, 169.0

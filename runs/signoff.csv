@@ -17,17 +17,17 @@ scs,timed_endpoints,109533
 scs,wire_length_um,530461
 scs_level_force,bench_latency_cycles,20
 scs_level_force,bench_samples_per_cycle,2
-scs_level_force,cell_area_um2,7749.42
+scs_level_force,cell_area_um2,7750.36
 scs_level_force,core_area_um2,33484.2
 scs_level_force,die_area_um2,35106.2
 scs_level_force,excepted_endpoints,288
 scs_level_force,exceptions,27
-scs_level_force,hold_slack_ns,0.009786
+scs_level_force,hold_slack_ns,0.014636
 scs_level_force,max_delays_ns,15.8889
 scs_level_force,period_ns,0.88889
-scs_level_force,power_mw,78.4084
+scs_level_force,power_mw,78.4112
 scs_level_force,setup_slack_ns,0
-scs_level_force,synth_cells,41720
+scs_level_force,synth_cells,41703
 scs_level_force,throughput_gsps,2.25
-scs_level_force,timed_endpoints,109668
-scs_level_force,wire_length_um,536050
+scs_level_force,timed_endpoints,109684
+scs_level_force,wire_length_um,536900

@@ -462,3 +462,24 @@ ECO part of S10. The figures equal S10's.
 .. code-block:: text
 
    SIGNOFF PASS scs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+S12: clean clone of commit 9ece6d2, releases 1.0.1 and 1.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` on a clean clone of commit 9ece6d2, with the locked limits
+beside it and ``build/`` linked to an empty folder, rebuilt release 1.0.1
+from synthesis to GDS and then release 1.1.1 on its routed database (run E5
+in ``level_force.rst``). It took 64 min 27 s, with ``make ci`` of the same
+commit running beside it for 11 minutes, and ended with exit 0: both
+sign-off runs passed and every own check of both releases passed (all four
+status files 0). The base's verdict:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS scs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0.1's sources did not change after S10, and every figure of S12's
+report.json equals S10's, apart from the bench's simulation time (26.9 s
+against 21.3 s): hold 17.183 ps, wire 530,461 um, 78.352 mW, clock-pin slew
+48.344 ps, drop 8.56 mV.

@@ -11,7 +11,7 @@ scan, a March C- memory BIST and an IEEE 1149.1 test access port.
 
 ![Final layout](runs/layout.png)
 
-Final layout of release 1.1 (run E1): logic cells coloured by floorplan
+Final layout of release 1.1.1 (run E5): logic cells coloured by floorplan
 unit, the eight SRAMs along the north edge, pins on the west (`s_`, `r_`),
 east (`o_`) and south (`clk`, `rst_n`, `tst_`) edges; routing, supply, fill
 and decap cells are not drawn. The M7 reservation (every third track, 0.192
@@ -24,10 +24,11 @@ um pitch) is finer than a pixel and is given as a note in the picture
 |---|---|---|
 | 1.0 | 3515ffa | the signed-off block (whole runs S5 and S6) |
 | 1.0.1 | dc8afa9 | corrections of the hand-off: the M7 placement rule and its check, a 10% derate on the SRAM's setup and hold requirements, the reset arcs in the views check, the proof of the synthesized netlist itself, and figures that cited no run; the new constraints gave a new layout, with two flow fixes that it needed (scan stitch at a synchronizer, slew of the static scan-mode tree) |
-| 1.1 | e73e531 | the level force, a functional ECO on release 1.0.1's routed database: packet LEVEL_FORCE (opcode 8) holds both lanes on one level pair, status bit 12 reads FORCE_ON (*Reticulum-SCS interface*, section Level force (release 1.1)) |
+| 1.1 | e73e531 | the level force, a functional ECO on release 1.0.1's routed database: packet LEVEL_FORCE (opcode 8) holds both lanes on one level pair, status bit 12 reads FORCE_ON (*Reticulum-SCS interface*, section Level force (release 1.1)); replaced by 1.1.1 |
+| 1.1.1 | 9ece6d2 | replaces 1.1: the IDCODE carries version 2 (0x205C5001), so firmware and the test program can tell a part where opcode 8 forces from a 1.0.1 part, which 1.1 could not; a release acts whatever its pair field below NPAIRS 16; the new clock sinks hang by a leaf-load rule beside the select stage, which gives back the clock-pin slew and lockup hold that 1.1 lost; the frozen table keeps the grid; the router retry that could never fire is gone |
 
 The RTL in `rtl/`, the testbench in `tb/`, the model in `model/` and the
-layout stages in `flow/` are release 1.0.1's. Release 1.1 keeps its RTL,
+layout stages in `flow/` are release 1.0.1's. Release 1.1.1 keeps its RTL,
 model and bench changes as patches in `eco/level_force/`, which make applies
 to a copy in `build/level_force/src/`, and puts the change into the routed
 database of 1.0.1 with a scripted ECO stage. Its own sign-off configuration,
@@ -35,44 +36,45 @@ database of 1.0.1 with a scripted ECO stage. Its own sign-off configuration,
 ports, pins, pin order, outline, placement and clock tree against the base.
 
 Both releases were signed off together: `make signoff` on a clean clone of
-commit e73e531, with the locked limits beside it (runs S10 and E2), gave
+commit 9ece6d2, with the locked limits beside it (runs S12 and E5), gave
 **SIGNOFF PASS** for `signoff/scs.toml` and for
-`signoff/scs_level_force.toml`, with lock, record and, for 1.1, frozen and
-its goals included, and every own check of both passed (71 min 26 s). `signoff
-run --release` on that build passed the release bars with nothing open for
-the base (run S11) and for the ECO (run E3). The later commits add only this
-README, the run records and documents. Every figure of S10 and E2 equals
-that of the working-tree runs S9 and E1, which the table below cites
-(`runs/signoff.rst`, `runs/level_force.rst`).
+`signoff/scs_level_force.toml`, with lock, record and, for 1.1.1, frozen
+(the grid layers among its items) and its goals included, and every own
+check of both passed (64 min 27 s). Every figure of S12 equals that of
+release 1.0.1's runs S9 and S10. The later commits add only this README, the
+run records and documents (`runs/signoff.rst`, `runs/level_force.rst`); the
+release bars are recorded there.
 
 ## Targets and results
 
-| Target | Limit | 1.0.1 (run S9) | 1.1 (run E1) | Source |
+| Target | Limit | 1.0.1 (run S9) | 1.1.1 (run E5) | Source |
 |---|---|---|---|---|
 | Throughput | 2 samples a cycle (2.25 GS/s) | 2.000 samples a cycle | 2.000 | bench `workload` |
 | Latency | at most 24 cycles | 20 cycles | 20 | bench, every streaming run |
 | Setup at SS, 5% OCV, 27 ps uncertainty | >= 0 in func, shift, capture, mbist | +24.5 ps worst flip-flop path; lockups borrow time (latch setup 0) and pass | +24.5 ps | sign-off `slack`, `scripts/report_worst.py` |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 in every mode | +17.2 ps at flip-flops, +20.5 ps at lockup latches (FF) | +16.0 ps, +9.8 ps | sign-off `slack`, `scripts/report_worst.py` |
-| SRAM pins, 10% derate on delays and on setup and hold | >= 0 | worst setup +113.8 ps (`wd_in`, SS), worst hold +147.1 ps (`rd_out` capture, SS) | every figure within 1.6 ps of the base's | `make sram-pins` |
-| Selection loop | one select level at most added | +96.3 ps (flow's extraction, SS) | +52.5 ps | ECO stage report |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 in every mode | +17.2 ps at flip-flops, +20.5 ps at lockup latches (FF) | +14.6 ps (`rst_n` in shift), +20.5 ps | sign-off `slack`, `scripts/report_worst.py` |
+| SRAM pins, 10% derate on delays and on setup and hold | >= 0 | worst setup +113.8 ps (`wd_in`, SS), worst hold +147.1 ps (`rd_out` capture, SS) | the same worst figures, every line within 2.4 ps of the base's | `make sram-pins`, `scripts/compare_sram_pins.py` |
+| Selection loop | one select level at most added | +96.3 ps (flow's extraction, SS) | +54.6 ps | ECO stage report |
 | Port budgets | s_ 360 ps, o_ 445 ps, r_ 400 ps, scan 5 ns, TAP 10 ns | met | met | sign-off `sdc`, `slack` |
 | Outline | die 35,100 to 35,110 um2, fixed at RTL freeze | 220.752 x 159.030 um = 35,106.2 um2 | same, LEF identical | sign-off `goals`, `frozen` |
-| Core clock skew | at most 80 ps, each corner | 31.3 / 24.5 / 24.9 ps at SS / TT / FF | 31.3 / 24.5 / 24.8 ps | `make skew` |
-| Clock-pin slew at TT | at most 60 ps (sign-off's limit) | 48.3 ps | 58.6 ps | sign-off `clocks` |
-| SLVT share | at most 32% of cells, none in the CORDIC | 0.3% (151 of 49,163 cells), none in the CORDIC | 0.3% (151 of 49,273 cells), none in the CORDIC | `scripts/check_slvt.py` |
+| Core clock skew | at most 80 ps, each corner | 31.3 / 24.5 / 24.9 ps at SS / TT / FF | 29.8 / 24.5 / 24.7 ps | `make skew` |
+| Clock-pin slew at TT | at most 60 ps (sign-off's limit) | 48.3 ps | 48.3 ps (the same pin) | sign-off `clocks` |
+| SLVT share | at most 32% of cells, none in the CORDIC | 0.3% (151 of 49,163 cells), none in the CORDIC | 0.3% (151 of 49,276 cells), none in the CORDIC | `scripts/check_slvt.py` |
 | Static IR drop | 3% a rail at 1.25 x peak power (2.4% at peak) | 1.22% (8.56 mV, VDD), 1.53% at 1.25 x | 1.22% (8.57 mV), 1.53% at 1.25 x | sign-off `ir`, `scripts/report_power.py` |
 | Power at the peak workload (TT) | estimate, macros 5 mW each | 78.35 mW, of it 41.39 mW in the macros (each 5.17 to 5.18 mW) | 78.41 mW | sign-off `power` |
-| Scan | 16 chains within two flip-flops, lockups at branch and edge changes | 700 to 701 shift cycles, 84 lockups; flush of every chain passes on the final netlist | 701 to 703, 84 lockups; flush passes | `make scan-final`, `make level-force-scan` |
+| Scan | 16 chains within two flip-flops, lockups at branch and edge changes | 700 to 701 shift cycles, 84 lockups; flush of every chain passes on the final netlist | 701 to 703, 88 lockups; flush passes | `make scan-final`, `make level-force-scan` |
 | Memory BIST | March C-, all eight macros, per-macro result | 20,509 cycles; each macro's fault gives its exact fail mask; the SVF sequence runs the whole BIST on the final netlist and reads a pass | the same on the ECO's netlist | bench `bist_fault`, `make svf-replay` |
-| Utilization | 52% at the floorplan, about 1.4:1 | 51.85%, 1.40:1 (57.07% final) | 57.11% final | `scripts/check_util.py`, sign-off `placement` |
-| Cells | about 50,000 (estimate), NPAIRS 13 to 16 | 41,628 synthesized (NPAIRS 16); 49,163 placed | 41,720 resynthesized; 49,273 placed | sign-off `size`, `placement` |
+| Utilization | 52% at the floorplan, about 1.4:1 | 51.85%, 1.40:1 (57.07% final) | 57.11% final | `scripts/check_util.py`, sign-off `placement` (`utilisation_pct`) |
+| Cells | about 50,000 (estimate), NPAIRS 13 to 16 | 41,628 synthesized (NPAIRS 16); 49,163 placed | 41,703 resynthesized; 49,276 placed | sign-off `size`, `placement` |
 | M7 reservation | every third M7 track free of the block's shapes | 1,150 tracks free in the GDS, open in the abstract at the buses' phase | the same | `scripts/check_m7.py`, `make views-check` |
-| ECO targets | from the patch's count | | 165 cells added (114 to 258), 55 removed (55), 0 resized (0), 374 nets rerouted (at most 544) | sign-off `frozen`, `goals` |
+| ECO targets | from the patch's count | | 172 cells added (122 to 274), 59 removed (59), 0 resized (0), 407 nets rerouted (at most 594); grid layers V7 to M9 unchanged | sign-off `frozen`, `goals` |
 
-The clock-slew figure is sign-off's (`runs/signoff_clocks.txt` gives the
-lines of release 1.0's run S5). TCK-to-TDO delay of the block itself (for a
-direct daisy-chain hop), from `make tdo` in run S9: 199.7 to 236.8 ps at SS
-and 100.3 to 116.7 ps at FF, the same in E1. TDO changes on the falling edge
+The clock-slew figures are sign-off's (`runs/signoff_clocks.txt` gives the
+lines of runs S5, S9, E1, S10 and E2; E5's equal S9's). The S9 figures of
+power, drop and utilization are in `runs/signoff.rst`, the E5 figures in
+`runs/level_force.rst`. TCK-to-TDO delay of the block itself (for a direct
+daisy-chain hop), from `make tdo` in run S9: 199.7 to 236.8 ps at SS and
+100.3 to 116.7 ps at FF, the same in E5. TDO changes on the falling edge
 of TCK; its 10 ns output budget is referenced to that edge (*Reticulum-SCS
 interface*, section TDO output timing).
 
@@ -91,9 +93,10 @@ views of both releases with the chain order and the test-port description;
 the proof of the synthesized netlist that the layout is built from, and of
 the stitched netlist, in CI; resets alone and together, at their minimum
 lengths, in every cycle of both transfers between the clocks; the level
-force with its own bench run, vectors, coverage and mutants, its frozen
-comparison and targets, and the equivalence of its final netlist with the
-patched RTL.
+force with its own bench run, vectors, coverage and mutants, its force runs
+at NPAIRS 13, its frozen comparison (grid layers included) and targets, the
+equivalence of its final netlist with the patched RTL, and the release's
+own IDCODE, which the views check holds.
 
 Still open, and why:
 
@@ -114,12 +117,21 @@ Still open, and why:
   notes*, Using the timing model). The models hold the `rst_n` and
   `tst_trst_n` bounds with the block's clock tree included; the notes give
   the difference.
-- A force of a pair outside the candidates is a no-operation only below
-  NPAIRS 16. The model's tests cover it at NPAIRS 13; the RTL was not
-  simulated at another NPAIRS.
-- In release 1.1 the clock-pin slew (58.6 ps against 60 ps) and the lockup
-  hold at FF (+9.8 ps) have the least margin of any figure
-  (`runs/level_force.rst`).
+- Below NPAIRS 16 the RTL is simulated only in the two force runs (`force`
+  and `force_random` at NPAIRS 13, `make level-force-npairs13`), not in
+  every bench run.
+- In release 1.1.1 the ten select-stage copies share their clock leaf with
+  the reset and BIST-start synchronizers, the only free leaf of the middle
+  branch. That leaf's clock arrives 11 ps later at FF, so the hold of
+  `rst_n` into the reset synchronizer in shift mode fell from the base's
+  margin to +14.6 ps, the least hold of the release, and the functional
+  `rst_n` bound of the 1.1.1 timing models differs from 1.0.1's
+  (`runs/level_force.rst`, run E5; *Reticulum-SCS integration notes*, Using
+  the timing model).
+- The hand mutants and the broken model copies of the level force were run
+  on release 1.1, not again on 1.1.1 (*Reticulum-SCS verification*, Level
+  force). One hand mutant, a dropped BIST clear of the S17 and S18 copies,
+  is not caught, because no port can show it.
 
 The RTL was frozen at commit 14401de. After it, an RTL change needs a
 reason from a report, a review or a failing test, and its commit message
@@ -128,13 +140,17 @@ gives it; a functional change is made as an ECO.
 ## Hand-off views
 
 `make views` writes release 1.0.1's views into `build/views/`, and `make
-level-force-views` release 1.1's into `build/level_force/views/`: the GDS, the LEF abstract with the
+level-force-views` release 1.1.1's into `build/level_force/views/`: the GDS, the LEF abstract with the
 reserved M7 tracks open, the netlist, the SPEF and the SDC of each mode, a
 functional and a shift-mode timing model for each corner, the chain order,
 and the test-port description with its SVF sequence. `make views-check`
-reads them back and fails on any fault (`make level-force-views-check` for
-1.1); `make svf-replay` applies the SVF to the final netlist. The two
-releases have the same LEF abstract, pins and test-port description. The integration notes (*Reticulum-SCS integration notes*)
+reads them back, checks the test-port files against the interface
+document's IDCODE of the release, and fails on any fault (`make
+level-force-views-check` for 1.1.1); `make svf-replay` applies the SVF to
+the final netlist. The two releases have the same LEF abstract and pins;
+their test-port descriptions differ only in the IDCODE (0x105C5001 for
+1.0.1, 0x205C5001 for 1.1.1). The integration notes (*Reticulum-SCS
+integration notes*)
 list every file and give the pin edges and budgets, the M7 reservation, the
 bump and IR assumptions, the test access port, the BIST procedure, the scan
 set-up and the chain order.
@@ -145,11 +161,12 @@ The test command is `make ci`: sign-off's lock, design, bench, coverage and
 mutant checks, the model's own tests, the flow through placement and scan
 stitching, the early sign-off on the stitched layout, the floorplan,
 utilization and scan checks, the equivalence of the synthesized and the
-stitched netlists with the RTL, and for release 1.1 the patched design's
-lock, design, bench, coverage and mutant checks, its model tests and the
-equivalence of its synthesized netlist (`make level-force-ci`). `.ci/run`
-installs what it needs and calls it. On a clean clone of commit e73e531 it
-took 7 min 38 s (`runs/ci_timing.txt`). `make bench-fourstate` and `make
+stitched netlists with the RTL, and for release 1.1.1 the patched design's
+lock, design, bench, coverage and mutant checks, its model tests, its force
+runs at NPAIRS 13 and the equivalence of its synthesized netlist (`make
+level-force-ci`). `.ci/run` installs what it needs and calls it. On a clean
+clone of commit 9ece6d2, beside a whole sign-off run, `make ci` took 11 min
+12 s (`runs/ci_timing.txt`). `make bench-fourstate` and `make
 level-force-bench-fourstate` run every bench run in the four-state
 simulator as well.
 
@@ -158,9 +175,10 @@ each: `make signoff-base` builds release 1.0.1 (synthesis, the layout stages
 to GDS with the routed repair stage, the project's own checks, the views and
 their check, the TCK-to-TDO and SRAM-pin reports, the picture) and runs
 `signoff run signoff/scs.toml`; `make level-force-signoff` then patches and
-resynthesizes the RTL, runs the ECO stage on that database, the same checks,
-views and reports on its result, and `signoff run
-signoff/scs_level_force.toml`. To build release 1.0.1 alone, run `make
+resynthesizes the RTL, measures the base's clock leaves, runs the ECO stage
+on that database, the same checks, views and reports on its result with
+the clock report (touched leaves and worst latch hold against the base),
+and `signoff run signoff/scs_level_force.toml`. To build release 1.0.1 alone, run `make
 signoff-base`. A stage is redone only when the content of its inputs changes
 (`scripts/stage.py`). Make `build/` a link to a folder of your own, for
 example under /var/cache, before the first run.
@@ -180,7 +198,7 @@ picture's colours, Verilator, Yosys and KLayout, and Python 3 with pytest.
 | `flow/` | constraints by mode and the layout stages |
 | `scripts/` | own checks, view writers and reports |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `eco/level_force/` | release 1.1: RTL, model and bench patches, the patched design's description, the ECO layout stage and its make rules |
+| `eco/level_force/` | release 1.1.1: RTL, model and bench patches, the patched design's description, the ECO layout stage and its make rules |
 | `signoff/` | sign-off configurations of both releases, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes, verification, design review, size |
 | `runs/` | run table, run records, report excerpts and pictures |
