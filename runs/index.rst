@@ -404,3 +404,51 @@ hold at any corner.
      - 49,276
      - 7,750.4
      - PASS, lock, frozen, goals and record included (release 1.1.1); figures recorded
+   * - S13
+     - 495b7d7
+     - sign-off of both releases, clean clone (base)
+     - +24.5
+     - 0
+     - +17.2
+     - +20.5
+     - 0
+     - 0
+     - 49,163
+     - 7,735.4
+     - PASS, lock and record included (release 1.0.1), figures equal S12's
+   * - S14
+     - 495b7d7
+     - sign-off ``--release`` on the build of S13
+     - +24.5
+     - 0
+     - +17.2
+     - +20.5
+     - 0
+     - 0
+     - 49,163
+     - 7,735.4
+     - PASS at the release bars, nothing open
+   * - E6
+     - 495b7d7
+     - level-force 1.1.1 ECO and sign-off in S13, clean clone
+     - +24.5
+     - 0
+     - +14.6
+     - +20.5
+     - 0
+     - 0
+     - 49,276
+     - 7,750.4
+     - PASS, lock, frozen, goals and record included (release 1.1.1), figures equal E5's
+   * - E7
+     - 495b7d7
+     - sign-off ``--release`` of the ECO on the build of E6
+     - +24.5
+     - 0
+     - +14.6
+     - +20.5
+     - 0
+     - 0
+     - 49,276
+     - 7,750.4
+     - PASS at the release bars, nothing open (a first attempt beside S14 was killed for memory)

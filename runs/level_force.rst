@@ -373,7 +373,9 @@ The clock arrives at ``scan_lockup_6_392/CLK`` at 166.2 ps on the base and
 The selection loop's setup at SS went from +96.3 ps on the base to +54.6 ps
 (release 1.1: +52.5 ps). Flip-flop setup at SS stayed at +19.1 ps and hold at
 FF at +16.9 ps in the flow's extraction. The stage routed 320 nets in one
-round with no stop of the router.
+round with no stop of the router. The retry that release 1.1 had after a
+router stop is removed rather than mended: a stop now ends the stage with
+the router's message, and no wire of an untouched net is removed.
 
 Sign-off on this layout, ``--only frozen,goals``: frozen passed 11 of 11
 items (ports, pins, pin order, outline, placement, clock tree, and the layers
@@ -591,3 +593,35 @@ mode's line is 2.4 ps (hold at ``ce_in`` in shift, TT):
      - ``rd_out``
      - 558.3, 558.4
      - 169.0, 169.0
+
+E6: clean clone of commit 495b7d7
+---------------------------------
+
+The ECO part of whole run S13 (``runs/signoff.rst``), on the commit that adds
+the README and records of release 1.1.1 and the renewed row of
+``runs/signoff.csv``. The ECO stage, its checks, views and reports and the
+sign-off run all passed, with lock, frozen, goals and record included. Every
+figure equals E5's, and the final DEF is identical to E5's:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 166 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS scs_level_force: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+E7: release bars on the build of E6
+-----------------------------------
+
+``signoff run signoff/scs_level_force.toml --release --out
+build/signoff-release-lf`` in the same clone, on the build that S13 and E6
+made, with ``signoff/pending`` empty. Verdict: **SIGNOFF PASS** with the
+release bars (``"release": true`` in its report.json, nothing open), 30
+checks passed, frozen and goals among them, in 20 min 37 s. The figures
+equal E6's. A first attempt, started beside run S14, was stopped by the
+kernel's out-of-memory killer after five minutes with 7 checks passed and
+none failed; the run above was made alone afterwards.
+
+.. code-block:: text
+
+   SIGNOFF PASS scs_level_force: 30 passed; not applicable: antenna, rebuilt, levels, faults

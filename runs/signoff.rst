@@ -483,3 +483,32 @@ Release 1.0.1's sources did not change after S10, and every figure of S12's
 report.json equals S10's, apart from the bench's simulation time (26.9 s
 against 21.3 s): hold 17.183 ps, wire 530,461 um, 78.352 mW, clock-pin slew
 48.344 ps, drop 8.56 mV.
+
+S13: clean clone of commit 495b7d7, releases 1.0.1 and 1.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` on a clean clone of commit 495b7d7, the commit that adds the
+README and records of release 1.1.1 to the sources of S12, with the locked
+limits beside it. It took 65 min 10 s, with ``.ci/run`` of the same commit
+running beside it for 8 minutes, and ended with exit 0. Both sign-off runs
+passed, record included, and every own check of both releases passed (all
+four status files 0). Every figure of both report.json files equals S12's
+and E5's, apart from the bench's simulation time, and the ECO's final DEF is
+identical to E5's (``md5sum``):
+
+.. code-block:: text
+
+   SIGNOFF PASS scs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS scs_level_force: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+S14: release bars on the build of S13
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/scs.toml --release --out build/signoff-release`` in the
+same clone, on the build that S13 made, with ``signoff/pending`` empty.
+Verdict: **SIGNOFF PASS** with the release bars (``"release": true`` in its
+report.json, nothing open), 29 checks passed, in 25 min 16 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS scs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -25,7 +25,7 @@ um pitch) is finer than a pixel and is given as a note in the picture
 | 1.0 | 3515ffa | the signed-off block (whole runs S5 and S6) |
 | 1.0.1 | dc8afa9 | corrections of the hand-off: the M7 placement rule and its check, a 10% derate on the SRAM's setup and hold requirements, the reset arcs in the views check, the proof of the synthesized netlist itself, and figures that cited no run; the new constraints gave a new layout, with two flow fixes that it needed (scan stitch at a synchronizer, slew of the static scan-mode tree) |
 | 1.1 | e73e531 | the level force, a functional ECO on release 1.0.1's routed database: packet LEVEL_FORCE (opcode 8) holds both lanes on one level pair, status bit 12 reads FORCE_ON (*Reticulum-SCS interface*, section Level force (release 1.1)); replaced by 1.1.1 |
-| 1.1.1 | 9ece6d2 | replaces 1.1: the IDCODE carries version 2 (0x205C5001), so firmware and the test program can tell a part where opcode 8 forces from a 1.0.1 part, which 1.1 could not; a release acts whatever its pair field below NPAIRS 16; the new clock sinks hang by a leaf-load rule beside the select stage, which gives back the clock-pin slew and lockup hold that 1.1 lost; the frozen table keeps the grid; the router retry that could never fire is gone |
+| 1.1.1 | 495b7d7 | replaces 1.1: the IDCODE carries version 2 (0x205C5001), so firmware and the test program can tell a part where opcode 8 forces from a 1.0.1 part, which 1.1 could not; a release acts whatever its pair field below NPAIRS 16; the new clock sinks hang by a leaf-load rule beside the select stage, which gives back the clock-pin slew and lockup hold that 1.1 lost; the frozen table keeps the grid; the router retry that could never fire is gone |
 
 The RTL in `rtl/`, the testbench in `tb/`, the model in `model/` and the
 layout stages in `flow/` are release 1.0.1's. Release 1.1.1 keeps its RTL,
@@ -36,14 +36,17 @@ database of 1.0.1 with a scripted ECO stage. Its own sign-off configuration,
 ports, pins, pin order, outline, placement and clock tree against the base.
 
 Both releases were signed off together: `make signoff` on a clean clone of
-commit 9ece6d2, with the locked limits beside it (runs S12 and E5), gave
+commit 495b7d7, with the locked limits beside it (runs S13 and E6), gave
 **SIGNOFF PASS** for `signoff/scs.toml` and for
 `signoff/scs_level_force.toml`, with lock, record and, for 1.1.1, frozen
 (the grid layers among its items) and its goals included, and every own
-check of both passed (64 min 27 s). Every figure of S12 equals that of
-release 1.0.1's runs S9 and S10. The later commits add only this README, the
-run records and documents (`runs/signoff.rst`, `runs/level_force.rst`); the
-release bars are recorded there.
+check of both passed (65 min 10 s). `signoff run --release` on that build
+passed the release bars with nothing open for the base (run S14) and for
+the ECO (run E7). The later commits add only this README and the run
+records. Every figure of S13 and E6 equals that of the clean-clone runs S12
+and E5 of the same sources (commit 9ece6d2), which the table below cites
+for 1.1.1 (`runs/signoff.rst`, `runs/level_force.rst`); S12 in turn repeats
+release 1.0.1's runs S9 and S10.
 
 ## Targets and results
 
@@ -165,8 +168,8 @@ stitched netlists with the RTL, and for release 1.1.1 the patched design's
 lock, design, bench, coverage and mutant checks, its model tests, its force
 runs at NPAIRS 13 and the equivalence of its synthesized netlist (`make
 level-force-ci`). `.ci/run` installs what it needs and calls it. On a clean
-clone of commit 9ece6d2, beside a whole sign-off run, `make ci` took 11 min
-12 s (`runs/ci_timing.txt`). `make bench-fourstate` and `make
+clone of commit 495b7d7, beside a whole sign-off run, it took 7 min 57 s
+(`runs/ci_timing.txt`). `make bench-fourstate` and `make
 level-force-bench-fourstate` run every bench run in the four-state
 simulator as well.
 
