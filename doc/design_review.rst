@@ -7,7 +7,8 @@ response port (SR1 to SR4). Findings from the design work itself are OF1 to
 OF4. A reading of release 1.0's hand-off, as a chip team reads it, gave RR1 to
 RR5, fixed in release 1.0.1. The plan of the level-force ECO (release 1.1)
 was reviewed on its own, ER1 to ER5. A reading of release 1.1 as a hand-off
-gave RV1 to RV6, fixed in release 1.1.1. Each finding has the test or run
+gave RV1 to RV6, fixed in release 1.1.1, and a reading of release 1.1.1 gave
+RW1 to RW5, fixed in release 1.1.2. Each finding has the test or run
 that shows it fixed. The state column
 names the run or commit that closed it, or says that it is open.
 
@@ -427,3 +428,72 @@ Review of release 1.1
      - Sign-off ``frozen``: layer items of V7 to M9 with 0 changes (run
        E4's ``--only frozen,goals``, and run E5).
      - fixed: runs E4 and E5
+
+Review of release 1.1.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 10 25 20 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - RW1
+     - The leaf rule kept new sinks off lockup leaves only, so all 14 went
+       onto the middle branch's synchronizer leaf (slew 17.1 to 42.2 ps at
+       TT). The ``rst_n`` hold in shift fell to +14.6 ps and the functional
+       ``rst_n`` bound of the models moved by 11.4 ps at SS.
+     - medium
+     - Leaves that clock a lockup, a synchronizer, a port-fed register or a
+       register with under 25 ps of hold are protected; the rule has a slew
+       term; a branch with no leaf that passes gains one leaf buffer beside
+       the feed net's driver (``lane0`` and ``middle`` in 1.1.2). The setup
+       repair runs with ``rst_n``'s shift budget tightened to the base's.
+     - ``make level-force-clock-report`` (synchronizers within 1 ps),
+       ``make level-force-model-arcs``, sign-off goal on ``hold_slack_ns``.
+     - fixed, but the shift models' ``rst_n`` setup arcs stay open
+       (signoff/pending): runs E12 and E13
+   * - RW2
+     - No check held the release's slew and hold targets, so release 1.1's
+       58.6 ps and 9.8 ps would have passed.
+     - medium
+     - Sign-off goals on ``clock_slew_ps`` and ``hold_slack_ns``; limits in
+       the leaf comparison (slew, synchronizer clocks) and the latch report
+       (17.5 ps), each with a failing exit; the skew check takes the base's
+       skew as its limit.
+     - Each fails on release 1.1's layout (run E10).
+     - fixed
+   * - RW3
+     - ``runs/signoff_clocks.txt`` ended at run E2, though E5's slew was
+       cited from it, and the SLVT figure of E5 had no run line.
+     - low
+     - The file holds the lines of every run that the README cites, with
+       the SLVT check's line.
+     - ``runs/signoff_clocks.txt`` (runs S15 and E13).
+     - fixed
+   * - RW4
+     - The record gave the synchronizer leaf's latest sink (+11 ps at FF)
+       as the synchronizer's clock, which moved 6.2 ps; two latch lines of
+       run E4 came from no recipe.
+     - low
+     - The clock report tables each synchronizer's own clock pin at every
+       corner, and the recipe names the worst latch of both layouts on
+       both.
+     - ``make level-force-clock-report`` in run E13.
+     - fixed
+   * - RW5
+     - The ECO stage wrote its final database with a hold of 14.6 ps under a
+       20 ps margin, read no DRC report and checked nothing after its
+       second round.
+     - low
+     - After the last round the stage stops, without the final database,
+       on a router marker, a setup, hold, slew or capacitance miss, a
+       patch path under the hold margin, block hold over 1 ps under the
+       base's, or ``rst_n`` slack in shift over 1 ps under the base's.
+     - Run E9: a 200 ps margin stops the stage after its second round.
+     - fixed; the marker stop was not seen on a bad input
+

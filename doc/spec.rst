@@ -408,7 +408,7 @@ nearest leaf, so that each macro is clocked with its own relaunch and capture
 flip-flops. Skew over the ``clk`` registers must stay within 80 ps at every
 corner.
 
-Level-force layout (release 1.1.1)
+Level-force layout (release 1.1.2)
 ----------------------------------
 
 The level force is put into the routed database of release 1.0.1 by a
@@ -423,8 +423,8 @@ existing nets wherever they carry the same values, and the gates left
 without loads are removed. The stage then checks the edited layout against
 the patched netlist on a second set of values.
 
-Before the layout run the patch of release 1.1.1 on the release 1.0.1 base
-counted (``build/level_force/pnr/cones.txt``):
+Before the layout run the patch of release 1.1.2 (the same patch as release
+1.1.1) on the release 1.0.1 base counted (``build/level_force/pnr/cones.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -447,41 +447,78 @@ counted (``build/level_force/pnr/cones.txt``):
    * - New nets and rewired layout nets
      - 122 and 130
 
-The targets of the ECO's sign-off configuration follow from this count.
-Cells added must lie between the 122 patch cells and 274, which allows two
-lockup latches for each new flip-flop and one repair buffer for each patch
-cell. Cells removed must be exactly the 59 dead gates, and no cell may be
-resized. Nets rerouted may reach 594, twice the 252 new and rewired nets
-and the 45 scan, scan-enable and clock connections of the new flip-flops,
-because the router also moves neighbouring wires. Release 1.1 counted 13
-endpoints, 99 gates, 55 dead gates and 114 and 113 nets, with targets of 114
-to 258 cells added, 55 removed and 544 nets.
+The targets of the ECO's sign-off configuration follow from this count and
+from the two leaf buffers that the rule below adds, one on ``lane0`` and
+one on ``middle`` (found by a trial run of the stage before the targets were
+set). Cells added must lie between the 124 patch cells (122 and the two
+leaf buffers) and 278, which allows two lockup latches for each new
+flip-flop and one repair buffer for each patch cell. Cells removed must be
+exactly the 59 dead gates, and no cell may be resized. Nets rerouted may
+reach 602, twice the 256 new and rewired nets (the leaf buffers' outputs
+and the nets that feed them included) and the 45 scan, scan-enable and
+clock connections of the new flip-flops, because the router also moves
+neighbouring wires. Release 1.1.1 had the same patch with no leaf buffer
+(targets 122 to 274 and 594). Release 1.1 counted 13 endpoints, 99 gates,
+55 dead gates and 114 and 113 nets, with targets of 114 to 258 cells added,
+55 removed and 544 nets.
 
 Each new flip-flop is first kept within its unit: inside the middle 80% of
 the unit's placed cells in x and y, and inside the clock region of the
 unit's median cell. The S17 and S18 copies therefore sit beside
 ``scs_select`` on the middle branch, and not beside the far driver of their
 data in ``scs_cfg``. The flip-flops are swapped to scan flip-flops and hung
-on clock leaves by a load rule that is set from the base before the run.
+on clock leaves by a rule that is set from the base before the run.
 
 * ``make level-force-leaves`` measures every leaf of the base at TT: sinks,
   pin and wire capacitance, slew and insertion delay.
+* A leaf is protected, and takes no new sink, where it clocks a lockup latch,
+  a synchronizer (a register of an instance whose name ends in ``_sync``:
+  ``u_rst_sync``, ``u_bist_req_sync``), a register fed from a port, or a
+  register with under 25 ps of hold at FF in any mode (the flow's
+  extraction: the repair's 20 ps margin and 5 ps for the added delay). A
+  register is fed from a port where a path of the functional mode starts at
+  a data input (any input but ``clk``, ``tst_tck``, ``tst_scan_en`` and
+  ``tst_scan_mode``) and ends at it, or a path of shift mode starts at a
+  ``tst_si`` pin. A delay added to such a leaf comes straight off a lockup's
+  hold against a flip-flop on another branch or off the hold of a path into
+  the leaf, moves a synchronizer's timing, or moves a port's bound in the
+  timing models. Five sinks on a ``lane0`` leaf of ``scs_in`` registers took
+  1.7 ps from a scan path into ``u_in.op[12][2]`` at sign-off. The base has
+  4,401 registers under 25 ps, and 450 of its leaves are protected.
 * A leaf may take a new sink only while its estimated capacitance stays
   within that of the base's most loaded leaf with the same driver (19.45 fF
-  for a BUFx4 leaf). The estimate adds the sink's clock-pin capacitance and
-  0.17 fF per um of Manhattan distance to the leaf's nearest sink, which is
-  the clock layer's capacitance.
+  for a BUFx4 leaf), and its estimated slew at TT within the base's worst
+  leaf (51.0 ps in the flow's extraction). The capacitance estimate adds the
+  sink's clock-pin capacitance and 0.17 fF per um of Manhattan distance to
+  the leaf's nearest sink, which is the clock layer's capacitance. The slew
+  estimate is a straight line in the capacitance, fitted to the base's
+  leaves of the same driver (5.7 ps + 2.02 ps/fF for BUFx4).
 * A leaf whose nearest sink lies more than 25 um away is not taken.
-* A leaf that clocks a lockup latch of the base takes no new flip-flop. A
-  lockup latch holds data against a flip-flop on another branch, so any
-  delay added to its clock comes straight off its hold margin. A new lockup
-  latch, one small pin, may join such a leaf.
 * Among the leaves that pass, the nearest one is taken.
+* Where no leaf of a branch passes for a new flip-flop, the branch gains one
+  leaf buffer of the master that drives most of its leaves, fed from the net
+  that feeds the leaf buffer nearest to the flip-flops that need it, so that
+  it sits at the depth of the other leaves. It stands beside that net's
+  driver, so that the feed net grows by one pin and a short stub. Placed at
+  the flip-flops' centre instead, 12 um further, the middle branch's buffer
+  moved the synchronizers' clock by 2.2 ps at SS. No cell of the base tree
+  moves or changes.
+* In release 1.1.2 both branches that take new flip-flops gain a buffer.
+  The five ``scs_cfg`` flip-flops take ``clkbuf_leaf_eco_lane0``, a BUFx4
+  fed from ``clknet_leaf_6_clk_lane0``. The middle branch's two leaves clock
+  the synchronizers and four base lockups, so its ten select-stage copies and
+  their four lockups take ``clkbuf_leaf_eco_middle``, a BUFx4 on
+  ``clk_middle`` beside ``clk_branch_middle``, 5 um below ``scs_select``'s
+  box.
 
 Release 1.1 hung every sink on the leaf with the nearest driver. Its ten
 select-stage copies joined a leaf of 13 lockup latches in ``lane1``, which
 raised that leaf's slew from 29 to 60 ps (the flow's extraction) and took
-10.7 ps of hold from one of its latches.
+10.7 ps of hold from one of its latches. Release 1.1.1 kept them off lockup
+leaves only, so they joined the middle branch's synchronizer leaf, whose
+slew rose from 17.1 to 42.2 ps; the ``rst_n`` hold in shift fell from
++17.2 to +14.6 ps and the functional ``rst_n`` bound of the timing models
+moved by 11.4 ps at SS.
 
 The flip-flops are then spliced into the scan chains. Chains take them at
 the highest length floor that keeps all 16 within two flip-flops, each
@@ -491,3 +528,63 @@ placed. Every other cell is locked, and only nets whose pins changed are
 routed again. A stop of the detailed router ends the stage with the router's
 message, so that no wire of a net that the patch did not touch is removed.
 
+The stage repairs the patch (every base cell, the leaf buffers and every
+untouched net held) with a hold margin of 20 ps. Its setup repair runs with
+``rst_n``'s shift budget tightened by the base's slack on that pin less
+2 ps, so that a patch path from ``rst_n`` that is slower than the base's
+slowest fails and is repaired. In scan mode ``rst_n`` reaches every
+synchronous reset and clock-gate enable, and without this the new enable
+cone of ``u_in.u_cg_arg`` set the shift models' ``rst_n`` setup arcs 52 to
+95 ps higher. A base endpoint on a rewired net that stays below the hold
+margin gets a hold buffer in front of its pin. The stage then routes the
+patch and measures it on extracted wires, with the constraints read again
+there, because port delays count from the mean clock arrival. Where it
+misses, it repairs and routes once more. After the last round it stops,
+without writing the final database, on any of these:
+
+* a line in the detailed router's report (a rule marker);
+* setup below 0 at a flip-flop or latch, or below -0.1 ps with the port
+  paths whose budget is the whole margin;
+* hold below 0 anywhere, or more than 1 ps below the base's worst hold
+  (both in the flow's extraction, at SS and FF);
+* hold below the margin on any path through a new cell or into a new
+  flip-flop or latch;
+* setup of ``rst_n`` in shift at SS, or its hold at FF, more than 1 ps below
+  the base's;
+* a slew or capacitance fault.
+
+It prints the hold reached on the patch's paths against the margin, the
+block's hold against the base's and the ``rst_n`` slacks against the base's.
+The stopped layout is written apart, for reading.
+
+Level-force targets and their checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch must leave the block's clock and reset timing as release 1.0.1
+has it. Each target has a check that fails past it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - Clock-pin slew at TT within 2 ps of the base's 48.3 ps
+     - sign-off goal on ``clock_slew_ps``, 46.3 to 50.3 ps
+   * - Worst hold within 1 ps of the base's 17.2 ps (``rst_n`` into the
+       reset synchronizer in shift)
+     - sign-off goal on ``hold_slack_ns``, 16.2 to 18.2 ps
+   * - Worst latch hold at FF within 3 ps of the base's 20.5 ps
+     - ``scripts/report_latch_hold.tcl`` with a least slack of 17.5 ps, in
+       ``make level-force-clock-report``
+   * - Slew at TT of every new or touched leaf, and of the net that feeds
+       a new leaf buffer, within the base's worst leaf
+     - ``scripts/compare_leaves.py``, in ``make level-force-clock-report``
+   * - Each synchronizer's clock arrival within 1 ps of the base's at SS,
+       TT and FF
+     - ``scripts/compare_leaves.py``, in ``make level-force-clock-report``
+   * - The ``rst_n`` and ``tst_trst_n`` arcs of the timing models within
+       1 ps of release 1.0.1's, every corner, both models
+     - ``scripts/compare_model_arcs.py``, ``make level-force-model-arcs``
+   * - Skew at each corner no larger than the base's
+     - ``scripts/check_skew.tcl`` with the base's skew as its limit, ``make
+       level-force-skew``

@@ -1,55 +1,125 @@
 #!/usr/bin/env python3
-"""Clock leaves before and after a change."""
+"""Clock leaves and synchronizer clocks before and after a change, judged.
+
+Reads the tables of scripts/report_clock_leaves.tcl for the base and the
+changed layout at SS, TT and FF (leaves_{base,eco}_CORNER.txt in one folder)
+and prints one line a net and one a synchronizer. It fails where a net of
+the changed layout has a slew at TT above the limit, where a synchronizer's
+clock arrival moved by more than its limit at any corner, where a net of the
+base is gone, or where a table cannot be read. The slew limit is the worst
+leaf of the base's full table at TT (--base-table), as the specification's
+leaf rule sets it.
+"""
 
 import argparse
 import pathlib
 import sys
 
 
+def fail(text):
+    """Stop with a failure line."""
+    print(f"compare_leaves: FAIL, {text}")
+    sys.exit(1)
+
+
 def read_table(path):
-    """Read one leaf table by net name."""
+    """Read one table: nets by name, absent nets and synchronizer pins."""
     if not path.exists():
-        sys.exit(f"compare_leaves: FAIL, {path} is missing")
-    rows = {}
+        fail(f"{path} is missing")
+    nets, absent, sinks = {}, set(), {}
     for line in path.read_text().splitlines():
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split()
+        if fields[0] == "absent" and len(fields) == 2:
+            absent.add(fields[1])
+            continue
+        if fields[0] == "sink" and len(fields) == 5:
+            slew, early, late = (float(value) for value in fields[2:])
+            sinks[fields[1]] = {"slew": slew, "early": early, "late": late}
+            continue
         if len(fields) != 11:
-            sys.exit(f"compare_leaves: FAIL, unread line in {path}: {line}")
+            fail(f"unread line in {path}: {line}")
         net, driver = fields[0], fields[1]
-        x, y, sinks, pin, wire, total, slew, early, late = (float(value) for value in fields[2:])
-        rows[net] = {"driver": driver, "sinks": int(sinks), "pin": pin, "wire": wire, "total": total,
+        x, y, count, pin, wire, total, slew, early, late = (float(value) for value in fields[2:])
+        nets[net] = {"driver": driver, "sinks": int(count), "pin": pin, "wire": wire, "total": total,
                      "slew": slew, "early": early, "late": late}
-    if not rows:
-        sys.exit(f"compare_leaves: FAIL, no leaf in {path}")
-    return rows
+    if not nets:
+        fail(f"no net in {path}")
+    if not sinks:
+        fail(f"no synchronizer in {path}")
+    return nets, absent, sinks
+
+
+def worst_slew(path):
+    """Give the largest leaf slew of a full table."""
+    nets, _, _ = read_table(path)
+    return max(row["slew"] for row in nets.values())
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, type=pathlib.Path, help="folder of leaves_{base,eco}_CORNER.txt")
+    parser.add_argument("--base-table", required=True, type=pathlib.Path,
+                        help="the base's table of every leaf at TT, which sets the slew limit")
+    parser.add_argument("--sync-limit-ps", type=float, default=1.0,
+                        help="largest change of a synchronizer's clock arrival at any corner")
     args = parser.parse_args()
 
     # Read the six tables
+    corners = ("SS", "TT", "FF")
     tables = {}
     for side in ("base", "eco"):
-        for corner in ("SS", "TT", "FF"):
+        for corner in corners:
             tables[side, corner] = read_table(args.dir / f"leaves_{side}_{corner}.txt")
-    nets = sorted(tables["eco", "TT"])
-    for key, table in tables.items():
-        if sorted(table) != nets:
-            sys.exit(f"compare_leaves: FAIL, leaves_{key[0]}_{key[1]}.txt lists other leaves")
+    nets = sorted(tables["eco", "TT"][0])
+    for key, (table, absent, _) in tables.items():
+        if sorted(set(table) | absent) != sorted(set(nets) | tables["eco", "TT"][1]):
+            fail(f"leaves_{key[0]}_{key[1]}.txt lists other nets")
+        if key[0] == "eco" and absent:
+            fail(f"leaves_{key[0]}_{key[1]}.txt lacks {sorted(absent)[0]}, a net of the base")
+    slew_limit = worst_slew(args.base_table)
+    faults = []
 
-    # Print one line a leaf
-    print("compare_leaves: leaf, sinks, capacitance at TT (fF), slew at TT (ps), "
+    # One line a net; a net that the base lacks is new
+    print("compare_leaves: net, sinks, capacitance at TT (fF), slew at TT (ps), "
           "insertion at SS and FF (ps, latest sink), base -> ECO")
     for net in nets:
-        base, eco = tables["base", "TT"][net], tables["eco", "TT"][net]
-        print(f"compare_leaves: {net} ({base['driver']}): sinks {base['sinks']} -> {eco['sinks']}, "
-              f"{base['total']:.2f} -> {eco['total']:.2f} fF, slew {base['slew']:.1f} -> {eco['slew']:.1f}, "
-              f"SS {tables['base', 'SS'][net]['late']:.1f} -> {tables['eco', 'SS'][net]['late']:.1f}, "
-              f"FF {tables['base', 'FF'][net]['late']:.1f} -> {tables['eco', 'FF'][net]['late']:.1f}")
+        eco = tables["eco", "TT"][0][net]
+        if net in tables["base", "TT"][1]:
+            print(f"compare_leaves: {net} ({eco['driver']}): new, sinks {eco['sinks']}, {eco['total']:.2f} fF, "
+                  f"slew {eco['slew']:.1f}, SS {tables['eco', 'SS'][0][net]['late']:.1f}, "
+                  f"FF {tables['eco', 'FF'][0][net]['late']:.1f}")
+        else:
+            base = tables["base", "TT"][0][net]
+            print(f"compare_leaves: {net} ({base['driver']}): sinks {base['sinks']} -> {eco['sinks']}, "
+                  f"{base['total']:.2f} -> {eco['total']:.2f} fF, slew {base['slew']:.1f} -> {eco['slew']:.1f}, "
+                  f"SS {tables['base', 'SS'][0][net]['late']:.1f} -> {tables['eco', 'SS'][0][net]['late']:.1f}, "
+                  f"FF {tables['base', 'FF'][0][net]['late']:.1f} -> {tables['eco', 'FF'][0][net]['late']:.1f}")
+        if eco["slew"] > slew_limit:
+            faults.append(f"{net} slew {eco['slew']:.1f} ps at TT over the base's worst leaf, {slew_limit:.1f} ps")
+
+    # One line a synchronizer at each corner
+    print("compare_leaves: synchronizer clock pin, corner, arrival earliest and latest (ps), base -> ECO")
+    for corner in corners:
+        base_sinks, eco_sinks = tables["base", corner][2], tables["eco", corner][2]
+        if sorted(base_sinks) != sorted(eco_sinks):
+            fail(f"the synchronizers at {corner} differ between the layouts")
+        for pin in sorted(base_sinks):
+            base, eco = base_sinks[pin], eco_sinks[pin]
+            change = max(abs(eco["early"] - base["early"]), abs(eco["late"] - base["late"]))
+            print(f"compare_leaves: {pin} {corner}: {base['early']:.1f} -> {eco['early']:.1f}, "
+                  f"{base['late']:.1f} -> {eco['late']:.1f}, moved {change:.1f}")
+            if change > args.sync_limit_ps:
+                faults.append(f"{pin} clock moved {change:.1f} ps at {corner}, over {args.sync_limit_ps:.1f} ps")
+
+    # The verdict
+    for fault in faults:
+        print(f"compare_leaves: FAIL, {fault}")
+    if faults:
+        sys.exit(1)
+    print(f"compare_leaves: PASS, every net within {slew_limit:.1f} ps of slew at TT, "
+          f"every synchronizer's clock within {args.sync_limit_ps:.1f} ps")
 
 
 if __name__ == "__main__":

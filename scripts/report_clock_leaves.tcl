@@ -3,7 +3,9 @@
 # A leaf is a clock net that drives the clock pin of a flip-flop, latch or
 # SRAM. Run one session a corner on an extracted routed database:
 #   LEAVES_CORNER=SS|TT|FF LEAVES_DB=X.odb LEAVES_OUT=leaves.txt <layout tool> report_clock_leaves.tcl
-# LEAVES_NETS, a file of net names, limits the table to those leaves.
+# LEAVES_NETS, a file of net names, limits the table to those nets; a net
+# that the layout lacks is written as absent. Every synchronizer's clock pin
+# follows the table.
 set corner $::env(LEAVES_CORNER)
 set database $::env(LEAVES_DB)
 set out_path $::env(LEAVES_OUT)
@@ -45,16 +47,29 @@ if {[info exists ::env(LEAVES_NETS)] && $::env(LEAVES_NETS) ne ""} {
   close $file
 }
 
-# Find the leaves
+# Find the leaves, or the nets asked for
+# A net asked for may be any clock net, such as one that feeds leaf
+# buffers; one that this layout lacks is written as absent.
 set leaves [dict create]
-foreach pin [all_registers -clock clk -clock_pins] {
-  set net [get_nets -of_objects $pin]
-  if {$net ne ""} {
-    dict set leaves [get_full_name $net] 1
+set absent {}
+if {[llength $wanted] > 0} {
+  foreach name $wanted {
+    if {[$block findNet $name] eq "NULL"} {
+      lappend absent $name
+    } else {
+      dict set leaves $name 1
+    }
   }
-}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"] {
-  dict set leaves [get_full_name [get_nets -of_objects $pin]] 1
+} else {
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set net [get_nets -of_objects $pin]
+    if {$net ne ""} {
+      dict set leaves [get_full_name $net] 1
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"] {
+    dict set leaves [get_full_name [get_nets -of_objects $pin]] 1
+  }
 }
 if {[dict size $leaves] == 0} {
   puts "report_clock_leaves: FAIL, no clock leaf found"
@@ -92,8 +107,20 @@ foreach name [lsort [dict keys $leaves]] {
     [expr {[$net pin_capacitance $scene max] * 1e15}] [expr {[$net wire_capacitance $scene max] * 1e15}] \
     [expr {[$net capacitance $scene max] * 1e15}] $slew $earliest $latest]
 }
-if {[llength $wanted] > 0 && [llength $rows] != [llength $wanted]} {
-  puts "report_clock_leaves: FAIL, [expr {[llength $wanted] - [llength $rows]}] of the nets asked for are no clock leaf"
+
+# Measure the synchronizers' own clock pins
+# A synchronizer is a register on clk of an instance whose name ends in
+# _sync, the synchronizer modules of the RTL.
+set sinks {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set name [get_full_name $pin]
+  if {[regexp {(^|\.)[A-Za-z0-9_]*_sync\.} $name]} {
+    lappend sinks [format "sink %-50s %6.1f %6.1f %6.1f" [string map {\\ ""} $name] \
+      [get_property $pin slew_max] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  }
+}
+if {[llength $sinks] == 0} {
+  puts "report_clock_leaves: FAIL, no synchronizer on clk"
   exit 1
 }
 
@@ -104,5 +131,12 @@ puts $file "# net driver x_um y_um sinks pin_fF wire_fF total_fF slew_ps inserti
 foreach row $rows {
   puts $file $row
 }
+foreach name $absent {
+  puts $file "absent $name"
+}
+puts $file "# sink pin slew_ps arrival_min_ps arrival_max_ps, for each synchronizer"
+foreach row $sinks {
+  puts $file $row
+}
 close $file
-puts "report_clock_leaves: [llength $rows] leaves written to $out_path"
+puts "report_clock_leaves: [llength $rows] nets, [llength $absent] absent, [llength $sinks] synchronizers written to $out_path"

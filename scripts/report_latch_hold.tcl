@@ -4,11 +4,13 @@
 # routed design, with the clock paths expanded. Run one session a corner:
 #   LATCH_CORNER=SS|TT|FF LATCH_DB=X.odb [LATCH_NAMES="latch ..."] <layout tool> report_latch_hold.tcl
 # LATCH_NAMES adds the worst hold path into each latch named, so that two
-# layouts can be compared at the same check. It exits with 1 if no latch
-# is timed.
+# layouts can be compared at the same check. LATCH_MIN_PS is the least
+# slack that the worst latch may have. It exits with 1 if no latch is timed
+# or the worst latch's slack is below LATCH_MIN_PS.
 set corner $::env(LATCH_CORNER)
 set database $::env(LATCH_DB)
 set names [expr {[info exists ::env(LATCH_NAMES)] ? $::env(LATCH_NAMES) : ""}]
+set min_slack [expr {[info exists ::env(LATCH_MIN_PS)] ? $::env(LATCH_MIN_PS) : ""}]
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "flow"}]
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 puts "report_latch_hold: $database at $corner"
@@ -56,6 +58,7 @@ proc report_worst {label pins} {
     return 1
   }
   set mode [lindex $worst 0]
+  set ::worst_slack_ps [lindex $worst 1]
   set path [lindex [find_timing_paths -scenes $mode -path_delay min -to $pins -group_path_count 1] 0]
   puts [format "report_latch_hold: %s, %s: slack %.1f ps, data arrival %.1f ps, required %.1f ps, endpoint %s, from %s" \
     $label $mode [get_property $path slack] [get_property $path arrival] [get_property $path required] \
@@ -68,6 +71,16 @@ proc report_worst {label pins} {
 set latch_pins [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter "name == D"]
 puts "report_latch_hold: [llength $latch_pins] latch data pins"
 set status [report_worst "every latch" $latch_pins]
+if {$status == 0 && $min_slack ne ""} {
+  if {$::worst_slack_ps < $min_slack} {
+    puts [format "report_latch_hold: FAIL, worst latch hold %.1f ps at %s below the limit of %.1f ps" \
+      $::worst_slack_ps $corner $min_slack]
+    set status 1
+  } else {
+    puts [format "report_latch_hold: PASS, worst latch hold %.1f ps at %s within the limit of %.1f ps" \
+      $::worst_slack_ps $corner $min_slack]
+  }
+}
 foreach name $names {
   set pins [get_pins -quiet $name/D]
   if {[llength $pins] == 0} {

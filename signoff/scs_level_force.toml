@@ -15,16 +15,16 @@ gds = "build/level_force/pnr/final.gds"
 # The comparison reads DEF, and the base's routed DEF before fill equals its
 # final DEF on every kept item, so the final one stands as the start. Every
 # except entry is a gate that the changed cones leave without loads (removed)
-# or a new flip-flop on clk (a new sink of the tree), as the ECO stage lists
-# them in level_force_frozen.toml for this base. The four lockups are new
-# sinks too, added where the select stage's copies join a chain from another
-# branch.
+# a new flip-flop on clk (a new sink of the tree) or one of the two leaf
+# buffers that lane0 and the middle branch gain, as the ECO stage lists them in
+# level_force_frozen.toml for this base. The four lockups are new sinks too,
+# added where the select stage's copies join a chain from another branch.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The grid alone uses V7 and above, since signals route on M2 to M7
 layers = ["V7", "M8", "V8", "M9"]
-reason = "functional ECO: the level force of release 1.1.1 is copied into the routed base as new cones and 15 flip-flops; the dead gates of the old cones go, and the new flip-flops and lockups hang on existing leaves of the clock tree with load headroom"
+reason = "functional ECO: the level force of release 1.1.2 is copied into the routed base as new cones and 15 flip-flops; the dead gates of the old cones go, and the new flip-flops and lockups hang on leaves of the clock tree that clock no lockup, synchronizer, port-fed or hold-critical register of the base, with load and slew headroom, here on one new leaf buffer in lane0 and one in the middle branch"
 except = [
   # gates left without loads by the changed cones
   "u_cfg._0486_",
@@ -86,6 +86,11 @@ except = [
   "remap10125",
   "remap10126",
   "hold10555",
+  # leaf buffers added where no leaf of the branch may take the new sinks:
+  # lane0's near leaves clock registers with little hold, and the middle
+  # branch's two clock the synchronizers and four base lockups
+  "clkbuf_leaf_eco_lane0",
+  "clkbuf_leaf_eco_middle",
   # new flip-flops on clk and lockup latches, each on a leaf of its region's branch
   "u_cfg.force_on$_SDFFE_PP0P_",
   "u_cfg.force_pair[0]$_SDFFE_PP0P_",
@@ -108,12 +113,13 @@ except = [
   "scan_lockup_eco_15_4",
 ]
 
-# Targets of the patch, from its count before the layout run (the
+# Targets of the patch, from its count before the layout run, and of the
+# clock and hold figures that the patch must leave as the base has them (the
 # specification's section on the level-force layout)
 [[goal]]
 figure = "cells_added"
-min = 122
-max = 274
+min = 124
+max = 278
 
 [[goal]]
 figure = "cells_removed"
@@ -126,7 +132,19 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 594
+max = 602
+
+# Clock-pin slew at TT within 2 ps of the base's 48.3 ps
+[[goal]]
+figure = "clock_slew_ps"
+min = 46.3
+max = 50.3
+
+# Worst hold within 1 ps of the base's 17.2 ps (run S13)
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0162
+max = 0.0182
 
 # Peak workload and bump feed points
 # Power counts the workload run's throughput window (edges 5152 to 9223), where

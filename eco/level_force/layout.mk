@@ -34,9 +34,10 @@ level-force-leaves: final
 # Edit, place, stitch, route and fill the patch, then stream the GDS
 # The clock regions are the base's; they are copied beside the results for
 # the scan checks.
+# LF_HOLD_MARGIN sets another hold margin (ps) for a run that must stop.
 level-force-layout: level-force-cones level-force-leaves
 	cp $(LF_BASE_DIR)/clock_branches.tcl $(LF_PNR)/clock_branches.tcl
-	$(LF_STAGE) --name level-force-layout \
+	$(LF_STAGE) --name level-force-layout --env LF_HOLD_MARGIN \
 	  --in $(LF_BASE_DB) $(LF_BASE_DIR)/scan_chains.txt $(LF_BASE_DIR)/clock_sinks.tcl \
 	  $(LF_BASE_DIR)/clock_branches.tcl $(LF_PNR)/edits.tcl $(LF_PNR)/base_leaves_TT.txt $(FLOW_COMMON) flow/scenes.tcl \
 	  flow/clock_branches.tcl eco/level_force/layout.tcl eco/level_force/scan.tcl scripts/stream_gds.py \
@@ -55,10 +56,15 @@ level-force-scan: level-force-layout
 	$(PYTHON) scripts/scan_flush.py --netlist $(LF_PNR)/final.v --chains $(LF_PNR)/scan_chains.txt \
 	  --out $(LF_DIR)/scan
 
-# Touched clock leaves and the worst latch hold, base against the ECO
-# Leaves at every corner, latch hold at FF with the ECO's worst latch named
-# on both layouts.
+# Touched and new clock leaves, the synchronizers' clocks and the worst
+# latch hold, base against the ECO, judged by the specification's limits
+# Leaves and synchronizers at every corner; latch hold at FF, the worst
+# latch of each layout named on both. The ECO's worst latch must keep
+# LF_LATCH_MIN_PS, 3 ps below the base's 20.5 ps.
 LF_CLOCK_DIR := $(LF_DIR)/clock
+LF_LATCH_MIN_PS ?= 17.5
+worst_latch = sed -n 's/^report_latch_hold: every latch, [a-z]*: .* endpoint \([^/]*\)\/D.*/\1/p'
+
 level-force-clock-report: level-force-layout
 	mkdir -p $(LF_CLOCK_DIR)
 	for corner in SS TT FF; do \
@@ -69,10 +75,15 @@ level-force-clock-report: level-force-layout
 	      $(PNR) scripts/report_clock_leaves.tcl > $(LF_CLOCK_DIR)/leaves_$${side}_$$corner.log 2>&1 || exit 1; \
 	  done; \
 	done
-	LATCH_CORNER=FF LATCH_DB=$(LF_PNR)/final.odb $(PNR) scripts/report_latch_hold.tcl > $(LF_CLOCK_DIR)/latch_eco_FF.log 2>&1
-	worst=$$(sed -n 's/^report_latch_hold: every latch, [a-z]*: .* endpoint \([^/]*\)\/D.*/\1/p' $(LF_CLOCK_DIR)/latch_eco_FF.log); \
-	test -n "$$worst" || { echo "level-force-clock-report: no worst latch in the ECO's report"; exit 1; }; \
-	LATCH_CORNER=FF LATCH_DB=$(LF_BASE_DIR)/final.odb LATCH_NAMES="$$worst" $(PNR) scripts/report_latch_hold.tcl > $(LF_CLOCK_DIR)/latch_base_FF.log 2>&1 && \
-	LATCH_CORNER=FF LATCH_DB=$(LF_PNR)/final.odb LATCH_NAMES="$$worst" $(PNR) scripts/report_latch_hold.tcl > $(LF_CLOCK_DIR)/latch_eco_FF.log 2>&1
-	$(PYTHON) scripts/compare_leaves.py --dir $(LF_CLOCK_DIR)
-	grep -h '^report_latch_hold: [^ ]*, ' $(LF_CLOCK_DIR)/latch_base_FF.log $(LF_CLOCK_DIR)/latch_eco_FF.log
+	status=0; \
+	$(PYTHON) scripts/compare_leaves.py --dir $(LF_CLOCK_DIR) --base-table $(LF_PNR)/base_leaves_TT.txt || status=1; \
+	LATCH_CORNER=FF LATCH_DB=$(LF_PNR)/final.odb $(PNR) scripts/report_latch_hold.tcl > $(LF_CLOCK_DIR)/latch_eco_FF.log 2>&1; \
+	LATCH_CORNER=FF LATCH_DB=$(LF_BASE_DIR)/final.odb $(PNR) scripts/report_latch_hold.tcl > $(LF_CLOCK_DIR)/latch_base_FF.log 2>&1; \
+	names="$$($(worst_latch) $(LF_CLOCK_DIR)/latch_eco_FF.log) $$($(worst_latch) $(LF_CLOCK_DIR)/latch_base_FF.log)"; \
+	test "$$(echo $$names | wc -w)" = 2 || { echo "level-force-clock-report: FAIL, no worst latch in a report"; exit 1; }; \
+	LATCH_CORNER=FF LATCH_DB=$(LF_BASE_DIR)/final.odb LATCH_NAMES="$$names" $(PNR) scripts/report_latch_hold.tcl > $(LF_CLOCK_DIR)/latch_base_FF.log 2>&1 || status=1; \
+	LATCH_CORNER=FF LATCH_DB=$(LF_PNR)/final.odb LATCH_NAMES="$$names" LATCH_MIN_PS=$(LF_LATCH_MIN_PS) \
+	  $(PNR) scripts/report_latch_hold.tcl > $(LF_CLOCK_DIR)/latch_eco_FF.log 2>&1 || status=1; \
+	grep -h '^report_latch_hold: [^ ]*, \|^report_latch_hold: PASS\|^report_latch_hold: FAIL' \
+	  $(LF_CLOCK_DIR)/latch_base_FF.log $(LF_CLOCK_DIR)/latch_eco_FF.log; \
+	exit $$status

@@ -7,6 +7,9 @@ set base_db $::env(LF_BASE_DB)
 set edits $::env(LF_EDITS)
 set report_file $results_dir/level_force.rpt
 set report {}
+# Hold margin of the patch's repair, in ps; LF_HOLD_MARGIN sets another for
+# a run that must stop
+set hold_margin [expr {[info exists ::env(LF_HOLD_MARGIN)] ? $::env(LF_HOLD_MARGIN) : 20.0}]
 
 # Report a line to the log and to the stage report
 proc note {line} {
@@ -73,9 +76,58 @@ proc report_slack {stage} {
   }
 }
 
+# Worst setup and hold slack of the paths from rst_n in shift mode
+# In scan mode rst_n bypasses its synchronizer and reaches every synchronous
+# reset and clock-gate enable, so the shift models' rst_n arcs follow the
+# slowest and the fastest of these paths. Setup counts at SS, hold at FF.
+proc reset_slack {} {
+  set setup [lindex [find_timing_paths -scenes shift_ss -from [get_ports rst_n] -path_delay max -group_path_count 1] 0]
+  set hold [lindex [find_timing_paths -scenes shift_ff -from [get_ports rst_n] -path_delay min -group_path_count 1] 0]
+  if {$setup eq "" || $hold eq ""} {
+    error "lf_layout: no path from rst_n in shift mode"
+  }
+  return [list [get_property $setup slack] [get_full_name [get_property $setup endpoint]] \
+    [get_property $hold slack] [get_full_name [get_property $hold endpoint]]]
+}
+
 # Time the base on extracted wires
+# Port delays count from the mean clock arrival, so the constraints are read
+# again on the extracted wires each time they are measured.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+reread_constraints
 report_slack before
+set base_hold [tcl::mathfunc::min {*}[lmap mode $modes {worst_slack -min -scene ${mode}_ss}] \
+  {*}[lmap mode $modes {worst_slack -min -scene ${mode}_ff}]]
+note [format "before: block hold %.1f ps" $base_hold]
+set base_reset [reset_slack]
+note [format "before: rst_n in shift, setup %.1f ps at SS (%s), hold %.1f ps at FF (%s)" {*}$base_reset]
+
+# Find the base's registers with little hold slack
+# A new sink delays its leaf's clock, which comes straight off the hold of
+# every path into the leaf's registers. A register with under 25 ps of hold
+# at FF in any mode (the repair's 20 ps margin and 5 ps for the delay) keeps
+# its leaf free: five new sinks on such a leaf took 1.7 ps from a scan path
+# of the base at sign-off.
+proc find_hold_critical {} {
+  global modes
+  set critical [dict create]
+  foreach mode $modes {
+    foreach path [find_timing_paths -scenes ${mode}_ff -path_delay min -group_path_count 100000 -endpoint_count 1 -slack_max 25.0] {
+      set endpoint [get_property $path endpoint]
+      if {[get_property $endpoint is_port]} {
+        continue
+      }
+      set name [string map {\\ ""} [get_full_name [get_cells -of_objects $endpoint]]]
+      set slack [get_property $path slack]
+      if {![dict exists $critical $name] || $slack < [dict get $critical $name]} {
+        dict set critical $name $slack
+      }
+    }
+  }
+  return $critical
+}
+set hold_critical [find_hold_critical]
+note "[dict size $hold_critical] registers of the base with under 25 ps of hold at FF"
 
 # Note each cell's master and each net's pins before the edit
 proc net_pins {net} {
@@ -369,22 +421,94 @@ proc legalize_new {} {
 global_connect
 legalize_new
 
+# Find the base's registers fed from a port
+# They end a path from a data input in the functional mode (every input but
+# the clocks and the scan controls, which reach every flip-flop) or from a
+# scan input in shift mode. A delay added to their clock would move the
+# ports' bounds in the timing models.
+proc find_port_fed {} {
+  set fed [dict create]
+  set data_ports {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk tst_tck tst_scan_en tst_scan_mode}} {
+      lappend data_ports $port
+    }
+  }
+  foreach {scene ports} [list func_ss $data_ports shift_ss [get_ports tst_si*]] {
+    foreach path [find_timing_paths -scenes $scene -from $ports -path_delay max -group_path_count 100000 -endpoint_count 1] {
+      set endpoint [get_property $path endpoint]
+      if {[get_property $endpoint is_port]} {
+        continue
+      }
+      set name [string map {\\ ""} [get_full_name [get_cells -of_objects $endpoint]]]
+      if {![dict exists $fed $name]} {
+        dict set fed $name [get_full_name [get_property $path startpoint]]
+      }
+    }
+  }
+  if {[dict size $fed] == 0} {
+    error "lf_layout: no register is fed from a port"
+  }
+  return $fed
+}
+
 # Put the new flip-flops on the nearest scan-enable net and clock leaf
 # A new flip-flop on clk takes the branch of the region where it now lies,
-# as the stitch stage decides for every ungated sink.
+# as the stitch stage decides for every ungated sink. Leaves that clock a
+# lockup, a synchronizer, a port-fed or a hold-critical register are
+# protected.
+set port_fed [find_port_fed]
+set eco_leaves [dict create]
 map_clock_tree
+note "[dict size $port_fed] registers fed from ports, [dict size $protected_leaves] protected leaves"
+set reasons [dict create]
+dict for {leaf why} $protected_leaves {
+  dict incr reasons [lindex $why 0]
+  if {[string match *_clk_middle $leaf] || [string match *_clk_lane0 $leaf]} {
+    note "protected leaf $leaf: $why"
+  }
+}
+note "protected leaves by first reason: $reasons"
 read_leaf_loads $::env(LF_LEAVES)
+proc clock_source {inst} {
+  global eco_clocks
+  foreach clock $eco_clocks {
+    if {[lindex $clock 0] eq [$inst getName]} {
+      return [lindex $clock 1]
+    }
+  }
+  return ""
+}
+
+# Add one leaf to each branch where a new flip-flop on clk finds none
+# The leaf buffer nearest to the centre of the flip-flops that need it
+# gives the net that feeds the new one.
+set needing [dict create]
+foreach inst $new_flops {
+  if {[clock_source $inst] eq "clk"} {
+    set branch [clock_branch_at {*}[origin $inst]]
+    if {[llength [leaf_candidates $inst clk $branch]] == 0} {
+      dict lappend needing $branch $inst
+    }
+  }
+}
+dict for {branch insts} $needing {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [origin $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  note "[llength $insts] new flip-flops of $branch find no leaf of the base"
+  add_leaf $branch [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
 set touched_leaves [dict create]
 set new_sinks [dict create]
 foreach inst $new_flops {
   lassign [origin $inst] x y
   [$inst findITerm SE] connect [nearest_net [dict values $enable_nets] $x $y]
-  set source ""
-  foreach clock $eco_clocks {
-    if {[lindex $clock 0] eq [$inst getName]} {
-      set source [lindex $clock 1]
-    }
-  }
+  set source [clock_source $inst]
   set branch [clock_branch_at $x $y]
   set leaf [hang_clock $inst $source $branch]
   dict set sink_branch [$inst getName] $branch
@@ -509,6 +633,15 @@ foreach inst $new_flops {
     error "lf_layout: [$inst getName] moved off its branch in legalization"
   }
 }
+dict for {name item} $eco_leaves {
+  set buffer [$block findInst $name]
+  lassign [origin $buffer] x y
+  if {[clock_branch_at $x $y] ne [lindex $item 0]} {
+    error "lf_layout: $name lies in [clock_branch_at $x $y] after legalization, not on its branch [lindex $item 0]"
+  }
+  $buffer setPlacementStatus LOCKED
+  note [format "leaf buffer %s legalized at %.1f %.1f" $name $x $y]
+}
 
 # Report the chains
 note "[dict size $scan_nets] scan nets restitched"
@@ -546,16 +679,61 @@ proc route_changed {snapshot round} {
   return $changed
 }
 
+# Tighten rst_n's shift budget for the setup repair alone
+# Its input delay grows by the base's setup slack less 2 ps, so that the
+# base's slowest reset path meets with 2 ps and a patch path that is slower
+# fails: setup repair then speeds the patch's cells on it. The constraints
+# are read again after the repair.
+proc tighten_reset_budget {} {
+  global base_reset
+  set_mode shift
+  set clk_outside [at_mean_arrival clk]
+  set_input_delay {*}$clk_outside -max [expr {5000.0 + [lindex $base_reset 0] - 2.0}] [get_ports rst_n]
+  set_mode func
+}
+
+# Pad hold at base endpoints on rewired nets
+# A dead gate taken off a base net makes its wire faster, and hold repair
+# leaves such an endpoint below the margin because both its cells are held.
+# A hold buffer is put in front of the endpoint's pin alone.
+proc pad_rewired_hold {} {
+  global block modes nets_before hold_margin padded
+  foreach mode $modes {
+    foreach path [find_timing_paths -scenes ${mode}_ff -path_delay min -group_path_count 200 -endpoint_count 1 \
+        -slack_max [expr {$hold_margin - 0.05}]] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set name [get_full_name $pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net eq "NULL" || ![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] eq [net_pins $net]} {
+        continue
+      }
+      set index [llength $padded]
+      set buffer [insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name hold_eco_$index -net_name hold_eco_net_$index]
+      if {[catch {$buffer getName} buffer_name]} {
+        set buffer_name [get_full_name $buffer]
+      }
+      lappend padded [list $buffer_name $name [get_property $path slack]]
+      note [format "hold buffer %s before %s, %.1f ps in %s" $buffer_name $name [get_property $path slack] $mode]
+    }
+  }
+}
+set padded {}
+
 # Repair slew, capacitance, setup and hold of the new paths
-# Every cell of the base and every net that the patch left as it was is held
-# with dont_touch, so that repair can only size or buffer what the patch made
-# or rewired. Before routing, the new nets have no parasitics and every wire
+# Every cell of the base, each new leaf buffer and every net that the patch
+# left as it was is held with dont_touch, so that repair can only size or
+# buffer what the patch made or rewired. Before routing, the new nets have no parasitics and every wire
 # is estimated from the placement; after routing, all are extracted.
 proc repair_patch {} {
   global block masters nets_before
   set held {}
   foreach inst [$block getInsts] {
-    if {[dict exists $masters [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {([dict exists $masters [$inst getName]] || [string match clkbuf_leaf_eco_* [$inst getName]]) && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held $inst
     }
@@ -569,8 +747,11 @@ proc repair_patch {} {
     }
   }
   repair_design
+  tighten_reset_budget
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 20
+  reread_constraints
+  repair_timing -hold -hold_margin $::hold_margin
+  pad_rewired_hold
   foreach object $held {
     $object setDoNotTouch 0
   }
@@ -583,14 +764,118 @@ repair_patch
 # Route the patch
 set rerouted [route_changed $nets_before 1]
 
-# Repair again on extracted wires where the routed patch misses
+# Measure the routed patch on extracted wires
+# Setup counts at flip-flops and latches, where the base has slack; port
+# paths whose budget is the whole margin read 0.0 and are allowed 0.1 ps of
+# rounding. Hold is read over the block and over the patch's endpoints:
+# the inputs of its new flip-flops and latches and every endpoint that a new
+# cell reaches. Markers are the lines of the detailed router's report.
+proc patch_pins {} {
+  global block masters
+  set sources {}
+  set endpoints {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]] || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[string match clkbuf_leaf_eco_* $name]} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
+      foreach pin {D SI SE} {
+        if {[$inst findITerm $pin] ne "NULL"} {
+          lappend endpoints [get_pins $name/$pin]
+        }
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend sources [get_pins $name/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return [list $endpoints $sources]
+}
+proc measure_patch {round} {
+  global modes results_dir hold_margin base_hold base_reset
+  set flop_setup [tcl::mathfunc::min {*}[lmap mode $modes {worst_flop_slack ${mode}_ss}]]
+  set port_setup [tcl::mathfunc::min {*}[lmap mode $modes {worst_slack -max -scene ${mode}_ss}]]
+  set hold [tcl::mathfunc::min {*}[lmap mode $modes {worst_slack -min -scene ${mode}_ss}] \
+    {*}[lmap mode $modes {worst_slack -min -scene ${mode}_ff}]]
+  lassign [patch_pins] endpoints sources
+  set patch_hold ""
+  foreach mode $modes {
+    foreach scene [list ${mode}_ss ${mode}_ff] {
+      foreach path [concat \
+          [find_timing_paths -scenes $scene -path_delay min -to $endpoints -group_path_count 1] \
+          [find_timing_paths -scenes $scene -path_delay min -through $sources -group_path_count 1]] {
+        if {$patch_hold eq "" || [get_property $path slack] < [lindex $patch_hold 0]} {
+          set patch_hold [list [get_property $path slack] [get_full_name [get_property $path endpoint]] $scene]
+        }
+      }
+    }
+  }
+  if {$patch_hold eq ""} {
+    error "lf_layout: no hold path through the patch's [llength $sources] cell outputs"
+  }
+  lassign $patch_hold patch_slack patch_endpoint patch_scene
+  set reset [reset_slack]
+  set slew_faults [sta::max_slew_violation_count]
+  set cap_faults [sta::max_capacitance_violation_count]
+  set drc_file $results_dir/level_force_drc.rpt
+  if {![file exists $drc_file]} {
+    error "lf_layout: the router wrote no report $drc_file"
+  }
+  set input [open $drc_file]
+  set markers [llength [lsearch -all -regexp [split [read $input] "\n"] {violation type}]]
+  seek $input 0
+  set lines [llength [lsearch -all -not -exact [split [read $input] "\n"] ""]]
+  close $input
+  note [format "%s: setup %.1f ps at flip-flops and latches, %.1f ps with ports; hold %.1f ps; %d slew and %d capacitance faults; %d router markers" \
+    $round $flop_setup $port_setup $hold $slew_faults $cap_faults $markers]
+  note [format "%s: hold %.1f ps on the patch's paths (%s, %s) against the margin of %.1f ps; block hold %.1f ps against the base's %.1f ps" \
+    $round $patch_slack $patch_endpoint $patch_scene $hold_margin $hold $base_hold]
+  note [format "%s: rst_n in shift, setup %.1f ps at SS (%s), hold %.1f ps at FF (%s), base %.1f and %.1f ps" \
+    $round {*}$reset [lindex $base_reset 0] [lindex $base_reset 2]]
+  set misses {}
+  if {[lindex $reset 0] < [lindex $base_reset 0] - 1.0 || [lindex $reset 2] < [lindex $base_reset 2] - 1.0} {
+    lappend misses "rst_n slack in shift more than 1 ps below the base's"
+  }
+  if {$flop_setup < 0 || $port_setup < -0.1} {
+    lappend misses "setup"
+  }
+  if {$hold < 0} {
+    lappend misses "hold"
+  }
+  if {$patch_slack < $hold_margin} {
+    lappend misses "hold margin"
+  }
+  if {$hold < $base_hold - 1.0} {
+    lappend misses "block hold more than 1 ps below the base's"
+  }
+  if {$slew_faults > 0} {
+    lappend misses "slew"
+  }
+  if {$cap_faults > 0} {
+    lappend misses "capacitance"
+  }
+  if {$markers > 0 || $lines > 0} {
+    lappend misses "router markers"
+  }
+  return $misses
+}
+
+# Repair again on extracted wires where the routed patch misses, then stop
+# on any miss that is left
+# The final database is not written after a miss; the stopped layout is
+# written apart, for reading.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+reread_constraints
 report_slack routed
-set worst_setup [tcl::mathfunc::min {*}[lmap mode $modes {worst_slack -max -scene ${mode}_ss}]]
-set worst_hold [worst_slack -min]
-set slew_faults [sta::max_slew_violation_count]
-note [format "routed: setup %.1f ps, hold %.1f ps, %d slew faults" $worst_setup $worst_hold $slew_faults]
-if {$worst_setup < 0 || $worst_hold < 0 || $slew_faults > 0} {
+set misses [measure_patch routed]
+if {[llength $misses] > 0} {
+  note "routed: [join $misses {, }] missed; repair and route again"
   set nets_routed [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -604,8 +889,23 @@ if {$worst_setup < 0 || $worst_hold < 0 || $slew_faults > 0} {
       lappend rerouted $name
     }
   }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  reread_constraints
+reread_constraints
+  report_slack rerouted
+  set misses [measure_patch rerouted]
 }
-foreach inst [concat $new_flops [lmap item $lockups_made {lindex $item 0}]] {
+if {[llength $misses] > 0} {
+  set file [open $report_file w]
+  puts $file "# Level-force layout ECO, written by eco/level_force/layout.tcl; STOPPED"
+  foreach line $report {
+    puts $file $line
+  }
+  close $file
+  write_db $results_dir/level_force_stopped.odb
+  error "lf_layout: stopped after the last round: [join $misses {, }] missed; the layout is in $results_dir/level_force_stopped.odb for reading"
+}
+foreach inst [concat $new_flops [lmap item $lockups_made {lindex $item 0}] [lmap name [dict keys $eco_leaves] {$block findInst $name}]] {
   $inst setPlacementStatus PLACED
 }
 
@@ -679,6 +979,11 @@ puts $file "# Clock leaves that took new sinks, written by eco/level_force/layou
 dict for {leaf sinks} $touched_leaves {
   puts $file "$leaf [llength $sinks] [join [lmap sink $sinks {string map {\\ ""} $sink}]]"
 }
+puts $file "# Nets that feed a new leaf buffer, with the buffer"
+dict for {buffer item} $eco_leaves {
+  lassign $item branch feed master
+  puts $file "$feed 1 $buffer"
+}
 close $file
 
 # Write the clock sinks and the chain order
@@ -716,6 +1021,10 @@ puts $file "  # gates left without loads by the changed cones"
 foreach name $removed {
   puts $file "  \"[string map {\\ ""} $name]\","
 }
+puts $file "  # leaf buffers added where no leaf of the base qualifies for the new sinks"
+dict for {buffer item} $eco_leaves {
+  puts $file "  \"$buffer\","
+}
 puts $file "  # new flip-flops on clk and lockup latches, each on a leaf of its region's branch"
 dict for {name branch} $new_sinks {
   puts $file "  \"[string map {\\ ""} $name]\","
@@ -730,6 +1039,7 @@ write_verilog -remove_cells {FILLER* DECAP*} $results_dir/final.v
 
 # Time the patched layout on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+reread_constraints
 report_slack after
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_cost lf_layout $start

@@ -52,13 +52,15 @@ proc nearest_net {nets x y} {
 # The tree stage names each region's top buffer clk_branch_NAME; repair may
 # clone it with a prefix. A leaf net drives flip-flops or latches directly;
 # the walk goes on through buffers, inverters and clock gates, but only
-# ungated nets count as leaves.
+# ungated nets count as leaves. A leaf is protected, and takes no new sink,
+# where it clocks a lockup latch, a synchronizer, a register fed from a
+# port (the dict port_fed) or a register with little hold (hold_critical).
 proc map_clock_tree {} {
-  global block sink_branch branch_leaves gate_leaves lockup_leaves
+  global block sink_branch branch_leaves gate_leaves protected_leaves port_fed
   set sink_branch [dict create]
   set branch_leaves [dict create]
   set gate_leaves [dict create]
-  set lockup_leaves [dict create]
+  set protected_leaves [dict create]
   foreach inst [$block getInsts] {
     if {![regexp {clk_branch_([A-Za-z0-9]+)$} [$inst getName] -> branch]} {
       continue
@@ -85,8 +87,9 @@ proc map_clock_tree {} {
         } elseif {[[$sink getMaster] isSequential]} {
           dict set sink_branch [$sink getName] $branch
           set is_leaf 1
-          if {[string match DLL* $master]} {
-            dict set lockup_leaves [$net getName] 1
+          set why [protected_sink $sink]
+          if {$why ne "" && ![dict exists $protected_leaves [$net getName]]} {
+            dict set protected_leaves [$net getName] $why
           }
         }
       }
@@ -102,55 +105,118 @@ proc map_clock_tree {} {
   }
 }
 
+# Say why a clock sink protects its leaf, or give nothing
+# Any delay added to such a leaf moves a figure that the block's user
+# relies on: a lockup latch's hold against a flip-flop on another branch,
+# a synchronizer's timing (a register of an instance whose name ends in
+# _sync, the synchronizer modules of the RTL), or the bound of a port in
+# the timing models, or the hold of a path into a register that has little.
+proc protected_sink {inst} {
+  global port_fed hold_critical
+  set name [$inst getName]
+  if {[string match DLL* [[$inst getMaster] getName]]} {
+    return "lockup $name"
+  }
+  if {[regexp {(^|\.)[A-Za-z0-9_]*_sync\.} $name]} {
+    return "synchronizer $name"
+  }
+  set key [string map {\\ ""} $name]
+  if {[dict exists $port_fed $key]} {
+    return "fed from port [dict get $port_fed $key]: $key"
+  }
+  if {[dict exists $hold_critical $key]} {
+    return [format "hold %.1f ps at FF: %s" [dict get $hold_critical $key] $key]
+  }
+  return ""
+}
+
 # Read the base's leaf loads at TT
 # A leaf takes new sinks only while its estimated capacitance stays within
-# the base's most loaded leaf with the same driver. A leaf that clocks a
-# lockup latch of the base takes no new flip-flop, because any delay added
-# to its clock comes off the latch's hold margin against a flip-flop on
-# another branch. A new lockup latch, under 1 fF with its wire, may join it.
+# the base's most loaded leaf with the same driver, and its estimated slew
+# within the base's worst leaf. The slew is estimated from the capacitance
+# by a straight line fitted to the base's leaves of the same driver.
 proc read_leaf_loads {path} {
-  global leaf_loads leaf_limits
+  global leaf_loads leaf_limits slew_fits slew_limit
   set leaf_loads [dict create]
   set leaf_limits [dict create]
+  set points [dict create]
+  set slew_limit 0.0
   set file [open $path]
   foreach line [split [read $file] "\n"] {
-    if {[string match "#*" $line] || [string trim $line] eq ""} {
+    if {[string match "#*" $line] || [string trim $line] eq "" || [lindex $line 0] in {sink absent}} {
       continue
     }
-    lassign $line net master x y sinks pin wire total
+    lassign $line net master x y sinks pin wire total slew
     dict set leaf_loads $net [list $master $sinks $total]
     if {![dict exists $leaf_limits $master] || $total > [dict get $leaf_limits $master]} {
       dict set leaf_limits $master $total
     }
+    dict lappend points $master [list $total $slew]
+    set slew_limit [expr {max($slew_limit, $slew)}]
   }
   close $file
   if {[dict size $leaf_loads] == 0} {
     error "lf_layout: no leaf loads in $path"
   }
-  dict for {master limit} $leaf_limits {
-    note [format "leaf rule: %s leaves up to %.2f fF" $master $limit]
-  }
-}
-
-# Give the distance from a point to the nearest clock sink of a leaf
-proc sink_distance {net x y} {
-  set best 1e12
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [origin [$iterm getInst]] sink_x sink_y
-      set best [expr {min($best, abs($sink_x - $x) + abs($sink_y - $y))}]
+  set slew_fits [dict create]
+  dict for {master pairs} $points {
+    set n [llength $pairs]
+    set sx 0.0; set sy 0.0; set sxx 0.0; set sxy 0.0
+    foreach pair $pairs {
+      lassign $pair c t
+      set sx [expr {$sx + $c}]; set sy [expr {$sy + $t}]
+      set sxx [expr {$sxx + $c * $c}]; set sxy [expr {$sxy + $c * $t}]
+    }
+    set spread [expr {$n * $sxx - $sx * $sx}]
+    if {$n >= 3 && $spread > 0} {
+      set slope [expr {($n * $sxy - $sx * $sy) / $spread}]
+      dict set slew_fits $master [list [expr {($sy - $slope * $sx) / $n}] $slope]
     }
   }
-  return $best
+  dict for {master limit} $leaf_limits {
+    if {[dict exists $slew_fits $master]} {
+      lassign [dict get $slew_fits $master] intercept slope
+      note [format "leaf rule: %s leaves up to %.2f fF, slew %.2f + %.3f ps/fF" $master $limit $intercept $slope]
+    }
+  }
+  note [format "leaf rule: slew at TT up to %.1f ps, the base's worst leaf" $slew_limit]
 }
 
-# Hang a new clock sink on the nearest leaf with headroom
-# The new wire is estimated from the nearest sink of the leaf at the clock
-# layer's capacitance, and the estimate stays with the leaf for later sinks.
-# A leaf with no sink within 25 um is not taken, to keep the new clock wire
-# short.
-proc hang_clock {inst source branch} {
-  global branch_leaves gate_leaves lockup_leaves leaf_loads leaf_limits touched_leaves
+# Estimate a leaf's slew at TT from its capacitance
+proc leaf_slew {master total} {
+  global slew_fits
+  if {![dict exists $slew_fits $master]} {
+    return ""
+  }
+  lassign [dict get $slew_fits $master] intercept slope
+  return [expr {$intercept + $slope * $total}]
+}
+
+# Give the distance from a point to the nearest clock sink of a leaf, or to
+# its driver where it has no sink yet
+proc sink_distance {net x y} {
+  set best 1e12
+  set driver_distance 1e12
+  foreach iterm [$net getITerms] {
+    lassign [origin [$iterm getInst]] sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {[$iterm isInputSignal]} {
+      set best [expr {min($best, $distance)}]
+    } else {
+      set driver_distance $distance
+    }
+  }
+  return [expr {$best < 1e12 ? $best : $driver_distance}]
+}
+
+# Find the leaves that a new clock sink may take
+# A candidate is a leaf of the sink's branch (or of its clock gate) that
+# no protected sink uses, with a sink within 25 um, whose estimated
+# capacitance and slew stay within the rule. The new wire is estimated from
+# the nearest sink of the leaf at the clock layer's capacitance. The nearest
+# candidate comes first; with none the list is empty.
+proc leaf_candidates {inst source branch} {
+  global branch_leaves gate_leaves protected_leaves leaf_loads leaf_limits slew_limit
   lassign [origin $inst] x y
   if {$source eq "clk"} {
     set leaves [dict get $branch_leaves $branch]
@@ -163,28 +229,86 @@ proc hang_clock {inst source branch} {
   }
   set master [[$inst getMaster] getName]
   set pin_cap [get_property [lindex [get_lib_pins */$master/CLK] 0] capacitance]
-  set best ""
+  set candidates {}
   foreach leaf $leaves {
     set name [$leaf getName]
-    if {([dict exists $lockup_leaves $name] && ![string match DLL* $master]) || ![dict exists $leaf_loads $name]} {
+    if {[dict exists $protected_leaves $name] || ![dict exists $leaf_loads $name]} {
       continue
     }
     lassign [dict get $leaf_loads $name] driver sinks total
     set distance [sink_distance $leaf $x $y]
     set estimate [expr {$total + $pin_cap + 0.1716 * $distance}]
-    if {$distance <= 25.0 && $estimate <= [dict get $leaf_limits $driver] && ($best eq "" || $distance < [lindex $best 1])} {
-      set best [list $leaf $distance $estimate [expr {$sinks + 1}] $driver]
+    set slew [leaf_slew $driver $estimate]
+    if {$distance <= 25.0 && $estimate <= [dict get $leaf_limits $driver] && $slew ne "" && $slew <= $slew_limit} {
+      lappend candidates [list $leaf $distance $estimate [expr {$sinks + 1}] $driver $slew]
+    }
+  }
+  return [lsort -real -index 1 $candidates]
+}
+
+# Add a leaf buffer to a branch for the sinks that need it
+# It takes the master that drives most of the branch's leaves, and its input
+# from the net that feeds the leaf buffer nearest to the sinks, so that it
+# sits at the depth of the other leaves. It is placed beside that net's
+# driver, 2 um inside the region, and legalized with the other new cells:
+# the feed net then grows by one short stub and one pin, and the base's
+# leaves on it keep their clock. Placed at the sinks' centre instead, 12 um
+# away, the stub moved the synchronizers' clock by 2.2 ps at SS.
+proc add_leaf {branch x y} {
+  global block db branch_leaves leaf_loads eco_leaves
+  set counts [dict create]
+  set best ""
+  foreach leaf [dict get $branch_leaves $branch] {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        dict incr counts [[$driver getMaster] getName]
+        lassign [origin $driver] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+          set best [list $driver $distance]
+        }
+      }
     }
   }
   if {$best eq ""} {
+    error "lf_layout: branch $branch has no leaf buffer to copy"
+  }
+  set master_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set feed [[[lindex $best 0] findITerm A] getNet]
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [origin [$iterm getInst]] x y
+    }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $master_name] clkbuf_leaf_eco_$branch]
+  set net [odb::dbNet_create $block clknet_leaf_eco_$branch]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  place_in_region $buffer $x $y $branch
+  dict lappend branch_leaves $branch $net
+  dict set leaf_loads [$net getName] [list $master_name 0 0.0]
+  dict set eco_leaves [$buffer getName] [list $branch [$feed getName] $master_name]
+  note [format "new leaf %s (%s) on %s, fed from %s, at %.1f %.1f" [$net getName] $master_name $branch \
+    [$feed getName] {*}[origin $buffer]]
+  return $net
+}
+
+# Hang a new clock sink on the nearest leaf with headroom
+# The estimate stays with the leaf for later sinks.
+proc hang_clock {inst source branch} {
+  global leaf_loads touched_leaves
+  set candidates [leaf_candidates $inst $source $branch]
+  if {[llength $candidates] == 0} {
     error "lf_layout: no leaf of $branch has headroom for [$inst getName]"
   }
-  lassign $best leaf distance estimate sinks driver
+  lassign [lindex $candidates 0] leaf distance estimate sinks driver slew
   [$inst findITerm CLK] connect $leaf
   dict set leaf_loads [$leaf getName] [list $driver $sinks $estimate]
   dict lappend touched_leaves [$leaf getName] [$inst getName]
-  note [format "clock of %s on %s, %.1f um from its nearest sink, %d sinks, %.2f fF estimated" \
-    [$inst getName] [$leaf getName] $distance $sinks $estimate]
+  note [format "clock of %s on %s, %.1f um from its nearest sink, %d sinks, %.2f fF and %.1f ps estimated" \
+    [$inst getName] [$leaf getName] $distance $sinks $estimate $slew]
   return [$leaf getName]
 }
 

@@ -76,19 +76,27 @@ level-force-fourstate: level-force-synth
 level-force-checks: level-force-layout
 	$(MAKE) -k level-force-scan level-force-equiv-final level-force-fourstate level-force-skew level-force-floorplan
 
-.PHONY: level-force-skew level-force-floorplan
+.PHONY: level-force-skew level-force-floorplan level-force-model-arcs
+# Skew of the ECO at each corner, within the base's own at that corner
 level-force-skew:
-	SKEW_DB=$(LF_PNR)/final.odb SKEW_CORNER=SS $(PNR) scripts/check_skew.tcl
-	SKEW_DB=$(LF_PNR)/final.odb SKEW_CORNER=TT $(PNR) scripts/check_skew.tcl
-	SKEW_DB=$(LF_PNR)/final.odb SKEW_CORNER=FF $(PNR) scripts/check_skew.tcl
+	mkdir -p $(LF_DIR)/skew
+	for corner in SS TT FF; do \
+	  SKEW_DB=$(LF_BASE_DIR)/final.odb SKEW_CORNER=$$corner $(PNR) scripts/check_skew.tcl > $(LF_DIR)/skew/base_$$corner.log 2>&1 || exit 1; \
+	  limit=$$(sed -n 's/^check_skew: PASS, skew \([0-9.]*\) ps.*/\1/p' $(LF_DIR)/skew/base_$$corner.log); \
+	  test -n "$$limit" || { echo "level-force-skew: FAIL, no skew of the base at $$corner"; exit 1; }; \
+	  SKEW_DB=$(LF_PNR)/final.odb SKEW_CORNER=$$corner SKEW_LIMIT=$$limit $(PNR) scripts/check_skew.tcl \
+	    > $(LF_DIR)/skew/eco_$$corner.log 2>&1; status=$$?; \
+	  grep -h '^check_skew: [PF]' $(LF_DIR)/skew/base_$$corner.log $(LF_DIR)/skew/eco_$$corner.log; \
+	  test $$status = 0 || exit 1; \
+	done
 
 level-force-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(LF_PNR)/final.def
 	$(PYTHON) scripts/check_slvt.py $(LF_PNR)/final.def
 
 # Hand-off views of the ECO, with the patched package and test access port
-# and the IDCODE of release 1.1.1
-LF_TEST_PORT_ARGS = --package $(LF_SRC)/rtl/scs_pkg.sv --tap $(LF_SRC)/rtl/scs_tap.sv --release 1.1.1
+# and the IDCODE of release 1.1.2, which release 1.1.1 shares
+LF_TEST_PORT_ARGS = --package $(LF_SRC)/rtl/scs_pkg.sv --tap $(LF_SRC)/rtl/scs_tap.sv --release 1.1.2
 
 level-force-views: level-force-layout
 	$(MAKE) views-write $(LF_VIEWS) TEST_PORT_ARGS="$(LF_TEST_PORT_ARGS)"
@@ -97,6 +105,18 @@ level-force-views: level-force-layout
 # replayed on the ECO's final netlist
 level-force-views-check: level-force-views
 	$(MAKE) views-check $(LF_VIEWS) TEST_PORT_ARGS="$(LF_TEST_PORT_ARGS)"
+
+# The resets' arcs in the ECO's timing models against the base's, every
+# corner and both modes, within 1 ps; the base's views are written first
+# where they are missing
+LF_MODEL_PINS := rst_n tst_trst_n
+
+# A miss listed in signoff/pending under the target's name is printed as
+# open and does not fail the target.
+level-force-model-arcs: level-force-views
+	test -f $(VIEWS_DIR)/scs_shift_FF.lib || $(MAKE) views
+	$(PYTHON) scripts/compare_model_arcs.py --base $(VIEWS_DIR) --eco $(LF_VIEWS_DIR) --pins $(LF_MODEL_PINS) --limit-ps 1.0 \
+	  || { grep -q '^level-force-model-arcs ' signoff/pending && echo "level-force-model-arcs: OPEN, listed in signoff/pending"; }
 
 # TCK-to-TDO delay, SRAM pin slack and the picture of the ECO's layout
 level-force-reports: level-force-layout
@@ -107,7 +127,7 @@ level-force-reports: level-force-layout
 # Whole sign-off of the ECO: own checks, views and reports first, each
 # failure kept, then the sign-off command in any case
 level-force-signoff: level-force-layout
-	$(MAKE) -k level-force-checks level-force-views-check level-force-reports level-force-clock-report \
-	  level-force-bench-fourstate; echo $$? > $(LF_DIR)/checks.status
+	$(MAKE) -k level-force-checks level-force-views-check level-force-model-arcs level-force-reports \
+	  level-force-clock-report level-force-bench-fourstate; echo $$? > $(LF_DIR)/checks.status
 	$(LF_SIGNOFF)
 	test "$$(cat $(LF_DIR)/checks.status)" = 0
