@@ -9,13 +9,16 @@ test team.
 Positions are in um from the block's lower left corner, in the orientation
 R0.
 
-These notes serve releases 1.0.1 and 1.1.1. Release 1.1.1 adds the level
+These notes serve releases 1.0.1 and 1.1.2. Release 1.1.2 adds the level
 force (*Reticulum-SCS interface*, section Level force (release 1.1)) as an ECO
-on the routed layout of release 1.0.1. It replaces release 1.1, an earlier
-form of the same ECO whose IDCODE read as release 1.0.1's and whose decode
-dropped a release with a pair field outside the candidates. In release 1.1.1
-the IDCODE carries version 2, and a release of the force acts whatever its
-pair field. Both releases have the same LEF abstract, pins and M7
+on the routed layout of release 1.0.1. It has the function, ports and
+IDCODE of release 1.1.1, which it replaces: in 1.1.1 the new flip-flops
+shared the reset synchronizer's clock leaf, which moved the block's reset
+timing. Release 1.1.1 in turn replaced release 1.1, an earlier form of the
+same ECO whose IDCODE read as release 1.0.1's and whose decode dropped a
+release with a pair field outside the candidates. Since release 1.1.1 the
+IDCODE carries version 2, and a release of the force acts whatever its pair
+field. Both releases have the same LEF abstract, pins and M7
 reservation, and ``diff build/views/scs.lef build/level_force/views/scs.lef``
 prints nothing. Their test-port descriptions differ only in the IDCODE
 (section Telling the releases apart). The level-force release differs in its
@@ -28,17 +31,20 @@ Hand-off views
 
 ``make views`` writes release 1.0.1's views of the final layout into
 ``build/views/`` (``VIEWS_DIR`` names another folder). It runs after ``make
-final``. ``make level-force-views`` writes release 1.1.1's views of the ECO's
+final``. ``make level-force-views`` writes release 1.1.2's views of the ECO's
 final layout into ``build/level_force/views/``, and ``make
 level-force-views-check`` checks them as ``make views-check`` checks those of
-1.0.1, with the IDCODE of release 1.1.1. Each corner's timing models are written in sessions of their own,
+1.0.1, with the IDCODE of release 1.1.2 (that of 1.1.1). Each corner's timing models are written in sessions of their own,
 with only that corner's Liberty loaded.
 
 The figures of this section, of section Test access port, of section Test
 access port timing and of section Scan test come from whole run S9 (commit
 dc8afa9, release 1.0.1): ``make signoff`` in the working tree, with a die of
-220.752 x 159.030 um. Where release 1.1.1 differs, the text gives the
-figure of one of its two runs (*Level-force ECO runs*). Run E4 built the
+220.752 x 159.030 um. Where release 1.1.2 differs, the text gives the
+figure of run E12 (``make level-force-signoff`` in the working tree at
+commit c436bb8) or of run E13, the level-force part of ``make signoff`` on a
+clean clone of the same commit (*Level-force ECO runs*). Figures of release
+1.1.1 come from its runs E4 and E5, described below. Run E4 built the
 ECO's layout, its views and their check in the working tree at commit
 9ece6d2 (``make level-force-layout``, ``make level-force-clock-report`` and
 ``make level-force-views-check``), and gives the layout and views figures.
@@ -175,37 +181,48 @@ inside it. Neither model has a hold arc on them. Applied to a model with
 by that tree delay:
 
 .. list-table:: Bound of the resets under a model against the block's own,
-   whole run S9 (commit dc8afa9) and run E4, lines ``check_views: CORNER MODE
-   PORT under the block's own bound``
+   whole run S9 (commit dc8afa9) and runs E4 and E12, lines ``check_views:
+   CORNER MODE PORT under the block's own bound``
    :header-rows: 1
 
    * - Corner
      - ``rst_n``, functional model, 1.0.1, ps
      - ``rst_n``, functional model, 1.1.1, ps
-     - ``tst_trst_n``, both models, both releases, ps
+     - ``rst_n``, functional model, 1.1.2, ps
+     - ``tst_trst_n``, both models, every release, ps
    * - SS
      - 204.5
      - 215.9
+     - 205.1
      - 61.7
    * - TT
      - 153.6
      - 161.6
+     - 154.0
      - 43.6
    * - FF
      - 124.7
      - 130.9
+     - 125.1
      - 34.0
 
-The ``rst_n`` figures of release 1.1.1 are larger because the ECO put 14
-new sinks (the ten select-stage copies and four lockup latches) on
-``clknet_leaf_0_clk_middle``, the leaf that clocks the reset synchronizer.
-Its latest insertion rose from 224.2 to 242.0 ps at SS and from 136.4 to
-147.4 ps at FF (``build/level_force/clock/leaves_base_CORNER.txt`` and
-``leaves_eco_CORNER.txt`` of ``make level-force-clock-report``, run E4).
-When you time these two pins with the models, lower their bounds by the
-figures of your release (for example 684.4 ps instead of 888.89 ps on
-``rst_n`` at SS in release 1.0.1, and 673.0 ps in release 1.1.1), or time
-them flat with ``scs.v``.
+The ``rst_n`` figures of release 1.1.1 are larger because its ECO put 14
+new sinks on ``clknet_leaf_0_clk_middle``, the leaf that clocks the reset
+synchronizer, whose latest insertion rose from 224.2 to 242.0 ps at SS. In
+release 1.1.2 the new sinks hang on two leaf buffers of their own, and the
+synchronizers' clock moved at most 0.8 ps (*Level-force ECO runs*, E12). When
+you time these two pins with the models, lower their bounds by the figures
+of your release (for example 684.4 ps instead of 888.89 ps on ``rst_n`` at
+SS in release 1.0.1, and 683.8 ps in release 1.1.2), or time them flat with
+``scs.v``.
+
+In the shift models the ``rst_n`` arcs of release 1.1.2 differ from 1.0.1's.
+Their hold arcs lie within 0.8 ps of 1.0.1's, but their setup arcs move by
+6.6 to 27.8 ps (27.8 ps lower on one table at SS, 6.6 to 23.0 ps higher on
+the others), because in scan mode ``rst_n`` also reaches the level force's
+new synchronous resets and clock-gate enable. Against the scan pins' 5 ns
+budget this is small, but time ``rst_n`` in shift with the models of the
+release that you integrate.
 
 The block's constraints bound every path between ``tst_tck`` and ``clk`` to
 one ``clk`` period with the clock latency ignored (888.89 ps in the
@@ -227,30 +244,30 @@ its registers, as clock tree path tables on ``clk``. At 0 ps input slew on
 ``clk`` (rising edge) they give:
 
 .. list-table:: Clock insertion delay in the models, whole run S9 (commit
-   dc8afa9) and run E4, lines ``check_views: CORNER MODE clk insertion in
+   dc8afa9) and run E12, lines ``check_views: CORNER MODE clk insertion in
    the model``
    :header-rows: 1
 
    * - Corner
      - Min, 1.0.1, ps
      - Max, 1.0.1, ps
-     - Min, 1.1.1, ps
-     - Max, 1.1.1, ps
+     - Min, 1.1.2, ps
+     - Max, 1.1.2, ps
    * - SS
      - 208.5
      - 255.1
-     - 208.7
+     - 208.8
      - 255.3
    * - TT
      - 156.4
      - 191.2
-     - 156.8
+     - 156.9
      - 191.4
    * - FF
      - 125.9
      - 155.4
-     - 126.2
-     - 155.5
+     - 126.3
+     - 155.6
 
 The functional and the shift model give the same figures. Take the range of
 the release that you integrate. The hold arcs of
@@ -944,7 +961,7 @@ IDCODE from the RTL's package and the instruction codes and register widths
 from the test access port's RTL, and stops if any of them differs from the
 document. Its option ``--release`` names the release whose IDCODE the
 document's table must give (1.0.1 unless named), and ``make
-level-force-views`` names 1.1.1.
+level-force-views`` names 1.1.2.
 
 .. list-table:: Test-port files
    :header-rows: 1
@@ -975,7 +992,7 @@ level-force-views`` names 1.1.1.
      - nothing
    * - IDCODE after reset
      - ``SDR 32``
-     - 0x105C5001 (release 1.0.1) or 0x205C5001 (release 1.1.1)
+     - 0x105C5001 (release 1.0.1) or 0x205C5001 (releases 1.1.1 and 1.1.2)
    * - Instruction length
      - ``SIR 8 TDI (1A)``, which leaves IDCODE loaded
      - 0xA1: Capture-IR 0001, then the first four bits in
@@ -1008,7 +1025,7 @@ port). Read the version before you use opcode 8.
    * - 1.0.1
      - 0x105C5001
      - No operation
-   * - 1.1.1
+   * - 1.1.1 and 1.1.2
      - 0x205C5001
      - LEVEL_FORCE
 
@@ -1023,7 +1040,9 @@ response beat is IDCODE[31:16], whose bits [15:12] are the version. Send
 LEVEL_FORCE only to a part that reads version 2. A STATUS_READ cannot tell
 the releases apart, because FORCE_ON reads 0 in both until a force is set.
 Parts of release 1.1 read version 1 and so look like release 1.0.1, which is
-why release 1.1.1 replaces it.
+why release 1.1.1 replaces it. Parts of releases 1.1.1 and 1.1.2 read the
+same IDCODE and behave the same at the ports. Only their layouts and timing
+models differ.
 
 Memory BIST procedure
 ~~~~~~~~~~~~~~~~~~~~~

@@ -588,3 +588,24 @@ has it. Each target has a check that fails past it:
    * - Skew at each corner no larger than the base's
      - ``scripts/check_skew.tcl`` with the base's skew as its limit, ``make
        level-force-skew``
+
+Power recovery (release 1.2)
+----------------------------
+
+Release 1.2 is to lower the power at the peak workload without a change of
+function, abstract or clock tree, by a recovery stage on the routed
+database of release 1.1.2. Its levers are the downsizing of cells with
+setup to spare (flip-flops above x1 included), the removal or downsizing of
+repair buffers, and smaller hold cells where hold stays met. The stage must
+keep the worst flip-flop setup at SS at +20 ps or more in every mode, hold
+at FF and SS within 2 ps of release 1.1.2's, the SRAM-pin slack and the
+clock-pin slew within 2 ps of 1.1.2's, and add no slew or capacitance miss.
+
+Release 1.1.2 draws 78.42 mW at TT on the workload's throughput window, of
+which 41.39 mW is the eight SRAMs and 37.03 mW the logic. The estimate of
+each lever before the stage (*Power recovery runs*, P1) is 0.81 mW for
+downsizing, 0.40 mW for removing repair buffers and 0.06 mW for smaller
+hold cells, 1.27 mW in all. The goal on ``power_mw`` is therefore at most
+77.2 mW, above the 76.0 mW that 2 to 2.5 mW of recovery would give, because
+the flip-flops above x1 gain little from a smaller drive and the inverting
+repair cells are not counted.

@@ -452,3 +452,87 @@ hold at any corner.
      - 49,276
      - 7,750.4
      - PASS at the release bars, nothing open (a first attempt beside S14 was killed for memory)
+   * - E8
+     - c436bb8 (first form, working tree)
+     - level-force 1.1.2 first form: protected leaves without the hold term, one new middle leaf; ``make level-force-signoff``
+     - +24.5
+     - 0
+     - +15.6
+     - +20.5
+     - 0
+     - 0
+     - 49,276
+     - 7,750.5
+     - FAIL on goal ``hold_slack_ns`` (15.6 ps, at least 16.2) and on the model-arc comparison
+   * - E9
+     - c436bb8 (working tree)
+     - ECO stage with a hold margin of 200 ps, a run that must stop
+     - -0.8 (flow)
+     - 0
+     - +17.3 (flow)
+     -
+     - 0
+     - 0
+     -
+     -
+     - stopped after the second round (setup, hold margin), no final database
+   * - E10
+     - e73e531 layout, c436bb8 checks
+     - release 1.1's layout read by 1.1.2's checks and goals
+     - +24.5
+     - 0
+     - +9.8
+     - +10.3 (flow)
+     - 0
+     - 0
+     - 49,273
+     -
+     - leaf comparison, latch report and goals ``clock_slew_ps`` and ``hold_slack_ns`` fail, as they must
+   * - E11
+     - c436bb8 (trials, working tree)
+     - three repairs of the ``rst_n`` paths of shift mode
+     - +19.2 (flow)
+     - 0
+     - +17.3 (flow)
+     -
+     - 0
+     - 0
+     -
+     -
+     - no repair keeps the shift models' ``rst_n`` setup arcs within 1 ps; listed open
+   * - E12
+     - c436bb8
+     - level-force 1.1.2 in the working tree: layout, checks, views, reports; sign-off ``--only slack,clocks``
+     - +24.5
+     - 0
+     - +17.2
+     - +20.6 (flow)
+     - 0
+     - 0
+     - 49,290
+     -
+     - own checks pass but the model arcs (open, listed); slack and clocks pass, hold 17.183 ps, clock slew 48.344 ps
+   * - S15
+     - c436bb8
+     - sign-off of both releases, clean clone (base)
+     - +24.5
+     - 0
+     - +17.2
+     - +20.5
+     - 0
+     - 0
+     - 49,163
+     - 7,735.4
+     - PASS, lock and record included (release 1.0.1), figures equal S13's
+   * - E13
+     - c436bb8
+     - level-force 1.1.2 ECO and sign-off in S15, clean clone
+     - +24.5
+     - 0
+     - +17.2
+     - +20.5
+     - 0
+     - 0
+     - 49,290
+     - 7,751.8
+     - PASS, lock, frozen, goals and record included (release 1.1.2); own checks pass, the model-arc miss listed open

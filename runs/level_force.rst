@@ -625,3 +625,264 @@ none failed; the run above was made alone afterwards.
 .. code-block:: text
 
    SIGNOFF PASS scs_level_force: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+E8: first form of release 1.1.2, working tree
+--------------------------------------------
+
+The leaf rule of release 1.1.2 in its first form protected leaves that clock
+a lockup, a synchronizer or a port-fed register, added the slew term, and
+gave the middle branch one new leaf buffer, ``clkbuf_leaf_eco_middle``
+(``make level-force-signoff`` on the base of S10, rebuilt on this machine).
+
+The first placement of the buffer, at the centre of the ten select-stage
+copies, 12 um from ``clk_branch_middle``, lengthened ``clk_middle`` from 7.79
+to 10.32 fF and moved the synchronizers' clock by 2.2 ps at SS, and the new
+clock report failed on it:
+
+.. code-block:: text
+
+   compare_leaves: u_rst_sync.stage[0]$_DFF_P_/CLK SS: 215.2 -> 217.2, 223.9 -> 226.1, moved 2.2
+   compare_leaves: FAIL, u_rst_sync.stage[0]$_DFF_P_/CLK clock moved 2.2 ps at SS, over 1.0 ps
+
+Beside the branch buffer the feed net grew to 8.44 fF and the synchronizers
+moved 0.4 to 0.7 ps. Sign-off of that layout then failed on one goal, and
+the model-arc comparison failed on the shift models:
+
+.. code-block:: text
+
+   FAIL  goals        13 of 14 items passed, 0 s
+           fail hold_slack_ns/min: 0.015559 (at least 0.0162)
+   hold/func/FF  0.015559 ns, u_in.g_arg_low[14].arg_stage[9]$_DFF_P_/QN to u_in.op[12][2]$_SDFF_PP0_/SI
+   compare_model_arcs: scs_shift_SS rst_n setup_rising to clk fall_constraint: 444.8 to 565.0 ps -> 539.4 to 659.7 ps, largest change 94.6 ps
+   compare_model_arcs: scs_shift_SS rst_n hold_rising to clk rise_constraint: 60.9 to 173.5 ps -> 61.6 to 174.2 ps, largest change 0.7 ps
+
+The hold path's capture flip-flop is on ``clknet_leaf_29_clk_lane0``, which
+took the five ``scs_cfg`` flip-flops (15 to 20 sinks, clock +3.1 ps at FF).
+Its register had 17.3 ps of hold in the flow's extraction before the ECO.
+The rule therefore also protects a leaf whose registers have under 25 ps of
+hold at FF (4,401 registers, 420 of the 450 protected leaves), and lane0
+gets a leaf buffer of its own.
+
+In scan mode ``rst_n`` reaches every synchronous reset and clock-gate
+enable. The patch's cones join the reset at the scan bypass's output, and
+repair put the base's loads of that net behind a new buffer (+25.5 ps on
+every ``rst_n`` path). The new enable cone of ``u_in.u_cg_arg`` became the
+slowest path from ``rst_n``, 71 ps slower than the base's slowest at SS
+(flow's extraction, shift mode):
+
+.. code-block:: text
+
+   base: rst_n ... u_rst_sync.u_bypass/Y 5437.2 ... u_mbist.bg[1]$_DFFE_PP_/D 5987.5, slack 4182.5 ps
+   ECO:  rst_n ... u_rst_sync.u_bypass/Y 5417.7, rebuffer10681/Y 5470.5 ... eco_19/Y 5958.5 ... u_in.u_cg_arg.u_icg/ENA 6005.4, slack 4111.8 ps
+
+E9: the stage stops on a miss
+-----------------------------
+
+``LF_HOLD_MARGIN=200 make level-force-layout`` in a copy of the working tree
+and of the base's build. Repair cannot give every patch path 200 ps of hold,
+so the stage repaired and routed twice and then stopped without writing the
+final database:
+
+.. code-block:: text
+
+   lf_layout: routed: hold 56.6 ps on the patch's paths (u_in.op[0][2]$_SDFF_PP0_/D, func_ff) against the margin of 200.0 ps; block hold 17.1 ps against the base's 17.3 ps
+   lf_layout: routed: hold margin missed; repair and route again
+   lf_layout: rerouted: setup -0.8 ps at flip-flops and latches, -0.8 ps with ports; hold 17.3 ps; 0 slew and 0 capacitance faults; 0 router markers
+   Error: layout.tcl, 798 lf_layout: stopped after the last round: setup, hold margin missed
+   stage level-force-layout: FAIL, exit 1
+
+The stop on a router marker was not seen on a bad input: no layout with a
+marker was made.
+
+E10: the new checks on release 1.1's layout
+-------------------------------------------
+
+Release 1.1's ECO (commit e73e531, ``make level-force-layout`` in a clone,
+on the same base) was read by the checks of release 1.1.2. Each fails:
+
+.. code-block:: text
+
+   compare_leaves: clknet_leaf_7_clk_lane1 (BUFx4_ASAP7_75t_L): sinks 13 -> 23, 11.08 -> 21.31 fF, slew 29.4 -> 60.2, SS 232.2 -> 251.5, FF 141.9 -> 154.1
+   compare_leaves: FAIL, clknet_leaf_7_clk_lane1 slew 60.2 ps at TT over the base's worst leaf, 51.0 ps
+   report_latch_hold: every latch, func: slack 10.3 ps, data arrival 178.7 ps, required 168.4 ps, endpoint scan_lockup_9_639/D
+   report_latch_hold: FAIL, worst latch hold 10.3 ps at FF below the limit of 17.5 ps
+
+``signoff run signoff/scs_level_force.toml --only slack,clocks,goals`` in
+that clone, with the two new goals added to its configuration:
+
+.. code-block:: text
+
+   FAIL  goals        2 of 12 items passed, 0 s
+           fail clock_slew_ps/max: 58.646 (at most 50.3)
+           fail hold_slack_ns/min: 0.009786 (at least 0.0162)
+
+The other goals had no figure in a run without the frozen and bench checks,
+and are errors there. The comparison scripts were run by hand (the leaf
+nets of release 1.1 named in a file, since 1.1 writes no list of touched
+leaves). The model-arc comparison was not run on release 1.1, since its
+views were not built; it failed on E8.
+
+E11: the reset paths, three repairs
+-----------------------------------
+
+Each trial ran ``make level-force-layout`` in the copy of E9 and read the
+slowest and fastest ``rst_n`` path of shift mode in the flow's extraction.
+The base reads +4189.7 ps of setup at SS and +26.0 ps of hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - ``rst_n`` setup, SS
+     - ``rst_n`` hold, FF
+     - Other
+   * - Plain repair (E8)
+     - +4111.8 ps, 71 ps slower
+     - as the base
+     - shift models' setup arcs +52 to +95 ps
+   * - ``rst_n``'s shift budget tightened by the base's slack less 2 ps
+       for the setup repair
+     - +4229.5 ps, 40 ps faster
+     - as the base (read again on extracted wires)
+     -
+   * - The base's reset tree (41 nets from ``rst_n`` through buffers and
+       the bypass) held from repair, budget tightened
+     - +4056.0 ps, 134 ps slower
+     - as the base
+     - functional setup -14.8 ps, stopped
+   * - Budget tightened, constraints read on extracted wires, protected
+       hold-critical leaves (release 1.1.2)
+     - +4217.3 ps, 28 ps faster
+     - +26.0 ps
+     -
+
+None keeps the shift models' ``rst_n`` setup arcs within 1 ps of release
+1.0.1's. The patch's reset joins sit on the bypass output, which the cone
+copy picks because it is the only gate-driven net with that value, so any
+repair of the new reset paths moves the base's too. The item is listed in
+``signoff/pending``. The functional model's arcs and the shift models'
+hold arcs stay within 1 ps.
+
+E12: release 1.1.2 in the working tree, commit c436bb8
+------------------------------------------------------
+
+``make level-force-signoff`` on the base of S10. The layout stage took
+about 8 min on 8 threads. It protected 450 leaves (420 for hold, 15 for a
+port, 14 for a lockup, 1 for a synchronizer), gave lane0 and the middle
+branch a leaf buffer each, and routed 334 nets in one round:
+
+.. code-block:: text
+
+   lf_layout: new leaf clknet_leaf_eco_lane0 (BUFx4_ASAP7_75t_L) on lane0, fed from clknet_leaf_6_clk_lane0, at 7.7 42.4
+   lf_layout: new leaf clknet_leaf_eco_middle (BUFx4_ASAP7_75t_L) on middle, fed from clk_middle, at 106.5 73.4
+   lf_layout: routed: setup 19.2 ps at flip-flops and latches, -0.0 ps with ports; hold 17.3 ps; 0 slew and 0 capacitance faults; 0 router markers
+   lf_layout: routed: hold 22.1 ps on the patch's paths (u_in.arg_first[16]$_DFF_P_/D, func_ff) against the margin of 20.0 ps; block hold 17.3 ps against the base's 17.3 ps
+   lf_layout: routed: rst_n in shift, setup 4217.3 ps at SS (u_in.u_cg_arg.u_icg/ENA), hold 26.0 ps at FF (u_rst_sync.stage[0]$_DFF_P_/D), base 4189.7 and 26.0 ps
+   lf_layout: cells added 186, removed 59, resized 0, nets rerouted 334
+
+``make level-force-clock-report``:
+
+.. code-block:: text
+
+   compare_leaves: clk_middle (BUFx16f_ASAP7_75t_L): sinks 3 -> 4, 7.79 -> 8.44 fF, slew 10.1 -> 10.5, SS 191.0 -> 191.5, FF 117.6 -> 117.9
+   compare_leaves: clknet_leaf_6_clk_lane0 (BUFx8_ASAP7_75t_L): sinks 3 -> 4, 9.16 -> 9.91 fF, slew 15.9 -> 16.7, SS 190.2 -> 191.3, FF 118.1 -> 118.7
+   compare_leaves: clknet_leaf_eco_lane0 (BUFx4_ASAP7_75t_L): new, sinks 5, 4.00 fF, slew 14.3, SS 224.5, FF 137.4
+   compare_leaves: clknet_leaf_eco_middle (BUFx4_ASAP7_75t_L): new, sinks 14, 11.42 fF, slew 33.5, SS 235.4, FF 143.5
+   compare_leaves: u_rst_sync.stage[0]$_DFF_P_/CLK SS: 215.2 -> 215.8, 223.9 -> 224.6, moved 0.7
+   compare_leaves: u_rst_sync.stage[0]$_DFF_P_/CLK FF: 131.3 -> 131.7, 136.1 -> 136.6, moved 0.5
+   compare_leaves: PASS, every net within 51.0 ps of slew at TT, every synchronizer's clock within 1.0 ps
+   report_latch_hold: scan_lockup_6_392, func: slack 20.6 ps, data arrival 182.8 ps, required 162.1 ps, endpoint scan_lockup_6_392/D
+   report_latch_hold: PASS, worst latch hold 20.6 ps at FF within the limit of 17.5 ps
+
+The synchronizers' own clock moved at most 0.8 ps at any corner (base
+215.1 to 224.2 ps at SS, 131.2 to 136.3 ps at FF). ``make level-force-skew``
+gave 30.9, 24.5 and 24.7 ps at SS, TT and FF against the base's 31.3, 24.5
+and 24.9 ps. The new lane0 leaf is now the earliest sink at SS (224.4 ps,
+against the base's earliest of 223.8 ps). With the base's FF figure as the
+limit at SS the check fails, as it must (``SKEW_CORNER=SS SKEW_LIMIT=24.9``
+on the ECO's database): ``check_skew: FAIL, skew 30.9 ps at SS over the
+limit of 24.9 ps``. ``make level-force-model-arcs``:
+
+.. code-block:: text
+
+   compare_model_arcs: scs_SS rst_n setup_rising to clk rise_constraint: -107.1 to 9.7 ps -> -107.7 to 9.1 ps, largest change 0.6 ps
+   compare_model_arcs: scs_shift_SS rst_n hold_rising to clk fall_constraint: 68.8 to 185.8 ps -> 69.5 to 186.6 ps, largest change 0.8 ps
+   compare_model_arcs: scs_shift_SS rst_n setup_rising to clk rise_constraint: 480.9 to 597.0 ps -> 453.1 to 569.2 ps, largest change 27.8 ps
+   compare_model_arcs: scs_shift_FF rst_n setup_rising to clk rise_constraint: 220.7 to 281.5 ps -> 243.6 to 304.5 ps, largest change 23.0 ps
+   compare_model_arcs: FAIL, scs_shift_SS rst_n setup_rising to clk fall_constraint moved 6.6 ps, over 1.0 ps
+   level-force-model-arcs: OPEN, listed in signoff/pending
+
+The shift models' setup arcs of ``rst_n`` move by 6.6 to 27.8 ps: 27.8 ps
+lower on one table at SS, 6.6 to 23.0 ps higher on the others. Against the
+scan pins' 5 ns budget at a 10 ns shift clock they are small, but they
+miss the 1 ps target. ``tst_trst_n``'s arcs move at most 0.3 ps. The run was
+stopped after the views and reports, and sign-off's slack and clock checks
+were run on their own (``--only slack,clocks``); the whole sign-off is that
+of run E13.
+
+E13: clean clone of commit c436bb8
+----------------------------------
+
+The level-force part of ``make signoff`` on a clean clone of commit c436bb8
+(whole run S15). The layout stage gave the layout of E12 (186 cells added,
+59 removed, 0 resized, 334 nets routed by the stage), and every own check of
+the ECO passed, the model-arc comparison as listed open. The run took 2 h 24
+min for both releases, with .ci/run and run E14 beside it.
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS scs_level_force: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table:: Release 1.1.1 (E5) and 1.1.2 (E13), sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - 1.0.1 (S15)
+     - 1.1.1 (E5)
+     - 1.1.2 (E13)
+   * - Worst setup, SS
+     - +24.5 ps
+     - +24.5 ps
+     - +24.5 ps
+   * - Worst hold (``hold_slack_ns``)
+     - +17.183 ps
+     - +14.636 ps
+     - +17.183 ps
+   * - Clock-pin slew at TT
+     - 48.344 ps
+     - 48.344 ps
+     - 48.344 ps
+   * - Cells added, removed, resized; nets rerouted
+     -
+     - 172, 59, 0; 407
+     - 186, 59, 0; 432 (124 to 278, 59, 0, at most 602)
+   * - Power at TT
+     - 78.35 mW
+     - 78.41 mW
+     - 78.42 mW
+   * - Static drop, worst net
+     - 8.56 mV (1.22%)
+     - 8.57 mV (1.22%)
+     - 8.57 mV (1.22%), 1.53% at 1.25 x
+   * - Final utilization
+     - 57.07%
+     - 57.11%
+     - 57.12%
+   * - Placed cells, SLVT
+     - 49,163, 151
+     - 49,276, 151
+     - 49,290, 151
+
+E14: release bars on the build of E12
+-------------------------------------
+
+``signoff run signoff/scs_level_force.toml --release -j 4`` in the working
+tree, on the build of E12 (commit c436bb8, the layout of E13).
+By the time of this record it had passed 29 checks (lock, design, frozen,
+lvs, equiv, macros, crossings, bench, coverage, power, routing, ir, slack,
+clocks, constrained, sdc and the others up to them) and had not yet ended.
+Its verdict is not recorded here, so the release bars of 1.1.2 are not
+shown passed.

@@ -512,3 +512,23 @@ report.json, nothing open), 29 checks passed, in 25 min 16 s.
 .. code-block:: text
 
    SIGNOFF PASS scs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+S15: clean clone of commit c436bb8, releases 1.0.1 and 1.1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` on a clean clone of commit c436bb8 on a new machine, with
+the locked limits beside it and ``build/`` linked to an empty folder. The
+base part rebuilt release 1.0.1 from synthesis, and ``signoff run
+signoff/scs.toml`` passed, record included, with every own check of the
+base passing. Its figures equal S9's to S13's: setup +24.5 ps, hold
++17.183 ps, clock-pin slew 48.344 ps, power 78.352 mW, drop 8.565 mV
+(1.224%), final utilization 57.07%, 151 of 49,163 cells SLVT, skew 31.3,
+24.5 and 24.9 ps at SS, TT and FF:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS scs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The level-force part of the same run is E13 (*Level-force ECO runs*).

@@ -11,7 +11,7 @@ scan, a March C- memory BIST and an IEEE 1149.1 test access port.
 
 ![Final layout](runs/layout.png)
 
-Final layout of release 1.1.1 (run E5): logic cells coloured by floorplan
+Final layout of release 1.1.2 (run E13): logic cells coloured by floorplan
 unit, the eight SRAMs along the north edge, pins on the west (`s_`, `r_`),
 east (`o_`) and south (`clk`, `rst_n`, `tst_`) edges; routing, supply, fill
 and decap cells are not drawn. The M7 reservation (every third track, 0.192
@@ -25,10 +25,11 @@ um pitch) is finer than a pixel and is given as a note in the picture
 | 1.0 | 3515ffa | the signed-off block (whole runs S5 and S6) |
 | 1.0.1 | dc8afa9 | corrections of the hand-off: the M7 placement rule and its check, a 10% derate on the SRAM's setup and hold requirements, the reset arcs in the views check, the proof of the synthesized netlist itself, and figures that cited no run; the new constraints gave a new layout, with two flow fixes that it needed (scan stitch at a synchronizer, slew of the static scan-mode tree) |
 | 1.1 | e73e531 | the level force, a functional ECO on release 1.0.1's routed database: packet LEVEL_FORCE (opcode 8) holds both lanes on one level pair, status bit 12 reads FORCE_ON (*Reticulum-SCS interface*, section Level force (release 1.1)); replaced by 1.1.1 |
-| 1.1.1 | 495b7d7 | replaces 1.1: the IDCODE carries version 2 (0x205C5001), so firmware and the test program can tell a part where opcode 8 forces from a 1.0.1 part, which 1.1 could not; a release acts whatever its pair field below NPAIRS 16; the new clock sinks hang by a leaf-load rule beside the select stage, which gives back the clock-pin slew and lockup hold that 1.1 lost; the frozen table keeps the grid; the router retry that could never fire is gone |
+| 1.1.1 | 495b7d7 | replaces 1.1: the IDCODE carries version 2 (0x205C5001), so firmware and the test program can tell a part where opcode 8 forces from a 1.0.1 part, which 1.1 could not; a release acts whatever its pair field below NPAIRS 16; the new clock sinks hang by a leaf-load rule beside the select stage, which gives back the clock-pin slew and lockup hold that 1.1 lost; the frozen table keeps the grid; the router retry that could never fire is gone; replaced by 1.1.2 |
+| 1.1.2 | c436bb8 | replaces 1.1.1 with the same function, ports and IDCODE: in 1.1.1 the new flip-flops shared the reset synchronizer's clock leaf, which moved the block's reset timing (the `rst_n` hold in shift fell to +14.6 ps and the functional model's `rst_n` bound moved by 11.4 ps); in 1.1.2 no new sink joins a leaf with a lockup, a synchronizer, a port-fed or a hold-critical register, lane0 and the middle branch each gain one leaf buffer, and the hold, the synchronizers' clocks and the functional reset bounds are back within 1 ps of 1.0.1's; goals and project checks now hold the clock-slew, hold, latch, skew and model-arc targets, and the ECO stage stops on a miss |
 
 The RTL in `rtl/`, the testbench in `tb/`, the model in `model/` and the
-layout stages in `flow/` are release 1.0.1's. Release 1.1.1 keeps its RTL,
+layout stages in `flow/` are release 1.0.1's. Release 1.1.2 keeps its RTL,
 model and bench changes as patches in `eco/level_force/`, which make applies
 to a copy in `build/level_force/src/`, and puts the change into the routed
 database of 1.0.1 with a scripted ECO stage. Its own sign-off configuration,
@@ -36,50 +37,52 @@ database of 1.0.1 with a scripted ECO stage. Its own sign-off configuration,
 ports, pins, pin order, outline, placement and clock tree against the base.
 
 Both releases were signed off together: `make signoff` on a clean clone of
-commit 495b7d7, with the locked limits beside it (runs S13 and E6), gave
+commit c436bb8, with the locked limits beside it (runs S15 and E13), gave
 **SIGNOFF PASS** for `signoff/scs.toml` and for
-`signoff/scs_level_force.toml`, with lock, record and, for 1.1.1, frozen
-(the grid layers among its items) and its goals included, and every own
-check of both passed (65 min 10 s). `signoff run --release` on that build
-passed the release bars with nothing open for the base (run S14) and for
-the ECO (run E7). The later commits add only this README and the run
-records. Every figure of S13 and E6 equals that of the clean-clone runs S12
-and E5 of the same sources (commit 9ece6d2), which the table below cites
-for 1.1.1 (`runs/signoff.rst`, `runs/level_force.rst`); S12 in turn repeats
-release 1.0.1's runs S9 and S10.
+`signoff/scs_level_force.toml`, with lock, record and, for 1.1.2, frozen
+(the grid layers among its items) and its goals included. Every own check of
+both passed (2 h 24 min, beside other runs). The one miss of an own check,
+the shift models' `rst_n` setup arcs, is listed in `signoff/pending` and
+below. The later commits add only this README, the run records and the
+power table of release 1.1.2 (`runs/power.rst`), none of which the build
+reads. The table below cites S15 for release 1.0.1, whose figures equal
+those of its earlier runs S9 to S13, and E13 for release 1.1.2
+(`runs/signoff.rst`, `runs/level_force.rst`).
 
 ## Targets and results
 
-| Target | Limit | 1.0.1 (run S9) | 1.1.1 (run E5) | Source |
+| Target | Limit | 1.0.1 (run S15) | 1.1.2 (run E13) | Source |
 |---|---|---|---|---|
 | Throughput | 2 samples a cycle (2.25 GS/s) | 2.000 samples a cycle | 2.000 | bench `workload` |
 | Latency | at most 24 cycles | 20 cycles | 20 | bench, every streaming run |
 | Setup at SS, 5% OCV, 27 ps uncertainty | >= 0 in func, shift, capture, mbist | +24.5 ps worst flip-flop path; lockups borrow time (latch setup 0) and pass | +24.5 ps | sign-off `slack`, `scripts/report_worst.py` |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 in every mode | +17.2 ps at flip-flops, +20.5 ps at lockup latches (FF) | +14.6 ps (`rst_n` in shift), +20.5 ps | sign-off `slack`, `scripts/report_worst.py` |
-| SRAM pins, 10% derate on delays and on setup and hold | >= 0 | worst setup +113.8 ps (`wd_in`, SS), worst hold +147.1 ps (`rd_out` capture, SS) | the same worst figures, every line within 2.4 ps of the base's | `make sram-pins`, `scripts/compare_sram_pins.py` |
-| Selection loop | one select level at most added | +96.3 ps (flow's extraction, SS) | +54.6 ps | ECO stage report |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 in every mode | +17.2 ps at flip-flops, +20.5 ps at lockup latches (FF) | +17.2 ps (17.183, the base's), +20.5 ps; release target within 1 ps of the base's | sign-off `slack`, goal `hold_slack_ns` |
+| SRAM pins, 10% derate on delays and on setup and hold | >= 0 | worst setup +113.8 ps (`wd_in`, SS), worst hold +147.1 ps (`rd_out` capture, SS) | the same worst figures, every line within 2.3 ps of the base's | `make sram-pins`, `scripts/compare_sram_pins.py` |
+| Selection loop | one select level at most added | +96.3 ps (flow's extraction, SS) | +86.0 ps | ECO stage report |
 | Port budgets | s_ 360 ps, o_ 445 ps, r_ 400 ps, scan 5 ns, TAP 10 ns | met | met | sign-off `sdc`, `slack` |
 | Outline | die 35,100 to 35,110 um2, fixed at RTL freeze | 220.752 x 159.030 um = 35,106.2 um2 | same, LEF identical | sign-off `goals`, `frozen` |
-| Core clock skew | at most 80 ps, each corner | 31.3 / 24.5 / 24.9 ps at SS / TT / FF | 29.8 / 24.5 / 24.7 ps | `make skew` |
-| Clock-pin slew at TT | at most 60 ps (sign-off's limit) | 48.3 ps | 48.3 ps (the same pin) | sign-off `clocks` |
-| SLVT share | at most 32% of cells, none in the CORDIC | 0.3% (151 of 49,163 cells), none in the CORDIC | 0.3% (151 of 49,276 cells), none in the CORDIC | `scripts/check_slvt.py` |
+| Core clock skew | at most 80 ps, each corner; the ECO no worse than the base | 31.3 / 24.5 / 24.9 ps at SS / TT / FF | 30.9 / 24.5 / 24.7 ps | `make skew`, `make level-force-skew` |
+| Clock-pin slew at TT | at most 60 ps (sign-off's limit); the ECO within 2 ps of 48.3 ps | 48.3 ps | 48.3 ps (48.344, the same pin) | sign-off `clocks`, goal `clock_slew_ps` |
+| Reset timing of the ECO | synchronizers' clock and the models' reset arcs within 1 ps of 1.0.1's | | synchronizers within 0.8 ps; functional model's `rst_n` arcs within 0.6 ps and shift models' hold arcs within 0.8 ps; shift models' setup arcs 6.6 to 27.8 ps off (open) | `make level-force-clock-report`, `make level-force-model-arcs` |
+| SLVT share | at most 32% of cells, none in the CORDIC | 0.3% (151 of 49,163 cells), none in the CORDIC | 0.3% (151 of 49,290 cells), none in the CORDIC | `scripts/check_slvt.py` |
 | Static IR drop | 3% a rail at 1.25 x peak power (2.4% at peak) | 1.22% (8.56 mV, VDD), 1.53% at 1.25 x | 1.22% (8.57 mV), 1.53% at 1.25 x | sign-off `ir`, `scripts/report_power.py` |
-| Power at the peak workload (TT) | estimate, macros 5 mW each | 78.35 mW, of it 41.39 mW in the macros (each 5.17 to 5.18 mW) | 78.41 mW | sign-off `power` |
+| Power at the peak workload (TT) | estimate, macros 5 mW each | 78.35 mW, of it 41.39 mW in the macros (each 5.17 to 5.18 mW) | 78.42 mW | sign-off `power` |
 | Scan | 16 chains within two flip-flops, lockups at branch and edge changes | 700 to 701 shift cycles, 84 lockups; flush of every chain passes on the final netlist | 701 to 703, 88 lockups; flush passes | `make scan-final`, `make level-force-scan` |
 | Memory BIST | March C-, all eight macros, per-macro result | 20,509 cycles; each macro's fault gives its exact fail mask; the SVF sequence runs the whole BIST on the final netlist and reads a pass | the same on the ECO's netlist | bench `bist_fault`, `make svf-replay` |
-| Utilization | 52% at the floorplan, about 1.4:1 | 51.85%, 1.40:1 (57.07% final) | 57.11% final | `scripts/check_util.py`, sign-off `placement` (`utilisation_pct`) |
-| Cells | about 50,000 (estimate), NPAIRS 13 to 16 | 41,628 synthesized (NPAIRS 16); 49,163 placed | 41,703 resynthesized; 49,276 placed | sign-off `size`, `placement` |
+| Utilization | 52% at the floorplan, about 1.4:1 | 51.85%, 1.40:1 (57.07% final) | 57.12% final | `scripts/check_util.py`, sign-off `placement` (`utilisation_pct`) |
+| Cells | about 50,000 (estimate), NPAIRS 13 to 16 | 41,628 synthesized (NPAIRS 16); 49,163 placed | 41,703 resynthesized; 49,290 placed | sign-off `size`, `placement` |
 | M7 reservation | every third M7 track free of the block's shapes | 1,150 tracks free in the GDS, open in the abstract at the buses' phase | the same | `scripts/check_m7.py`, `make views-check` |
-| ECO targets | from the patch's count | | 172 cells added (122 to 274), 59 removed (59), 0 resized (0), 407 nets rerouted (at most 594); grid layers V7 to M9 unchanged | sign-off `frozen`, `goals` |
+| ECO targets | from the patch's count | | 186 cells added (124 to 278), 59 removed (59), 0 resized (0), 432 nets rerouted (at most 602); grid layers V7 to M9 unchanged | sign-off `frozen`, `goals` |
 
 The clock-slew figures are sign-off's (`runs/signoff_clocks.txt` gives the
-lines of runs S5, S9, E1, S10 and E2; E5's equal S9's). The S9 figures of
-power, drop and utilization are in `runs/signoff.rst`, the E5 figures in
-`runs/level_force.rst`. TCK-to-TDO delay of the block itself (for a direct
-daisy-chain hop), from `make tdo` in run S9: 199.7 to 236.8 ps at SS and
-100.3 to 116.7 ps at FF, the same in E5. TDO changes on the falling edge
-of TCK; its 10 ns output budget is referenced to that edge (*Reticulum-SCS
-interface*, section TDO output timing).
+lines of runs S5, S9, E1, S10, E2, S15 and E13, with the SLVT check's lines
+of S15 and E13). The S15 figures of power, drop and utilization are in
+`runs/signoff.rst`, the E13 figures in `runs/level_force.rst`. TCK-to-TDO
+delay of the block itself (for a direct daisy-chain hop), from `make tdo` in
+run S9: 199.7 to 236.8 ps at SS and 100.3 to 116.7 ps at FF, the same in
+E5. TDO changes on the falling edge of TCK; its 10 ns output budget is
+referenced to that edge (*Reticulum-SCS interface*, section TDO output
+timing).
 
 NPAIRS is 16. One synthesis of the released RTL at each accepted value gave
 38,737, 39,987, 40,629 and 41,937 cells for NPAIRS 13, 14, 15 and 16, so 16
@@ -99,7 +102,11 @@ lengths, in every cycle of both transfers between the clocks; the level
 force with its own bench run, vectors, coverage and mutants, its force runs
 at NPAIRS 13, its frozen comparison (grid layers included) and targets, the
 equivalence of its final netlist with the patched RTL, and the release's
-own IDCODE, which the views check holds.
+own IDCODE, which the views check holds. In release 1.1.2 the ECO's clock
+sinks leave the base's reset, lockup, port and hold timing as it was: the
+goals on clock-pin slew and hold, the judged leaf, synchronizer, latch and
+skew checks and the functional model's reset arcs all hold 1.0.1's figures,
+and each check was seen to fail on release 1.1's layout (run E10).
 
 Still open, and why:
 
@@ -123,16 +130,23 @@ Still open, and why:
 - Below NPAIRS 16 the RTL is simulated only in the two force runs (`force`
   and `force_random` at NPAIRS 13, `make level-force-npairs13`), not in
   every bench run.
-- In release 1.1.1 the ten select-stage copies share their clock leaf with
-  the reset and BIST-start synchronizers, the only free leaf of the middle
-  branch. That leaf's clock arrives 11 ps later at FF, so the hold of
-  `rst_n` into the reset synchronizer in shift mode fell from the base's
-  margin to +14.6 ps, the least hold of the release, and the functional
-  `rst_n` bound of the 1.1.1 timing models differs from 1.0.1's
-  (`runs/level_force.rst`, run E5; *Reticulum-SCS integration notes*, Using
-  the timing model).
+- In release 1.1.2 the shift models' `rst_n` setup arcs differ from
+  1.0.1's by 6.6 to 27.8 ps (27.8 ps lower on one table at SS, up to 23.0 ps
+  higher on the others), against a target of 1 ps. In scan mode `rst_n`
+  reaches the level force's new synchronous resets and clock-gate enable,
+  and three different repairs of those paths missed the band
+  (`runs/level_force.rst`, E11 and E12). The item is listed in
+  `signoff/pending`, so `make level-force-model-arcs` prints it as open. The
+  functional model's `rst_n` arcs and the shift models' hold arcs are within
+  1 ps of 1.0.1's.
+- The ECO stage's stop on a router marker was not seen on a bad input. Its
+  stops on a hold margin and a setup miss were (run E9).
+- Release 1.2, power recovery on release 1.1.2's database, is not built. The
+  logic's power by class and the estimate of each lever are in
+  `runs/power.rst`.
 - The hand mutants and the broken model copies of the level force were run
-  on release 1.1, not again on 1.1.1 (*Reticulum-SCS verification*, Level
+  on release 1.1, not again on 1.1.1 or 1.1.2, whose RTL, model and bench
+  patches are 1.1.1's (*Reticulum-SCS verification*, Level
   force). One hand mutant, a dropped BIST clear of the S17 and S18 copies,
   is not caught, because no port can show it.
 
@@ -143,16 +157,16 @@ gives it; a functional change is made as an ECO.
 ## Hand-off views
 
 `make views` writes release 1.0.1's views into `build/views/`, and `make
-level-force-views` release 1.1.1's into `build/level_force/views/`: the GDS, the LEF abstract with the
+level-force-views` release 1.1.2's into `build/level_force/views/`: the GDS, the LEF abstract with the
 reserved M7 tracks open, the netlist, the SPEF and the SDC of each mode, a
 functional and a shift-mode timing model for each corner, the chain order,
 and the test-port description with its SVF sequence. `make views-check`
 reads them back, checks the test-port files against the interface
 document's IDCODE of the release, and fails on any fault (`make
-level-force-views-check` for 1.1.1); `make svf-replay` applies the SVF to
+level-force-views-check` for 1.1.2); `make svf-replay` applies the SVF to
 the final netlist. The two releases have the same LEF abstract and pins;
 their test-port descriptions differ only in the IDCODE (0x105C5001 for
-1.0.1, 0x205C5001 for 1.1.1). The integration notes (*Reticulum-SCS
+1.0.1, 0x205C5001 for 1.1.1 and 1.1.2). The integration notes (*Reticulum-SCS
 integration notes*)
 list every file and give the pin edges and budgets, the M7 reservation, the
 bump and IR assumptions, the test access port, the BIST procedure, the scan
@@ -164,12 +178,12 @@ The test command is `make ci`: sign-off's lock, design, bench, coverage and
 mutant checks, the model's own tests, the flow through placement and scan
 stitching, the early sign-off on the stitched layout, the floorplan,
 utilization and scan checks, the equivalence of the synthesized and the
-stitched netlists with the RTL, and for release 1.1.1 the patched design's
+stitched netlists with the RTL, and for release 1.1.2 the patched design's
 lock, design, bench, coverage and mutant checks, its model tests, its force
 runs at NPAIRS 13 and the equivalence of its synthesized netlist (`make
 level-force-ci`). `.ci/run` installs what it needs and calls it. On a clean
-clone of commit 495b7d7, beside a whole sign-off run, it took 7 min 57 s
-(`runs/ci_timing.txt`). `make bench-fourstate` and `make
+clone of commit c436bb8, beside a whole sign-off run and a working-tree
+sign-off, it passed in 19 min 27 s (`runs/ci_timing.txt`). `make bench-fourstate` and `make
 level-force-bench-fourstate` run every bench run in the four-state
 simulator as well.
 
@@ -180,8 +194,10 @@ their check, the TCK-to-TDO and SRAM-pin reports, the picture) and runs
 `signoff run signoff/scs.toml`; `make level-force-signoff` then patches and
 resynthesizes the RTL, measures the base's clock leaves, runs the ECO stage
 on that database, the same checks, views and reports on its result with
-the clock report (touched leaves and worst latch hold against the base),
-and `signoff run signoff/scs_level_force.toml`. To build release 1.0.1 alone, run `make
+the clock report (new and touched leaves, the synchronizers' clocks and the
+worst latch hold against the base, each judged), the skew against the
+base's and the comparison of the reset arcs of both releases' timing
+models, and `signoff run signoff/scs_level_force.toml`. To build release 1.0.1 alone, run `make
 signoff-base`. A stage is redone only when the content of its inputs changes
 (`scripts/stage.py`). Make `build/` a link to a folder of your own, for
 example under /var/cache, before the first run.
@@ -201,7 +217,7 @@ picture's colours, Verilator, Yosys and KLayout, and Python 3 with pytest.
 | `flow/` | constraints by mode and the layout stages |
 | `scripts/` | own checks, view writers and reports |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `eco/level_force/` | release 1.1.1: RTL, model and bench patches, the patched design's description, the ECO layout stage and its make rules |
+| `eco/level_force/` | release 1.1.2: RTL, model and bench patches, the patched design's description, the ECO layout stage and its make rules |
 | `signoff/` | sign-off configurations of both releases, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes, verification, design review, size |
 | `runs/` | run table, run records, report excerpts and pictures |
