@@ -139,6 +139,9 @@ Still open, and why:
   `signoff/pending`, so `make level-force-model-arcs` prints it as open. The
   functional model's `rst_n` arcs and the shift models' hold arcs are within
   1 ps of 1.0.1's.
+- The release bars of release 1.1.2 (`signoff run
+  signoff/scs_level_force.toml --release`) are not shown passed: run E14 had
+  passed 29 checks and not ended at this commit (`runs/level_force.rst`).
 - The ECO stage's stop on a router marker was not seen on a bad input. Its
   stops on a hold margin and a setup miss were (run E9).
 - Release 1.2, power recovery on release 1.1.2's database, is not built. The
