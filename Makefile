@@ -287,13 +287,19 @@ include eco/level_force/level_force.mk
 include eco/level_force/layout.mk
 include eco/level_force/signoff.mk
 
-# Whole sign-off of both releases: the base, then the ECO on its database
-# Each runs to its end whatever the other gave.
+# Power recovery (release 1.2) on the routed level-force layout
+include eco/power/power.mk
+
+# Whole sign-off of the three releases: the base, the level-force ECO on its
+# database, then the power recovery on the ECO's
+# Each runs to its end whatever the others gave.
 signoff:
 	$(MAKE) signoff-base; echo $$? > $(BUILD)/signoff-base.status
 	$(MAKE) level-force-signoff; echo $$? > $(BUILD)/signoff-level-force.status
+	$(MAKE) power-signoff; echo $$? > $(BUILD)/signoff-power.status
 	test "$$(cat $(BUILD)/signoff-base.status)" = 0
 	test "$$(cat $(BUILD)/signoff-level-force.status)" = 0
+	test "$$(cat $(BUILD)/signoff-power.status)" = 0
 
 # Landing checks: lock, design, bench, coverage and mutants, the model's tests,
 # the flow through global placement and stitching, the early sign-off on its

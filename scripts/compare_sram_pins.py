@@ -41,6 +41,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, type=pathlib.Path, help="folder of the base's sram_pins_*.log")
     parser.add_argument("--eco", required=True, type=pathlib.Path, help="folder of the changed layout's logs")
+    parser.add_argument("--limit-ps", type=float, default=None,
+                        help="fail where the changed layout's worst slack of a corner, pin group and side "
+                             "is more than this below the base's")
     args = parser.parse_args()
     base_lines = read_slack(args.base)
     eco_lines = read_slack(args.eco)
@@ -65,6 +68,16 @@ def main():
                 cells.append(f"{base[key]:.1f}, {eco[key]:.1f}")
             print(f"   * - {corner}\n     - ``{group}``\n     - {cells[0]}\n     - {cells[1]}")
     print(f"compare_sram_pins: largest change of any line {largest:.1f} ps, {' '.join(where)}", file=sys.stderr)
+
+    # Judge the worst of each corner, pin group and side against the limit
+    if args.limit_ps is not None:
+        losses = {key: base[key] - eco[key] for key in base}
+        key = max(losses, key=losses.get)
+        if losses[key] > args.limit_ps:
+            sys.exit(f"compare_sram_pins: FAIL, {' '.join(key)} is {losses[key]:.1f} ps below the base's "
+                     f"({base[key]:.1f} to {eco[key]:.1f} ps), over {args.limit_ps:.1f} ps")
+        print(f"compare_sram_pins: PASS, the largest loss is {max(losses[key], 0.0):.1f} ps ({' '.join(key)}), "
+              f"within {args.limit_ps:.1f} ps")
 
 
 if __name__ == "__main__":
