@@ -9,7 +9,7 @@ test team.
 Positions are in um from the block's lower left corner, in the orientation
 R0.
 
-These notes serve releases 1.0.1 and 1.1.2. Release 1.1.2 adds the level
+These notes serve releases 1.0.1, 1.1.2 and 1.2. Release 1.1.2 adds the level
 force (*Reticulum-SCS interface*, section Level force (release 1.1)) as an ECO
 on the routed layout of release 1.0.1. It has the function, ports and
 IDCODE of release 1.1.1, which it replaces: in 1.1.1 the new flip-flops
@@ -26,6 +26,14 @@ GDS, netlist, SPEF, timing models and chain order. Its 16 chains are 701 to
 703 shift cycles long and hold 88 lockup latches, against 700 to 701 cycles
 and 84 latches in release 1.0.1 (section Scan test).
 
+Release 1.2 is release 1.1.2 with less power: the same function, ports,
+pins, abstract, IDCODE (0x205C5001), chains and clock tree, on the same
+placement. A recovery stage on 1.1.2's routed layout gave smaller cells to
+logic with setup to spare and to hold buffers, and took out a few repair
+buffers. The two releases differ in power and in their timing models, and
+in the GDS, netlist and SPEF that come with them. Its abstract equals
+1.1.2's, and ``make power-views-check`` compares the two LEF files.
+
 Hand-off views
 --------------
 
@@ -34,8 +42,11 @@ Hand-off views
 final``. ``make level-force-views`` writes release 1.1.2's views of the ECO's
 final layout into ``build/level_force/views/``, and ``make
 level-force-views-check`` checks them as ``make views-check`` checks those of
-1.0.1, with the IDCODE of release 1.1.2 (that of 1.1.1). Each corner's timing models are written in sessions of their own,
-with only that corner's Liberty loaded.
+1.0.1, with the IDCODE of release 1.1.2 (that of 1.1.1). ``make
+power-views`` writes release 1.2's views into ``build/power/views/``, and
+``make power-views-check`` checks them in the same way and compares their
+abstract with 1.1.2's. Each corner's timing models are written in sessions
+of their own, with only that corner's Liberty loaded.
 
 The figures of this section, of section Test access port, of section Test
 access port timing and of section Scan test come from whole run S9 (commit
@@ -1025,7 +1036,7 @@ port). Read the version before you use opcode 8.
    * - 1.0.1
      - 0x105C5001
      - No operation
-   * - 1.1.1 and 1.1.2
+   * - 1.1.1, 1.1.2 and 1.2
      - 0x205C5001
      - LEVEL_FORCE
 

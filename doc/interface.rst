@@ -400,9 +400,12 @@ read it to tell which release a part is.
    * - 1.1.2
      - 2
      - 0x205C5001
+   * - 1.2
+     - 2
+     - 0x205C5001
 
-Releases 1.1.1 and 1.1.2 have the same function and the same IDCODE. They
-differ only in their layout and timing models.
+Releases 1.1.1, 1.1.2 and 1.2 have the same function and the same IDCODE.
+They differ only in their layout, power and timing models.
 
 The BIST status register captures {fail[7:0], done} (done at bit 0), where done
 is the core's BIST_DONE passed through a two-stage synchronizer on TCK, and

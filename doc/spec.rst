@@ -609,3 +609,41 @@ hold cells, 1.27 mW in all. The goal on ``power_mw`` is therefore at most
 77.2 mW, above the 76.0 mW that 2 to 2.5 mW of recovery would give, because
 the flip-flops above x1 gain little from a smaller drive and the inverting
 repair cells are not counted.
+
+The recovery stage (``eco/power/recover.tcl``, *Power recovery runs*,
+section The recovery stage) holds the clock tree, the latches, the
+synchronizers, the port buffers, the tie cells and every cell on an SRAM
+signal net, and changes a cell only where it keeps 30 ps of setup at SS,
+its outputs and loads slew at most half of the layout stages' 300 ps aim,
+its nets stay under 10 fF, and it and its inputs' drivers keep 25 ps of
+hold or lose none. The block's figures are judged against release 1.1.2's
+after each try, 1 ps tighter before routing: flip-flop setup at SS at most
+2 ps lower in a mode, hold at SS and FF and the SRAM pins' setup and hold at
+most 1.5 ps lower, clock-pin slew at most 1.5 ps higher, no new slew or
+capacitance fault. A try that breaks one is taken back; a routed layout
+that breaks one stops the stage without a final database.
+
+.. list-table:: Targets of release 1.2 and how they are judged
+   :header-rows: 1
+
+   * - Target
+     - Judged by
+   * - ``power_mw`` at most 77.2 mW at TT
+     - goal of ``signoff/scs_power.toml``
+   * - ``workload_ns`` equal to release 1.1.2's 3,618 ns
+     - goal
+   * - Clock-pin slew at TT at most 50.3 ps (1.1.2: 48.344 ps)
+     - goal ``clock_slew_ps``
+   * - Hold at least +15.2 ps (1.1.2: +17.183 ps)
+     - goal ``hold_slack_ns``
+   * - Worst flip-flop setup at SS at least +20 ps in every mode
+     - sign-off ``slack``, ``scripts/report_worst.py``
+   * - SRAM-pin slack within 2 ps of release 1.1.2's at every corner, pin
+       group and side
+     - ``scripts/compare_sram_pins.py --limit-ps 2.0``, ``make
+       power-sram-pins``
+   * - The same abstract as release 1.1.2
+     - ``make power-views-check``, which compares the LEF files
+   * - Cells added, removed and resized, nets rerouted, as the stage counts
+       them
+     - goals, from the stage's report before the sign-off run

@@ -1,10 +1,11 @@
-Power recovery: the table before any change
-===========================================
+Power recovery runs
+===================
 
 Release 1.2 is to lower the block's power at the peak workload by a scripted
 recovery stage on release 1.1.2's routed database. This record holds the
-reading that comes before that stage: where the logic's power goes, by
-class, and what each lever can reach. The stage itself is not built yet.
+reading that came before that stage (run P1): where the logic's power goes,
+by class, and what each lever can reach. The stage, its runs P2 to P12 and
+the sign-off of release 1.2 follow it.
 
 P1: classes of release 1.1.2
 ----------------------------
@@ -156,5 +157,190 @@ specification*, section Power recovery).
 Both scripts were seen to fail on bad inputs (a missing and a truncated
 database; a power report cut short or cut mid-line; a slack file without one
 hold buffer; a garbled slack line), each with a line naming the fault and
-exit 1. Hold was not analysed in P1, and no sign-off run was made on a
-recovered layout.
+exit 1. Hold was not analysed in P1.
+
+The recovery stage
+------------------
+
+``eco/power/recover.tcl`` is the stage; ``make power-layout`` runs it on
+release 1.1.2's final database (``build/level_force/pnr/final.odb``) into
+``build/power/pnr/``. It reads the slow and fast Liberty of every threshold
+voltage and the four modes as scenes at SS and FF (the layout stages'
+``flow/scenes.tcl``), takes the fill out, extracts the routed wires with the
+kit's rules (one set of rules, so every corner has the same wires), and
+reads each mode's constraints again on them. It then works three levers in
+order, each chosen by query:
+
+1. Downsizing. Every free cell with at least 30 ps of setup at SS through
+   its outputs (a register also at its data inputs) goes one drive down its
+   family (one function and one threshold flavour, the same pins, no wider
+   cell), the cells with most slack first, in chunks of 3,000. The logic
+   goes first and the flip-flops after it. Each pass stops at the first
+   figure that it would break; the cells of that try are not tried again,
+   and a group ends after a pass that changes nothing, or after four.
+2. Smaller hold cells. Each hold buffer (``hold<N>``, BUFx2 and BUFx4 of
+   RVT) goes one size down, BUFx4 to BUFx3 to BUFx2 and BUFx2 to the delay
+   cell HB1xp67, which is narrower, in two passes.
+3. Removal of repair buffers. A non-inverting repair buffer goes where its
+   output keeps 40 ps of setup, its driver is at least as strong, the
+   driver's resistance times the merged load stays under 40 ps, neither net
+   is a clock or port net, and no other removal meets it on a net.
+
+A change is kept only where the changed cell keeps 30 ps of setup, its
+outputs and loads slew at most half the 300 ps aim, and its outputs and its
+inputs' drivers keep 25 ps of hold or lose none. Each try is then judged as
+a whole against the figures of the database as read: flip-flop setup at SS
+in each mode at most 2 ps lower (a mode with over 50 ps of setup keeps 48
+ps), port setup no worse, hold at SS and FF and the SRAM pins' worst setup
+and hold at most 1.5 ps lower, the register clock pins' slew at most 1.5 ps
+higher, and no new slew or capacitance fault. Before routing each bound is
+taken 1 ps tighter. A try that breaks a bound is taken back whole (the
+router's trials, wires and all) and tried in halves, down to 20 cells.
+
+Steps 1 and 2 change no net, so their extracted wires stay valid while
+they are judged; the nets of every resized cell are routed again once,
+after step 2, and the routed layout is extracted and judged with the full
+bounds and the router's report. Step 3 is judged on routed and extracted
+wires inside a trial. The stage writes the database after each step
+(``1_downsized.odb``, ``2_hold.odb``, ``2_routed.odb``, ``3_unbuffered.odb``)
+and, on any broken bound after routing, stops: it writes
+``power_stopped.odb`` and the report for reading, and no final database.
+
+Held, and so never changed: every cell that drives a clock net and the
+clock nets themselves (688 cells, the clock gates among them), the lockup
+latches (92), the synchronizers (8), the port buffers (10 by name, with
+179 cells that the earlier stages set dont_touch), the tie cells (141),
+every cell on an SRAM signal net (2,209), and the SRAMs.
+
+Runs of the stage
+-----------------
+
+Runs P2 to P11 were made on the working tree, on E12's database of release
+1.1.2 (the layout of E13), each with 8 threads (P5, P7 and P9 with 6), into
+folders outside the build; the stage's lines are quoted as it printed them.
+P12 is ``make power-layout`` at commit 078955b.
+
+P2: the router's own power recovery
+   A scratch session ran the router's timing repair in its recovery form,
+   with threshold swaps, pin swaps, rebuilding of logic, buffering and
+   copies of gates left out and the clock tree, latches and hold buffers
+   held, once with a 30 ps setup margin and once without. Neither changed a
+   cell (0 resized and 0 new of 142,880 instances); the repair printed
+   only its setup rows, with the worst path at +19.1 ps, and took 30 s each
+   time. The stage was written instead.
+
+P3: first form, one group, setup loss 0.5 ps
+   Logic and flip-flops in one pass stopped at 9,021 changes; a bug held
+   every buffer as a port buffer through its supply pins, so no hold buffer
+   was tried. Routed, the layout broke the bounds:
+
+   .. code-block:: text
+
+      power_recovery: downsizing pass 1: 17030 candidates, 9021 changed; setup SS func 18.7, ... hold SS 40.1, FF 16.9; SRAM setup 114.0, hold 354.2; ...
+      power_recovery: routed steps 1 and 2: setup SS func 17.7, shift 3536.6, capture 17.7, mbist 17.7, with ports -0.0; hold SS 40.2, FF 16.2; SRAM setup 117.6, hold 352.0; clock-pin slew 72.0 ps; 0 slew and 0 capacitance faults; 0 router report lines
+      power_recovery: STOPPED: routed steps 1 and 2 break setup in func, setup in shift, setup in capture, setup in mbist, sram_hold
+
+   Shift mode, with 3,544 ps of setup, lost 8 ps and failed a bound meant
+   for the flip-flop paths near zero; such a mode now keeps 48 ps. Setup may
+   lose 2 ps (sign-off reads +24.5 ps where the stage reads +19.2 ps). A
+   second start (P4) ended on a cell that an earlier stage had set
+   dont_touch (``port_buffer_174``); such cells are held now.
+
+P5: groups apart, setup loss 2 ps
+   The logic changed 12,568 cells and the flip-flops 904, and 268 hold
+   buffers went from BUFx4 to BUFx3 or BUFx2. Routed, the SRAM pins' worst
+   setup fell from 113.9 to 112.3 ps, under the bound of 112.5 ps, and the
+   stage stopped. The cells on the SRAMs' nets are held since.
+
+P6: SRAM nets held, a route guard of 0.5 ps, passes that go on
+   The logic changed 19,410 cells in four passes, the flip-flops 929, the
+   hold buffers 229. Routed, setup fell 0.9 ps, hold at FF 1.2 ps and 6
+   slew faults came up:
+
+   .. code-block:: text
+
+      power_recovery: hold buffers: 449 candidates, 229 changed; setup SS func 17.9, ... hold SS 40.1, FF 16.4; ...
+      power_recovery: routed steps 1 and 2: setup SS func 17.0, shift 3326.0, capture 17.0, mbist 17.0, with ports -0.0; hold SS 39.9, FF 15.2; SRAM setup 113.9, hold 391.1; clock-pin slew 72.2 ps; 6 slew and 0 capacitance faults; 0 router report lines
+      power_recovery: STOPPED: routed steps 1 and 2 break setup in func, setup in capture, setup in mbist, hold_FF, slew_faults
+
+   Hold had fallen at FF with the logic's first pass, from 17.3 to 16.4 ps:
+   a smaller input pin speeds up the driver and its other paths. The route
+   guard became 1 ps, and a changed cell and its inputs' drivers keep 25 ps
+   of hold.
+
+P7: repair buffers alone, all at once
+   1,838 buffers came out together, chains of them included, so that one
+   driver took the loads of several:
+
+   .. code-block:: text
+
+      power_recovery: repair buffers: 1838 candidates
+      power_recovery: routed step 3: setup SS func -2455.0, shift 3258.7, capture -2454.3, mbist -2455.0, with ports -2455.0; hold SS 40.0, FF 17.3; SRAM setup 115.6, hold 184.2; clock-pin slew 72.3 ps; 9486 slew and 70 capacitance faults; 0 router report lines
+      power_recovery: second routed step 3: setup SS func 5.6, ... 1210 slew and 1 capacitance faults; 0 router report lines
+      power_recovery: repair buffers removed: 0
+
+   Both trials were taken back, and the layout came back to the base's
+   figures. Removals now keep apart, and the driver must be as strong as
+   the buffer, with its resistance times the merged load under 40 ps.
+
+P8: hold kept, route guard 1 ps
+   The logic changed 15,091 cells, the flip-flops 797 and the hold buffers
+   109, with hold at FF unchanged at 17.3 ps before routing. Routed, setup
+   fell to +11.0 ps: a 19 fF net from ``rebuffer3183`` (BUFx4f) into the
+   downsized ``u_out.o_phase_a[10]`` flip-flop came back longer, and four
+   pins went over the slew aim, two of them driven by INVxp33 cells. Its
+   stopped layout drew 77.806 mW in sign-off's power check alone
+   (``signoff run --only power`` with a copy of the configuration on that
+   DEF, outside the build): 0.61 mW less than 1.1.2, the most of any run,
+   but with a setup and slew miss. A cell's nets must now stay under 10 fF,
+   and a register's data inputs count in its setup.
+
+P9: repair buffers alone, with the new rules
+   36 candidates. Routed, one removal took the SRAM pins' hold from 354.2
+   to 331.3 ps; the second try without the 7 buffers whose nets had missed
+   setup or slew read 330.6 ps, and the lever ended with none removed. A
+   net whose hold is within 30 ps of a broken hold figure now counts as
+   missed.
+
+P10: nets under 10 fF
+   The logic changed 9,644 cells; no flip-flop qualified, since each one's
+   scan-enable net is far over 10 fF (the net test first counted the clock
+   net too, which is left out since). Routed, setup rose to +19.9 ps, but
+   two INVxp33 cells, ``g_lane[0].u_score._2453_`` and ``_2526_``, slewed
+   329 and 318 ps into their flip-flops over nets of 7 fF.
+
+P11: hold buffers to the delay cell
+   With BUFx2 allowed to become HB1xp67, 2,961 hold buffers changed, and
+   setup rose from +19.0 to +20.2 ps, since the delay cell's input is
+   smaller than the buffer's. Routed, ``_2453_`` slewed 316.5 ps and the
+   stage stopped. Its stopped layout drew 77.942 mW in the power check
+   alone. The slew bound of a changed cell is now half the aim, and a cell
+   whose hold does not fall passes the hold keep.
+
+P12: ``make power-layout`` at commit 078955b
+   The stage ended and wrote its final database in 35 minutes:
+
+   .. code-block:: text
+
+      power_recovery: before: setup SS func 19.2, shift 3544.2, capture 19.2, mbist 19.2, with ports -0.0; hold SS 40.1, FF 17.3; SRAM setup 114.0, hold 354.2; clock-pin slew 72.3 ps; 0 slew and 0 capacitance faults
+      power_recovery: downsizing of logic, pass 1: 11647 candidates, 7294 changed; ...
+      power_recovery: downsizing of logic, pass 2: 11263 candidates, 1876 changed; ...
+      power_recovery: downsizing of logic, pass 3: 9370 candidates, 745 changed; ...
+      power_recovery: downsizing of logic, pass 4: 8629 candidates, 689 changed; ...
+      power_recovery: downsizing of flip-flops, pass 1: 0 candidates, 0 changed; ...
+      power_recovery: hold buffers, pass 1: 3735 candidates, 3303 changed; setup SS func 20.2, ...
+      power_recovery: hold buffers, pass 2: 566 candidates, 131 changed; ...
+      power_recovery: route of steps 1 and 2: 19407 nets to route
+      power_recovery: routed steps 1 and 2: setup SS func 20.5, shift 3542.8, capture 20.5, mbist 20.5, with ports -0.0; hold SS 40.0, FF 17.3; SRAM setup 114.2, hold 355.1; clock-pin slew 72.2 ps; 0 slew and 0 capacitance faults; 0 router report lines
+      power_recovery: repair buffers: 35 candidates
+      power_recovery: routed step 3 breaks sram_hold; taken back, and 29 buffers whose nets missed are left out
+      power_recovery: second routed step 3: setup SS func 20.5, shift 3542.4, capture 20.5, mbist 20.5, with ports -0.0; hold SS 40.0, FF 17.3; SRAM setup 114.2, hold 355.1; clock-pin slew 72.2 ps; 0 slew and 0 capacitance faults; 0 router report lines
+      power_recovery: repair buffers removed: 6
+      power_recovery: final: setup SS func 20.4, shift 3541.0, capture 20.4, mbist 20.4, with ports -0.0; hold SS 40.0, FF 17.3; SRAM setup 114.1, hold 355.1; clock-pin slew 72.4 ps; 0 slew and 0 capacitance faults; 0 router report lines
+      power_recovery: cells added 0, removed 6, resized 10600, nets rerouted 19413
+
+   7,294 logic cells changed (passes 2 to 4 took cells of pass 1 further
+   down), 3,306 hold buffers, and 6 repair buffers went. The router needed
+   no second try on a pin without access, so that path of the stage was not
+   seen to run. The sign-off configuration's counts are these (no cell
+   added, 6 removed, 10,600 resized, at most 19,413 nets rerouted).
