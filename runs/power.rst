@@ -344,3 +344,53 @@ P12: ``make power-layout`` at commit 078955b
    no second try on a pin without access, so that path of the stage was not
    seen to run. The sign-off configuration's counts are these (no cell
    added, 6 removed, 10,600 resized, at most 19,413 nets rerouted).
+
+P13 and P14: sign-off of release 1.2
+------------------------------------
+
+P13 is ``make power-signoff`` in the working tree at commit 078955b, after
+P12: the own checks, views and reports, then ``signoff run
+signoff/scs_power.toml``. All own checks passed (``build/power/checks.status``
+0):
+
+.. code-block:: text
+
+   check_scan: PASS
+   scan_flush: PASS
+   equiv: exit 0, equivalent, 18 s
+   check_skew: PASS, skew 30.9 ps at SS within 80.0 ps     (1.1.2)
+   check_skew: PASS, skew 31.2 ps at SS within 80.0 ps     (1.2)
+   check_skew: PASS, skew 24.5 ps at TT within 80.0 ps     (1.1.2)
+   check_skew: PASS, skew 24.6 ps at TT within 80.0 ps     (1.2)
+   check_skew: PASS, skew 24.7 ps at FF within 80.0 ps     (1.1.2)
+   check_skew: PASS, skew 24.8 ps at FF within 80.0 ps     (1.2)
+   check_floorplan: PASS
+   check_slvt: all units 151 of 49284 cells SLVT (0.3%, limit 32%)
+   power-views-check: the abstract equals release 1.1.2's
+   write_test_port: PASS
+   check_views: abstract PASS, and every mode and corner PASS
+   svf_replay: PASS
+   report_sram_pins: PASS (SS, TT, FF)
+   compare_sram_pins: PASS, the largest loss is 1.3 ps (FF we_in hold), within 2.0 ps
+
+Sign-off passed every check but ``record``, which had no row for
+``scs_power`` yet, and left the goal ``power_mw`` open:
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed, 327 s
+   PASS  slack        84 of 84 items passed, 260 s
+   PASS  clocks       32 of 32 items passed, 532 s
+   PASS  power        4 of 4 items passed, 798 s
+   PASS  ir           2 of 2 items passed, 1052 s
+   PASS  drc          3 of 3 items passed, 1337 s
+   PASS  gatesim      24 of 24 items passed, 1854 s
+   OPEN  goals        14 of 15 items passed, 0 s
+           fail power_mw: 77.891 (at most 77.2) [open: ...]
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for scs_power: run once with --record, and commit it
+   SIGNOFF FAIL scs_power (not signed off): 28 passed; failed: record; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+P14 is ``signoff run signoff/scs_power.toml --record`` on the same build,
+in the working tree of commit 21f96d2, which wrote the row of
+``runs/signoff.csv``.
