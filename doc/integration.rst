@@ -810,7 +810,8 @@ Measured power
 ~~~~~~~~~~~~~~
 
 Power was measured by sign-off's power check in whole run S9 (``make
-signoff``, *Whole sign-off runs*) and in run E5, each on its routed layout,
+signoff``, *Whole sign-off runs*), in run E5 and, for release 1.2, in run
+P14 (*Power recovery runs*), each on its routed layout,
 with the activity of the testbench's workload run simulated on its final
 netlist. The workload
 is the peak one: a full-scale 400 MHz multicarrier signal, a zero switching
@@ -821,39 +822,50 @@ two samples a cycle. Figures are at the typical corner (0.70 V, 25 C), at
 counts 5 mW as the requirements ask. ``scripts/report_power.py`` prints them
 from the run's sign-off folder.
 
-.. list-table:: Power at the workload, runs S9 and E5
+.. list-table:: Power at the workload, runs S9, E5 and P14
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 20 20 20
 
    * - Part
      - 1.0.1 (S9), mW
      - 1.1.1 (E5), mW
+     - 1.2 (P14), mW
    * - Internal
      - 46.55
      - 46.58
+     - 46.23
    * - Switching
      - 14.75
      - 14.78
+     - 14.61
    * - Leakage
+     - 1.05
      - 1.05
      - 1.05
    * - Total, with 8 x 2.0 mW added for the SRAMs
      - 78.35
      - 78.41
+     - 77.89
    * - of which clock network
      - 6.55
      - 6.56
+     - 6.57
    * - of which flip-flops and latches
      - 19.80
      - 19.82
+     - 19.71
    * - of which combinational logic
      - 10.62
      - 10.64
+     - 10.23
    * - of which SRAMs
      - 41.39
      - 41.39
+     - 41.39
 
-The total is 2.34 W/mm2 over the core of 216.432 x 154.710 um. The plan had
+The total is 2.34 W/mm2 over the core of 216.432 x 154.710 um (2.33 W/mm2
+in release 1.2, whose static drop is 8.55 mV, 1.22% of VDD, 1.53% at 1.25
+times the power, in run P14). Release 1.1.2 draws 78.42 mW (run E13). The plan had
 estimated about 106 mW. The difference is in the logic: the SRAMs come to
 41.4 mW against 40 mW planned.
 
@@ -1196,13 +1208,18 @@ per session.
      - 116.7
 
 Run E5 gave the same figures on the ECO's layout (``make
-level-force-reports``). Of the SS maximum on ``tst_tdo``, 88 ps is the
+level-force-reports``), and so did release 1.1.2's layout in run P13.
+Release 1.2 is slower here, since the recovery gave smaller cells to the
+test access port's logic, which has the whole TCK period to spare: ``make
+power-reports`` in run P13 gave 205.4 to 247.9 ps on ``tst_tdo`` and 205.9
+to 249.1 ps on ``tst_tdo_en`` at SS, and 103.4 to 120.9 ps and 103.7 to
+121.3 ps at FF. Of the SS maximum on ``tst_tdo``, 88 ps is the
 ``tst_tck`` input and tree, 87 ps the flip-flop's clock-to-output and 62 ps
 the inverter and the port buffer (run S9, the path printed before line ``report_tdo: SS
 tst_tdo max delay``).
 
 If you retime TDO in the chip, the budget above holds and the block uses at
-most 0.25 ns of it. If you chain the block's TDO directly into the next
+most 0.25 ns of it in every release. If you chain the block's TDO directly into the next
 device's TDI, that device samples on the next rising edge of TCK, half a
 period (10 ns at 50 MHz) after the launching edge. Budget the chip's wire,
 the next device's setup and the TCK skew between the two devices against

@@ -647,3 +647,7 @@ that breaks one stops the stage without a final database.
    * - Cells added, removed and resized, nets rerouted, as the stage counts
        them
      - goals, from the stage's report before the sign-off run
+
+Release 1.2 draws 77.89 mW (*Power recovery runs*, P14), 0.53 mW less than
+release 1.1.2, so the goal on ``power_mw`` is missed and stays open; that
+run record gives each lever's gain, what limits it and the three attempts.

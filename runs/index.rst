@@ -178,7 +178,8 @@ Whole sign-off runs
 
 Each is ``make signoff`` on a clean clone, or in the working tree where the
 row says so; the record of these runs is ``signoff.rst``, and of the
-level-force ECO runs (E) ``level_force.rst``. Where a run's figures were
+level-force ECO runs (E) ``level_force.rst``, and of the power recovery
+runs of release 1.2 (P) ``power.rst``. Where a run's figures were
 not kept, the cell says n/a. WNS is the worst flip-flop setup at SS over all modes, hold
 the worst flip-flop hold at any corner. Lockup latches are counted apart
 (``scripts/report_worst.py``): their setup slack is 0 in every run, since
@@ -536,3 +537,51 @@ hold at any corner.
      - 49,290
      - 7,751.8
      - PASS, lock, frozen, goals and record included (release 1.1.2); own checks pass, the model-arc miss listed open
+   * - P12
+     - 078955b
+     - power recovery stage of release 1.2 (``make power-layout``), working tree
+     - +20.4 (flow)
+     - 0
+     - +17.3 (flow)
+     -
+     - 0
+     - 0
+     - 49,284
+     -
+     - the stage ended: 7,294 logic cells and 3,306 hold buffers resized, 6 repair buffers removed, every bound kept
+   * - P13
+     - 078955b
+     - ``make power-signoff``, working tree: own checks, views, reports and sign-off
+     - +25.9
+     - 0
+     - +16.8
+     - +20.4
+     - 0
+     - 0
+     - 49,284
+     - 7,678.6
+     - FAIL on ``record`` alone (no row for ``scs_power``), ``power_mw`` open at 77.891 mW; own checks pass
+   * - P14
+     - 21f96d2
+     - sign-off of release 1.2 with ``--record``, working tree
+     - +25.9
+     - 0
+     - +16.8
+     - +20.4
+     - 0
+     - 0
+     - 49,284
+     - 7,678.6
+     - OPEN: every check passes, ``power_mw`` open and listed; the row of ``signoff.csv`` written
+   * - P15
+     - bd9aae4
+     - sign-off of release 1.2, working tree
+     - +25.9
+     - 0
+     - +16.8
+     - +20.4
+     - 0
+     - 0
+     - 49,284
+     - 7,678.6
+     - OPEN: 29 checks pass, lock, frozen and record included; ``power_mw`` (77.891 mW, goal 77.2 mW) open and listed

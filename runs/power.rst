@@ -186,7 +186,9 @@ order, each chosen by query:
    driver's resistance times the merged load stays under 40 ps, neither net
    is a clock or port net, and no other removal meets it on a net.
 
-A change is kept only where the changed cell keeps 30 ps of setup, its
+A cell is a candidate only where each of its signal nets, the clock aside,
+is under 10 fF, since the router takes the nets of a resized cell anew. A
+change is kept only where the changed cell keeps 30 ps of setup, its
 outputs and loads slew at most half the 300 ps aim, and its outputs and its
 inputs' drivers keep 25 ps of hold or lose none. Each try is then judged as
 a whole against the figures of the database as read: flip-flop setup at SS
@@ -393,4 +395,291 @@ Sign-off passed every check but ``record``, which had no row for
 
 P14 is ``signoff run signoff/scs_power.toml --record`` on the same build,
 in the working tree of commit 21f96d2, which wrote the row of
-``runs/signoff.csv``.
+``runs/signoff.csv`` and read SIGNOFF OPEN, with ``record`` not compared.
+
+P15 is ``signoff run signoff/scs_power.toml`` on the same build, in the
+working tree of commit bd9aae4, which holds that row (release 1.2):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        84 of 84 items passed, 465 s
+   PASS  frozen       12 of 12 items passed, 572 s
+   PASS  equiv        6 of 6 items passed, 713 s
+   PASS  lvs          7 of 7 items passed, 809 s
+   PASS  clocks       32 of 32 items passed, 1006 s
+   PASS  power        4 of 4 items passed, 1224 s
+   PASS  routing      6 of 6 items passed, 1256 s
+   PASS  ir           2 of 2 items passed, 1674 s
+   PASS  drc          3 of 3 items passed, 2234 s
+   PASS  mutants      2 of 2 items passed, 2357 s
+   PASS  gatesim      24 of 24 items passed, 2631 s
+   OPEN  goals        14 of 15 items passed, 0 s
+           fail power_mw: 77.891 (at most 77.2) [open: release 1.2 draws 77.89 mW at TT against the goal of 77.2 mW ...]
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN scs_power (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+Every figure of P15 equals P14's but the bench simulation's run time. The release bars (``--release``) were
+not run for release 1.2, since they allow no open item.
+
+Release 1.2 against 1.1.2
+-------------------------
+
+The figures below are those of P14 and P15 (sign-off), of P13's own checks and
+reports, and of ``make power-classes`` and ``scripts/report_power_levers.py``
+on P14's power report against E14's, the power report of release 1.1.2's
+layout (``power/instances.tsv``, the same layout as E13's). The goals are
+those of ``signoff/scs_power.toml``.
+
+.. list-table:: Goals of release 1.2, P14
+   :header-rows: 1
+
+   * - Figure
+     - 1.1.2
+     - 1.2
+     - Goal
+   * - ``power_mw``
+     - 78.42
+     - 77.891
+     - at most 77.2: open, listed in ``signoff/pending``
+   * - ``workload_ns``
+     - 3,618
+     - 3,618
+     - 3,618
+   * - ``clock_slew_ps``
+     - 48.344
+     - 48.335
+     - at most 50.3
+   * - ``hold_slack_ns``
+     - 0.017183
+     - 0.016826
+     - at least 0.0152
+   * - ``cells_added``
+     -
+     - 0
+     - 0
+   * - ``cells_removed``
+     -
+     - 6
+     - 6
+   * - ``cells_resized``
+     -
+     - 10,600
+     - 10,600
+   * - ``nets_rerouted``
+     -
+     - 14,104
+     - at most 19,413 (the stage removed and routed the wires of 19,413
+       nets; sign-off counts the nets whose wires differ)
+
+.. list-table:: Each lever's estimate (P1) and what it gained (P14)
+   :header-rows: 1
+
+   * - Lever
+     - Estimate, mW
+     - Cells changed
+     - Own change, mW
+   * - Downsizing
+     - 0.81 (flip-flops 0.05 of it)
+     - 7,294 logic cells, no flip-flop
+     - -0.133
+   * - Smaller hold cells
+     - 0.06 (BUFx4 to BUFx2 only)
+     - 3,306 (3,171 of them BUFx2 to HB1xp67)
+     - -0.234
+   * - Removing repair buffers
+     - 0.40
+     - 6
+     - 0.000 (the six are idle at the workload)
+   * - Unchanged cells
+     -
+     -
+     - -0.160 (switching of the nets that feed smaller pins)
+   * - All
+     - 1.27
+     - 10,606
+     - -0.527 in the instances, 78.42 to 77.89 mW
+
+.. code-block:: text
+
+   report_power_levers: power at TT in mW, before and after, and the change
+   lever                      cells    before     after    change
+   downsizing                  7294     1.210     1.078    -0.133
+   smaller hold cells          3306     0.564     0.330    -0.234
+   repair buffer removal          6     0.000     0.000    -0.000
+   unchanged cells            38692    60.644    60.484    -0.160
+   all instances             142880    62.419    61.891    -0.527
+
+Downsizing reached 7,294 of the 10,682 cells that P1 counted and less per
+cell than its estimate, since the cells that reached the smallest drive are
+mostly the ones with light loads and little activity. The flip-flops gave
+nothing: each one's scan-enable net is far over the 10 fF bound on nets that
+may be routed again. Hold cells gave four times their estimate, because the
+stage took BUFx2 to the delay cell HB1xp67, which P1 did not count. Repair
+buffers gave nothing: of 35 candidates, 29 shortened paths into the SRAM
+pins' hold bound or missed setup or slew once routed, and the six that went
+are idle in the workload's window.
+
+.. code-block:: text
+
+   Logic power at TT on the workload window, setup slack at SS over the four modes (make power-classes, P14's power report)
+   class                     cells   int mW    sw mW   tot mW  worst ps median ps untimed  >=30 ps   its mW  above   its mW
+   flop_x1                   10025   14.392    1.797   16.193       0.0     222.5       0    10001   16.144      0    0.000
+   flop_above_x1              1264    2.310    1.089    3.400      20.4     341.7       0     1257    3.382   1264    3.400
+   latch                        92    0.094    0.020    0.114     146.1     271.7       0       92    0.114      8    0.012
+   clock_tree                  582    1.861    4.209    6.071         -         -     582        0    0.000    582    6.071
+   clock_gate                  106    0.214    0.286    0.500         -         -     106        0    0.000    106    0.500
+   hold_buffer                3767    0.296    0.154    0.451       0.0     681.1       0     3766    0.451    328    0.105
+   repair_buffer              3447    0.490    2.836    3.327       0.0     228.3     104     3326    3.318   2626    2.886
+   inverter                  12728    0.310    2.483    2.796      20.4     230.5       7    12669    2.778   9652    2.513
+   other                     17273    2.053    1.591    3.652       0.0     116.4     141    16900    3.569   1860    0.383
+   logic total               49284   22.020   14.465   36.503       0.0     194.1     940    48011   29.755  16426   15.870
+
+Against P1: the logic fell from 37.03 to 36.50 mW, the hold buffers from
+0.69 to 0.45 mW, the inverters from 2.87 to 2.80 mW, the other logic from
+3.75 to 3.65 mW and the x1 flip-flops from 16.30 to 16.19 mW (their data
+nets). The cells above the smallest drive fell from 20,199 to 16,426.
+
+Timing, slew, SRAM pins and drop (P13 and P14, and the stage's last
+judgement in P12):
+
+.. list-table:: Release 1.2 against 1.1.2
+   :header-rows: 1
+
+   * - Figure
+     - 1.1.2
+     - 1.2
+   * - Worst flip-flop setup at SS, the stage's extraction, func, capture and
+       mbist
+     - +19.2 ps
+     - +20.4 ps
+   * - Worst flip-flop setup at SS, shift
+     - +3,544.2 ps
+     - +3,541.0 ps
+   * - Worst flip-flop setup at SS, sign-off, func, capture and mbist
+     - +24.5 ps
+     - +25.9 ps, the same path (``g_iter[5].x_stage[6]`` to
+       ``g_iter[6].g_y.y_stage[18]`` of lane 0)
+   * - Worst lockup-latch hold at FF, sign-off
+     - +20.5 ps
+     - +20.4 ps
+   * - Hold at SS and FF, the stage's extraction
+     - +40.1, +17.3 ps
+     - +40.0, +17.3 ps
+   * - Hold, sign-off (``hold_slack_ns``)
+     - +17.183 ps
+     - +16.826 ps
+   * - Clock-pin slew at TT, sign-off
+     - 48.344 ps
+     - 48.335 ps
+   * - Clock skew at SS, TT, FF (``scripts/check_skew.tcl``)
+     - 30.9, 24.5, 24.7 ps
+     - 31.2, 24.6, 24.8 ps
+   * - SRAM pins, largest loss of a corner, group and side
+     -
+     - 1.3 ps (FF ``we_in`` hold)
+   * - Static drop, VDD, at peak and at 1.25 x
+     - 8.57 mV, 1.22%; 1.53%
+     - 8.55 mV, 1.22%; 1.53%
+   * - Utilization, final
+     - 57.12%
+     - 56.90%
+   * - Placed cells, SLVT
+     - 49,290, 151
+     - 49,284, 151
+   * - Router violations, DRC
+     - 0, 0
+     - 0, 0
+
+.. list-table:: Worst SRAM-pin slack over the modes, ps (1.1.2, 1.2), P13
+   :header-rows: 1
+
+   * - Corner
+     - Pins
+     - Setup
+     - Hold
+   * - SS
+     - ``addr_in``
+     - 123.3, 123.4
+     - 467.8, 467.9
+   * - SS
+     - ``wd_in``
+     - 113.8, 114.1
+     - 460.9, 459.8
+   * - SS
+     - ``we_in``
+     - 136.7, 138.2
+     - 478.2, 478.3
+   * - SS
+     - ``ce_in``
+     - 133.7, 137.0
+     - 490.4, 490.4
+   * - SS
+     - ``rd_out``
+     - 493.7, 493.6
+     - 147.1, 147.1
+   * - TT
+     - ``addr_in``
+     - 199.8, 199.9
+     - 440.6, 440.6
+   * - TT
+     - ``wd_in``
+     - 196.3, 196.5
+     - 436.1, 435.0
+   * - TT
+     - ``we_in``
+     - 208.9, 209.9
+     - 451.9, 450.8
+   * - TT
+     - ``ce_in``
+     - 202.4, 207.6
+     - 456.6, 456.6
+   * - TT
+     - ``rd_out``
+     - 534.9, 534.9
+     - 161.4, 161.5
+   * - FF
+     - ``addr_in``
+     - 243.3, 243.4
+     - 424.9, 424.9
+   * - FF
+     - ``wd_in``
+     - 242.6, 242.7
+     - 420.4, 419.3
+   * - FF
+     - ``we_in``
+     - 249.8, 250.6
+     - 433.8, 432.5
+   * - FF
+     - ``ce_in``
+     - 241.1, 245.0
+     - 358.2, 359.1
+   * - FF
+     - ``rd_out``
+     - 558.3, 558.2
+     - 169.0, 169.1
+
+.. code-block:: text
+
+   compare_sram_pins: largest change of any line 5.2 ps, TT func ce_in setup
+   compare_sram_pins: PASS, the largest loss is 1.3 ps (FF we_in hold), within 2.0 ps
+
+Setup and hold of release 1.2 by mode and corner, from sign-off's timing
+(``scripts/report_worst.py build/signoff/scs_power --table`` on run P15;
+P14 timed the same layout):
+
+.. code-block:: text
+
+   mode     corner flop setup  flop hold latches latch setup latch hold  (ps)
+   capture  FF          245.6       16.8      88         0.0       20.4
+   capture  SS           25.9       40.0      88         0.0       58.1
+   capture  TT          201.0       26.6      88         0.0       33.9
+   func     FF          245.6       16.8      88         0.0       20.4
+   func     SS           25.9       40.0      88         0.0       58.1
+   func     TT          201.0       26.6      88         0.0       33.9
+   mbist    FF          245.6       16.8      88         0.0       20.4
+   mbist    SS           25.9       40.0      88         0.0       58.1
+   mbist    TT          201.0       26.6      88         0.0       33.9
+   shift    FF         4298.7       16.8      92         0.0       20.4
+   shift    SS         3566.0       40.0      92         0.0       58.1
+   shift    TT         4038.0       26.6      92         0.0       33.9
