@@ -886,3 +886,22 @@ lvs, equiv, macros, crossings, bench, coverage, power, routing, ir, slack,
 clocks, constrained, sdc and the others up to them) and had not yet ended.
 Its verdict is not recorded here, so the release bars of 1.1.2 are not
 shown passed.
+
+E15: release bars of 1.1.2
+--------------------------
+
+``signoff run signoff/scs_level_force.toml --release -j 4`` in the working
+tree of commit 388948b, on the build of E12 (the layout of E13), beside
+the sign-off run P15 of release 1.2:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6007 s
+   PASS  gatesim      24 of 24 items passed, 6058 s
+   PASS  mutants      2 of 2 items passed, 6205 s
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS scs_level_force: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars of release 1.1.2 are thereby shown passed.
+

@@ -125,7 +125,10 @@ own IDCODE, which the views check holds. In release 1.1.2 the ECO's clock
 sinks leave the base's reset, lockup, port and hold timing as it was: the
 goals on clock-pin slew and hold, the judged leaf, synchronizer, latch and
 skew checks and the functional model's reset arcs all hold 1.0.1's figures,
-and each check was seen to fail on release 1.1's layout (run E10). Release
+and each check was seen to fail on release 1.1's layout (run E10). The
+release bars of 1.1.2 (`signoff run signoff/scs_level_force.toml
+--release`, run E15 in the working tree of 388948b) gave SIGNOFF PASS, 30
+checks passed with nothing open. Release
 1.2 keeps 1.1.2's function (its final netlist proved equal to the patched
 RTL), abstract (the LEF files equal), chains (flush of every chain),
 clock tree, placement and grid (frozen, 12 of 12 items), with setup at SS
@@ -166,9 +169,6 @@ Still open, and why:
   `signoff/pending`, so `make level-force-model-arcs` prints it as open. The
   functional model's `rst_n` arcs and the shift models' hold arcs are within
   1 ps of 1.0.1's.
-- The release bars of release 1.1.2 (`signoff run
-  signoff/scs_level_force.toml --release`) are not shown passed: run E14 had
-  passed 29 checks and not ended at this commit (`runs/level_force.rst`).
 - The ECO stage's stop on a router marker was not seen on a bad input. Its
   stops on a hold margin and a setup miss were (run E9).
 - Release 1.2 draws 77.89 mW at the peak workload against the goal of at
