@@ -905,3 +905,164 @@ the sign-off run P15 of release 1.2:
 
 The release bars of release 1.1.2 are thereby shown passed.
 
+
+E16: the shift budget on the reset's setup arcs
+-----------------------------------------------
+
+Release 1.1.2 was signed off while ``make level-force-model-arcs`` failed.
+The target exited 0 only because its row in ``signoff/pending`` was
+listed, and the row had the miss backwards: of the shift models' six
+``rst_n`` setup tables, only the rise table at SS asks less setup than
+release 1.0.1 (-27.8 ps). The other five ask more, by 6.6 ps (fall at SS)
+to 23.0 ps (rise at FF). The 1 ps band cannot hold for these arcs. Each is
+the largest requirement over every endpoint that ``rst_n`` reaches through
+the scan bypass, and the patch adds 15 synchronous resets and the enable of
+``u_in.u_cg_arg`` to those endpoints (run E11).
+
+``scripts/compare_model_arcs.py`` now bounds the shift models' ``rst_n``
+setup arcs by the reset's shift budget instead. The period, the input delay
+of ``rst_n`` and the setup uncertainty are read from the shift constraints,
+and the arc may reach the period less the other two. The hold arcs, every
+arc of the functional models and every ``tst_trst_n`` arc keep the 1 ps
+band. The pending row and the target's fallback to it are removed. The
+check was run directly with the target's arguments on the views of run
+E12, because ``make -n level-force-model-arcs`` shows that the target
+writes the ECO's views again first:
+
+.. code-block:: text
+
+   compare_model_arcs: shift budget of rst_n from flow/scs_shift.sdc: period 10000.0 ps less input delay 5000.0 ps and setup uncertainty 27.0 ps on clk, setup arcs up to 4973.0 ps
+   compare_model_arcs: scs_shift_SS rst_n hold_rising to clk fall_constraint: 68.8 to 185.8 ps -> 69.5 to 186.6 ps, largest change 0.8 ps, limit 1.0 ps
+   compare_model_arcs: scs_shift_SS rst_n setup_rising to clk fall_constraint: 444.8 to 565.0 ps -> 451.4 to 571.6 ps, largest 571.6 ps, bound 4973.0 ps
+   compare_model_arcs: scs_shift_SS rst_n setup_rising to clk rise_constraint: 480.9 to 597.0 ps -> 453.1 to 569.2 ps, largest 569.2 ps, bound 4973.0 ps
+   compare_model_arcs: scs_shift_FF rst_n setup_rising to clk rise_constraint: 220.7 to 281.5 ps -> 243.6 to 304.5 ps, largest 304.5 ps, bound 4973.0 ps
+   compare_model_arcs: PASS, 24 tables within 1.0 ps of the base, 6 shift setup tables within their budget
+
+On a copy of release 1.1.2's six models in which the first value of the
+SS shift model's ``rst_n`` setup rise table was raised from 488.74 to
+4988.74 ps, the check fails and exits 1:
+
+.. code-block:: text
+
+   compare_model_arcs: scs_shift_SS rst_n setup_rising to clk rise_constraint: 480.9 to 597.0 ps -> 453.1 to 4988.7 ps, largest 4988.7 ps, bound 4973.0 ps
+   compare_model_arcs: FAIL, scs_shift_SS rst_n setup_rising to clk rise_constraint reaches 4988.7 ps, over the shift budget's 4973.0 ps
+
+A missing model, a missing or extra arc, a table without values or with an
+unread value, and a hold arc moved by 2 ps each failed the check as well.
+
+The scan-mode reset bypass is the output of ``u_rst_sync.u_bypass`` (an
+AO22x2), net ``_0007_`` in both databases. Run E8 recorded that repair
+put ``rebuffer10681`` in front of the base's loads of that net. That was
+the first form of release 1.1.2, whose database was not kept. In the final
+database of release 1.1.2 (``build/level_force/pnr/final.odb``)
+``rebuffer10681`` is a BUFx2 on a patch net. It is fed by
+``load_slew10656``, drives one load (``eco_96/A``) and switches at 477.6
+ps in shift at SS, so it carries no reset. The repair of the final layout
+split the bypass net instead. The bypass now drives only ``rebuffer10682``
+(BUFx6f) and ``rebuffer10700`` (BUFx5), and the base's six loads sit one to
+three buffers further down (``rebuffer10701`` and ``rebuffer10702`` follow
+``rebuffer10682``). The bypass output went from 19.6 to 1.9 fF and from
+126.0 to 20.5 ps of slew, so it switches 47.5 ps earlier (5437.2 to
+5389.7 ps).
+
+The table gives the latest arrival and the worst setup slack through each
+of the base's loads, in shift mode at SS on extracted wires. Both databases
+were read with the shift constraints, the tree as built and the kit's
+extraction rules, one session each, by a report script that is not kept in
+the project.
+
+.. list-table:: The base's loads of the reset bypass, shift at SS (ps)
+   :header-rows: 1
+
+   * - Load pin
+     - New buffers in front (``rebuffer``)
+     - Arrival, base
+     - Arrival, ECO
+     - Setup slack, base
+     - Setup slack, ECO
+   * - ``rebuffer3283/A``
+     - 10682, 10701, 10702
+     - 5440.1
+     - 5494.4
+     - 4393.5
+     - 4371.6
+   * - ``rebuffer3285/A``
+     - 10682
+     - 5440.3
+     - 5412.9
+     - 4182.5
+     - 4210.0
+   * - ``rebuffer3287/A``
+     - 10682, 10701
+     - 5439.1
+     - 5451.6
+     - 4292.4
+     - 4282.4
+   * - ``rebuffer3288/A``
+     - 10682, 10701
+     - 5439.2
+     - 5451.8
+     - 4352.5
+     - 4366.1
+   * - ``rebuffer4284/A``
+     - 10700
+     - 5442.9
+     - 5434.7
+     - 4214.1
+     - 4228.2
+   * - ``u_mbist._233_/A``
+     - 10682, 10701
+     - 5439.7
+     - 5451.9
+     - 4204.9
+     - 4212.5
+
+The base's slowest reset path runs through ``rebuffer3285`` into
+``u_mbist.bg[1]$_DFFE_PP_/D``, and the ECO reaches that buffer 27.4 ps
+earlier. That matches the SS rise table's drop of 27.8 ps. The ECO's
+slowest path is now the patch's enable cone of ``u_in.u_cg_arg``:
+
+.. code-block:: text
+
+   base: rst_n max, slack 4182.5 ps, arrival 5987.5 ps, endpoint u_mbist.bg[1]$_DFFE_PP_/D
+   ECO:  rst_n max, slack 4210.0 ps, arrival 5905.0 ps, endpoint u_in.u_cg_arg.u_icg/ENA
+   base: rst_n min, slack 68.8 ps, arrival 340.0 ps, endpoint u_rst_sync.stage[0]$_DFF_P_/D
+   ECO:  rst_n min, slack 68.4 ps, arrival 340.4 ps, endpoint u_rst_sync.stage[0]$_DFF_P_/D
+
+The fastest path ends ahead of the bypass, which is why the hold arcs stay
+within 1 ps. Only SS was timed here. The rise of the other tables at TT and
+FF was not traced to its paths.
+
+E17: the synchronizer count of the leaf comparison
+--------------------------------------------------
+
+The leaf rule and ``scripts/report_clock_leaves.tcl`` find a synchronizer
+only by an instance name ending in ``_sync``, and ``scripts/compare_leaves.py``
+passed with whatever set of synchronizers the tables held. It now reads the
+RTL files of ``design.json``, walks the hierarchy from ``scs``, and lists
+every instance of ``scs_sync`` and ``scs_rst_sync`` with the top-level net
+on its ``clk`` pin. The tables hold the ``clk`` tree only, so each of the six
+must name exactly the RTL's instances on ``clk``. The comparison was run
+directly on the tables of run E12 with the arguments of ``make
+level-force-clock-report``, whose recipe depends on the layout stage:
+
+.. code-block:: text
+
+   compare_leaves: synchronizers in the RTL of design.json: u_bist_req_sync (scs_sync) on clk, u_rst_sync (scs_rst_sync) on clk, u_tap.u_done_sync (scs_sync) on tst_tck; 2 on clk
+   compare_leaves: leaves_eco_TT.txt: 2 synchronizers, 4 clock pins
+   compare_leaves: PASS, every net within 51.0 ps of slew at TT, every synchronizer's clock within 1.0 ps, 2 synchronizers on clk as in the RTL
+
+Two copies of the RTL, each named by a copy of ``design.json``, made it
+fail and exit 1 on every table. One adds a second ``scs_sync`` on ``clk``
+(``u_bist_done_sync``), the other renames ``u_bist_req_sync`` to
+``u_bist_req_meta``:
+
+.. code-block:: text
+
+   compare_leaves: FAIL, leaves_eco_TT.txt finds 2 synchronizers on clk (u_bist_req_sync u_rst_sync), the RTL has 3 (u_bist_done_sync u_bist_req_sync u_rst_sync)
+   compare_leaves: FAIL, leaves_eco_TT.txt finds 2 synchronizers on clk (u_bist_req_sync u_rst_sync), the RTL has 2 (u_bist_req_meta u_rst_sync)
+
+The comparison counts one instance for each instantiation statement. A
+wrapper inside a generate loop is counted once, so the check would fail on
+such a design until the script counts the loop's copies. No synchronizer of
+the RTL is in a loop.

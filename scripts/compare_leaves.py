@@ -1,19 +1,13 @@
 #!/usr/bin/env python3
-"""Clock leaves and synchronizer clocks before and after a change, judged.
-
-Reads the tables of scripts/report_clock_leaves.tcl for the base and the
-changed layout at SS, TT and FF (leaves_{base,eco}_CORNER.txt in one folder)
-and prints one line a net and one a synchronizer. It fails where a net of
-the changed layout has a slew at TT above the limit, where a synchronizer's
-clock arrival moved by more than its limit at any corner, where a net of the
-base is gone, or where a table cannot be read. The slew limit is the worst
-leaf of the base's full table at TT (--base-table), as the specification's
-leaf rule sets it.
-"""
+"""Clock leaves and synchronizer clocks before and after a change, judged."""
 
 import argparse
+import json
 import pathlib
+import re
 import sys
+
+SYNC_NAME = re.compile(r"(?:^|\.)[A-Za-z0-9_]*_sync\.")
 
 
 def fail(text):
@@ -51,6 +45,60 @@ def read_table(path):
     return nets, absent, sinks
 
 
+def rtl_modules(files):
+    """Read each module's instances: {module: [(module, instance, {port: net})]}."""
+    texts = {}
+    for path in files:
+        if not path.exists():
+            fail(f"{path} is missing")
+        text = re.sub(r"/\*.*?\*/", " ", path.read_text(), flags=re.S)
+        text = re.sub(r"//[^\n]*", " ", text)
+        for match in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, flags=re.S):
+            texts[match.group(1)] = match.group(2)
+    modules = {}
+    for name, body in texts.items():
+        modules[name] = []
+        pattern = r"^\s*(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\("
+        for match in re.finditer(pattern, body, flags=re.M):
+            if match.group(1) not in texts:
+                continue
+            depth, end = 1, match.end()
+            while depth and end < len(body):
+                depth += {"(": 1, ")": -1}.get(body[end], 0)
+                end += 1
+            ports = dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", body[match.end():end]))
+            modules[name].append((match.group(1), match.group(2), ports))
+    return modules
+
+
+def rtl_synchronizers(design, wrappers):
+    """Give each instance of a synchronizer wrapper in the RTL with the top-level net on its clk."""
+    if not design.exists():
+        fail(f"{design} is missing")
+    config = json.loads(design.read_text())
+    modules = rtl_modules([pathlib.Path(name) for name in config["files"]])
+    top = config["top"]
+    for name in [top] + wrappers:
+        if name not in modules:
+            fail(f"no module {name} in the RTL of {design}")
+    found = {}
+
+    # Walk down from the top, carrying each port's net at the top
+    def walk(module, prefix, nets):
+        for child, instance, ports in modules[module]:
+            path = prefix + instance
+            outer = {port: (net if nets is None else nets.get(net)) for port, net in ports.items()}
+            if child in wrappers:
+                if "clk" not in ports:
+                    fail(f"{path} ({child}) has no clk connection")
+                found[path] = (child, outer["clk"] or f"{ports['clk']} inside {module}")
+            else:
+                walk(child, path + ".", outer)
+
+    walk(top, "", None)
+    return found
+
+
 def worst_slew(path):
     """Give the largest leaf slew of a full table."""
     nets, _, _ = read_table(path)
@@ -64,6 +112,10 @@ def main():
                         help="the base's table of every leaf at TT, which sets the slew limit")
     parser.add_argument("--sync-limit-ps", type=float, default=1.0,
                         help="largest change of a synchronizer's clock arrival at any corner")
+    parser.add_argument("--design", required=True, type=pathlib.Path,
+                        help="design description whose RTL files give the synchronizers")
+    parser.add_argument("--sync-modules", nargs="+", required=True, help="the RTL's synchronizer wrappers")
+    parser.add_argument("--clock", default="clk", help="top-level clock whose leaves the tables hold")
     args = parser.parse_args()
 
     # Read the six tables
@@ -80,6 +132,24 @@ def main():
             fail(f"leaves_{key[0]}_{key[1]}.txt lacks {sorted(absent)[0]}, a net of the base")
     slew_limit = worst_slew(args.base_table)
     faults = []
+
+    # Count the synchronizers against the RTL
+    # The tables find a synchronizer by its instance name alone, as the leaf
+    # rule does, so a wrapper instance not named *_sync would go unseen.
+    synchronizers = rtl_synchronizers(args.design, args.sync_modules)
+    expected = sorted(path for path, (_, clock) in synchronizers.items() if clock == args.clock)
+    print(f"compare_leaves: synchronizers in the RTL of {args.design}: "
+          + ", ".join(f"{path} ({module}) on {clock}" for path, (module, clock) in sorted(synchronizers.items()))
+          + f"; {len(expected)} on {args.clock}")
+    for (side, corner), (_, _, sinks) in sorted(tables.items()):
+        matches = [(pin, SYNC_NAME.search(pin)) for pin in sinks]
+        if not all(match for _, match in matches):
+            fail(f"leaves_{side}_{corner}.txt lists a synchronizer pin with no *_sync instance")
+        names = sorted({pin[:match.end() - 1] for pin, match in matches})
+        print(f"compare_leaves: leaves_{side}_{corner}.txt: {len(names)} synchronizers, {len(sinks)} clock pins")
+        if names != expected:
+            faults.append(f"leaves_{side}_{corner}.txt finds {len(names)} synchronizers on {args.clock} "
+                          f"({' '.join(names)}), the RTL has {len(expected)} ({' '.join(expected)})")
 
     # One line a net; a net that the base lacks is new
     print("compare_leaves: net, sinks, capacitance at TT (fF), slew at TT (ps), "
@@ -119,7 +189,8 @@ def main():
     if faults:
         sys.exit(1)
     print(f"compare_leaves: PASS, every net within {slew_limit:.1f} ps of slew at TT, "
-          f"every synchronizer's clock within {args.sync_limit_ps:.1f} ps")
+          f"every synchronizer's clock within {args.sync_limit_ps:.1f} ps, "
+          f"{len(expected)} synchronizers on {args.clock} as in the RTL")
 
 
 if __name__ == "__main__":

@@ -63,6 +63,14 @@ level-force-scan: level-force-layout
 # LF_LATCH_MIN_PS, 3 ps below the base's 20.5 ps.
 LF_CLOCK_DIR := $(LF_DIR)/clock
 LF_LATCH_MIN_PS ?= 17.5
+
+# The leaf rule and the leaf report know a synchronizer only by its instance
+# name (*_sync), so the report's synchronizers are counted against the
+# instances of these wrappers in the RTL. LF_SYNC_DESIGN can name another
+# design description for a run that must fail.
+LF_SYNC_MODULES := scs_sync scs_rst_sync
+LF_SYNC_DESIGN ?= design.json
+
 worst_latch = sed -n 's/^report_latch_hold: every latch, [a-z]*: .* endpoint \([^/]*\)\/D.*/\1/p'
 
 level-force-clock-report: level-force-layout
@@ -76,7 +84,8 @@ level-force-clock-report: level-force-layout
 	  done; \
 	done
 	status=0; \
-	$(PYTHON) scripts/compare_leaves.py --dir $(LF_CLOCK_DIR) --base-table $(LF_PNR)/base_leaves_TT.txt || status=1; \
+	$(PYTHON) scripts/compare_leaves.py --dir $(LF_CLOCK_DIR) --base-table $(LF_PNR)/base_leaves_TT.txt \
+	  --design $(LF_SYNC_DESIGN) --sync-modules $(LF_SYNC_MODULES) || status=1; \
 	LATCH_CORNER=FF LATCH_DB=$(LF_PNR)/final.odb $(PNR) scripts/report_latch_hold.tcl > $(LF_CLOCK_DIR)/latch_eco_FF.log 2>&1; \
 	LATCH_CORNER=FF LATCH_DB=$(LF_BASE_DIR)/final.odb $(PNR) scripts/report_latch_hold.tcl > $(LF_CLOCK_DIR)/latch_base_FF.log 2>&1; \
 	names="$$($(worst_latch) $(LF_CLOCK_DIR)/latch_eco_FF.log) $$($(worst_latch) $(LF_CLOCK_DIR)/latch_base_FF.log)"; \

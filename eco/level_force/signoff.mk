@@ -107,16 +107,18 @@ level-force-views-check: level-force-views
 	$(MAKE) views-check $(LF_VIEWS) TEST_PORT_ARGS="$(LF_TEST_PORT_ARGS)"
 
 # The resets' arcs in the ECO's timing models against the base's, every
-# corner and both modes, within 1 ps; the base's views are written first
-# where they are missing
+# corner and both modes; the base's views are written first where they are
+# missing
+# The shift models' rst_n setup arcs are the worst over every endpoint of
+# the reset, to which the patch adds some, so they are held to rst_n's shift
+# budget in the shift constraints instead of the 1 ps band.
 LF_MODEL_PINS := rst_n tst_trst_n
+LF_MODEL_BUDGET_PINS := rst_n
 
-# A miss listed in signoff/pending under the target's name is printed as
-# open and does not fail the target.
 level-force-model-arcs: level-force-views
 	test -f $(VIEWS_DIR)/scs_shift_FF.lib || $(MAKE) views
 	$(PYTHON) scripts/compare_model_arcs.py --base $(VIEWS_DIR) --eco $(LF_VIEWS_DIR) --pins $(LF_MODEL_PINS) --limit-ps 1.0 \
-	  || { grep -q '^level-force-model-arcs ' signoff/pending && echo "level-force-model-arcs: OPEN, listed in signoff/pending"; }
+	  --shift-sdc flow/scs_shift.sdc --budget-pins $(LF_MODEL_BUDGET_PINS)
 
 # TCK-to-TDO delay, SRAM pin slack and the picture of the ECO's layout
 level-force-reports: level-force-layout
