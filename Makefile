@@ -287,19 +287,26 @@ include eco/level_force/level_force.mk
 include eco/level_force/layout.mk
 include eco/level_force/signoff.mk
 
-# Power recovery (release 1.2) on the routed level-force layout
-include eco/power/power.mk
+# Logic power by class, from sign-off's power report of a layout
+# CLASS_DB and CLASS_POWER name another layout and its report.
+.PHONY: power-classes
+CLASS_DB ?= $(LF_PNR)/final.odb
+CLASS_POWER ?= $(BUILD)/signoff/scs_level_force/power/instances.tsv
+CLASS_OUT ?= $(LF_DIR)/classes
 
-# Whole sign-off of the three releases: the base, the level-force ECO on its
-# database, then the power recovery on the ECO's
-# Each runs to its end whatever the others gave.
+power-classes:
+	mkdir -p $(CLASS_OUT)
+	SLACK_DB=$(CLASS_DB) SLACK_OUT=$(CLASS_OUT)/cell_slack.txt $(PNR) scripts/report_cell_slack.tcl \
+	  > $(CLASS_OUT)/cell_slack.log 2>&1 || { tail -5 $(CLASS_OUT)/cell_slack.log; exit 1; }
+	$(PYTHON) scripts/report_power_classes.py $(CLASS_POWER) $(CLASS_OUT)/cell_slack.txt | tee $(CLASS_OUT)/classes.txt
+
+# Whole sign-off of both releases: the base, then the ECO on its database
+# Each runs to its end whatever the other gave.
 signoff:
 	$(MAKE) signoff-base; echo $$? > $(BUILD)/signoff-base.status
 	$(MAKE) level-force-signoff; echo $$? > $(BUILD)/signoff-level-force.status
-	$(MAKE) power-signoff; echo $$? > $(BUILD)/signoff-power.status
 	test "$$(cat $(BUILD)/signoff-base.status)" = 0
 	test "$$(cat $(BUILD)/signoff-level-force.status)" = 0
-	test "$$(cat $(BUILD)/signoff-power.status)" = 0
 
 # Landing checks: lock, design, bench, coverage and mutants, the model's tests,
 # the flow through global placement and stitching, the early sign-off on its

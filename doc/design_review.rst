@@ -8,7 +8,9 @@ OF4. A reading of release 1.0's hand-off, as a chip team reads it, gave RR1 to
 RR5, fixed in release 1.0.1. The plan of the level-force ECO (release 1.1)
 was reviewed on its own, ER1 to ER5. A reading of release 1.1 as a hand-off
 gave RV1 to RV6, fixed in release 1.1.1, and a reading of release 1.1.1 gave
-RW1 to RW5, fixed in release 1.1.2. Each finding has the test or run
+RW1 to RW5, fixed in release 1.1.2. A reading of release 1.2 gave RX1 to
+RX3, for which release 1.2 is withdrawn, and a reading of release
+1.1.2 gave RX4 and RX5. Each finding has the test or run
 that shows it fixed. The state column
 names the run or commit that closed it, or says that it is open.
 
@@ -455,8 +457,8 @@ Review of release 1.1.1
        repair runs with ``rst_n``'s shift budget tightened to the base's.
      - ``make level-force-clock-report`` (synchronizers within 1 ps),
        ``make level-force-model-arcs``, sign-off goal on ``hold_slack_ns``.
-     - fixed, but the shift models' ``rst_n`` setup arcs stay open
-       (signoff/pending): runs E12 and E13
+     - fixed: runs E12 and E13; the shift models' ``rst_n`` setup arcs are
+       bounded by the shift budget since RX4 (run E16)
    * - RW2
      - No check held the release's slew and hold targets, so release 1.1's
        58.6 ps and 9.8 ps would have passed.
@@ -497,3 +499,85 @@ Review of release 1.1.1
      - Run E9: a 200 ps margin stops the stage after its second round.
      - fixed; the marker stop was not seen on a bad input
 
+Review of releases 1.2 and 1.1.2
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 10 25 20 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - RX1
+     - Release 1.2 resized 10,600 cells and routed 14,104 nets again for
+       0.53 mW, 0.67% of release 1.1.2's 78.42 mW (run P14), and was
+       released with its sign-off OPEN on the power goal (run P15).
+     - high
+     - Release 1.2 is withdrawn. Its recovery stage, make targets and
+       sign-off configuration are taken out of the build and of ``make
+       signoff``, and its row in ``signoff/pending`` is removed. Release
+       1.1.2's layout stays the hand-off layout, and release 1.1.3 is that
+       layout with corrections and scan test patterns.
+     - The whole run of release 1.1.3 (``make signoff``, which no longer
+       builds the stage).
+     - withdrawn; the run of 1.1.3 is not yet made
+   * - RX2
+     - Release 1.2 changed the hand-off timing models with no check. At SS
+       ``tst_tdo`` rose from 236.8 to 247.9 ps and ``tst_tdo_en`` reached
+       249.1 ps, against the integration notes' promise of at most 0.25 ns
+       (run P13). The stage held neither the ``rst_n`` tree nor the port
+       cones, although the README said that the reset tree was held. It
+       lifted the flow's bar on cells below x1, and INVxp33 cells slewed 316
+       to 329 ps in runs P10 and P11.
+     - high
+     - None to the stage, which is withdrawn with release 1.2 (RX1). The
+       hand-off models are release 1.1.2's.
+     - The whole run of release 1.1.3 (``make signoff``, which no longer
+       builds the stage).
+     - withdrawn; the run of 1.1.3 is not yet made
+   * - RX3
+     - The goals of release 1.2 on cells added, removed and resized and on
+       nets rerouted were taken from the stage's own run P12, so they could
+       not fail on it. Its floor of +20 ps of setup at SS was held by no
+       check that can fail: sign-off's ``slack`` judges 0 ps, and
+       ``scripts/report_worst.py`` only prints.
+     - medium
+     - None to the goals, which are withdrawn with the sign-off
+       configuration of release 1.2 (RX1).
+     - The whole run of release 1.1.3 (``make signoff``, which no longer
+       builds the stage).
+     - withdrawn; the run of 1.1.3 is not yet made
+   * - RX4
+     - Release 1.1.2 was signed off while ``make level-force-model-arcs``
+       failed, because its row in ``signoff/pending`` let it exit 0. The
+       row also said the shift models ask less setup of ``rst_n``, while
+       only the SS rise table does (-27.8 ps) and the other five ask more
+       (+6.6 ps at SS fall to +23.0 ps at FF rise). A 1 ps band cannot hold for an arc that is the
+       maximum over the reset's endpoints when the ECO adds endpoints.
+     - medium
+     - The shift models' ``rst_n`` setup arcs are bounded by the shift
+       period less the input delay of ``rst_n`` and the setup uncertainty,
+       read from the shift constraints (4,973 ps). The hold arcs and the
+       functional models' arcs keep the 1 ps band. The pending row and the
+       target's fallback are removed.
+     - The comparison of ``make level-force-model-arcs``: passes on release
+       1.1.2's views and fails on a copy with one arc raised to 4,988.7 ps
+       (run E16).
+     - fixed: run E16
+   * - RX5
+     - The leaf rule and the leaf check find synchronizers by the instance
+       names of the RTL's synchronizer wrappers, a convention stated
+       nowhere, and the check passed whatever number it found.
+     - low
+     - The specification states the wrappers (``scs_sync``,
+       ``scs_rst_sync``) and the ``_sync`` names. The leaf comparison
+       counts the wrappers' instances on ``clk`` in the RTL of
+       ``design.json`` and fails when its tables name others.
+     - The leaf comparison of ``make level-force-clock-report``: passes on
+       release 1.1.2 with the 2 synchronizers on ``clk``, and fails on an
+       RTL copy with a third and on one with a renamed instance (run E17).
+     - fixed: run E17

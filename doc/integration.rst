@@ -9,7 +9,7 @@ test team.
 Positions are in um from the block's lower left corner, in the orientation
 R0.
 
-These notes serve releases 1.0.1, 1.1.2 and 1.2. Release 1.1.2 adds the level
+These notes serve releases 1.0.1 and 1.1.2. Release 1.1.2 adds the level
 force (*Reticulum-SCS interface*, section Level force (release 1.1)) as an ECO
 on the routed layout of release 1.0.1. It has the function, ports and
 IDCODE of release 1.1.1, which it replaces: in 1.1.1 the new flip-flops
@@ -26,13 +26,10 @@ GDS, netlist, SPEF, timing models and chain order. Its 16 chains are 701 to
 703 shift cycles long and hold 88 lockup latches, against 700 to 701 cycles
 and 84 latches in release 1.0.1 (section Scan test).
 
-Release 1.2 is release 1.1.2 with less power: the same function, ports,
-pins, abstract, IDCODE (0x205C5001), chains and clock tree, on the same
-placement. A recovery stage on 1.1.2's routed layout gave smaller cells to
-logic with setup to spare and to hold buffers, and took out a few repair
-buffers. The two releases differ in power and in their timing models, and
-in the GDS, netlist and SPEF that come with them. Its abstract equals
-1.1.2's, and ``make power-views-check`` compares the two LEF files.
+Release 1.2, a power recovery on the routed layout of release 1.1.2, is
+withdrawn (*Power recovery runs*). Do not integrate its views. Release
+1.1.2's layout is the hand-off layout, and release 1.1.3 is that layout
+with corrections and scan test patterns.
 
 Hand-off views
 --------------
@@ -42,11 +39,9 @@ Hand-off views
 final``. ``make level-force-views`` writes release 1.1.2's views of the ECO's
 final layout into ``build/level_force/views/``, and ``make
 level-force-views-check`` checks them as ``make views-check`` checks those of
-1.0.1, with the IDCODE of release 1.1.2 (that of 1.1.1). ``make
-power-views`` writes release 1.2's views into ``build/power/views/``, and
-``make power-views-check`` checks them in the same way and compares their
-abstract with 1.1.2's. Each corner's timing models are written in sessions
-of their own, with only that corner's Liberty loaded.
+1.0.1, with the IDCODE of release 1.1.2 (that of 1.1.1). Each corner's
+timing models are written in sessions of their own, with only that corner's
+Liberty loaded.
 
 The figures of this section, of section Test access port, of section Test
 access port timing and of section Scan test come from whole run S9 (commit
@@ -810,8 +805,7 @@ Measured power
 ~~~~~~~~~~~~~~
 
 Power was measured by sign-off's power check in whole run S9 (``make
-signoff``, *Whole sign-off runs*), in run E5 and, for release 1.2, in run
-P14 (*Power recovery runs*), each on its routed layout,
+signoff``, *Whole sign-off runs*) and in run E5, each on its routed layout,
 with the activity of the testbench's workload run simulated on its final
 netlist. The workload
 is the peak one: a full-scale 400 MHz multicarrier signal, a zero switching
@@ -822,50 +816,40 @@ two samples a cycle. Figures are at the typical corner (0.70 V, 25 C), at
 counts 5 mW as the requirements ask. ``scripts/report_power.py`` prints them
 from the run's sign-off folder.
 
-.. list-table:: Power at the workload, runs S9, E5 and P14
+.. list-table:: Power at the workload, runs S9 and E5
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 50 25 25
 
    * - Part
      - 1.0.1 (S9), mW
      - 1.1.1 (E5), mW
-     - 1.2 (P14), mW
    * - Internal
      - 46.55
      - 46.58
-     - 46.23
    * - Switching
      - 14.75
      - 14.78
-     - 14.61
    * - Leakage
-     - 1.05
      - 1.05
      - 1.05
    * - Total, with 8 x 2.0 mW added for the SRAMs
      - 78.35
      - 78.41
-     - 77.89
    * - of which clock network
      - 6.55
      - 6.56
-     - 6.57
    * - of which flip-flops and latches
      - 19.80
      - 19.82
-     - 19.71
    * - of which combinational logic
      - 10.62
      - 10.64
-     - 10.23
    * - of which SRAMs
      - 41.39
      - 41.39
-     - 41.39
 
-The total is 2.34 W/mm2 over the core of 216.432 x 154.710 um (2.33 W/mm2
-in release 1.2, whose static drop is 8.55 mV, 1.22% of VDD, 1.53% at 1.25
-times the power, in run P14). Release 1.1.2 draws 78.42 mW (run E13). The plan had
+The total is 2.34 W/mm2 over the core of 216.432 x 154.710 um. Release
+1.1.2 draws 78.42 mW (run E13). The plan had
 estimated about 106 mW. The difference is in the logic: the SRAMs come to
 41.4 mW against 40 mW planned.
 
@@ -1048,7 +1032,7 @@ port). Read the version before you use opcode 8.
    * - 1.0.1
      - 0x105C5001
      - No operation
-   * - 1.1.1, 1.1.2 and 1.2
+   * - 1.1.1 and 1.1.2
      - 0x205C5001
      - LEVEL_FORCE
 
@@ -1208,15 +1192,11 @@ per session.
      - 116.7
 
 Run E5 gave the same figures on the ECO's layout (``make
-level-force-reports``), and so did release 1.1.2's layout in run P13.
-Release 1.2 is slower here, since the recovery gave smaller cells to the
-test access port's logic, which has the whole TCK period to spare: ``make
-power-reports`` in run P13 gave 205.4 to 247.9 ps on ``tst_tdo`` and 205.9
-to 249.1 ps on ``tst_tdo_en`` at SS, and 103.4 to 120.9 ps and 103.7 to
-121.3 ps at FF. Of the SS maximum on ``tst_tdo``, 88 ps is the
-``tst_tck`` input and tree, 87 ps the flip-flop's clock-to-output and 62 ps
-the inverter and the port buffer (run S9, the path printed before line ``report_tdo: SS
-tst_tdo max delay``).
+level-force-reports``), and so did release 1.1.2's layout in run P13. Of
+the SS maximum on ``tst_tdo``, 88 ps is the ``tst_tck`` input and tree,
+87 ps the flip-flop's clock-to-output and 62 ps the inverter and the port
+buffer (run S9, the path printed before line ``report_tdo: SS tst_tdo max
+delay``).
 
 If you retime TDO in the chip, the budget above holds and the block uses at
 most 0.25 ns of it in every release. If you chain the block's TDO directly into the next

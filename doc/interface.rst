@@ -400,12 +400,12 @@ read it to tell which release a part is.
    * - 1.1.2
      - 2
      - 0x205C5001
-   * - 1.2
-     - 2
-     - 0x205C5001
 
-Releases 1.1.1, 1.1.2 and 1.2 have the same function and the same IDCODE.
-They differ only in their layout, power and timing models.
+Releases 1.1.1 and 1.1.2 have the same function and the same IDCODE. They
+differ only in their layout and timing models. Release 1.2, a power
+recovery on the layout of release 1.1.2 with its IDCODE, is withdrawn.
+Release 1.1.3 is the layout of release 1.1.2 with corrections and scan test
+patterns.
 
 The BIST status register captures {fail[7:0], done} (done at bit 0), where done
 is the core's BIST_DONE passed through a two-stage synchronizer on TCK, and

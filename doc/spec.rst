@@ -209,6 +209,15 @@ with a reset sees it while its stage is idle.
 Clock gates are ``ICGx1_ASAP7_75t_R`` instances behind the wrapper ``scs_cg``.
 Their test enable is ``tst_scan_en``.
 
+Every synchronizer is an instance of one of two wrappers, ``scs_sync`` (two
+stages) or ``scs_rst_sync`` (the core reset with its scan bypass), and its
+instance name ends in ``_sync``: ``u_rst_sync`` and ``u_bist_req_sync`` on
+``clk``, ``u_tap.u_done_sync`` on ``tck``. The level-force leaf rule and the
+leaf report find a synchronizer by that name alone, so a new synchronizer
+must keep both the wrapper and the name. The leaf comparison fails where the
+synchronizers that it finds on ``clk`` differ from the instances of the two
+wrappers on ``clk`` in the RTL.
+
 Crossings, all through the test access port:
 
 .. list-table::
@@ -324,6 +333,67 @@ and scanning them would let shift disturb the port that controls the test.
 
 The scan chains, their order and the lockup latches are given in the
 integration notes once they are stitched.
+
+Scan test patterns
+~~~~~~~~~~~~~~~~~~
+
+The stuck-at patterns are generated for the final netlist on a capture
+model: every scan flip-flop is cut into a pseudo input (its QN after the
+load) and a pseudo output (its QN after the capture pulse), and the
+constraints below hold for every pattern.
+
+.. list-table:: Test constraints
+   :header-rows: 1
+
+   * - Signal or part
+     - Value in the patterns
+     - Reason
+   * - ``tst_scan_mode``
+     - 1 throughout
+     - selects the bypass of the reset synchronizer and the SRAM observe
+       path, so that every scan cell is controlled and observed
+   * - ``tst_scan_en``
+     - 1 in shift, 0 in capture
+     - the scan protocol; the macros' chip enable is held low in shift
+   * - ``clk``
+     - 100 MHz in shift, one pulse in capture
+     - the shift budgets are set for 100 MHz; in the capture pulse the
+       falling-edge relaunch flip-flops take their data after the rising
+       edge, and the model does the same
+   * - ``rst_n``
+     - free in capture, 1 in shift
+     - in scan mode it reaches the synchronous resets through the bypass,
+       so the patterns may use it as a data input
+   * - ``tst_trst_n``, ``tst_tck``, ``tst_tms``, ``tst_tdi``
+     - 0, 0, 1, 0 throughout
+     - the test access port is held in Test-Logic-Reset; its registers on
+       ``tck`` are not scanned, and the reset gives the core fixed values
+       from it
+   * - SRAM read data
+     - unknown
+     - the macros are black boxes; in scan mode the capture registers take
+       the observe path, so no unknown value reaches a scan cell
+   * - Primary outputs
+     - strobed before the capture pulse
+     - ``tst_so`` is gated by ``tst_scan_en``, and ``tst_tdo`` and
+       ``tst_tdo_en`` belong to the test access port, so none of the three
+       is strobed in capture
+
+A point of the model that an unknown value can reach (the test access
+port's registers without a reset, the lockup latches and the SRAM read data)
+is masked. Under these constraints none is reached.
+
+The fault list has a stuck-at-0 and a stuck-at-1 fault on every pin of every
+standard cell, the tie cells included and the macros, tap and fill cells
+left out. Faults that are equivalent on a fanout-free net or through a
+controlling input value are collapsed into one. Fault coverage is the
+detected faults over all collapsed faults. Test coverage leaves out the
+faults that no scan pattern can detect: those in the test access port, on
+the clock and scan paths (other than the scan-enable stuck-at-1 and scan-in
+faults that the patterns grade), tied or blocked by a constraint, seen only
+by the SRAMs, or redundant inside a cell whose pins on one net move
+together. Test coverage must be at least 98%, and fault coverage is
+reported beside it.
 
 Floorplan
 ---------
@@ -472,8 +542,8 @@ on clock leaves by a rule that is set from the base before the run.
 * ``make level-force-leaves`` measures every leaf of the base at TT: sinks,
   pin and wire capacitance, slew and insertion delay.
 * A leaf is protected, and takes no new sink, where it clocks a lockup latch,
-  a synchronizer (a register of an instance whose name ends in ``_sync``:
-  ``u_rst_sync``, ``u_bist_req_sync``), a register fed from a port, or a
+  a synchronizer (a register of an instance whose name ends in ``_sync``,
+  section Clocks, resets and modes), a register fed from a port, or a
   register with under 25 ps of hold at FF in any mode (the flow's
   extraction: the repair's 20 ps margin and 5 ps for the added delay). A
   register is fed from a port where a path of the functional mode starts at
@@ -580,74 +650,53 @@ has it. Each target has a check that fails past it:
        a new leaf buffer, within the base's worst leaf
      - ``scripts/compare_leaves.py``, in ``make level-force-clock-report``
    * - Each synchronizer's clock arrival within 1 ps of the base's at SS,
-       TT and FF
+       TT and FF, and the synchronizers found on ``clk`` equal to the RTL's
      - ``scripts/compare_leaves.py``, in ``make level-force-clock-report``
-   * - The ``rst_n`` and ``tst_trst_n`` arcs of the timing models within
-       1 ps of release 1.0.1's, every corner, both models
+   * - Every ``rst_n`` and ``tst_trst_n`` arc of the functional models, and
+       every hold arc and ``tst_trst_n`` arc of the shift models, within
+       1 ps of release 1.0.1's at every corner
      - ``scripts/compare_model_arcs.py``, ``make level-force-model-arcs``
+   * - The shift models' ``rst_n`` setup arcs at every corner at most the
+       shift period less the input delay of ``rst_n`` and the setup
+       uncertainty (10,000 - 5,000 - 27 = 4,973 ps)
+     - ``scripts/compare_model_arcs.py`` with the shift constraints, ``make
+       level-force-model-arcs``
    * - Skew at each corner no larger than the base's
      - ``scripts/check_skew.tcl`` with the base's skew as its limit, ``make
        level-force-skew``
 
+The shift models' setup arc of ``rst_n`` is not held to the base's. In scan
+mode ``rst_n`` passes the bypass of ``u_rst_sync`` to every synchronous
+reset and clock-gate enable, and the arc is the largest requirement over all
+of those endpoints. The patch adds 15 synchronous resets and the enable of
+``u_in.u_cg_arg`` to them, so the arc moves with any layout of the patch.
+What you need at integration is that ``rst_n`` meets the shift period with
+its input budget. The arc plus the 5 ns input delay of ``rst_n`` must
+therefore stay within the 10 ns shift period less the setup uncertainty,
+and the check reads all three from the shift constraints. The bound is
+one-sided, because a smaller arc only leaves more of the period and is never
+a hazard. In the functional models ``rst_n`` reaches only the first stage of
+its synchronizer, and the shift models' hold arc is set by that same path,
+ahead of the bypass. Neither depends on the patch's endpoints, so the 1 ps
+band stays on them.
+
 Power recovery (release 1.2)
 ----------------------------
 
-Release 1.2 is to lower the power at the peak workload without a change of
-function, abstract or clock tree, by a recovery stage on the routed
-database of release 1.1.2. Its levers are the downsizing of cells with
-setup to spare (flip-flops above x1 included), the removal or downsizing of
-repair buffers, and smaller hold cells where hold stays met. The stage must
-keep the worst flip-flop setup at SS at +20 ps or more in every mode, hold
-at FF and SS within 2 ps of release 1.1.2's, the SRAM-pin slack and the
-clock-pin slew within 2 ps of 1.1.2's, and add no slew or capacitance miss.
+Release 1.2 was a recovery stage on the routed database of release 1.1.2.
+It gave smaller cells to logic with setup to spare and to hold buffers, and
+removed repair buffers, to lower the power at the peak workload. It saved
+0.53 mW of 1.1.2's 78.42 mW (*Power recovery runs*, P14). Release 1.2 is
+withdrawn, because it changed the timing models of the hand-off with no
+check, left the ``rst_n`` tree and the ports' logic free to change, used
+cells below x1 that the flow bars, and held its goals on counts and on
+setup by no check that could fail (*Reticulum-SCS design review*, RX1 to
+RX3). Its stage and sign-off configuration are no longer built.
 
-Release 1.1.2 draws 78.42 mW at TT on the workload's throughput window, of
-which 41.39 mW is the eight SRAMs and 37.03 mW the logic. The estimate of
-each lever before the stage (*Power recovery runs*, P1) is 0.81 mW for
-downsizing, 0.40 mW for removing repair buffers and 0.06 mW for smaller
-hold cells, 1.27 mW in all. The goal on ``power_mw`` is therefore at most
-77.2 mW, above the 76.0 mW that 2 to 2.5 mW of recovery would give, because
-the flip-flops above x1 gain little from a smaller drive and the inverting
-repair cells are not counted.
+Release 1.1.2's layout is the hand-off layout. Release 1.1.3 is that layout
+with corrections and scan test patterns.
 
-The recovery stage (``eco/power/recover.tcl``, *Power recovery runs*,
-section The recovery stage) holds the clock tree, the latches, the
-synchronizers, the port buffers, the tie cells and every cell on an SRAM
-signal net, and changes a cell only where it keeps 30 ps of setup at SS,
-its outputs and loads slew at most half of the layout stages' 300 ps aim,
-its nets stay under 10 fF, and it and its inputs' drivers keep 25 ps of
-hold or lose none. The block's figures are judged against release 1.1.2's
-after each try, 1 ps tighter before routing: flip-flop setup at SS at most
-2 ps lower in a mode, hold at SS and FF and the SRAM pins' setup and hold at
-most 1.5 ps lower, clock-pin slew at most 1.5 ps higher, no new slew or
-capacitance fault. A try that breaks one is taken back; a routed layout
-that breaks one stops the stage without a final database.
-
-.. list-table:: Targets of release 1.2 and how they are judged
-   :header-rows: 1
-
-   * - Target
-     - Judged by
-   * - ``power_mw`` at most 77.2 mW at TT
-     - goal of ``signoff/scs_power.toml``
-   * - ``workload_ns`` equal to release 1.1.2's 3,618 ns
-     - goal
-   * - Clock-pin slew at TT at most 50.3 ps (1.1.2: 48.344 ps)
-     - goal ``clock_slew_ps``
-   * - Hold at least +15.2 ps (1.1.2: +17.183 ps)
-     - goal ``hold_slack_ns``
-   * - Worst flip-flop setup at SS at least +20 ps in every mode
-     - sign-off ``slack``, ``scripts/report_worst.py``
-   * - SRAM-pin slack within 2 ps of release 1.1.2's at every corner, pin
-       group and side
-     - ``scripts/compare_sram_pins.py --limit-ps 2.0``, ``make
-       power-sram-pins``
-   * - The same abstract as release 1.1.2
-     - ``make power-views-check``, which compares the LEF files
-   * - Cells added, removed and resized, nets rerouted, as the stage counts
-       them
-     - goals, from the stage's report before the sign-off run
-
-Release 1.2 draws 77.89 mW (*Power recovery runs*, P14), 0.53 mW less than
-release 1.1.2, so the goal on ``power_mw`` is missed and stays open; that
-run record gives each lever's gain, what limits it and the three attempts.
+Of the logic's 37.03 mW in release 1.1.2, 16.70 mW is the flip-flops'
+internal power and 6.57 mW the clock tree and clock gates, and only
+10.64 mW is open to sizing (*Power recovery runs*, section What limited the
+recovery). A larger saving needs a change of the RTL or of the clock tree.

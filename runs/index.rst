@@ -179,7 +179,7 @@ Whole sign-off runs
 Each is ``make signoff`` on a clean clone, or in the working tree where the
 row says so; the record of these runs is ``signoff.rst``, and of the
 level-force ECO runs (E) ``level_force.rst``, and of the power recovery
-runs of release 1.2 (P) ``power.rst``. Where a run's figures were
+runs (P) of the withdrawn release 1.2 ``power.rst``. Where a run's figures were
 not kept, the cell says n/a. WNS is the worst flip-flop setup at SS over all modes, hold
 the worst flip-flop hold at any corner. Lockup latches are counted apart
 (``scripts/report_worst.py``): their setup slack is 0 in every run, since

@@ -1,11 +1,33 @@
 Power recovery runs
 ===================
 
-Release 1.2 is to lower the block's power at the peak workload by a scripted
+Release 1.2 is withdrawn. It resized 10,600 cells and routed 14,104 nets
+again, as sign-off counts them, to save 0.53 mW, 0.67% of release 1.1.2's
+78.42 mW (run P14), and its sign-off stayed OPEN. It changed the timing
+models of the hand-off with no check of them. At SS the TCK-to-TDO delay of
+``tst_tdo`` rose from 1.1.2's 236.8 ps to 247.9 ps, and ``tst_tdo_en``
+reached 249.1 ps, 0.9 ps inside the 0.25 ns that the integration notes
+promise for every release (run P13). The stage held neither the ``rst_n``
+tree nor the logic between the ports and their first registers, although
+the README said that the reset tree was held. It lifted the flow's bar on
+cells below x1, and INVxp33 cells slewed 316 to 329 ps in runs P10 and P11.
+Its goals on the counts of changed cells and nets were set from its own run
+P12, and its floor of +20 ps of setup was held by no check that could fail
+(*Reticulum-SCS design review*, RX1 to RX3).
+
+Release 1.1.2's layout stays the hand-off layout, and the next release,
+1.1.3, is that layout with corrections and scan test patterns. The stage,
+its make targets, its sign-off configuration and
+``scripts/report_power_levers.py`` are taken out of the build. ``make
+power-classes`` stays and now reads release 1.1.2's layout and the power
+report of its sign-off. The runs below are recorded as they were made, and
+section What limited the recovery gives why the goal could not be reached.
+
+Release 1.2 was to lower the block's power at the peak workload by a scripted
 recovery stage on release 1.1.2's routed database. This record holds the
 reading that came before that stage (run P1): where the logic's power goes,
 by class, and what each lever can reach. The stage, its runs P2 to P12 and
-the sign-off of release 1.2 follow it.
+the sign-off runs of release 1.2 follow it.
 
 P1: classes of release 1.1.2
 ----------------------------
@@ -223,13 +245,24 @@ folders outside the build; the stage's lines are quoted as it printed them.
 P12 is ``make power-layout`` at commit 078955b.
 
 P2: the router's own power recovery
-   A scratch session ran the router's timing repair in its recovery form,
-   with threshold swaps, pin swaps, rebuilding of logic, buffering and
-   copies of gates left out and the clock tree, latches and hold buffers
-   held, once with a 30 ps setup margin and once without. Neither changed a
-   cell (0 resized and 0 new of 142,880 instances); the repair printed
-   only its setup rows, with the worst path at +19.1 ps, and took 30 s each
-   time. The stage was written instead.
+   A scratch session read E12's database, extracted it with the kit's rules,
+   timed the four modes with the flow's scenes and set dont_touch on every
+   clock net and its drivers, the hold buffers, the lockup latches, the
+   synchronizers and the port buffers. It then lifted the flow's bar on
+   cells below x1 and ran the router's timing repair in its recovery form:
+
+   .. code-block:: tcl
+
+      unset_dont_use {*xp*_ASAP7_75t_R *xp*_ASAP7_75t_L}
+      repair_timing -recover_power 100 -setup_margin 30 -skip_vt_swap -skip_pin_swap \
+        -skip_gate_cloning -skip_buffering -verbose
+
+   Two more switches, which the router has and OpenROAD does not, left out
+   the rebuilding of logic and the moving of cells. A second session ran the
+   same command without ``-setup_margin 30``. The sessions' script was not
+   committed. Neither session changed a cell (0 resized and 0 new of 142,880
+   instances); the repair printed only its setup rows, with the worst path
+   at +19.1 ps, and took 30 s each time. The stage was written instead.
 
 P3: first form, one group, setup loss 0.5 ps
    Logic and flip-flops in one pass stopped at 9,021 changes; a bug held
@@ -293,9 +326,10 @@ P8: hold kept, route guard 1 ps
    pins went over the slew aim, two of them driven by INVxp33 cells. Its
    stopped layout drew 77.806 mW in sign-off's power check alone
    (``signoff run --only power`` with a copy of the configuration on that
-   DEF, outside the build): 0.61 mW less than 1.1.2, the most of any run,
-   but with a setup and slew miss. A cell's nets must now stay under 10 fF,
-   and a register's data inputs count in its setup.
+   DEF, outside the build), 0.61 mW less than 1.1.2. That layout broke setup
+   and slew once routed, so 77.806 mW is not an admissible figure of the
+   recovery. A cell's nets must now stay under 10 fF, and a register's data
+   inputs count in its setup.
 
 P9: repair buffers alone, with the new rules
    36 candidates. Routed, one removal took the SRAM pins' hold from 354.2
@@ -683,3 +717,36 @@ P14 timed the same layout):
    shift    FF         4298.7       16.8      92         0.0       20.4
    shift    SS         3566.0       40.0      92         0.0       58.1
    shift    TT         4038.0       26.6      92         0.0       33.9
+
+What limited the recovery
+-------------------------
+
+Most of the logic's power was out of reach of any sizing. P1's report gives
+these lines for the flip-flops, the clock tree and the whole logic:
+
+.. code-block:: text
+
+   class                     cells   int mW    sw mW   tot mW  worst ps median ps untimed  >=30 ps   its mW  above   its mW
+   flop_x1                   10025   14.394    1.902   16.301       0.0     231.9       0    10006   16.263      0    0.000
+   flop_above_x1              1264    2.310    1.096    3.406      19.1     356.0       0     1260    3.393   1264    3.406
+   clock_tree                  582    1.861    4.205    6.067         -         -     582        0    0.000    582    6.067
+   clock_gate                  106    0.214    0.286    0.500         -         -     106        0    0.000    106    0.500
+   logic total               49290   22.378   14.633   37.030       0.0     207.7     941    48168   30.348  20199   16.490
+
+Of the logic's 37.03 mW, the flip-flops draw 19.71 mW. Their internal power
+is 16.70 mW (14.39 mW at x1 and 2.31 mW above x1, the ``int mW`` column).
+Most of it sits in the clock and data pins' tables, which hardly change with the
+drive (SDFHx2 to SDFHx1, 0.988). The clock-tree cells and the clock gates
+draw 6.57 mW (6.07 and 0.50 mW). At a workload that keeps every stage busy,
+only a change of the RTL or of the clock tree lowers either part. The latches
+add 0.11 mW. What is left, and open to sizing at all, is 10.64 mW: the hold
+buffers (0.69 mW), the repair buffers and inverters (3.34 mW), the inverters
+(2.86 mW) and the other logic (3.75 mW). The estimate of 1.27 mW for all
+three levers is 12% of that part.
+
+The stage's own rules limited it further. The router takes out every net of
+a resized cell whole and routes it again, so a cell is a candidate only
+where each of its signal nets stays under 10 fF. That bound kept out every
+flip-flop, whose scan-enable net is far over it, and left 11,647 logic
+cells in the first pass of P12. A group also ends after four passes, and in
+P12 the fourth pass of the logic still changed 689 cells.

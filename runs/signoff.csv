@@ -17,33 +17,17 @@ scs,timed_endpoints,109533
 scs,wire_length_um,530461
 scs_level_force,bench_latency_cycles,20
 scs_level_force,bench_samples_per_cycle,2
-scs_level_force,cell_area_um2,7750.36
+scs_level_force,cell_area_um2,7751.84
 scs_level_force,core_area_um2,33484.2
 scs_level_force,die_area_um2,35106.2
 scs_level_force,excepted_endpoints,288
 scs_level_force,exceptions,27
-scs_level_force,hold_slack_ns,0.014636
+scs_level_force,hold_slack_ns,0.017183
 scs_level_force,max_delays_ns,15.8889
 scs_level_force,period_ns,0.88889
-scs_level_force,power_mw,78.4112
+scs_level_force,power_mw,78.4186
 scs_level_force,setup_slack_ns,0
 scs_level_force,synth_cells,41703
 scs_level_force,throughput_gsps,2.25
 scs_level_force,timed_endpoints,109684
-scs_level_force,wire_length_um,536900
-scs_power,bench_latency_cycles,20
-scs_power,bench_samples_per_cycle,2
-scs_power,cell_area_um2,7678.6
-scs_power,core_area_um2,33484.2
-scs_power,die_area_um2,35106.2
-scs_power,excepted_endpoints,288
-scs_power,exceptions,27
-scs_power,hold_slack_ns,0.016826
-scs_power,max_delays_ns,15.8889
-scs_power,period_ns,0.88889
-scs_power,power_mw,77.8914
-scs_power,setup_slack_ns,0
-scs_power,synth_cells,41703
-scs_power,throughput_gsps,2.25
-scs_power,timed_endpoints,109684
-scs_power,wire_length_um,537769
+scs_level_force,wire_length_um,537011
