@@ -1,6 +1,7 @@
 # Reticulum-SCS build
 
 include tools/tools.mk
+include tools/atpg.mk
 
 BUILD := build
 SIGNOFF := signoff run signoff/scs.toml
@@ -286,6 +287,7 @@ signoff-base: final
 include eco/level_force/level_force.mk
 include eco/level_force/layout.mk
 include eco/level_force/signoff.mk
+include eco/level_force/atpg.mk
 
 # Logic power by class, from sign-off's power report of a layout
 # CLASS_DB and CLASS_POWER name another layout and its report.

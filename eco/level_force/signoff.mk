@@ -126,10 +126,10 @@ level-force-reports: level-force-layout
 	$(MAKE) sram-pins SRAM_DB=$(LF_PNR)/final.odb
 	$(MAKE) picture PICTURE_DEF=$(LF_PNR)/final.def PICTURE_PNG=$(LF_PNR)/layout.png
 
-# Whole sign-off of the ECO: own checks, views and reports first, each
-# failure kept, then the sign-off command in any case
+# Whole sign-off of the ECO: own checks, views, reports and the scan
+# patterns first, each failure kept, then the sign-off command in any case
 level-force-signoff: level-force-layout
 	$(MAKE) -k level-force-checks level-force-views-check level-force-model-arcs level-force-reports \
-	  level-force-clock-report level-force-bench-fourstate; echo $$? > $(LF_DIR)/checks.status
+	  level-force-clock-report level-force-bench-fourstate level-force-atpg; echo $$? > $(LF_DIR)/checks.status
 	$(LF_SIGNOFF)
 	test "$$(cat $(LF_DIR)/checks.status)" = 0
