@@ -81,11 +81,12 @@ def write_stil(path, scan_path, patterns, source):
         lines.append("  }")
     lines += ["}", ""]
 
-    # Tester cycle of 10 ns, outputs strobed at 3 ns, clock pulse from 4 ns to 8 ns
+    # Tester cycle of 10 ns, outputs strobed at 4 ns, clock pulse from 5 ns to 9 ns
+    # Inputs change 5 ns ahead of the rising edge, the shift budget of tst_si and rst_n.
     lines += ["Timing {", f'  WaveformTable "{TABLE}" {{', "    Period '10ns';", "    Waveforms {",
               '      "inputs" { 01 { \'0ns\' D/U; } }',
-              '      "clk" { 0 { \'0ns\' D; } P { \'0ns\' D; \'4ns\' U; \'8ns\' D; } }',
-              '      "outputs" { LHX { \'0ns\' X; \'3ns\' L/H/X; \'4ns\' X; } }',
+              '      "clk" { 0 { \'0ns\' D; } P { \'0ns\' D; \'5ns\' U; \'9ns\' D; } }',
+              '      "outputs" { LHX { \'0ns\' X; \'4ns\' L/H/X; \'5ns\' X; } }',
               "    }", "  }", "}", ""]
     lines += ['PatternBurst "scan_burst" {', '  PatList { "scan_patterns"; }', "}", "",
               'PatternExec {', '  PatternBurst "scan_burst";', "}", ""]

@@ -144,8 +144,10 @@ module atpg_tb;
          s_data, s_type, s_valid, rst_n} = drive;
       end
 
-      // Strobe at 3 ns
-      #3;
+      // Strobe at 4 ns
+      // Inputs change 5 ns ahead of the rising edge, the shift budget of the
+      // scan and reset inputs.
+      #4;
       observed = kind == "s" ? {{(OUTPUTS - CHAINS){1'b0}}, tst_so} : outputs;
       differ = (observed ^ expected) & care;
       compared += $countones(care);
@@ -167,10 +169,10 @@ module atpg_tb;
       end
 `endif
 
-      // Pulse the clock from 4 ns to 8 ns
+      // Pulse the clock from 5 ns to 9 ns
       #1 clk = 1'b1;
       #4 clk = 1'b0;
-      #2;
+      #1;
 
       tester_cycle++;
       if (kind == "c") begin
