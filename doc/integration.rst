@@ -1372,3 +1372,56 @@ through every chain of the stitched netlist in simulation. ``make
 scan-final`` does both on the final layout and netlist, where the check
 follows each cell's clock to the branch buffer it hangs on. ``make
 level-force-scan`` does both on the ECO's final layout and netlist.
+
+Scan test patterns
+~~~~~~~~~~~~~~~~~~
+
+From release 1.1.3 the views hold the stuck-at scan test patterns of
+release 1.1.2's layout, ``scs_scan_patterns.stil`` (STIL, IEEE 1450-1999),
+written by ``make level-force-atpg`` into
+``build/level_force/views/``. They belong to that layout and its chain
+order, so never apply them to another release's part. The generator, the
+fault list and the constraints are given in *Reticulum-SCS specification*,
+section Production test, and the runs in *Scan test pattern runs*.
+
+.. list-table:: Pattern protocol
+   :header-rows: 1
+
+   * - Step
+     - Pins
+   * - Throughout
+     - ``tst_scan_mode`` 1, ``tst_trst_n`` 0, ``tst_tck`` 0, ``tst_tms``
+       1, ``tst_tdi`` 0
+   * - Tester cycle
+     - 10 ns; inputs change at 0 ns, outputs are strobed at 4 ns, ``clk``
+       is high from 5 ns to 9 ns
+   * - Load and unload (procedure ``load_unload``)
+     - ``tst_scan_en`` 1, ``rst_n`` 1, ``s_valid``, ``s_type`` and
+       ``s_data`` 0; 703 shift cycles, ``tst_si[15:0]`` driven and
+       ``tst_so[15:0]`` compared in every cycle
+   * - Capture (procedure ``capture``)
+     - one cycle with ``tst_scan_en`` 0, the pattern's values on ``rst_n``,
+       ``s_valid``, ``s_type`` and ``s_data``, the outputs ``o_`` and
+       ``r_`` strobed before the clock pulse, and one ``clk`` pulse
+   * - Pattern
+     - one load overlapped with the unload of the pattern before, then one
+       capture; a last unload follows the last pattern
+
+The patterns' capture runs at the shift rate, so ``rst_n`` may change in
+the capture cycle within its 5 ns shift budget. Keep it at 1 for the
+at-speed capture described under Shift.
+
+The chains in the file's ``ScanStructures`` follow the hand-off chain order
+of the same layout, lockup latches included, with an inversion after every
+flip-flop. A chain shorter than 703 cycles takes padding bits (0) on ``tst_si``,
+and its ``tst_so`` bits that hold no flip-flop's value are not compared. The test time at
+100 MHz is the number of patterns times 704 cycles, plus one unload.
+
+The file is read back by ``make level-force-atpg-check``: the chain count,
+each chain's length and cells against the chain order, and the pattern
+count against the grading report. ``make level-force-atpg-replay`` applies
+every pattern to the final netlist in the simulator with the kit's cell
+models, in this protocol, and compares every scan-out bit and strobed
+output. The same target runs a copy with one expected bit flipped, which
+must give exactly one mismatch at that chain and cycle, and injects 20
+detected faults drawn with a recorded seed, each of which must be caught.
