@@ -132,3 +132,156 @@ into the three-input term). A stuck-at-1 on one of two tied pins of an AND
 term cannot change the cell's output, so these faults are redundant. The
 grading now proves this for each such fault on its cell's function, with
 the pins of one net moving together, and lists them as redundant.
+
+A5, ``make level-force-atpg`` in the working tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The make target ran the whole flow in the working tree of 178a85b, with the
+partition budget at 6,000 gates (the script's default then; it is 5,000 now,
+as in A4). It gave 3,984 merged patterns, which the grading compacted to
+2,610:
+
+.. list-table:: Stuck-at faults, run A5
+   :header-rows: 1
+
+   * - Class
+     - Collapsed
+     - Uncollapsed
+   * - All faults
+     - 275,881
+     - 378,030
+   * - Detected
+     - 209,756
+     - 300,834
+   * - Untestable, in the non-scan TAP
+     - 1,104
+     - 1,416
+   * - Untestable, on the clock paths
+     - 24,244
+     - 25,626
+   * - Untestable, on the scan paths
+     - 16,940
+     - 24,858
+   * - Untestable, tied by a test constraint
+     - 2,347
+     - 2,701
+   * - Untestable, inside the SRAMs' shadow
+     - 85
+     - 198
+   * - Untestable, blocked by a test constraint
+     - 3,329
+     - 3,431
+   * - Untestable, redundant inside a cell
+     - 16,460
+     - 16,460
+   * - Aborted
+     - 0
+     - 0
+   * - Undetected
+     - 1,616
+     - 2,506
+
+Fault coverage is 76.03% (209,756 of 275,881) and test coverage 99.24%
+(209,756 of 211,372), above the 98% target. The 1,104 faults of the test
+access port are 0.40% of all faults. The generator has no abort limit: its
+SAT step runs every fault to an answer, so no fault is aborted. The
+undetected faults sit mostly in ``u_maps`` (BIST compare and staging), and
+their matching faults in the generator's model were proven unobservable in
+their partitions. The generator keeps no list of them, so they stay in the
+undetected class.
+
+The classes have these reasons:
+
+- **TAP**: every cell of ``u_tap``. Its registers are on ``tck`` and held in
+  reset, so scan neither controls nor observes them.
+- **Clock paths**: the clock tree, the clock gates' clock pins and every
+  clock pin. A stuck clock pin stops its chain in shift, but the shift is
+  not graded.
+- **Scan paths**: every scan-enable stuck-at-0 (graded only in shift, which
+  is not simulated), the scan-enable stuck-at-1 of the falling-edge
+  flip-flops and the scan input of each chain's first flip-flop, the lockup
+  latches, the scan-enable tree and the gates in front of ``tst_so``. The
+  scan-enable stuck-at-1 of the rising flip-flops and the scan-in faults
+  of all other flip-flops are graded: the first captures the scan input,
+  the second loses the bit of the flip-flop before it in the unload.
+- **Tied**: the stuck value equals the net's value under the constraints.
+- **SRAMs' shadow**: the fault reaches only the macros' inputs.
+- **Blocked**: a constraint holds a side input of every path at its
+  controlling value.
+- **Redundant**: the cell's function does not change, with its pins on one
+  net moving together (``AO32x1`` with A2 and A3 on one net, for example).
+
+Transition (launch-on-capture) faults were not run: quaigh 0.0.5 offers
+stuck-at faults only. Transition coverage is open.
+
+A6, replay on the final netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make level-force-atpg-replay`` ran A5's patterns on release 1.1.2's final
+netlist, with the kit's cell models built from their Liberty files and the
+bench's SRAM model, in the protocol of *Reticulum-SCS integration notes*,
+section Scan test patterns. The three runs went side by side, each with its
+own build (about 6.5 minutes each):
+
+.. code-block:: text
+
+   atpg_replay: 16 chains of 701 to 703 shift cycles, 703 per load
+   atpg_replay: run took 1064.8 s, 408 s per 1,000 patterns
+   atpg_replay: PASS, 2610 patterns, 29503440 bits compared
+
+Every pattern ran, and every scan-out bit and strobed output matched. A run
+of the first 16 patterns with the expected bit of pattern 5, chain 3, unload
+cycle 200 flipped gave exactly that one mismatch:
+
+.. code-block:: text
+
+   atpg_replay: MISMATCH pattern 5 chain 3 cycle 200 expected 0 got 1
+   atpg_replay: FAIL, 1 mismatches
+
+The grading drew 20 detected faults with seed 1 (``grade/inject.txt``). The
+replay built one copy of the netlist in which each of the 20 pins can be
+stuck at its value, selected at run time, ran the good machine over every
+pattern (no mismatch), and then each fault until its first mismatch. Every
+fault was caught, and each at exactly the pattern that the grading gives as
+its first detection, so the grading's cell functions and the kit's cell
+models agree on these cones:
+
+.. code-block:: text
+
+   atpg_replay: fault 1 g_lane[0].u_cordic._4157_/B1 stuck-at 1 caught at pattern 79
+   atpg_replay: fault 2 u_out._0967_/A3 stuck-at 0 caught at pattern 6
+   atpg_replay: fault 3 g_lane[0].u_argmin._08214_/A2 stuck-at 0 caught at pattern 5
+   atpg_replay: fault 4 g_lane[1].u_argmin._08888_/B2 stuck-at 1 caught at pattern 2
+   atpg_replay: fault 5 g_lane[0].u_cordic._3387_/CON stuck-at 0 caught at pattern 0
+   atpg_replay: fault 6 u_maps._19917_/A2 stuck-at 0 caught at pattern 27
+   atpg_replay: fault 7 u_maps._18052_/B3 stuck-at 0 caught at pattern 2
+   atpg_replay: fault 8 u_maps._19055_/A3 stuck-at 1 caught at pattern 2
+   atpg_replay: fault 9 u_cfg._0505_/A2 stuck-at 1 caught at pattern 26
+   atpg_replay: fault 10 g_lane[1].u_argmin._07252_/A1 stuck-at 0 caught at pattern 457
+   atpg_replay: fault 11 g_lane[0].u_argmin._09285_/B1 stuck-at 1 caught at pattern 127
+   atpg_replay: fault 12 u_maps._19590_/A stuck-at 0 caught at pattern 0
+   atpg_replay: fault 13 g_lane[0].u_argmin._06923_/Y stuck-at 1 caught at pattern 36
+   atpg_replay: fault 14 u_in._1857_/A stuck-at 1 caught at pattern 3
+   atpg_replay: fault 15 u_maps._17471_/A stuck-at 1 caught at pattern 9
+   atpg_replay: fault 16 eco_76/C1 stuck-at 0 caught at pattern 264
+   atpg_replay: fault 17 u_maps._17964_/B1 stuck-at 1 caught at pattern 2
+   atpg_replay: fault 18 g_lane[1].u_argmin._09264_/B1 stuck-at 1 caught at pattern 218
+   atpg_replay: fault 19 g_lane[1].u_argmin._07932_/A1 stuck-at 1 caught at pattern 210
+   atpg_replay: fault 20 g_lane[0].u_argmin._09552_/A1 stuck-at 1 caught at pattern 27
+   atpg_replay: PASS, 20 of 20 faults caught
+
+The detection of each drawn fault is the project's grading, not the
+generator's, which reports totals only. The grading's responses are checked
+equal to the generator's own simulation before it grades.
+
+Not run
+-------
+
+- Transition faults: the generator has no transition-fault model.
+- Shift-path faults: the clock pins, the scan-enable stuck-at-0 faults and
+  the lockup latches are not graded, because the shift is not simulated
+  with faults. The chain flush (``make level-force-scan``) and every load
+  of the replay exercise these paths without a fault list.
+- A per-fault proof for the 1,616 undetected faults.
+- The SRAMs' insides, which are black boxes here and tested by the memory
+  BIST.

@@ -1066,3 +1066,21 @@ The comparison counts one instance for each instantiation statement. A
 wrapper inside a generate loop is counted once, so the check would fail on
 such a design until the script counts the loop's copies. No synchronizer of
 the RTL is in a loop.
+
+E18: the figures record of release 1.1.2
+----------------------------------------
+
+``runs/signoff.csv`` still held release 1.1.1's rows for ``scs_level_force``
+(hold 0.014636 ns, power 78.4112 mW), so the ``record`` check of runs E13
+and E15 compared release 1.1.2 with 1.1.1's figures. ``signoff run
+signoff/scs_level_force.toml --record`` on the build of run E13's layout, in
+the working tree of 5b7e473, wrote 1.1.2's own rows:
+
+.. code-block:: text
+
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=7751.8 wire_length_um=5.3701e+05 power_mw=78.419 period_ns=0.88889 setup_slack_ns=0 hold_slack_ns=0.017183 ...
+   SIGNOFF PASS scs_level_force: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 1.1.3 has the same layout, so from now on its runs compare with
+these rows.
