@@ -61,7 +61,19 @@ ATPG_REPLAY = $(PYTHON) scripts/atpg_replay.py --netlist $(LF_PNR)/final.v --cha
   --patterns $(LF_ATPG)/grade/patterns.txt --jobs 4
 flip_word = $(word $(1),$(subst :, ,$(ATPG_FLIP)))
 
+# The replays take half an hour, so they run as a stage of their own, redone
+# only when the netlist, the patterns or the bench change.
+ATPG_REPLAY_IN := $(LF_PNR)/final.v $(LF_CHAINS) $(LF_ATPG)/grade/patterns.txt $(LF_ATPG)/grade/inject.txt \
+  scripts/atpg_replay.py scripts/scan_patterns.py tests/scan/atpg_tb.sv
+
 level-force-atpg-replay:
+	$(ATPG_STAGE) --name atpg-replay --in $(ATPG_REPLAY_IN) --out $(LF_ATPG)/replay.result \
+	  -- $(MAKE) level-force-atpg-replay-run
+	cat $(LF_ATPG)/replay.result
+
+.PHONY: level-force-atpg-replay-run
+level-force-atpg-replay-run:
+	rm -f $(LF_ATPG)/replay.result
 	$(ATPG_REPLAY) --out $(LF_ATPG)/replay > $(LF_ATPG)/replay.log 2>&1 & all=$$!; \
 	$(ATPG_REPLAY) --out $(LF_ATPG)/replay-flip --first 16 --flip $(ATPG_FLIP) > $(LF_ATPG)/replay_flip.log 2>&1 & flip=$$!; \
 	$(ATPG_REPLAY) --out $(LF_ATPG)/replay-faults --faults $(LF_ATPG)/grade/inject.txt \
@@ -75,4 +87,6 @@ level-force-atpg-replay:
 	    $(LF_ATPG)/replay_flip.log \
 	  || { echo "level-force-atpg-replay: FAIL, no single mismatch at $(ATPG_FLIP)"; status=1; }; \
 	wait $$faults || status=1; grep 'fault [0-9]' $(LF_ATPG)/replay_faults.log; tail -1 $(LF_ATPG)/replay_faults.log; \
-	test $$status = 0 && echo "level-force-atpg-replay: PASS"
+	test $$status = 0
+	{ tail -1 $(LF_ATPG)/replay.log; grep MISMATCH $(LF_ATPG)/replay_flip.log; tail -1 $(LF_ATPG)/replay_faults.log; \
+	  echo "level-force-atpg-replay: PASS"; } > $(LF_ATPG)/replay.result
