@@ -524,7 +524,7 @@ Review of releases 1.2 and 1.1.2
        layout with corrections and scan test patterns.
      - The whole run of release 1.1.3 (``make signoff``, which no longer
        builds the stage).
-     - withdrawn; the run of 1.1.3 is not yet made
+     - withdrawn; whole run W1 built both releases without the stage
    * - RX2
      - Release 1.2 changed the hand-off timing models with no check. At SS
        ``tst_tdo`` rose from 236.8 to 247.9 ps and ``tst_tdo_en`` reached
@@ -538,7 +538,7 @@ Review of releases 1.2 and 1.1.2
        hand-off models are release 1.1.2's.
      - The whole run of release 1.1.3 (``make signoff``, which no longer
        builds the stage).
-     - withdrawn; the run of 1.1.3 is not yet made
+     - withdrawn; whole run W1 built both releases without the stage
    * - RX3
      - The goals of release 1.2 on cells added, removed and resized and on
        nets rerouted were taken from the stage's own run P12, so they could
@@ -550,7 +550,7 @@ Review of releases 1.2 and 1.1.2
        configuration of release 1.2 (RX1).
      - The whole run of release 1.1.3 (``make signoff``, which no longer
        builds the stage).
-     - withdrawn; the run of 1.1.3 is not yet made
+     - withdrawn; whole run W1 built both releases without the stage
    * - RX4
      - Release 1.1.2 was signed off while ``make level-force-model-arcs``
        failed, because its row in ``signoff/pending`` let it exit 0. The

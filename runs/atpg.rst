@@ -285,3 +285,36 @@ Not run
 - A per-fault proof for the 1,616 undetected faults.
 - The SRAMs' insides, which are black boxes here and tested by the memory
   BIST.
+
+W1, whole run on a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In whole run W1 (*Sign-off runs*, W1) ``make level-force-signoff`` ran the
+flow of commit 08b47be on a freshly built layout, with the tools installed
+by ``make atpg-tools`` from their pinned versions. The generator gave the
+same partitions and patterns as A4 (``21763 partition patterns merged into
+4081``), and the grading the same figures:
+
+.. code-block:: text
+
+   stuck-at faults 378030 uncollapsed, 275881 collapsed
+   209705 collapsed faults detected by the 4081 generated patterns, 2620 patterns kept
+   undetected 1667 (2549 uncollapsed)
+   fault coverage 76.01% (209705 of 275881)
+   test coverage 99.21% (209705 of 211372)
+   tap share 0.40% of the collapsed faults
+
+The untestable classes are those of A5 (1,104 TAP, 24,244 clock, 16,940
+scan, 2,347 tied, 85 SRAM shadow, 3,329 blocked and 16,460 redundant). The
+STIL view passed its read-back, and the replay, with the waveform of
+8d9997a (inputs 5 ns ahead of the rising edge), passed:
+
+.. code-block:: text
+
+   atpg_replay: PASS, 2620 patterns, 29616480 bits compared
+   atpg_replay: MISMATCH pattern 5 chain 3 cycle 200 expected 0 got 1
+   atpg_replay: PASS, 20 of 20 faults caught
+   level-force-atpg-replay: PASS
+
+The 2,620 patterns take 2,620 x 704 + 703 = 1,845,183 tester cycles, or
+18.45 ms at 100 MHz.

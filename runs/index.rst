@@ -537,6 +537,30 @@ hold at any corner.
      - 49,290
      - 7,751.8
      - PASS, lock, frozen, goals and record included (release 1.1.2); own checks pass, the model-arc miss listed open
+   * - W1 base
+     - aaa4425
+     - release 1.0.1 in W1, clean clone, beside the level-force part
+     - n/a
+     - n/a
+     - +17.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,735.4
+     - FAIL on ``gatesim`` alone (two reset runs timed out under load); 28 passed, record included; own checks pass
+   * - W1 level force
+     - 08b47be
+     - release 1.1.3 in W1, clean clone, sign-off with ``--release``
+     - n/a
+     - n/a
+     - +17.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,751.8
+     - PASS, 30 checks, release bars, frozen, goals and record included; own checks and scan patterns pass
    * - P12
      - 078955b
      - power recovery stage of release 1.2 (``make power-layout``), working tree
@@ -585,3 +609,70 @@ hold at any corner.
      - 49,284
      - 7,678.6
      - OPEN: 29 checks pass, lock, frozen and record included; ``power_mw`` (77.891 mW, goal 77.2 mW) open and listed
+
+Scan pattern runs
+-----------------
+
+The record of these runs is ``atpg.rst``. A1 to A4 ran the scripts outside the build, before they were committed. Coverage is over the collapsed
+stuck-at faults of release 1.1.2's final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What ran
+     - Patterns
+     - Test coverage
+     - Fault coverage
+     - Result
+   * - A1
+     - scripts of 178a85b, before it
+     - the generator on the cone of ``u_out``
+     - 163
+     - n/a
+     - n/a
+     - ran in 15 s; the tool works on the model
+   * - A2
+     - same
+     - the generator on the whole model
+     - n/a
+     - n/a
+     - n/a
+     - stopped at 7 GB and growing: memory grows with faults times patterns
+   * - A3
+     - same
+     - partitions of 250 observed points
+     - n/a
+     - n/a
+     - n/a
+     - stopped: the BIST compare partition reached 9.9 GB
+   * - A4
+     - same
+     - partitions held to 5,000 gates, merge, grading
+     - 2,620
+     - 99.21%
+     - 76.01%
+     - target met; redundant faults on tied cell pins proven and classed
+   * - A5
+     - 178a85b, budget 6,000 gates
+     - ``make level-force-atpg``
+     - 2,610
+     - 99.24%
+     - 76.03%
+     - target met; STIL read back
+   * - A6
+     - 178a85b
+     - ``make level-force-atpg-replay`` on A5's patterns
+     - 2,610
+     -
+     -
+     - every pattern without a mismatch, one flipped bit found, 20 of 20 faults caught
+   * - W1
+     - 08b47be
+     - ``make level-force-signoff`` on a clean clone, with ``make atpg-tools``
+     - 2,620
+     - 99.21%
+     - 76.01%
+     - the figures of A4; STIL read back; every pattern replayed without a mismatch, the flipped bit found, 20 of 20 faults caught
+

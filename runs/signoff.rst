@@ -532,3 +532,58 @@ base passing. Its figures equal S9's to S13's: setup +24.5 ps, hold
    SIGNOFF PASS scs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The level-force part of the same run is E13 (*Level-force ECO runs*).
+
+W1: clean clone, releases 1.0.1 and 1.1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was started on a clean clone of commit aaa4425 with the
+locked limits beside it and ``build/`` linked to an empty folder. While its
+base part ran, the clone was moved to commit 08b47be, which adds only the
+scan pattern flow and its tools, none of which the base reads. One after the
+other, the two parts would not have ended in the time left, so the top-level
+make was stopped once the base part had started, and ``make
+level-force-signoff`` was started beside it in the same clone. The base
+part rebuilt release 1.0.1 from synthesis, and every own check of it passed
+(``build/checks.status`` 0): skew 31.3, 24.5 and 24.9 ps at SS, TT and FF,
+scan structure and flush, utilization, floorplan, SLVT, M7, equivalence,
+the four-state check, the views and their check, the SVF replay, TDO and
+the SRAM pins.
+
+``signoff run signoff/scs.toml`` gave 28 passed and one failure, with the
+figures of S9 to S15 (setup 0 over the bars, hold +17.183 ps, power
+78.352 mW, record passed):
+
+.. code-block:: text
+
+   FAIL  gatesim      22 of 24 items passed, 3856 s
+           fail final/test=reset_alone,verilator+rand+reset+2,half=0: fails from seed3: no verdict after 20 minutes
+           fail final/test=reset_both,verilator+rand+reset+2,half=0: fails from seed3, ones: no verdict after 20 minutes
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL scs (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both failures are time-outs of the final netlist's reset runs, not
+mismatches. The run shared the machine with the level-force part, a
+sign-off run of 1.1.3 and a CI run, at a load average of about 30 on 15
+cores; in S15 the same runs ended within their time. They are not
+counted as passed.
+
+The level-force part rebuilt release 1.1.2's layout on that base, and every
+own check passed (``build/level_force/checks.status`` 0): scan and flush,
+equivalence of the synthesized and final netlists with the patched RTL,
+the four-state check, skew within the base's at each corner (30.9, 24.5,
+24.7 ps), the views and their check, the SVF replay, the reset arcs
+(``compare_model_arcs: PASS, 24 tables within 1.0 ps of the base, 6 shift
+setup tables within their budget``), the clock report with the
+synchronizer count, every bench run in the four-state simulator, and the
+scan patterns with their replay (*Scan test pattern runs*, W1). The
+sign-off command of that part ran with ``--release`` in the same clone,
+beside the part's own checks, instead of after them:
+
+.. code-block:: text
+
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS scs_level_force: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal E13's and E18's (hold +17.183 ps, power 78.419 mW, cell
+area 7,751.8 um2), so the record check compared 1.1.3 with 1.1.2's own rows.
