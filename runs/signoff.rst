@@ -587,3 +587,16 @@ beside the part's own checks, instead of after them:
 
 Its figures equal E13's and E18's (hold +17.183 ps, power 78.419 mW, cell
 area 7,751.8 um2), so the record check compared 1.1.3 with 1.1.2's own rows.
+
+After the level-force part had ended, ``signoff run signoff/scs.toml --only
+gatesim --out build/signoff-w1-gatesim`` in the same clone, with the machine
+otherwise quiet, passed every item in 22 minutes:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1346 s
+   SIGNOFF PARTIAL scs (not signed off): 1 passed; not run: lock, design, ...
+
+Release 1.0.1 has therefore passed every check in W1, but across two runs,
+so W1 gives it no SIGNOFF PASS of its own. Its last whole SIGNOFF PASS is
+S15.
