@@ -216,7 +216,8 @@ instance name ends in ``_sync``: ``u_rst_sync`` and ``u_bist_req_sync`` on
 leaf report find a synchronizer by that name alone, so a new synchronizer
 must keep both the wrapper and the name. The leaf comparison fails where the
 synchronizers that it finds on ``clk`` differ from the instances of the two
-wrappers on ``clk`` in the RTL.
+wrappers on ``clk`` in the RTL that the layout is built from, which for the
+level force is the patched RTL.
 
 Crossings, all through the test access port:
 
@@ -340,7 +341,11 @@ Scan test patterns
 The stuck-at patterns are generated for the final netlist on a capture
 model: every scan flip-flop is cut into a pseudo input (its QN after the
 load) and a pseudo output (its QN after the capture pulse), and the
-constraints below hold for every pattern.
+constraints below hold for every pattern. The model keeps each flip-flop's
+scan multiplexer and each clock gate's enable and test enable, so that a
+fault on a scan enable or test enable is graded by the capture that it
+changes. The lockup latches are transparent while ``clk`` is low, so they
+pass their input before the rising edge and hold it until the falling edge.
 
 .. list-table:: Test constraints
    :header-rows: 1
@@ -361,9 +366,21 @@ constraints below hold for every pattern.
        falling-edge relaunch flip-flops take their data after the rising
        edge, and the model does the same
    * - ``rst_n``
-     - free in capture, 1 in shift
-     - in scan mode it reaches the synchronous resets through the bypass,
-       so the patterns may use it as a data input
+     - 1 throughout
+     - the chip holds the block out of reset for the whole test, as for
+       shift, so the patterns need no control of it
+   * - ``s_valid``, ``s_type``, ``s_data``
+     - unknown throughout
+     - at the chip they come from the neighbouring block, not from tester
+       pins, so every capture that they reach is masked
+   * - ``o_``, ``r_`` outputs, ``tst_tdo``, ``tst_tdo_en``
+     - not strobed
+     - at the chip the ``o_`` and ``r_`` outputs drive the modulators and
+       the response path, not tester pins, and the test access port is
+       held in reset
+   * - ``tst_so``
+     - strobed in shift only
+     - it is gated by ``tst_scan_en``
    * - ``tst_trst_n``, ``tst_tck``, ``tst_tms``, ``tst_tdi``
      - 0, 0, 1, 0 throughout
      - the test access port is held in Test-Logic-Reset; its registers on
@@ -373,27 +390,71 @@ constraints below hold for every pattern.
      - unknown
      - the macros are black boxes; in scan mode the capture registers take
        the observe path, so no unknown value reaches a scan cell
-   * - Primary outputs
-     - strobed before the capture pulse
-     - ``tst_so`` is gated by ``tst_scan_en``, and ``tst_tdo`` and
-       ``tst_tdo_en`` belong to the test access port, so none of the three
-       is strobed in capture
 
-A point of the model that an unknown value can reach (the test access
-port's registers without a reset, the lockup latches and the SRAM read data)
-is masked. Under these constraints none is reached.
+A capture that an unknown value can reach is masked, and its unload bit is
+not compared.
+
+The pattern set begins with a chain test: 0011 repeated on every
+``tst_si`` for longer than the longest chain, with ``tst_scan_en`` held at
+1 and every ``tst_so`` bit compared once the shifted data reaches it.
 
 The fault list has a stuck-at-0 and a stuck-at-1 fault on every pin of every
 standard cell, the tie cells included and the macros, tap and fill cells
 left out. Faults that are equivalent on a fanout-free net or through a
-controlling input value are collapsed into one. Fault coverage is the
-detected faults over all collapsed faults. Test coverage leaves out the
-faults that no scan pattern can detect: those in the test access port, on
-the clock and scan paths (other than the scan-enable stuck-at-1 and scan-in
-faults that the patterns grade), tied or blocked by a constraint, seen only
-by the SRAMs, or redundant inside a cell whose pins on one net move
-together. Test coverage must be at least 98%, and fault coverage is
+controlling input value are collapsed into one, and a collapsed fault takes
+the class that any of its equivalent faults shows. Every collapsed fault
+falls in exactly one of the classes below.
+
+.. list-table:: Fault classes
+   :header-rows: 1
+
+   * - Class
+     - Rule
+   * - Detected by the patterns
+     - the fault simulation of the capture model gives a different unload
+       bit in at least one pattern
+   * - Detected by the chain test
+     - the fault holds the scan data, clock or scan enable of a chain cell
+       fixed, or breaks the path to its pins: the pins and buffers on the
+       scan data path between chain cells and from ``tst_si`` and to
+       ``tst_so`` (both values), the scan-out gate's enable input, the
+       scan-enable tree and the flip-flops' and clock gates' scan-enable
+       pins stuck at the capture value, the clock pins of the flip-flops
+       and lockup latches of the chains (both values), and the pins of
+       every clock buffer and clock gate with a chain cell among its sinks
+       (both values)
+   * - Untestable, tied
+     - the pin is held at the stuck value by the constraints
+   * - Untestable, redundant in the cell
+     - the cell's outputs ignore the fault for every value of its inputs,
+       with the pins on one net moving together
+   * - Untestable, redundant under a constraint
+     - the same, with the cell's tied inputs held at their values
+   * - Untestable, blocked
+     - the fault reaches no capture and no output, or every path to them
+       passes an input held at its controlling value by a constraint; a
+       fault on a tied net is never put in this class, because it changes
+       other tied nets at once
+   * - Untestable, test access port
+     - the fault is in the test access port or in the clock tree that
+       reaches only its registers, which are held in reset
+   * - Undetected
+     - every other fault, counted apart as observable only at masked
+       captures or unstrobed outputs, observable only at the SRAM inputs,
+       on clock paths with no chain cell among their sinks, and the rest
+
+Fault coverage is the detected faults, by the patterns and by the chain
+test, over all collapsed faults. Test coverage is the same detected faults
+over all collapsed faults less the untestable ones. Test coverage must be
+at least 98%, and the pattern step fails below that. Fault coverage is
 reported beside it.
+
+The rules are checked in simulation on the final netlist. Ten faults drawn
+with a recorded seed from each subclass of the chain test's class must each
+fail the chain test or a pattern, ten from each untestable class must pass
+the chain test and the first 300 patterns, and 20 detected faults drawn the
+same way must each fail at the pattern that the grading predicts, or
+earlier in the chain test.
 
 Floorplan
 ---------

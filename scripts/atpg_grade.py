@@ -14,15 +14,27 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from atpg_model import ONE, UNKNOWN, VAR, ZERO, Model  # noqa: E402
 from atpg_netlist import TAP_PREFIX  # noqa: E402
 
-CLASSES = [
-    ("tap", "in the non-scan TAP"),
-    ("clock", "on the clock paths"),
-    ("scan", "on the scan paths"),
-    ("tied", "tied by a test constraint"),
-    ("sram", "inside the SRAMs' shadow"),
-    ("blocked", "blocked by a test constraint"),
-    ("redundant", "redundant in its cell, whose pins on one net move together"),
+UNTESTABLE = [
+    ("tied", "held at the stuck value by a test constraint"),
+    ("redundant-cell", "redundant in its cell, whose pins on one net move together"),
+    ("redundant-constraint", "redundant in its cell with its tied inputs held"),
+    ("blocked", "cut from every capture and output by a test constraint"),
+    ("tap", "in the test access port, held in reset"),
 ]
+CHAIN = [
+    ("chain-data", "on the scan data path between chain cells"),
+    ("chain-port", "on the scan-in and scan-out paths"),
+    ("chain-enable", "scan enable stuck inactive"),
+    ("chain-clock-pin", "on the chain cells' clock pins"),
+    ("chain-clock-tree", "in clock tree cells with a chain cell among their sinks"),
+]
+UNDETECTED = [
+    ("undetected-masked", "observable only at masked captures or unstrobed outputs"),
+    ("undetected-sram", "observable only at the SRAM inputs"),
+    ("undetected-clock", "on clock paths with no chain cell among their sinks"),
+    ("undetected", "observable, not detected by the patterns"),
+]
+BUFFERS = ("BUF", "HB", "INV", "CKINV")
 
 
 def parse_arguments():
@@ -35,6 +47,9 @@ def parse_arguments():
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--sample", type=int, default=20, help="detected faults drawn for the injection run")
+    parser.add_argument("--draw", type=int, default=10, help="faults drawn from each other class")
+    parser.add_argument("--first", type=int, help="grade only the first N generated patterns")
+    parser.add_argument("--min-test-coverage", type=float, help="fail below this test coverage, in percent")
     parser.add_argument("--seed", type=int, default=1)
     return parser.parse_args()
 
@@ -150,37 +165,31 @@ def effects(model, site):
     name, pin, value = site
     kind = model.kind[name]
     forced, pinned, override = {}, {}, {}
-    if kind == "comb" and name not in model.clock_cells:
+    if kind in ("comb", "latch") and name not in model.clock_cells:
         if pin in model.pins_out[name]:
             for node in model.cell_nodes.get((name, pin), []):
                 forced[node] = value
+        elif kind == "latch" and pin == "CLK":
+            return None
         else:
             for output in model.pins_out[name]:
                 for node in model.cell_nodes.get((name, output), []):
                     pinned[node] = (pin, value)
     elif kind in ("rise", "fall") and pin == "QN":
+        # The unload reads the stuck QN in place of the captured bit
         forced[model.node_of_net[model.net_of(name, "QN")]] = value
         if name in model.next_of:
             forced[model.next_of[name]] = value
         override[name] = 1 - value
-    elif kind in ("rise", "fall") and pin == "D":
-        capture = model.capture[name]
-        if name in model.enable_of:
-            pinned[capture] = ("D", value)
-        else:
-            override[name] = value
-            if name in model.next_of:
-                forced[model.next_of[name]] = 1 - value
-    elif kind == "rise" and pin == "SE" and value == 1 and name in STATE.get("previous", {}):
-        # Capture the scan input: the previous flip-flop's QN, held at the rising edge
-        override[name] = ("node", model.node_of_net[model.net_of(STATE["previous"][name], "QN")])
-    elif kind in ("rise", "fall") and pin == "SI" and name in STATE.get("previous", {}):
-        # Shift through a stuck scan input: the previous flip-flop's captured bit is lost
-        override[STATE["previous"][name]] = ("shift", 1 - value)
-    elif kind == "gate" and pin == "ENA":
-        for node, node_pin in model.enable_users.get(name, []):
-            pinned[node] = (node_pin, value)
+    elif kind in ("rise", "fall") and pin in ("D", "SI", "SE"):
+        pinned[model.mux_of[name]] = (pin, value)
+    elif kind == "gate" and pin in ("ENA", "SE"):
+        pinned[model.gate_node[name]] = ("A" if pin == "ENA" else "B", value)
+    elif kind == "tap_flop" and pin in model.pins_out[name] and model.net_of(name, pin) in model.node_of_net:
+        forced[model.node_of_net[model.net_of(name, pin)]] = value
     else:
+        return None
+    if not (forced or pinned or override):
         return None
     return forced, pinned, override
 
@@ -224,21 +233,8 @@ def simulate_fault(site):
                 continue
             difference |= value ^ good[node]
     for name, value in override.items():
-        if name not in capture_of:
-            continue
-        if isinstance(value, tuple) and value[0] == "shift":
-            # The bit read out in this flip-flop's place is the stuck value
-            difference |= (mask if value[1] else 0) ^ good[capture_of[name]]
-            continue
-        if isinstance(value, tuple):
-            faulty_capture = good[value[1]]
-            if name in model.enable_of:
-                enable = good[model.enable_of[name]]
-                state = good[model.node_of_net[model.net_of(name, "QN")]]
-                faulty_capture = (enable & faulty_capture) | ((mask ^ enable) & (mask ^ state))
-        else:
-            faulty_capture = mask if value else 0
-        difference |= faulty_capture ^ good[capture_of[name]]
+        if name in capture_of:
+            difference |= (mask if value else 0) ^ good[capture_of[name]]
     if difference == 0:
         return (-1, -1)
     return ((difference & -difference).bit_length() - 1, difference.bit_length() - 1)
@@ -251,15 +247,6 @@ class _Overlay:
 
     def __getitem__(self, node):
         return self.faulty.get(node, self.good[node])
-
-
-def previous_flops(chains):
-    """Flip-flop before each one in its chain, lockups passed through."""
-    previous = {}
-    for flops in chains.values():
-        for earlier, later in zip(flops, flops[1:]):
-            previous[later] = earlier
-    return previous
 
 
 def grade(model, faults, good, mask, jobs):
@@ -278,66 +265,229 @@ def grade(model, faults, good, mask, jobs):
 
 # Classification of the faults left undetected
 
-def structural_sets(model):
-    """Cells of the scan paths, reach of each net, and observability under the constants."""
-    scan_pins = {"SE", "SI"}
-    scan_cells = set()
-    changed = True
-    while changed:
-        changed = False
-        for name, kind in model.kind.items():
-            if kind != "comb" or name in scan_cells or name in model.clock_cells:
-                continue
-            loads = []
-            for pin in model.pins_out[name]:
-                loads += model.loads.get(model.net_of(name, pin), [])
-            if loads and all((load == "PORT" and load_pin.startswith("tst_so")) or load_pin in scan_pins
-                             or load in scan_cells or model.kind.get(load) == "latch"
-                             for load, load_pin in loads):
-                scan_cells.add(name)
-                changed = True
+def read_chain_cells(path):
+    """Read every chain's cells, lockup latches included, in shift order."""
+    chains = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        chain, position, instance, kind, region = line.split()
+        chains.setdefault(int(chain), []).append((int(position), instance, kind))
+    return {chain: [(name, kind) for _, name, kind in sorted(cells)] for chain, cells in chains.items()}
 
-    # Nodes that reach an observed point, and nodes that reach an SRAM input
-    observed_nodes = {node for _, _, node in model.observed}
-    reach_observed = [False] * len(model.nodes)
-    for node in reversed(range(len(model.nodes))):
-        if node in observed_nodes or any(reach_observed[user] for user in model.fanout[node]):
-            reach_observed[node] = True
+
+def is_buffer(model, name):
+    master = model.netlist.instances[name][0]
+    return model.kind.get(name) == "comb" and master.startswith(BUFFERS) and model.pins_in[name] == ["A"]
+
+
+def scan_enable_tree(model):
+    """Nets of the scan-enable tree with their value in shift, and the tree's cells."""
+    shift_value = {}
+    cells = []
+    stack = [(port, 1) for port in model.netlist.ports if port == "tst_scan_en"]
+    while stack:
+        net, value = stack.pop()
+        if net in shift_value:
+            continue
+        shift_value[net] = value
+        for load, pin in model.loads.get(net, []):
+            if load == "PORT":
+                continue
+            if is_buffer(model, load):
+                inverted = model.netlist.instances[load][0].startswith(("INV", "CKINV"))
+                cells.append((load, "A", "Y"))
+                stack.append((model.net_of(load, "Y"), value ^ inverted))
+            elif model.kind[load] == "latch" and pin == "D":
+                cells.append((load, "D", "Q"))
+                stack.append((model.net_of(load, "Q"), value))
+    return shift_value, cells
+
+
+def chain_credit(model, chain_file):
+    """Faults that stop a chain from shifting, each with its subclass.
+
+    The chain test shifts 0011 through every chain and compares every bit
+    that has passed the whole chain, so a fault that holds a chain cell's
+    scan data, clock or scan enable fixed, or breaks the path to the pins,
+    changes the scan-out of that chain.
+    """
+    credit = {}
+    failures = []
+
+    def add(name, pin, values, subclass):
+        for value in values:
+            credit.setdefault((name, pin, value), subclass)
+
+    chains = read_chain_cells(chain_file)
+    members = {name for cells in chains.values() for name, _ in cells}
+    shift_value, se_cells = scan_enable_tree(model)
+    output_gates = {}
+
+    for number, cells in sorted(chains.items()):
+        previous = ("PORT", f"tst_si[{number}]")
+        for name, kind in cells:
+            pin = "D" if kind == "lockup" else "SI"
+            subclass = "chain-port" if previous[0] == "PORT" else "chain-data"
+            path = [(name, pin)]
+            net = model.net_of(name, pin)
+            while True:
+                driver = model.driver.get(net)
+                if driver == previous:
+                    if driver[0] != "PORT":
+                        path.append(driver)
+                    break
+                if driver is None or driver[0] == "PORT" or not is_buffer(model, driver[0]):
+                    failures.append(f"chain {number}: {name}/{pin} is not reached from {previous[0]}")
+                    break
+                path += [driver, (driver[0], "A")]
+                net = model.net_of(driver[0], "A")
+            for cell, cell_pin in path:
+                add(cell, cell_pin, (0, 1), subclass)
+            add(name, "CLK", (0, 1), "chain-clock-pin")
+            previous = (name, "Q" if kind == "lockup" else "QN")
+
+        # Back from tst_so through buffers and the gate that scan enable opens
+        net = f"tst_so[{number}]"
+        while True:
+            driver = model.driver.get(net)
+            if driver == previous:
+                add(driver[0], driver[1], (0, 1), "chain-port")
+                break
+            if driver is None or driver[0] == "PORT":
+                failures.append(f"chain {number}: tst_so does not reach {previous[0]}")
+                break
+            cell, out_pin = driver
+            if is_buffer(model, cell):
+                add(cell, out_pin, (0, 1), "chain-port")
+                add(cell, "A", (0, 1), "chain-port")
+                net = model.net_of(cell, "A")
+                continue
+            enables = [pin for pin in model.pins_in[cell] if model.net_of(cell, pin) in shift_value]
+            data = [pin for pin in model.pins_in[cell] if pin not in enables]
+            if model.kind[cell] != "comb" or len(enables) != 1 or len(data) != 1:
+                failures.append(f"chain {number}: {cell} on the tst_so path is not a gate on scan enable")
+                break
+            add(cell, out_pin, (0, 1), "chain-port")
+            add(cell, data[0], (0, 1), "chain-port")
+            output_gates[(cell, enables[0])] = True
+            net = model.net_of(cell, data[0])
+
+    # Scan enable stuck at its capture value on the way to a chain cell
+    def relevant_load(load, pin):
+        if load == "PORT":
+            return False
+        if model.kind[load] in ("rise", "fall") and pin == "SE" and load in members:
+            return True
+        return (model.kind[load] == "gate" and pin == "SE") or (load, pin) in output_gates
+
+    tree_output = {(cell, in_pin): out_pin for cell, in_pin, out_pin in se_cells}
+    relevant = {}
+
+    def relevant_net(net):
+        if net not in relevant:
+            relevant[net] = False
+            relevant[net] = any(relevant_load(load, pin) or ((load, pin) in tree_output and relevant_net(
+                model.net_of(load, tree_output[(load, pin)]))) for load, pin in model.loads.get(net, []))
+        return relevant[net]
+
+    for cell, in_pin, out_pin in se_cells:
+        out_net = model.net_of(cell, out_pin)
+        if relevant_net(out_net):
+            add(cell, in_pin, (1 - shift_value[model.net_of(cell, in_pin)],), "chain-enable")
+            add(cell, out_pin, (1 - shift_value[out_net],), "chain-enable")
+    for net, value in shift_value.items():
+        for load, pin in model.loads.get(net, []):
+            if relevant_load(load, pin):
+                add(load, pin, (1 - value,), "chain-enable")
+
+    # Clock tree cells above a chain cell
+    sinks = clock_sinks(model)
+    for cell in model.clock_cells:
+        if any(sink in members for sink in sinks[cell]):
+            pins = ["CLK", "GCLK"] if model.kind[cell] == "gate" else model.pins_in[cell] + model.pins_out[cell]
+            add(cell, pins[0], (0, 1), "chain-clock-tree")
+            for pin in pins[1:]:
+                add(cell, pin, (0, 1), "chain-clock-tree")
+    return credit, failures
+
+
+def clock_sinks(model):
+    """Clocked cells below every clock tree cell."""
+    below = {}
+
+    def visit(cell):
+        if cell in below:
+            return below[cell]
+        found = set()
+        below[cell] = found
+        for pin in model.pins_out[cell]:
+            for load, load_pin in model.loads.get(model.net_of(cell, pin), []):
+                if load == "PORT":
+                    continue
+                if load in model.clock_cells and load_pin in ("A", "CLK"):
+                    found |= visit(load)
+                else:
+                    found.add(load)
+        return found
+
+    for cell in model.clock_cells:
+        visit(cell)
+    return below
+
+
+def analyses(model):
+    """Reach and observability of every node, towards all captures and outputs and towards the observed ones."""
+    observed = {node for _, _, node in model.observed}
+    potential = set(model.capture.values())
+    for port, direction in model.netlist.ports.items():
+        if direction == "output" and port in model.node_of_net:
+            potential.add(model.node_of_net[port])
     sram_nets = set()
     for name, kind in model.kind.items():
         if kind == "sram":
             for pin in model.pins_in[name]:
                 if pin != "clk":
                     sram_nets.add(model.net_of(name, pin))
-    reach_sram = [False] * len(model.nodes)
-    for node in reversed(range(len(model.nodes))):
-        if model.nodes[node][0] in sram_nets or any(reach_sram[user] for user in model.fanout[node]):
-            reach_sram[node] = True
 
-    # Pins that can pass a change to an observed point with the constants held
-    observable = [False] * len(model.nodes)
-    observable_pin = {}
-    for node in observed_nodes:
-        observable[node] = True
+    def reach(targets):
+        result = [False] * len(model.nodes)
+        for node in reversed(range(len(model.nodes))):
+            if targets(node) or any(result[user] for user in model.fanout[node]):
+                result[node] = True
+        return result
+
+    reach_all = reach(lambda node: node in potential)
+    reach_observed = reach(lambda node: node in observed)
+    reach_sram = reach(lambda node: model.nodes[node][0] in sram_nets)
+
     classes = {}
     for index, (name, function, inputs, origin) in enumerate(model.nodes):
         if origin[0] == "CONST":
             classes[index] = ONE if model.constants[name] else ZERO
         elif function is None:
             classes[index] = VAR
-        elif not name.endswith("/late") and origin[0] not in ("MODEL",) and name in model.values:
+        elif not name.endswith("/late") and origin[0] != "MODEL" and name in model.values:
             classes[index] = model.values[name]
         else:
             classes[index] = VAR
-    for node in reversed(range(len(model.nodes))):
-        if not observable[node]:
-            continue
-        name, function, inputs, origin = model.nodes[node]
-        for pin, source in inputs.items():
-            if sensitive(model, node, pin, classes):
-                observable_pin[(node, pin)] = True
-                observable[source] = True
-    return scan_cells, reach_observed, reach_sram, observable, observable_pin
+
+    def observability(targets):
+        observable = [False] * len(model.nodes)
+        observable_pin = {}
+        for node in targets:
+            observable[node] = True
+        for node in reversed(range(len(model.nodes))):
+            if not observable[node]:
+                continue
+            for pin, source in model.nodes[node][2].items():
+                if sensitive(model, node, pin, classes):
+                    observable_pin[(node, pin)] = True
+                    observable[source] = True
+        return observable, observable_pin
+
+    return {"reach_all": reach_all, "reach_observed": reach_observed, "reach_sram": reach_sram,
+            "all": observability(potential), "observed": observability(observed)}
 
 
 def sensitive(model, node, pin, classes):
@@ -366,29 +516,35 @@ def _table(model, node, v, mask):
         operation = function[0]
         if operation == "and":
             return v["A"] & v["B"]
+        if operation == "or":
+            return v["A"] | v["B"]
         if operation == "not":
             return mask ^ v["A"]
         if operation == "hold":
             return (v["E"] & v["D"]) | ((mask ^ v["E"]) & (mask ^ v["QN"]))
+        if operation == "mux":
+            return (v["SE"] & v["SI"]) | ((mask ^ v["SE"]) & v["D"])
         return mask if function[1] else 0
     return function(v, mask)
 
 
-def locally_redundant(model, name, pin, value):
+def locally_redundant(model, name, pin, value, constants=True):
     """Whether the cell's outputs ignore the fault, its pins on one net moving together."""
     master, connections = model.netlist.instances[name]
+    held = {}
+    if constants:
+        held = {p: model.values.get(connections[p]) for p in model.pins_in[name]
+                if model.values.get(connections[p]) in (ZERO, ONE)}
     nets = []
     for p in model.pins_in[name]:
-        net = connections[p]
-        if model.values.get(net) not in (ZERO, ONE) and net not in nets:
-            nets.append(net)
+        if p not in held and connections[p] not in nets:
+            nets.append(connections[p])
     size = 1 << len(nets)
     mask = (1 << size) - 1
     columns = {net: sum(1 << row for row in range(size) if row >> index & 1) for index, net in enumerate(nets)}
     v = {}
     for p in model.pins_in[name]:
-        net = connections[p]
-        v[p] = columns[net] if net in columns else (mask if model.values.get(net) == ONE else 0)
+        v[p] = (mask if held[p] == ONE else 0) if p in held else columns[connections[p]]
     faulty = dict(v)
     faulty[pin] = mask if value else 0
     for output in model.pins_out[name]:
@@ -398,40 +554,91 @@ def locally_redundant(model, name, pin, value):
     return True
 
 
-def classify(model, site, sets):
-    scan_cells, reach_observed, reach_sram, observable, observable_pin = sets
+def is_tied(model, site):
     name, pin, value = site
-    kind = model.kind[name]
-    if name.startswith(TAP_PREFIX):
-        return "tap"
-    if name in model.clock_cells or pin in ("CLK", "GCLK"):
-        return "clock"
-    if pin in ("SE", "SI") and effects(model, site) is not None:
-        return "undetected"
-    if pin in ("SE", "SI") or kind == "latch" or name in scan_cells:
-        return "scan"
-    net = model.net_of(name, pin)
-    if model.values.get(net) == (ONE if value else ZERO):
-        return "tied"
+    return model.values.get(model.net_of(name, pin)) == (ONE if value else ZERO)
+
+
+def is_blocked(model, site, sets):
+    """Whether no capture or output can see the fault under the constraints."""
+    name, pin, value = site
     result = effects(model, site)
-    nodes = []
-    if result is not None:
-        forced, pinned, override = result
-        if override:
+    if result is None:
+        return False
+    forced, pinned, override = result
+    if override:
+        return False
+    nodes = list(forced) + list(pinned)
+    if not any(sets["reach_all"][node] or sets["reach_sram"][node] for node in nodes):
+        return True
+
+    # A fault on a tied net can change other tied nets at once, which the
+    # one-path test below does not follow, so only faults on free nets count.
+    if model.values.get(model.net_of(name, pin)) in (ZERO, ONE):
+        return False
+    observable, observable_pin = sets["all"]
+    if any(observable[node] for node in forced):
+        return False
+    return not any(observable_pin.get((node, pin_name)) for node, (pin_name, _) in pinned.items())
+
+
+def undetected_subclass(model, site, sets):
+    name, pin, value = site
+    result = effects(model, site)
+    if result is None:
+        if name in model.clock_cells or pin in ("CLK", "GCLK"):
+            return "undetected-clock"
+        return "undetected"
+    forced, pinned, override = result
+    if override:
+        return "undetected"
+    nodes = list(forced) + list(pinned)
+    if any(sets["reach_observed"][node] for node in nodes):
+        if model.values.get(model.net_of(name, pin)) in (ZERO, ONE):
             return "undetected"
-        nodes = list(forced) + list(pinned)
-    if nodes and not any(reach_observed[node] for node in nodes):
-        if any(reach_sram[node] for node in nodes):
-            return "sram"
-        return "blocked"
-    if kind == "comb" and pin in model.pins_in[name] and locally_redundant(model, name, pin, value):
-        return "redundant"
-    if kind == "comb" and pin in model.pins_in[name] and result is not None:
-        if not any(observable_pin.get((node, pin)) for node in result[1]):
-            return "blocked"
-    elif nodes and not any(observable[node] for node in nodes):
-        return "blocked"
+        observable, observable_pin = sets["observed"]
+        if any(observable[node] for node in forced) or \
+                any(observable_pin.get((node, pin_name)) for node, (pin_name, _) in pinned.items()):
+            return "undetected"
+        return "undetected-masked"
+    if any(sets["reach_all"][node] for node in nodes):
+        return "undetected-masked"
+    if any(sets["reach_sram"][node] for node in nodes):
+        return "undetected-sram"
     return "undetected"
+
+
+def tap_cells(model):
+    """The test access port's cells and the clock tree that reaches only them."""
+    sinks = clock_sinks(model)
+    cells = {name for name in model.kind if name.startswith(TAP_PREFIX)}
+    for cell in model.clock_cells:
+        if sinks[cell] and all(sink.startswith(TAP_PREFIX) for sink in sinks[cell]):
+            cells.add(cell)
+    return cells
+
+
+def classify(model, faults, members, sets, credit, tap):
+    """Class of a group of equivalent faults, and the member that shows it."""
+    sites = [faults.sites[member] for member in members]
+    for site in sites:
+        if site in credit:
+            return credit[site], site
+    for site in sites:
+        if is_tied(model, site):
+            return "tied", site
+    for constants, label in ((False, "redundant-cell"), (True, "redundant-constraint")):
+        for site in sites:
+            name, pin, value = site
+            if model.kind[name] == "comb" and name not in model.clock_cells and pin in model.pins_in[name] \
+                    and locally_redundant(model, name, pin, value, constants):
+                return label, site
+    for site in sites:
+        if is_blocked(model, site, sets):
+            return "blocked", site
+    if all(site[0] in tap for site in sites):
+        return "tap", sites[0]
+    return undetected_subclass(model, sites[0], sets), sites[0]
 
 
 # Pattern file for the bench and the views
@@ -485,13 +692,16 @@ def main():
 
     # Read the vectors and the generator's responses
     vectors = read_vectors(arguments.patterns, width)
+    tool_vectors = read_vectors(arguments.responses, len(bench_outputs))
+    if arguments.first:
+        vectors, tool_vectors = vectors[:arguments.first], tool_vectors[:arguments.first]
+        say(f"the first {len(vectors)} generated patterns only")
     count = len(vectors)
     mask = (1 << count) - 1
     by_port = dict(zip(bench_inputs, columns(vectors, width)))
     names = list(model.inputs) + [model.net_of(name, "QN") for name in model.pseudo_inputs]
     sources = {name: by_port[f"i{k}"] for k, name in enumerate(names)}
-    responses_tool = dict(zip(bench_outputs, columns(read_vectors(arguments.responses, len(bench_outputs)),
-                                                     len(bench_outputs))))
+    responses_tool = dict(zip(bench_outputs, columns(tool_vectors, len(bench_outputs))))
     say(f"{count} patterns, {width} inputs ({len(model.inputs)} ports, {len(model.pseudo_inputs)} scan flip-flops)")
 
     # Simulate the good machine and compare with the generator's own responses
@@ -507,16 +717,20 @@ def main():
         sys.exit(f"atpg_grade: FAIL, {differing} observed points differ from the generator's simulation")
     say(f"responses equal the generator's at all {len(model.observed)} observed points")
 
-    # Write the pattern file
+    # Check the chain order against the model
     chains = read_chains(arguments.chains)
     in_chains = sum(len(c) for c in chains.values())
     if in_chains != len(model.pseudo_inputs) or {n for c in chains.values() for n in c} != set(model.pseudo_inputs):
         sys.exit(f"atpg_grade: FAIL, the chain order holds {in_chains} flip-flops, the netlist "
                  f"{len(model.pseudo_inputs)}")
+    credit, failures = chain_credit(model, arguments.chains)
+    if failures:
+        for failure in failures[:10]:
+            say(failure)
+        sys.exit(f"atpg_grade: FAIL, {len(failures)} chain paths could not be traced")
 
     # Grade every collapsed fault, then keep only the last pattern to detect each
     # fault (reverse-order compaction) and grade again
-    STATE["previous"] = previous_flops(chains)
     faults = Faults(model)
     groups = faults.classes()
     say(f"stuck-at faults {len(faults.sites)} uncollapsed, {len(groups)} collapsed")
@@ -538,17 +752,26 @@ def main():
             output.write(f"{number + 1}: {vector}\n")
     results = grade(model, faults, good, mask, arguments.jobs)
     results = {r: (None if result is None else result[0]) for r, result in results.items()}
-    sets = structural_sets(model)
-    status = {}
-    for representative, result in results.items():
-        if result is not None and result >= 0:
-            status[representative] = "detected"
-        else:
-            status[representative] = classify(model, faults.sites[representative], sets)
-    if sum(1 for value in status.values() if value == "detected") != first_detected:
+    if sum(1 for result in results.values() if result is not None and result >= 0) != first_detected:
         sys.exit("atpg_grade: FAIL, the compacted patterns detect another number of faults")
     write_patterns(os.path.join(arguments.out, "patterns.txt"), model, chains, sources, responses, count)
     say(f"patterns {count}")
+
+    # Classify what the patterns leave
+    say("classifying the faults that the patterns do not detect")
+    sets = analyses(model)
+    tap = tap_cells(model)
+    status = {}
+    shown_by = {}
+    for representative, result in results.items():
+        if result is not None and result >= 0:
+            status[representative] = "detected"
+            shown_by[representative] = faults.sites[representative]
+        else:
+            status[representative], shown_by[representative] = classify(
+                model, faults, groups[representative], sets, credit, tap)
+
+    # Report the classes and the coverage
     tally = {}
     tally_uncollapsed = {}
     for representative, members in groups.items():
@@ -556,37 +779,82 @@ def main():
         tally_uncollapsed[status[representative]] = tally_uncollapsed.get(status[representative], 0) + len(members)
     total = len(groups)
     detected = tally.get("detected", 0)
-    untestable = sum(tally.get(key, 0) for key, _ in CLASSES)
-    say(f"detected {detected} ({tally_uncollapsed.get('detected', 0)} uncollapsed)")
-    for key, text in CLASSES:
-        say(f"untestable {key} {tally.get(key, 0)} ({tally_uncollapsed.get(key, 0)} uncollapsed), {text}")
-    say(f"undetected {tally.get('undetected', 0)} ({tally_uncollapsed.get('undetected', 0)} uncollapsed)")
-    say(f"fault coverage {100.0 * detected / total:.2f}% ({detected} of {total})")
-    say(f"test coverage {100.0 * detected / (total - untestable):.2f}% ({detected} of {total - untestable})")
-    tap = tally.get("tap", 0)
-    say(f"tap share {100.0 * tap / total:.2f}% of the collapsed faults")
+    chain = sum(tally.get(key, 0) for key, _ in CHAIN)
+    untestable = sum(tally.get(key, 0) for key, _ in UNTESTABLE)
+    undetected = sum(tally.get(key, 0) for key, _ in UNDETECTED)
+    if detected + chain + untestable + undetected != total:
+        sys.exit("atpg_grade: FAIL, the classes do not add up to the collapsed faults")
 
-    # Keep each fault's status, and draw detected faults for the injection run
+    def line(key, text, kind):
+        say(f"{kind} {key} {tally.get(key, 0)} ({tally_uncollapsed.get(key, 0)} uncollapsed), {text}")
+
+    say(f"detected by the patterns {detected} ({tally_uncollapsed.get('detected', 0)} uncollapsed)")
+    say(f"detected by the chain test {chain} "
+        f"({sum(tally_uncollapsed.get(key, 0) for key, _ in CHAIN)} uncollapsed)")
+    for key, text in CHAIN:
+        line(key, text, "  chain test")
+    say(f"untestable {untestable} ({sum(tally_uncollapsed.get(key, 0) for key, _ in UNTESTABLE)} uncollapsed)")
+    for key, text in UNTESTABLE:
+        line(key, text, "  untestable")
+    say(f"undetected {undetected} ({sum(tally_uncollapsed.get(key, 0) for key, _ in UNDETECTED)} uncollapsed)")
+    for key, text in UNDETECTED:
+        line(key, text, "  undetected")
+    fault_coverage = 100.0 * (detected + chain) / total
+    test_coverage = 100.0 * (detected + chain) / (total - untestable)
+    say(f"fault coverage {fault_coverage:.2f}% ({detected + chain} of {total})")
+    say(f"test coverage {test_coverage:.2f}% ({detected + chain} of {total - untestable})")
+    say(f"tap share {100.0 * tally.get('tap', 0) / total:.2f}% of the collapsed faults")
+
+    # Keep each fault's class
     with open(os.path.join(arguments.out, "faults.txt"), "w") as output:
-        output.write("# instance pin stuck-at status first-detecting-pattern, one line a collapsed fault\n")
+        output.write("# instance pin stuck-at class first-detecting-pattern, one line a collapsed fault, "
+                     "written by scripts/atpg_grade.py\n")
         for representative in sorted(groups):
             name, pin, value = faults.sites[representative]
             result = results[representative]
             output.write(f"{name} {pin} {value} {status[representative]} {result if result is not None else -1}\n")
-    drawable = [r for r in sorted(groups) if status[r] == "detected"
-                and model.kind[faults.sites[r][0]] == "comb"]
-    chosen = random.Random(arguments.seed).sample(drawable, arguments.sample)
-    with open(os.path.join(arguments.out, "inject.txt"), "w") as output:
-        output.write(f"# {arguments.sample} detected faults drawn with seed {arguments.seed}: instance pin value\n")
-        for representative in chosen:
-            name, pin, value = faults.sites[representative]
-            output.write(f"{name} {pin} {value}\n")
-    say(f"drew {arguments.sample} detected faults with seed {arguments.seed}:")
-    for representative in chosen:
-        name, pin, value = faults.sites[representative]
-        say(f"  {name}/{pin} stuck-at {value}, first detected by pattern {results[representative]}")
+
+    # Draw faults of every class for the replay
+    draw_faults(arguments, model, faults, groups, status, shown_by, results, say)
+
+    passed = arguments.min_test_coverage is None or test_coverage >= arguments.min_test_coverage
+    if arguments.min_test_coverage is not None:
+        say(f"{'PASS' if passed else 'FAIL'} test coverage {test_coverage:.2f}%, "
+            f"at least {arguments.min_test_coverage:g}% required")
     report.close()
-    return 0
+    return 0 if passed else 1
+
+
+def injectable(model, site):
+    name, pin, value = site
+    net = model.net_of(name, pin)
+    return net is not None and not net.startswith(("1'b", "1'h"))
+
+
+def draw_faults(arguments, model, faults, groups, status, shown_by, results, say):
+    """Draw faults of each class with the seed, each with what the replay must see."""
+    generator = random.Random(arguments.seed)
+    chosen = []
+    detected = [r for r in sorted(groups) if status[r] == "detected" and model.kind[faults.sites[r][0]] == "comb"
+                and injectable(model, faults.sites[r])]
+    for representative in generator.sample(detected, min(arguments.sample, len(detected))):
+        chosen.append((faults.sites[representative], "detected", "caught", str(results[representative])))
+    for classes, expect in ((CHAIN, "caught"), (UNTESTABLE, "clean")):
+        for key, _ in classes:
+            members = [r for r in sorted(groups) if status[r] == key and injectable(model, shown_by[r])]
+            if len(members) < arguments.draw:
+                say(f"only {len(members)} faults of class {key} can be drawn")
+            for representative in generator.sample(members, min(arguments.draw, len(members))):
+                chosen.append((shown_by[representative], key, expect, "chain" if expect == "caught" else "-"))
+    with open(os.path.join(arguments.out, "inject.txt"), "w") as output:
+        output.write(f"# faults drawn with seed {arguments.seed}, written by scripts/atpg_grade.py: "
+                     "instance pin value class expect pattern\n")
+        for (name, pin, value), key, expect, pattern in chosen:
+            output.write(f"{name} {pin} {value} {key} {expect} {pattern}\n")
+    say(f"drew {len(chosen)} faults with seed {arguments.seed} for the replay:")
+    for (name, pin, value), key, expect, pattern in chosen:
+        say(f"  {name}/{pin} stuck-at {value}, {key}, {expect}"
+            + (f", first detected by pattern {pattern}" if pattern not in ("chain", "-") else ""))
 
 
 if __name__ == "__main__":

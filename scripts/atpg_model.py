@@ -7,8 +7,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from atpg_netlist import (CLOCK_PORTS, SCAN_IN, TAP_PREFIX, TIED_INPUTS, UNSTROBED_OUTPUTS,  # noqa: E402
-                          Netlist, parse_function, read_liberty)
+from atpg_netlist import (CLOCK_PORTS, SCAN_IN, TAP_PREFIX, TIED_INPUTS, UNKNOWN_INPUTS,  # noqa: E402
+                          UNSTROBED_OUTPUTS, Netlist, parse_function, read_liberty)
 
 ZERO, ONE, VAR, UNKNOWN = "0", "1", "V", "X"
 
@@ -84,6 +84,10 @@ class Model:
                     self.loads.setdefault(net, []).append((name, pin))
             self.pins_in[name] = inputs
             self.pins_out[name] = outputs
+            if kind == "latch":
+                if not master.startswith("DLL") or set(inputs) != {"CLK", "D"} or outputs != ["Q"]:
+                    sys.exit(f"atpg: latch {name} ({master}) is not a low-transparent D latch")
+                self.functions.setdefault((master, "Q"), (lambda v, M: v["D"], ["D"]))
             if kind == "comb":
                 for pin in outputs:
                     key = (master, pin)
@@ -194,7 +198,7 @@ class Model:
             base = port.split("[")[0]
             if base in TIED_INPUTS:
                 values[port] = ONE if TIED_INPUTS[base] else ZERO
-            elif base in CLOCK_PORTS:
+            elif base in CLOCK_PORTS or base in UNKNOWN_INPUTS:
                 values[port] = UNKNOWN
             elif base == SCAN_IN:
                 values[port] = ZERO
@@ -205,7 +209,7 @@ class Model:
                 net = self.net_of(name, pin)
                 if kind in ("rise", "fall"):
                     values[net] = VAR
-                elif kind in ("latch", "sram", "gate"):
+                elif kind in ("sram", "gate"):
                     values[net] = UNKNOWN
         self.comb_order = self.topological_order()
 
@@ -235,7 +239,8 @@ class Model:
         self.log("atpg_model: net classes " + ", ".join(f"{k} {v}" for k, v in sorted(counts.items())))
 
     def topological_order(self):
-        combs = [name for name, kind in self.kind.items() if kind == "comb" and name not in self.clock_cells]
+        combs = [name for name, kind in self.kind.items()
+                 if kind in ("comb", "latch") and name not in self.clock_cells]
         pending = {}
         users = {}
         for name in combs:
@@ -243,7 +248,7 @@ class Model:
             for pin in self.pins_in[name]:
                 net = self.net_of(name, pin)
                 source = self.driver.get(net, (None,))[0]
-                if source is not None and source != "PORT" and self.kind.get(source) == "comb" \
+                if source is not None and source != "PORT" and self.kind.get(source) in ("comb", "latch") \
                         and source not in self.clock_cells:
                     count += 1
                     users.setdefault(source, []).append(name)
@@ -287,7 +292,8 @@ class Model:
             self.pseudo_inputs.append(name)
         for net, value in self.values.items():
             if net not in self.node_of_net and value in (ZERO, ONE, UNKNOWN) and \
-                    (self.driver.get(net, ("PORT",))[0] == "PORT" or self.kind.get(self.driver[net][0]) != "comb"
+                    (self.driver.get(net, ("PORT",))[0] == "PORT"
+                     or self.kind.get(self.driver[net][0]) not in ("comb", "latch")
                      or self.driver[net][0] in self.clock_cells):
                 # Unknown sources are tied low; every point they reach is masked
                 self.constants[net] = 1 if value == ONE else 0
@@ -305,37 +311,40 @@ class Model:
                 self.cell_nodes.setdefault((name, pin), []).append(self.node_of_net[net])
 
         # Gate enables, latched while clk is low
+        # A gate passes the clock when its enable or its test enable is high.
+        self.gate_node = {}
+        for name, kind in self.kind.items():
+            if kind == "gate":
+                self.gate_node[name] = add(f"{name}/enable", ("or",),
+                                           {"A": self.node_of_net[self.net_of(name, "ENA")],
+                                            "B": self.node_of_net[self.net_of(name, "SE")]}, ("MODEL", "enable"))
         self.enable_of = {}
-        self.enable_users = {}
-        self.first_gate = {}
+        joined = {}
         for name in self.scan_flops:
-            gates = self.gates_of[name]
+            gates = tuple(self.gates_of[name])
             if not gates:
                 continue
-            enables = [self.node_of_net[self.net_of(gate, "ENA")] for gate in gates]
-            node = enables[0]
-            users = [(gates[0], "first")]
-            for index, other in enumerate(enables[1:]):
-                node = add(f"{name}/enable{index}", ("and",), {"A": node, "B": other}, ("MODEL", "enable"))
-                if index == 0:
-                    self.enable_users.setdefault(gates[0], []).append((node, "A"))
-                    users = []
-                self.enable_users.setdefault(gates[index + 1], []).append((node, "B"))
-            self.enable_of[name] = node
-            self.first_gate[name] = users
+            if gates not in joined:
+                node = self.gate_node[gates[0]]
+                for other in gates[1:]:
+                    node = add(f"{name}/enable", ("and",), {"A": node, "B": self.gate_node[other]},
+                               ("MODEL", "enable"))
+                joined[gates] = node
+            self.enable_of[name] = joined[gates]
 
-        # Rising-edge captures
+        # Rising-edge captures: scan multiplexer, then the hold of a gated clock
         self.capture = {}
+        self.mux_of = {}
         for name in self.scan_flops:
             if self.kind[name] != "rise":
                 continue
-            data = self.node_of_net[self.net_of(name, "D")]
             state = self.node_of_net[self.net_of(name, "QN")]
+            data = self.mux_of[name] = add(f"{name}/scan", ("mux",),
+                                           {pin: self.node_of_net[self.net_of(name, pin)] for pin in ("SE", "SI", "D")},
+                                           ("MODEL", "mux"))
             if name in self.enable_of:
                 data = add(f"{name}/hold", ("hold",), {"E": self.enable_of[name], "D": data, "QN": state},
                            ("MODEL", "hold"))
-                for gate, _ in self.first_gate[name]:
-                    self.enable_users.setdefault(gate, []).append((data, "E"))
             self.capture[name] = data
 
         # Falling-edge captures, from the rising flip-flops' new values
@@ -346,7 +355,8 @@ class Model:
                 self.next_of[name] = late[self.net_of(name, "QN")] = add(f"{name}/next", ("not",), {"A": self.capture[name]},
                                                     ("MODEL", "next"))
         cone = set()
-        stack = [self.net_of(name, "D") for name in self.scan_flops if self.kind[name] == "fall"]
+        stack = [self.net_of(name, pin) for name in self.scan_flops if self.kind[name] == "fall"
+                 for pin in ("D", "SI", "SE")]
         while stack:
             source = self.driver.get(stack.pop(), (None,))[0]
             if source in cone or source is None or source == "PORT" or self.kind[source] != "comb" \
@@ -357,7 +367,8 @@ class Model:
         self.late_count = 0
         for name in self.comb_order:
             master, connections = self.netlist.instances[name]
-            if name not in cone or not any(connections[p] in late for p in self.pins_in[name]):
+            if name not in cone or self.kind[name] == "latch" \
+                    or not any(connections[p] in late for p in self.pins_in[name]):
                 continue
             for pin in self.pins_out[name]:
                 function, pins = self.functions[(master, pin)]
@@ -368,8 +379,11 @@ class Model:
                 self.late_count += 1
         for name in self.scan_flops:
             if self.kind[name] == "fall":
-                net = self.net_of(name, "D")
-                self.capture[name] = late.get(net, self.node_of_net[net])
+                inputs = {}
+                for pin in ("SE", "SI", "D"):
+                    net = self.net_of(name, pin)
+                    inputs[pin] = late.get(net, self.node_of_net[net])
+                self.capture[name] = self.mux_of[name] = add(f"{name}/scan", ("mux",), inputs, ("MODEL", "mux"))
 
         # Observation points and their masks
         self.observed = []
@@ -426,10 +440,14 @@ class Model:
                 return mask if function[1] else 0
             if operation == "and":
                 return v["A"] & v["B"]
+            if operation == "or":
+                return v["A"] | v["B"]
             if operation == "not":
                 return mask ^ v["A"]
             if operation == "hold":
                 return (v["E"] & v["D"]) | ((mask ^ v["E"]) & (mask ^ v["QN"]))
+            if operation == "mux":
+                return (v["SE"] & v["SI"]) | ((mask ^ v["SE"]) & v["D"])
             raise ValueError(operation)
         return function(v, mask)
 
@@ -494,8 +512,17 @@ class Model:
                 elif operation == "and":
                     lines.append(f"  AND2x2_ASAP7_75t_R {cell_prefix}_m{index} (.A(n{inputs['A']}), "
                                  f".B(n{inputs['B']}), .Y(n{index}));")
+                elif operation == "or":
+                    lines.append(f"  OR2x2_ASAP7_75t_R {cell_prefix}_m{index} (.A(n{inputs['A']}), "
+                                 f".B(n{inputs['B']}), .Y(n{index}));")
                 elif operation == "not":
                     lines.append(f"  INVx1_ASAP7_75t_R {cell_prefix}_m{index} (.A(n{inputs['A']}), .Y(n{index}));")
+                elif operation == "mux":
+                    lines.append(f"  wire x{extra};")
+                    lines.append(f"  INVx1_ASAP7_75t_R {cell_prefix}_m{index}_s (.A(n{inputs['SE']}), .Y(x{extra}));")
+                    lines.append(f"  AO22x1_ASAP7_75t_R {cell_prefix}_m{index} (.A1(n{inputs['SE']}), "
+                                 f".A2(n{inputs['SI']}), .B1(x{extra}), .B2(n{inputs['D']}), .Y(n{index}));")
+                    extra += 1
                 elif operation == "hold":
                     lines.append(f"  wire x{extra}, x{extra + 1};")
                     lines.append(f"  INVx1_ASAP7_75t_R {cell_prefix}_m{index}_e (.A(n{inputs['E']}), .Y(x{extra}));")
@@ -507,6 +534,11 @@ class Model:
             else:
                 instance, pin = origin
                 master = self.netlist.instances[instance][0]
+                if self.kind[instance] == "latch":
+                    # Write a transparent lockup as a buffer, as the kit's
+                    # latches have no combinational function
+                    lines.append(f"  BUFx2_ASAP7_75t_R {cell_prefix}_c{index} (.A(n{inputs['D']}), .Y(n{index}));")
+                    continue
                 pins = "".join(f".{p}(n{source}), " for p, source in inputs.items())
                 lines.append(f"  {master} {cell_prefix}_c{index} ({pins}.{pin}(n{index}));")
         for k, (kind, name, node) in enumerate(observed):

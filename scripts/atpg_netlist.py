@@ -18,10 +18,16 @@ TIED_INPUTS = {
     "tst_tck": 0,
     "tst_tms": 1,
     "tst_tdi": 0,
+    "rst_n": 1,
 }
 CLOCK_PORTS = {"clk", "tst_tck"}
 SCAN_IN = "tst_si"
-UNSTROBED_OUTPUTS = {"tst_so", "tst_tdo", "tst_tdo_en"}
+
+# The sample inputs come from the neighbouring block at the chip, so the
+# tester cannot set them, and the outputs go to the modulators, not to pins.
+UNKNOWN_INPUTS = {"s_valid", "s_type", "s_data"}
+UNSTROBED_OUTPUTS = {"tst_so", "tst_tdo", "tst_tdo_en", "o_valid", "o_level_a", "o_level_b", "o_phase_a",
+                     "o_phase_b", "r_valid", "r_data"}
 TAP_PREFIX = "u_tap."
 
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
