@@ -1228,8 +1228,7 @@ Shift
    * - ``clk``
      - 100 MHz (10 ns)
    * - ``rst_n``
-     - 5 ns budget against ``clk`` in shift, as a scan input; held at 1
-       from the last shift pulse through the capture pulses
+     - Held at 1 through shift and the capture pulses
    * - ``tst_si``, ``tst_so``
      - 5 ns budget against ``clk``
 
@@ -1376,52 +1375,127 @@ level-force-scan`` does both on the ECO's final layout and netlist.
 Scan test patterns
 ~~~~~~~~~~~~~~~~~~
 
-From release 1.1.3 the views hold the stuck-at scan test patterns of
-release 1.1.2's layout, ``scs_scan_patterns.stil`` (STIL, IEEE 1450-1999),
-written by ``make level-force-atpg`` into
-``build/level_force/views/``. They belong to that layout and its chain
-order, so never apply them to another release's part. The generator, the
-fault list and the constraints are given in *Reticulum-SCS specification*,
-section Production test, and the runs in *Scan test pattern runs*.
+The views hold the stuck-at scan test patterns of release 1.1.2's layout,
+``scs_scan_patterns.stil`` (STIL, IEEE 1450-1999), written by ``make
+level-force-atpg`` into ``build/level_force/views/``. They belong to that
+layout and its chain order, so never apply them to another release's part.
+The generator, the fault list and the constraints are given in
+*Reticulum-SCS specification*, section Production test, and the runs in
+*Scan test pattern runs*.
+
+Every tester cycle lasts 10 ns. Inputs change at 0 ns, outputs are strobed
+at 4 ns and ``clk`` is high from 5 ns to 9 ns. The file holds two
+procedures, ``load_unload`` for the shift and ``capture`` for one capture
+cycle, and you apply the ports as follows in both.
 
 .. list-table:: Pattern protocol
    :header-rows: 1
 
-   * - Step
-     - Pins
-   * - Throughout
-     - ``tst_scan_mode`` 1, ``tst_trst_n`` 0, ``tst_tck`` 0, ``tst_tms``
-       1, ``tst_tdi`` 0
-   * - Tester cycle
-     - 10 ns; inputs change at 0 ns, outputs are strobed at 4 ns, ``clk``
-       is high from 5 ns to 9 ns
-   * - Load and unload (procedure ``load_unload``)
-     - ``tst_scan_en`` 1, ``rst_n`` 1, ``s_valid``, ``s_type`` and
-       ``s_data`` 0; 703 shift cycles, ``tst_si[15:0]`` driven and
-       ``tst_so[15:0]`` compared in every cycle
-   * - Capture (procedure ``capture``)
-     - one cycle with ``tst_scan_en`` 0, the pattern's values on ``rst_n``,
-       ``s_valid``, ``s_type`` and ``s_data``, the outputs ``o_`` and
-       ``r_`` strobed before the clock pulse, and one ``clk`` pulse
-   * - Pattern
-     - one load overlapped with the unload of the pattern before, then one
-       capture; a last unload follows the last pattern
+   * - Port
+     - Load and unload
+     - Capture
+   * - ``clk``
+     - One pulse a cycle
+     - One pulse
+   * - ``tst_scan_en``
+     - 1
+     - 0
+   * - ``tst_scan_mode``
+     - 1
+     - 1
+   * - ``rst_n``
+     - 1
+     - 1
+   * - ``s_valid``, ``s_type``, ``s_data``
+     - Unknown to the tester (N)
+     - Unknown to the tester (N)
+   * - ``tst_trst_n``, ``tst_tck``, ``tst_tms``, ``tst_tdi``
+     - 0, 0, 1, 0
+     - 0, 0, 1, 0
+   * - ``tst_si[15:0]``
+     - Scan-in data
+     - 0
+   * - ``tst_so[15:0]``
+     - Compared where the data is known
+     - Not strobed
+   * - ``o_`` and ``r_`` outputs, ``tst_tdo``, ``tst_tdo_en``
+     - Not strobed
+     - Not strobed
 
-The patterns' capture runs at the shift rate, so ``rst_n`` may change in
-the capture cycle within its 5 ns shift budget. Keep it at 1 for the
-at-speed capture described under Shift.
+The N inputs can be driven to any value, and they can change in every
+cycle. A capture takes values from its call only for the groups
+``pattern_inputs`` and ``pattern_outputs``, which the file declares only
+when its patterns drive inputs or strobe outputs in capture.
 
-The chains in the file's ``ScanStructures`` follow the hand-off chain order
-of the same layout, lockup latches included, with an inversion after every
-flip-flop. A chain shorter than 703 cycles takes padding bits (0) on ``tst_si``,
-and its ``tst_so`` bits that hold no flip-flop's value are not compared. The test time at
-100 MHz is the number of patterns times 704 cycles, plus one unload.
+The pattern block opens with the chain test, a ``load_unload`` call
+labelled ``chain_test`` with no capture after it. It shifts 0011 repeated
+into every ``tst_si`` for 767 cycles, the 703 cycles of a load and 64 more.
+On a chain of L shift positions, ``tst_so`` is compared from cycle L on,
+where it shows the bit applied L cycles earlier, inverted if the chain's
+``ScanInversion`` is 1. Each pattern then takes one load, overlapped with
+the unload of the pattern before, and one capture. The first load, which
+follows the chain test, compares nothing, and a last unload follows the
+last pattern. A set of N patterns takes 1,470 + 704 N tester cycles.
 
-The file is read back by ``make level-force-atpg-check``: the chain count,
-each chain's length and cells against the chain order, and the pattern
-count against the grading report. ``make level-force-atpg-replay`` applies
-every pattern to the final netlist in the simulator with the kit's cell
-models, in this protocol, and compares every scan-out bit and strobed
-output. The same target runs a copy with one expected bit flipped, which
-must give exactly one mismatch at that chain and cycle, and injects 20
-detected faults drawn with a recorded seed, each of which must be caught.
+In a ``load_unload`` call, character k of a ``tst_si[n]`` or ``tst_so[n]``
+string belongs to shift cycle k, counted from 0. On a chain of L positions
+the last character of a ``tst_si`` string ends in the first cell (nearest
+``tst_si``) and character 703 - L in the last cell. The characters before it
+are padding (0), which leaves the chain during the load. The first L
+characters of a ``tst_so`` string unload the cells from the last to the
+first, and the rest are X.
+
+``ScanCells`` lists the shift positions only: the scan flip-flops of the
+hand-off chain order, from ``tst_si`` to ``tst_so``, so their count equals
+``ScanLength`` in every chain. The lockup latches are left out. Of the 88
+latches in the chain order file, 56 sit between two rising-edge flip-flops
+where the chain changes clock-tree branch, 16 between a rising-edge
+flip-flop and the first flip-flop of the chain's falling-edge group, and 16
+between the last flip-flop of that group and the next rising-edge
+flip-flop. A latch adds no shift position, except at the entry of the
+falling-edge group, where it adds the cycle that makes every flip-flop of
+the group one position (see Shift).
+
+A ``!`` before a cell marks an inversion from the bit captured by the cell
+before it, or from ``tst_si`` for the first cell. Every scan flip-flop
+inverts from SI to QN, a lockup latch passes D to Q without inversion, and
+the hops carry no inverters in this netlist, so every cell but the first is
+marked. ``ScanInversion``, the inversion from ``tst_si[n]`` to
+``tst_so[n]``, is 1 on the chains of 701 and 703 positions and 0 on chains
+2 and 11 (702 positions).
+
+``make level-force-atpg-check`` reads the file back with a STIL reader of
+its own (``scripts/stil_read.py``), which shares no code with the writer and
+fails on any statement, string or signal that it cannot read, and on any
+timing other than the tester cycle above. The check compares every tester
+cycle, every load, unload, input and output bit, with the grading's pattern
+file, which it maps onto shift cycles through the chains of the final
+netlist. It holds the chain test to the 0011 rule and to a shift simulation
+of each chain, compares ``ScanCells`` and ``ScanLength`` with the chain
+order's flip-flops, compares the inversion marks and ``ScanInversion`` with
+a trace of the final netlist from ``tst_si[n]`` to ``tst_so[n]``, and
+compares the pattern count with the grading report. The same target writes
+two spoilt copies, one with a load string of pattern 5 reversed on chain 3
+and one with the ``ScanInversion`` of chain 3 flipped, and fails unless the
+check fails on each.
+
+``make level-force-atpg-replay`` applies the file to the final netlist in
+the simulator (``scripts/atpg_replay.py`` and the bench
+``tests/scan/stil_tb.sv``), with cell models made from the kit's Liberty.
+It expands the file with the same reader into one line a tester cycle,
+drives every N input with random bits from a recorded seed, and compares
+every ``tst_so`` bit and strobed output of the chain test and every pattern.
+The run fails if the bench's cycle count or compared-bit count differs from
+the file's. The target also runs a copy with the expected bit of pattern 5's
+unload on chain 3, cycle 200, flipped, which must give exactly one mismatch
+there, and injects the grading's drawn faults. A fault that the grading
+credits to a pattern must be caught at that pattern, or earlier in the chain
+test. A fault credited to the chain test must be caught, and a fault of an
+untestable class must give no mismatch over the chain test and the first
+300 patterns.
+
+The replay is zero-delay and two-state. The lockup latches alone get 1 ps
+of clock-to-output time, so that the falling-edge flip-flops take the old
+value as they do in silicon. The replay therefore cannot show the 5 ns
+input timing or hold on the shift path, which static timing covers, and it
+starts from random register values rather than unknown ones.

@@ -1,24 +1,43 @@
 #!/usr/bin/env python3
-"""Replay of scan test patterns on the scs netlist"""
+"""Replay of the scan pattern STIL on the scs netlist"""
 
 import argparse
 import concurrent.futures
 import contextlib
 import hashlib
 import io
+import operator
 import os
 import random
 import re
 import subprocess
 import sys
 import time
+from array import array
+from collections import Counter, namedtuple
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import scan_patterns  # noqa: E402
+import stil_read  # noqa: E402
 from scan_flush import write_cell_models  # noqa: E402
 
-BENCH = "tests/scan/atpg_tb.sv"
+BENCH = "tests/scan/stil_tb.sv"
+TOP = "stil_tb"
 SOURCES = ["tb/scs_tb_pkg.sv", "tb/fakeram_256x128.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv"]
+CLOCK = "clk"
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
+
+# Bit order of the bench's drive and output vectors, least significant first
+BENCH_INPUTS = [("rst_n", 0), ("s_valid", 0), ("s_type", 0), ("s_data", 64), ("tst_tck", 0), ("tst_tms", 0),
+                ("tst_tdi", 0), ("tst_trst_n", 0), ("tst_scan_mode", 0), ("tst_scan_en", 0), ("tst_si", 16)]
+BENCH_OUTPUTS = [("o_valid", 0), ("o_level_a", 4), ("o_level_b", 4), ("o_phase_a", 24), ("o_phase_b", 24),
+                 ("r_valid", 0), ("r_data", 16), ("tst_tdo", 0), ("tst_tdo_en", 0), ("tst_so", 16)]
+
+ONES = str.maketrans("01N", "010")
+UNKNOWN = str.maketrans("01N", "001")
+HIGH = str.maketrans("LHX", "010")
+CARE = str.maketrans("LHX", "110")
+
+Fault = namedtuple("Fault", "instance pin value kind expect pattern")
 
 
 class ReplayError(Exception):
@@ -28,131 +47,177 @@ class ReplayError(Exception):
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default="build/level_force/pnr/final.v")
-    parser.add_argument("--chains", default="build/level_force/views/scs_scan_chains.txt")
-    parser.add_argument("--patterns", required=True)
+    parser.add_argument("--stil", required=True)
     parser.add_argument("--out", default="build/atpg")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--first", type=int, help="run the first N patterns")
-    parser.add_argument("--random", type=int, default=0, help="and M more, drawn with --seed")
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--first", type=int, help="replay the chain test and the first N patterns")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the bits driven on N inputs")
     parser.add_argument("--init-seed", type=int, default=1, help="seed of the random initial state")
-    parser.add_argument("--flip", action="append", default=[], metavar="P:C:K",
-                        help="flip the expected bit of pattern P, chain C, unload cycle K")
-    parser.add_argument("--faults", help="file of 'instance pin value' lines to inject one at a time")
-    parser.add_argument("--record", metavar="FILE",
-                        help="write the patterns with the unload and po values seen in this run")
-    parser.add_argument("--check-load", action="store_true",
-                        help="read every scan flip-flop after each load and compare it with the load")
+    parser.add_argument("--flip", metavar="P:C:K",
+                        help="also run with the expected bit of pattern P's unload, chain C, cycle K flipped")
+    parser.add_argument("--faults", help="file of 'instance pin value class expect pattern' lines")
+    parser.add_argument("--clean-patterns", type=int, help="patterns run for each fault expected clean")
     return parser.parse_args()
 
 
-def choose(patterns, first, extra, seed):
-    """Take the first patterns and a random draw from the rest, in file order."""
-    everything = patterns.patterns
-    if first is None and not extra:
-        return list(everything)
-    head = everything[:first if first is not None else 0]
-    rest = everything[len(head):]
-    if extra > len(rest):
-        raise ReplayError(f"--random {extra} but only {len(rest)} patterns after the first")
-    drawn = random.Random(seed).sample(range(len(rest)), extra)
-    return head + [rest[index] for index in sorted(drawn)]
+def bit_names(ports):
+    names = []
+    for port, width in ports:
+        names += [f"{port}[{bit}]" for bit in range(width)] if width else [port]
+    return names
 
 
-def parse_flips(flips, selected, scan_path):
-    chosen = {pattern.index for pattern in selected}
-    wanted = set()
-    for flip in flips:
-        try:
-            pattern, chain, cycle = (int(value) for value in flip.split(":"))
-        except ValueError:
-            raise ReplayError(f"--flip {flip} is not P:C:K")
-        if pattern not in chosen:
-            raise ReplayError(f"--flip {flip}: pattern {pattern} is not in this run")
-        if not 0 <= chain < len(scan_path.chains) or not 0 <= cycle < scan_path.cycles:
-            raise ReplayError(f"--flip {flip}: no chain {chain} or cycle {cycle}")
-        wanted.add((pattern, chain, cycle))
-    return wanted
+def plain(name):
+    name = name.strip()
+    return name[1:].strip() if name.startswith("\\") else name
 
 
-def to_hex(bits):
-    """Pack a string of 0, 1 and X, least significant bit first, into value and care."""
-    value = sum(1 << index for index, bit in enumerate(bits) if bit == "1")
-    care = sum(1 << index for index, bit in enumerate(bits) if bit != "X")
-    return f"{value:x}", f"{care:x}"
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else "\\" + name + " "
+
+
+class Netlist:
+    """Ports and cell pins of a flat netlist."""
+
+    def __init__(self, path):
+        text = open(path).read()
+        header = re.search(r"^\s*module\s+(\w+)\s*\(", text, re.M)
+        if header is None:
+            raise ReplayError(f"{path}: no module")
+        self.module = header.group(1)
+        self.ports = {}
+        for direction, msb, lsb, names in re.findall(
+                r"^\s*(input|output)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", text, re.M):
+            for name in names.split(","):
+                self.ports[plain(name)] = (direction, int(msb) - int(lsb) + 1 if msb else 0)
+        self.cells = {}
+        statement = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
+        for match in statement.finditer(text):
+            master, name, body = match.groups()
+            if master not in ("module", "input", "output", "inout", "wire", "assign"):
+                self.cells[plain(name)] = (master, dict(re.findall(r"\.(\w+)\s*\(([^()]*)\)", body)))
+
+    def check_ports(self, inputs, outputs):
+        wanted = {port: ("input", width) for port, width in inputs}
+        wanted.update({port: ("output", width) for port, width in outputs})
+        wanted[CLOCK] = ("input", 0)
+        if self.ports != wanted:
+            differ = sorted(set(self.ports.items()) ^ set(wanted.items()))
+            raise ReplayError(f"netlist ports differ from the bench's: {differ[:4]}")
+
+
+class Output:
+    """One vector file: the cycles up to a pattern limit, with any flipped bit."""
+
+    def __init__(self, path, limit=None, flip=None):
+        self.path = path
+        self.limit = limit
+        self.flip = flip
+        self.flipped = False
+        self.cycles = 0
+        self.compared = 0
+        self.patterns = 0
+        self.file = open(path, "w")
 
 
 class Vectors:
-    """The tester cycles of one run, one line each, and what every line stands for."""
+    """The STIL's tester cycles as bench lines, and what every cycle stands for."""
 
-    def __init__(self, scan_path, patterns, selected, flips):
-        self.scan_path = scan_path
-        self.patterns = patterns
-        self.selected = selected
-        self.flips = flips
-        self.output_bit = {name: index for index, name in enumerate(scan_path.outputs)}
+    def __init__(self, stil):
+        self.stil = stil
+        self.inputs = bit_names(BENCH_INPUTS)
+        self.outputs = bit_names(BENCH_OUTPUTS)
+        if sorted(stil.inputs) != sorted(self.inputs) or stil.clock != CLOCK:
+            raise ReplayError(f"STIL inputs {len(stil.inputs)} and clock {stil.clock} are not the bench's")
+        if sorted(stil.outputs) != sorted(self.outputs):
+            raise ReplayError(f"STIL outputs {len(stil.outputs)} are not the bench's {len(self.outputs)}")
+        self.drive_order = operator.itemgetter(*[stil.inputs.index(name) for name in reversed(self.inputs)])
+        self.expect_order = operator.itemgetter(*[stil.outputs.index(name) for name in reversed(self.outputs)])
+        self.output_bit = {name: index for index, name in enumerate(self.outputs)}
+        self.trst_bit = self.inputs.index("tst_trst_n")
+        self.calls = []
+        self.call_of = array("i")
+        self.shift_of = array("i")
 
-    def where(self, line):
-        """Give the block and the shift cycle of a line, or None for a capture."""
-        block, offset = divmod(line, self.scan_path.cycles + 1)
-        return block, offset if offset < self.scan_path.cycles else None
-
-    def write(self, path):
-        cycles = self.scan_path.cycles
-        chains = range(len(self.scan_path.chains))
-        blank = ["X" * cycles] * len(self.scan_path.chains)
-        zeros = ["0" * cycles] * len(self.scan_path.chains)
-        compared = 0
-        with open(path, "w") as output:
-            previous = None
-            for block in range(len(self.selected) + 1):
-                pattern = self.selected[block] if block < len(self.selected) else None
-
-                # Load this pattern while the last one unloads
-                scan_in = self.scan_path.scan_in([pattern.load[chain] for chain in chains]) if pattern else zeros
-                scan_out = blank
-                if previous:
-                    scan_out = self.scan_path.scan_out([previous.unload[chain] for chain in chains])
-                    scan_out = [self.flip(previous.index, chain, bits) for chain, bits in zip(chains, scan_out)]
-                for cycle in range(cycles):
-                    value = sum(int(bits[cycle]) << chain for chain, bits in enumerate(scan_in))
-                    expected, care = to_hex([bits[cycle] for bits in scan_out])
-                    output.write(f"s {value:x} {expected} {care}\n")
-                compared += sum(len(bits) - bits.count("X") for bits in scan_out)
-                if pattern is None:
+    def write(self, outputs, seed):
+        """Expand the STIL once into every vector file."""
+        generator = random.Random(seed)
+        width = len(self.inputs)
+        active = list(outputs)
+        call = None
+        unloaded = None
+        captures = 0
+        for number, cycle in enumerate(self.stil.cycles()):
+            if cycle.call != call:
+                call = cycle.call
+                pattern = pattern_number(cycle.label)
+                if cycle.procedure == "capture":
+                    captures += 1
+                    for output in [output for output in active if output.limit is not None]:
+                        if captures > output.limit:
+                            active.remove(output)
+                    for output in active:
+                        output.patterns += 1
+                self.calls.append((cycle.label, cycle.procedure, pattern if cycle.procedure == "capture" else
+                                   unloaded))
+                if cycle.procedure == "capture":
+                    unloaded = pattern
+                if not active:
                     break
+            self.call_of.append(len(self.calls) - 1)
+            self.shift_of.append(-1 if cycle.shift is None else cycle.shift)
 
-                # Apply the inputs and strobe the outputs of the capture cycle
-                drive, _ = to_hex(self.scan_path.capture_inputs(self.patterns.inputs, pattern.pi))
-                strobe = ["X"] * len(self.scan_path.outputs)
-                for name, bit in zip(self.patterns.outputs, pattern.po):
-                    strobe[self.output_bit[name]] = bit
-                expected, care = to_hex(strobe)
-                output.write(f"c {drive} {expected} {care}\n")
-                compared += len(strobe) - strobe.count("X")
-                previous = pattern
-        return compared
+            # Pack the drive, with random bits for the N states
+            drive = "".join(self.drive_order(cycle.drive))
+            value = int(drive.translate(ONES), 2) | (generator.getrandbits(width) & int(drive.translate(UNKNOWN), 2))
+            expect = "".join(self.expect_order(cycle.expect))
+            expected = int(expect.translate(HIGH), 2)
+            care = int(expect.translate(CARE), 2)
+            compared = len(expect) - expect.count("X")
 
-    def flip(self, pattern, chain, bits):
-        for cycle in [cycle for index, flipped, cycle in self.flips if (index, flipped) == (pattern, chain)]:
-            if bits[cycle] == "X":
-                raise ReplayError(f"--flip {pattern}:{chain}:{cycle}: that bit is not compared")
-            bits = bits[:cycle] + ("1" if bits[cycle] == "0" else "0") + bits[cycle + 1:]
-        return bits
+            # Give the test port's reset an edge before the first cycle
+            # The asynchronous flip-flop models reset on an edge of their reset
+            # pin only, so a tst_trst_n held low from time zero would leave the
+            # test port's registers, among them the BIST request, at random values.
+            if number == 0:
+                for output in active:
+                    output.file.write(f"p 0 {value | 1 << self.trst_bit:x} 0 0\n")
 
-    def describe(self, kind, line, bit, expected, got):
-        """Name the pattern, chain and cycle, or the output, of a bench mismatch."""
-        block, cycle = self.where(line)
-        if kind == "s":
-            pattern = self.selected[block - 1]
-            return f"pattern {pattern.index} chain {bit} cycle {cycle} expected {expected} got {got}"
-        pattern = self.selected[block]
-        return f"pattern {pattern.index} output {self.scan_path.outputs[bit]} expected {expected} got {got}"
+            for output in active:
+                flipped = expected
+                if output.flip and self.calls[-1][2] == output.flip[0] and cycle.procedure == "load_unload" \
+                        and cycle.shift == output.flip[2]:
+                    bit = self.output_bit[f"tst_so[{output.flip[1]}]"]
+                    if not care >> bit & 1:
+                        raise ReplayError(f"--flip {':'.join(map(str, output.flip))}: that bit is not compared")
+                    flipped ^= 1 << bit
+                    output.flipped = True
+                output.file.write(f"t {int(cycle.pulse)} {value:x} {flipped:x} {care:x}\n")
+                output.cycles += 1
+                output.compared += compared
+        for output in outputs:
+            output.file.close()
+            if output.flip and not output.flipped:
+                raise ReplayError(f"--flip {':'.join(map(str, output.flip))}: no such unload bit in the STIL")
 
-    def flop_of(self, line, chain):
-        block, cycle = self.where(line)
-        source = self.scan_path.chains[chain].unload_source[cycle]
-        return self.scan_path.chains[chain].names[self.scan_path.chains[chain].flops[source[0]]]
+    def place(self, cycle, bit):
+        """Name the label, chain and shift cycle, or the output, of a bench mismatch."""
+        label, procedure, pattern = self.calls[self.call_of[cycle]]
+        output = self.outputs[bit]
+        shift = self.shift_of[cycle]
+        chain = re.fullmatch(r"tst_so\[(\d+)\]", output)
+        if label == "chain_test":
+            return "chain", f"chain test chain {chain.group(1) if chain else output} cycle {shift}"
+        if procedure == "load_unload" and chain:
+            return pattern, f"pattern {pattern} unload chain {chain.group(1)} cycle {shift}"
+        if procedure == "capture":
+            return pattern, f"pattern {pattern} capture output {output}"
+        return pattern, f"{label} {procedure} cycle {shift} output {output}"
+
+
+def pattern_number(label):
+    match = re.fullmatch(r"pattern (\d+)", label or "")
+    return int(match.group(1)) if match else None
 
 
 def run_tool(command, log):
@@ -165,24 +230,23 @@ def run_tool(command, log):
         raise ReplayError(f"{command[0]} failed, see {log}")
 
 
-def fingerprint(paths, extra):
-    digest = hashlib.sha256(extra.encode())
+def fingerprint(paths):
+    digest = hashlib.sha256()
     for path in paths:
         with open(path, "rb") as source:
             digest.update(hashlib.sha256(source.read()).digest())
     return digest.hexdigest()
 
 
-def build(netlist, directory, jobs, defines=(), includes=()):
+def build(netlist, directory, jobs):
     """Build the bench with a netlist, unless the same build is already there."""
     os.makedirs(directory, exist_ok=True)
-    binary = os.path.join(directory, "obj", "Vatpg_tb")
+    binary = os.path.join(directory, "obj", f"V{TOP}")
     stamp = os.path.join(directory, "obj", "stamp")
-    sources = SOURCES + [netlist, BENCH] + list(includes)
-    key = fingerprint(sources, " ".join(defines))
+    key = fingerprint(SOURCES + [netlist, BENCH, os.path.join(os.path.dirname(__file__), "scan_flush.py")])
     if os.path.exists(binary) and os.path.exists(stamp) and open(stamp).read() == key:
         print(f"atpg_replay: build in {directory} is up to date", flush=True)
-        return binary, 0.0
+        return binary
     start = time.time()
 
     # Make the cell models from the Liberty files
@@ -197,18 +261,15 @@ def build(netlist, directory, jobs, defines=(), includes=()):
         raise ReplayError("cell models failed")
 
     # Compile the bench with the netlist
-    command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--top-module", "atpg_tb",
+    command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--top-module", TOP,
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "--x-initial", "unique",
                "--x-assign", "unique", "--timescale", "1ns/1ps", "-CFLAGS", "-O1",
                "-Mdir", os.path.join(directory, "obj")]
-    command += [f"+define+{define}" for define in defines]
-    command += [f"-I{os.path.dirname(include)}" for include in includes]
-    run_tool(command + SOURCES[:3] + [cells, netlist, BENCH], os.path.join(directory, "build.log"))
+    run_tool(command + SOURCES + [cells, netlist, BENCH], os.path.join(directory, "build.log"))
     with open(stamp, "w") as output:
         output.write(key)
-    elapsed = time.time() - start
-    print(f"atpg_replay: build took {elapsed:.0f} s", flush=True)
-    return binary, elapsed
+    print(f"atpg_replay: build took {time.time() - start:.0f} s", flush=True)
+    return binary
 
 
 def simulate(binary, vectors, seed, extra=(), listener=None, log=None):
@@ -223,14 +284,14 @@ def simulate(binary, vectors, seed, extra=(), listener=None, log=None):
         if output:
             output.write(line)
         words = line.split()
-        if line.startswith("atpg_tb: mismatch"):
-            mismatches.append((words[2], int(words[3]), int(words[4]), words[5], words[6]))
-        elif line.startswith("atpg_tb: done"):
-            totals = [int(word) for word in words[2:5]]
-        elif listener and line.startswith("atpg_tb:"):
-            listener(words)
+        if line.startswith("stil_tb: mismatch"):
+            mismatches.append((int(words[2]), int(words[3]), words[4], words[5]))
+        elif line.startswith("stil_tb: done"):
+            totals = (int(words[2]), int(words[3]))
+        elif line.startswith("stil_tb: cycle") and listener:
+            listener(int(words[2]))
         elif "Error" in line or "%Warning" in line or "fatal" in line.lower():
-            print(line.rstrip())
+            print(line.rstrip(), flush=True)
     process.wait()
     if output:
         output.close()
@@ -239,18 +300,36 @@ def simulate(binary, vectors, seed, extra=(), listener=None, log=None):
     return mismatches, totals
 
 
+def check_totals(name, totals, output):
+    if totals != (output.cycles, output.compared):
+        raise ReplayError(f"{name}: bench ran {totals[0]} cycles and compared {totals[1]} bits, "
+                          f"the STIL gives {output.cycles} and {output.compared}")
+
+
+def report_mismatches(mismatches, vectors, path, limit=20):
+    with open(path, "w") as output:
+        for number, (cycle, bit, expected, got) in enumerate(mismatches):
+            message = f"{vectors.place(cycle, bit)[1]} expected {expected} got {got}"
+            if number < limit:
+                print(f"atpg_replay: MISMATCH {message}", flush=True)
+            output.write(f"cycle {cycle} {message}\n")
+
+
 def read_faults(path, netlist):
     faults = []
     for number, line in enumerate(open(path), 1):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if len(words) != 3 or words[2] not in ("0", "1"):
-            raise ReplayError(f"{path}:{number}: not 'instance pin value'")
-        instance, pin, value = words
+        where = f"{path}:{number}"
+        if len(words) != 6 or words[2] not in ("0", "1") or words[4] not in ("caught", "clean"):
+            raise ReplayError(f"{where}: not 'instance pin value class caught|clean pattern'")
+        instance, pin, value, kind, expect, pattern = words
+        if (expect == "clean") != (pattern == "-") or not (pattern in ("-", "chain") or pattern.isdigit()):
+            raise ReplayError(f"{where}: pattern {pattern} does not fit {expect}")
         if instance not in netlist.cells or pin not in netlist.cells[instance][1]:
-            raise ReplayError(f"{path}:{number}: no pin {pin} on {instance}")
-        faults.append((instance, pin, value))
+            raise ReplayError(f"{where}: no pin {pin} on {instance}")
+        faults.append(Fault(instance, pin, value, kind, expect, int(pattern) if pattern.isdigit() else pattern))
     if not faults:
         raise ReplayError(f"{path}: no faults")
     return faults
@@ -263,144 +342,113 @@ def write_fault_netlist(source, target, faults, module):
                     "  initial begin",
                     "    if (!$value$plusargs(\"fault_select=%d\", fault_select)) fault_select = 0;",
                     "  end"]
-    for number, (instance, pin, value) in enumerate(faults, 1):
-        cell = re.compile(r"^\s*\w+\s+" + re.escape(scan_patterns.escaped(instance)) + r"\s*\((.*?)\)\s*;",
-                          re.M | re.S)
+    for number, fault in enumerate(faults, 1):
+        cell = re.compile(r"^\s*\w+\s+" + re.escape(escaped(fault.instance)) + r"\s*\((.*?)\)\s*;", re.M | re.S)
         match = cell.search(text)
         if match is None:
-            raise ReplayError(f"fault {number}: no cell {instance} in {source}")
-        connection = re.search(r"\.(" + pin + r")\s*\(([^()]*)\)", match.group(1))
+            raise ReplayError(f"fault {number}: no cell {fault.instance} in {source}")
+        connection = re.search(r"\.(" + fault.pin + r")\s*\(([^()]*)\)", match.group(1))
         if connection is None or not connection.group(2).strip():
-            raise ReplayError(f"fault {number}: {instance}/{pin} is not connected")
+            raise ReplayError(f"fault {number}: {fault.instance}/{fault.pin} is not connected")
         net = connection.group(2).strip()
         net = net + " " if net.startswith("\\") else net
         wire = f"fault_net_{number}"
         start = match.start(1) + connection.start()
         end = match.start(1) + connection.end()
-        text = text[:start] + f".{pin}({wire})" + text[end:]
+        text = text[:start] + f".{fault.pin}({wire})" + text[end:]
         declarations.append(f"  wire {wire};")
 
         # Drive the net from the fault for an output pin, the pin from it for an input
-        if pin in scan_patterns.OUTPUT_PINS:
-            declarations.append(f"  assign {net} = fault_select == {number} ? 1'b{value} : {wire};")
+        if fault.pin in OUTPUT_PINS:
+            declarations.append(f"  assign {net} = fault_select == {number} ? 1'b{fault.value} : {wire};")
         else:
-            declarations.append(f"  assign {wire} = fault_select == {number} ? 1'b{value} : {net};")
+            declarations.append(f"  assign {wire} = fault_select == {number} ? 1'b{fault.value} : {net};")
     header = re.search(r"^\s*module\s+" + module + r"\b.*?;", text, re.M | re.S)
     text = text[:header.end()] + "\n" + "\n".join(declarations) + "\n" + text[header.end():]
     with open(target, "w") as output:
         output.write(text)
 
 
-def write_flop_dump(path, scan_path):
-    """Write the bench task that prints every scan flip-flop's QN in chain order."""
-    with open(path, "w") as output:
-        output.write("task automatic dump_flops(int file, int tester_cycle);\n")
-        for chain in scan_path.chains:
-            references = ",\n    ".join(f"dut.{scan_patterns.escaped(chain.names[index])}.QN"
-                                       for index in chain.flops)
-            output.write(f"  $fdisplay(file, \"%0d {chain.number} %b\", tester_cycle, {{\n    {references}}});\n")
-        output.write("endtask\n")
-
-
-def report_mismatches(mismatches, vectors, path):
-    with open(path, "w") as output:
-        for kind, line, bit, expected, got in mismatches:
-            message = vectors.describe(kind, line, bit, expected, got)
-            print(f"atpg_replay: MISMATCH {message}")
-            flop = f" {vectors.flop_of(line, bit)}" if kind == "s" else ""
-            output.write(f"{message}{flop}\n")
-
-
-def record_patterns(path, record, vectors):
-    """Write the run's patterns with the values that came out of the netlist."""
-    observed = [line.strip() for line in open(record)]
-    scan_path = vectors.scan_path
-    cycles = scan_path.cycles
-    result = scan_patterns.PatternSet(len(scan_path.chains), vectors.patterns.inputs, vectors.patterns.outputs)
-    for block, pattern in enumerate(vectors.selected):
-        capture = int(observed[block * (cycles + 1) + cycles], 16)
-        start = (block + 1) * (cycles + 1)
-        shifts = [int(word, 16) for word in observed[start:start + cycles]]
-        scan_out = ["".join(str(value >> chain & 1) for value in shifts) for chain in range(len(scan_path.chains))]
-        copy = scan_patterns.Pattern(pattern.index)
-        copy.pi = pattern.pi
-        copy.load = dict(pattern.load)
-        copy.unload = dict(enumerate(scan_path.unload_from_scan_out(scan_out)))
-        copy.po = "".join(str(capture >> vectors.output_bit[name] & 1) for name in vectors.patterns.outputs)
-        result.patterns.append(copy)
-    result.write(path, f"expected values recorded from the netlist, {len(result.patterns)} patterns")
-    print(f"atpg_replay: recorded {len(result.patterns)} patterns in {path}")
-
-
-def check_loads(flops_file, vectors):
-    """Compare each flip-flop's QN after every load with the pattern's load string."""
-    differ = 0
-    compared = 0
-    for line in open(flops_file):
-        number, chain, bits = line.split()
-        block, _ = vectors.where(int(number))
-        pattern = vectors.selected[block]
-        load = pattern.load[int(chain)]
-        compared += len(load)
-        for position, (want, got) in enumerate(zip(load, bits)):
-            if want != got:
-                differ += 1
-                if differ <= 20:
-                    name = vectors.scan_path.chains[int(chain)].names[vectors.scan_path.chains[int(chain)].flops[position]]
-                    print(f"atpg_replay: LOAD pattern {pattern.index} chain {chain} flip-flop {position} "
-                          f"{name} loaded {want} holds {got}")
-    expected = len(vectors.selected) * sum(len(chain.flops) for chain in vectors.scan_path.chains)
-    if compared != expected:
-        print(f"atpg_replay: load check read {compared} flip-flops, expected {expected}")
-        differ += 1
-    print(f"atpg_replay: load check, {len(vectors.selected)} patterns, {compared} flip-flops compared, "
-          f"{differ} differ")
-    return differ == 0
-
-
-def run_faults(arguments, netlist, scan_path, vector_file, vectors):
-    """Build one netlist with every fault and run the good machine, then each fault."""
+def run_faults(arguments, netlist, vectors, full, clean):
+    """Build one netlist with every fault, run the good machine, then each fault."""
     faults = read_faults(arguments.faults, netlist)
     directory = os.path.join(arguments.out, "faults")
     os.makedirs(directory, exist_ok=True)
     faulty = os.path.join(directory, "netlist.v")
     write_fault_netlist(arguments.netlist, faulty, faults, netlist.module)
-    print(f"atpg_replay: {len(faults)} faults in {faulty}", flush=True)
-    binary, _ = build(faulty, directory, arguments.jobs)
+    kinds = Counter(f"{fault.kind} {fault.expect}" for fault in faults)
+    print(f"atpg_replay: {len(faults)} faults in {faulty} ({', '.join(f'{count} {kind}' for kind, count in kinds.items())})",
+          flush=True)
+    binary = build(faulty, directory, arguments.jobs)
 
     # Run the good machine over every pattern first
-    print("atpg_replay: good machine", flush=True)
-    mismatches, totals = simulate(binary, vector_file, arguments.init_seed, ["+fault_select=0"],
+    print(f"atpg_replay: good machine, {full.patterns} patterns", flush=True)
+    start = time.time()
+    mismatches, totals = simulate(binary, full.path, arguments.init_seed, ["+fault_select=0"],
                                   log=os.path.join(directory, "good.log"))
     if mismatches:
         report_mismatches(mismatches, vectors, os.path.join(directory, "good_mismatches.txt"))
         print(f"atpg_replay: FAIL, good machine has {len(mismatches)} mismatches")
         return False
-    print(f"atpg_replay: good machine passes, {totals[1]} bits compared", flush=True)
+    check_totals("good machine", totals, full)
+    print(f"atpg_replay: good machine passes, {totals[1]} bits compared, {time.time() - start:.0f} s", flush=True)
 
     # Run the faults side by side, each until its first mismatch
     def one_fault(number):
+        fault = faults[number - 1]
+        output = full if fault.expect == "caught" else clean
         log = os.path.join(directory, f"fault_{number}.log")
-        return simulate(binary, vector_file, arguments.init_seed, [f"+fault_select={number}", "+stop_first"],
-                        log=log)[0]
+        found, totals = simulate(binary, output.path, arguments.init_seed,
+                                 [f"+fault_select={number}", "+stop_first"], log=log)
+        if not found:
+            check_totals(f"fault {number}", totals, output)
+        return found
 
-    missed = 0
+    outcomes = {}
+    failed = []
+    start = time.time()
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         results = {number: pool.submit(one_fault, number) for number in range(1, len(faults) + 1)}
         for number, future in results.items():
-            instance, pin, value = faults[number - 1]
+            fault = faults[number - 1]
             found = future.result()
-            name = f"fault {number} {instance}/{pin} stuck-at {value}"
-            if found:
-                kind, line, _, _, _ = found[0]
-                block, _ = vectors.where(line)
-                pattern = vectors.selected[block - 1 if kind == "s" else block]
-                print(f"atpg_replay: {name} caught at pattern {pattern.index}", flush=True)
+            name = f"fault {number} {fault.instance}/{fault.pin} stuck-at {fault.value} ({fault.kind})"
+            place, where = vectors.place(found[0][0], found[0][1]) if found else (None, "")
+            if fault.expect == "clean":
+                outcome = "clean" if not found else None
+                told = f"clean over {clean.patterns} patterns" if not found else f"FAIL, caught at {where}"
+            elif not found:
+                outcome, told = None, f"FAIL, not caught, expected at {fault.pattern}"
+            elif place == fault.pattern == "chain":
+                outcome, told = "chain test", f"caught in the chain test, at {where}"
+            elif fault.pattern == "chain":
+                outcome, told = "pattern", f"caught by a pattern, not the chain test, at {where}"
+            elif place == fault.pattern:
+                outcome, told = "predicted", f"caught at the predicted pattern, at {where}"
+            elif place == "chain":
+                outcome, told = "earlier", f"caught earlier, in the chain test, at {where}"
             else:
-                missed += 1
-                print(f"atpg_replay: {name} NOT caught", flush=True)
-    print(f"atpg_replay: {'FAIL' if missed else 'PASS'}, {len(faults) - missed} of {len(faults)} faults caught")
-    return missed == 0
+                outcome, told = None, f"FAIL, caught at {where}, expected at {fault.pattern}"
+            outcomes.setdefault(fault.kind, Counter())[outcome or "FAIL"] += 1
+            if outcome is None:
+                failed.append(name)
+            print(f"atpg_replay: {name} {told}", flush=True)
+    elapsed = time.time() - start
+
+    # Count the outcomes by class
+    names = {"predicted": "caught at the predicted pattern", "earlier": "caught earlier, in the chain test",
+             "chain test": "caught in the chain test", "pattern": "caught by a pattern, not the chain test",
+             "clean": "clean"}
+    for kind, counts in outcomes.items():
+        parts = [f"{counts[outcome]} {name}" for outcome, name in names.items() if counts[outcome]]
+        print(f"atpg_replay: class {kind}, {sum(counts.values())} faults: {', '.join(parts + [''])}"
+              f"{counts['FAIL']} FAIL", flush=True)
+    print(f"atpg_replay: fault runs took {elapsed:.0f} s with {arguments.jobs} jobs")
+    for name in failed:
+        print(f"atpg_replay: FAIL {name}")
+    print(f"atpg_replay: {'FAIL' if failed else 'PASS'}, {len(faults) - len(failed)} of {len(faults)} faults "
+          f"as expected")
+    return not failed
 
 
 def main():
@@ -408,80 +456,85 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     os.environ.setdefault("TMPDIR", "/tmp")
     try:
-        # Read the chains and the patterns
+        if arguments.flip and arguments.faults:
+            raise ReplayError("--flip and --faults run apart")
+        flip = None
+        if arguments.flip:
+            try:
+                flip = tuple(int(value) for value in arguments.flip.split(":"))
+            except ValueError:
+                flip = ()
+            if len(flip) != 3:
+                raise ReplayError(f"--flip {arguments.flip} is not P:C:K")
+
+        # Read the STIL and the netlist's ports
+        print(f"atpg_replay: reading {arguments.stil}", flush=True)
+        stil = stil_read.Stil(arguments.stil)
+        vectors = Vectors(stil)
         print(f"atpg_replay: reading {arguments.netlist}", flush=True)
-        netlist = scan_patterns.Netlist(arguments.netlist)
-        scan_path = scan_patterns.ScanPath(arguments.chains, netlist)
-        lengths = [chain.length() for chain in scan_path.chains]
-        print(f"atpg_replay: {len(scan_path.chains)} chains of {min(lengths)} to {max(lengths)} shift cycles, "
-              f"{scan_path.cycles} per load", flush=True)
-        patterns = scan_patterns.read_patterns(arguments.patterns, scan_path)
-        selected = choose(patterns, arguments.first, arguments.random, arguments.seed)
-        flips = parse_flips(arguments.flip, selected, scan_path)
-        print(f"atpg_replay: {len(selected)} of {len(patterns.patterns)} patterns from {arguments.patterns}",
-              flush=True)
+        netlist = Netlist(arguments.netlist)
+        netlist.check_ports(BENCH_INPUTS, BENCH_OUTPUTS)
 
         # Write the tester cycles
-        vectors = Vectors(scan_path, patterns, selected, flips)
-        vector_file = os.path.join(arguments.out, "vectors.txt")
-        expected_bits = vectors.write(vector_file)
-        lines = (len(selected) + 1) * scan_path.cycles + len(selected)
-        print(f"atpg_replay: {lines} tester cycles, {expected_bits} bits to compare, in {vector_file}", flush=True)
+        start = time.time()
+        full = Output(os.path.join(arguments.out, "vectors.txt"), arguments.first)
+        outputs = [full]
+        if flip:
+            outputs.append(Output(os.path.join(arguments.out, "vectors_flip.txt"), flip[0] + 1, flip))
+        clean = None
+        if arguments.faults:
+            limit = min(value for value in (arguments.first, arguments.clean_patterns, 1 << 30) if value is not None)
+            clean = Output(os.path.join(arguments.out, "vectors_clean.txt"), limit)
+            outputs.append(clean)
+        print(f"atpg_replay: N inputs drawn with seed {arguments.seed}, initial state seed {arguments.init_seed}",
+              flush=True)
+        vectors.write(outputs, arguments.seed)
+        for output in outputs:
+            print(f"atpg_replay: {output.path}: chain test and {output.patterns} patterns, {output.cycles} tester "
+                  f"cycles, {output.compared} bits to compare", flush=True)
+        print(f"atpg_replay: vectors took {time.time() - start:.0f} s", flush=True)
 
         if arguments.faults:
-            return 0 if run_faults(arguments, netlist, scan_path, vector_file, vectors) else 1
+            return 0 if run_faults(arguments, netlist, vectors, full, clean) else 1
 
-        # Build, with the flip-flop dump if the loads are checked
-        directory = os.path.join(arguments.out, "bench")
-        defines = []
-        includes = []
-        if arguments.check_load:
-            directory = os.path.join(arguments.out, "load_check")
-            os.makedirs(directory, exist_ok=True)
-            include = os.path.join(directory, "atpg_flops.svh")
-            write_flop_dump(include, scan_path)
-            defines, includes = ["FLOP_DUMP"], [include]
-        binary, _ = build(arguments.netlist, directory, arguments.jobs, defines, includes)
+        # Build, then run every pattern and the flipped copy side by side
+        binary = build(arguments.netlist, os.path.join(arguments.out, "bench"), arguments.jobs)
 
-        # Run every pattern
-        extra = []
-        record = os.path.join(arguments.out, "observed.txt")
-        if arguments.record:
-            extra.append(f"+record={record}")
-        flops_file = os.path.join(arguments.out, "flops.txt")
-        if arguments.check_load:
-            extra.append(f"+flops={flops_file}")
+        def progress(cycle):
+            label, procedure, _ = vectors.calls[vectors.call_of[cycle - 1]]
+            print(f"atpg_replay: cycle {cycle} of {full.cycles}, {label} {procedure}", flush=True)
 
-        def progress(words):
-            if len(words) == 3 and words[2] == "captures":
-                print(f"atpg_replay: pattern {words[1]} of {len(selected)} captured", flush=True)
-
-        print(f"atpg_replay: running, initial state seed {arguments.init_seed}", flush=True)
+        print("atpg_replay: running", flush=True)
         start = time.time()
-        mismatches, totals = simulate(binary, vector_file, arguments.init_seed, extra, progress,
-                                      os.path.join(arguments.out, "run.log"))
-        elapsed = time.time() - start
-        print(f"atpg_replay: run took {elapsed:.1f} s, {1000 * elapsed / max(len(selected), 1):.0f} s "
+        with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+            main_run = pool.submit(simulate, binary, full.path, arguments.init_seed, (), progress,
+                                   os.path.join(arguments.out, "run.log"))
+            flip_run = pool.submit(simulate, binary, outputs[1].path, arguments.init_seed, (), None,
+                                   os.path.join(arguments.out, "run_flip.log")) if flip else None
+            mismatches, totals = main_run.result()
+            elapsed = time.time() - start
+            flip_result = flip_run.result() if flip_run else None
+        print(f"atpg_replay: run took {elapsed:.1f} s, {1000 * elapsed / max(full.patterns, 1):.0f} s "
               f"per 1,000 patterns", flush=True)
-        if totals[0] != lines or totals[1] != expected_bits:
-            raise ReplayError(f"bench ran {totals[0]} cycles and compared {totals[1]} bits, "
-                              f"expected {lines} and {expected_bits}")
-
-        # Report
-        passed = not mismatches
+        check_totals("replay", totals, full)
         report_mismatches(mismatches, vectors, os.path.join(arguments.out, "mismatches.txt"))
-        if arguments.record:
-            record_patterns(arguments.record, record, vectors)
-        if arguments.check_load:
-            passed &= check_loads(flops_file, vectors)
-        if passed:
-            print(f"atpg_replay: PASS, {len(selected)} patterns, {totals[1]} bits compared")
-        elif mismatches:
-            print(f"atpg_replay: FAIL, {len(mismatches)} mismatches")
-        else:
-            print("atpg_replay: FAIL, the loads differ")
+        passed = not mismatches
+        print(f"atpg_replay: {'PASS' if passed else 'FAIL'}, chain test and {full.patterns} patterns, "
+              f"{totals[0]} cycles, {totals[1]} bits compared, {len(mismatches)} mismatches", flush=True)
+
+        # Expect exactly one mismatch, at the flipped bit
+        if flip_result:
+            found, flip_totals = flip_result
+            check_totals("flip run", flip_totals, outputs[1])
+            report_mismatches(found, vectors, os.path.join(arguments.out, "mismatches_flip.txt"))
+            wanted = f"pattern {flip[0]} unload chain {flip[1]} cycle {flip[2]}"
+            seen = [vectors.place(cycle, bit)[1] for cycle, bit, _, _ in found]
+            flip_passed = seen == [wanted]
+            print(f"atpg_replay: {'PASS' if flip_passed else 'FAIL'}, flip run over {outputs[1].patterns} patterns, "
+                  f"{len(found)} mismatched bits, exactly one wanted at {wanted}", flush=True)
+            passed &= flip_passed
         return 0 if passed else 1
-    except (OSError, ValueError, ReplayError) as error:
+    except (OSError, ValueError, ReplayError, stil_read.StilError) as error:
         print(f"atpg_replay: FAIL, {error}")
         return 1
 

@@ -16,9 +16,20 @@ INPUT_ORDER = ["rst_n", "s_valid", "s_type", "s_data", "tst_tck", "tst_tms", "ts
 OUTPUT_ORDER = ["o_valid", "o_level_a", "o_level_b", "o_phase_a", "o_phase_b", "r_valid", "r_data",
                 "tst_tdo", "tst_tdo_en", "tst_so"]
 
-# Input values of the scan protocol, for pins a pattern does not set
-SHIFT_VALUES = {"rst_n": 1, "tst_tms": 1, "tst_scan_mode": 1, "tst_scan_en": 1}
-CAPTURE_VALUES = {"rst_n": 1, "tst_tms": 1, "tst_scan_mode": 1, "tst_scan_en": 0}
+# Scan protocol, the state of every input port in shift and in capture
+# N leaves a pin unknown to the tester. A pattern's own capture inputs, if it
+# has any, take the place of the capture values.
+SHIFT_VALUES = {"rst_n": "1", "s_valid": "N", "s_type": "N", "s_data": "N", "tst_tck": "0", "tst_tms": "1",
+                "tst_tdi": "0", "tst_trst_n": "0", "tst_scan_mode": "1", "tst_scan_en": "1", "tst_si": "0"}
+CAPTURE_VALUES = dict(SHIFT_VALUES, tst_scan_en="0")
+
+# Outputs compared in shift, the only ones strobed unless a pattern lists its own
+SHIFT_STROBES = ["tst_so"]
+
+# Chain test at the head of the patterns
+CHAIN_TEST_BITS = "0011"
+CHAIN_TEST_EXTRA = 64
+
 FUNCTIONAL_INPUTS = ["rst_n", "s_valid", "s_type", "s_data"]
 
 
@@ -182,12 +193,14 @@ class Chain:
             net = pins["B" if on_enable[0] == "A" else "A"]
         self.out_inversion = inverted
 
-    def simulate(self, cycles):
+    def shift(self, cycles):
         """Shift the chain symbolically for the given number of cycles.
 
         A value is 2 * symbol + inversion. Symbols below cycles stand for the
         scan-in bit of that shift cycle, the next ones for each flip-flop's
         QN before the shift, and the last one for a latch's unknown content.
+        Gives the flip-flops' values after the shift and the tst_so strobe
+        of every cycle.
         """
         count = len(self.kinds)
         unknown = cycles + len(self.flops)
@@ -224,7 +237,13 @@ class Chain:
             out = outputs(scan_in, False)
             for index in falls:
                 value[index] = out[index] ^ inversion[index] ^ 1
+        if any(code // 2 == unknown for code in strobes):
+            raise ValueError(f"chain {self.number}: tst_so shows a latch before it was written")
+        return value, strobes
 
+    def simulate(self, cycles):
+        """Map every flip-flop's load and unload bit to its shift cycle."""
+        value, strobes = self.shift(cycles)
         self.load_source = []
         for order, index in enumerate(self.flops):
             if value[index] // 2 >= cycles:
@@ -233,9 +252,31 @@ class Chain:
         self.unload_source = []
         for code in strobes:
             symbol = code // 2
-            if symbol == unknown:
-                raise ValueError(f"chain {self.number}: tst_so shows a latch before it was written")
             self.unload_source.append((symbol - cycles, code % 2) if symbol >= cycles else None)
+
+    def through(self, cycles):
+        """Give the scan-in cycle and inversion that tst_so shows in each shift cycle, or None."""
+        _, strobes = self.shift(cycles)
+        return [(code // 2, code % 2) if code // 2 < cycles else None for code in strobes]
+
+    def cells(self):
+        """List the scan flip-flops with the inversion in front of each, and the chain's inversion.
+
+        A cell's mark is the inversion from the previous flip-flop's captured
+        bit, or from tst_si, to its own. Lockup latches pass D to Q unchanged,
+        so only their hops count.
+        """
+        marks = []
+        pending = 0
+        for index, kind in enumerate(self.kinds):
+            pending ^= self.hop_inversion[index]
+            if kind != "lockup":
+                marks.append((self.names[index], pending))
+                pending = 1
+        total = pending ^ self.out_inversion
+        for _, mark in marks:
+            total ^= mark
+        return marks, total
 
     def length(self):
         """Count the shift cycles from tst_si to tst_so."""
@@ -285,25 +326,19 @@ class ScanPath:
             bits.append("".join(cycle_bits))
         return bits
 
-    def unload_from_scan_out(self, observed):
-        """Turn observed tst_so bits by shift cycle back into unload strings."""
+    def chain_test(self):
+        """Give the chain test's scan-in and expected scan-out bits of every chain, by shift cycle."""
+        cycles = self.cycles + CHAIN_TEST_EXTRA
+        scan_in = "".join(CHAIN_TEST_BITS[cycle % len(CHAIN_TEST_BITS)] for cycle in range(cycles))
+        loads = []
         unloads = []
-        for chain, bits in zip(self.chains, observed):
-            unload = ["X"] * len(chain.flops)
-            for source, value in zip(chain.unload_source, bits):
-                if source is not None and value in "01":
-                    unload[source[0]] = str(int(value) ^ source[1])
-            unloads.append("".join(unload))
-        return unloads
-
-    def capture_inputs(self, names, values):
-        """Give the capture cycle's value of every bench input, in bench order."""
-        given = dict(zip(names, values))
-        bits = []
-        for name in self.inputs:
-            port = name.split("[")[0]
-            bits.append(given.get(name, str(CAPTURE_VALUES.get(port, 0))))
-        return "".join(bits)
+        for chain in self.chains:
+            expected = []
+            for source in chain.through(cycles):
+                expected.append("X" if source is None else str(int(scan_in[source[0]]) ^ source[1]))
+            loads.append(scan_in)
+            unloads.append("".join(expected))
+        return loads, unloads
 
     def summary(self):
         lines = []
