@@ -11,7 +11,8 @@ LF_BASE_SYNTH ?= $(NETLIST)
 LF_SYNTH ?= $(LF_DIR)/synth/scs.v
 LF_STAGE = $(PYTHON) scripts/stage.py --stamps $(LF_PNR)/stamps
 
-.PHONY: level-force-cones level-force-leaves level-force-layout level-force-scan level-force-clock-report
+.PHONY: level-force-cones level-force-leaves level-force-layout level-force-scan level-force-clock-report \
+  level-force-sync-check-bad
 
 # Compare the synthesized netlists and write the layout edits
 level-force-cones: final level-force-synth
@@ -66,10 +67,10 @@ LF_LATCH_MIN_PS ?= 17.5
 
 # The leaf rule and the leaf report know a synchronizer only by its instance
 # name (*_sync), so the report's synchronizers are counted against the
-# instances of these wrappers in the RTL. LF_SYNC_DESIGN can name another
-# design description for a run that must fail.
+# instances of these wrappers in the patched RTL, which the ECO's layout is
+# built from.
 LF_SYNC_MODULES := scs_sync scs_rst_sync
-LF_SYNC_DESIGN ?= design.json
+LF_SYNC_DESIGN ?= eco/level_force/design.json
 
 worst_latch = sed -n 's/^report_latch_hold: every latch, [a-z]*: .* endpoint \([^/]*\)\/D.*/\1/p'
 
@@ -96,3 +97,41 @@ level-force-clock-report: level-force-layout
 	grep -h '^report_latch_hold: [^ ]*, \|^report_latch_hold: PASS\|^report_latch_hold: FAIL' \
 	  $(LF_CLOCK_DIR)/latch_base_FF.log $(LF_CLOCK_DIR)/latch_eco_FF.log; \
 	exit $$status
+
+# Leaf comparison on a patched RTL with one synchronizer more
+# The copy adds an scs_sync on clk in scs_select, and the comparison of the
+# clock tables that level-force-clock-report left must fail on it. The
+# tables are read as they are, so the layout is not run again.
+LF_SYNC_BAD_DIR := $(LF_DIR)/sync-bad
+
+level-force-sync-check-bad: level-force-src
+	for side in base eco; do \
+	  for corner in SS TT FF; do \
+	    test -f $(LF_CLOCK_DIR)/leaves_$${side}_$$corner.txt || \
+	      { echo "level-force-sync-check-bad: FAIL, $(LF_CLOCK_DIR)/leaves_$${side}_$$corner.txt is missing (make level-force-clock-report)"; exit 1; }; \
+	  done; \
+	done
+
+	# Copy the patched RTL and add the synchronizer
+	rm -rf $(LF_SYNC_BAD_DIR)
+	mkdir -p $(LF_SYNC_BAD_DIR)
+	cp -r $(LF_SRC)/rtl $(LF_SYNC_BAD_DIR)/rtl
+	sed -i '/^endmodule/i\  scs_sync u_force_sync (.clk (clk), .d (force_on), .q ());' $(LF_SYNC_BAD_DIR)/rtl/scs_select.sv
+	grep -n 'u_force_sync' $(LF_SYNC_BAD_DIR)/rtl/scs_select.sv
+
+	# Name the copy in a design description
+	sed 's#"$(LF_SRC)/rtl/#"$(LF_SYNC_BAD_DIR)/rtl/#' eco/level_force/design.json > $(LF_SYNC_BAD_DIR)/design.json
+	test "$$(grep -c '"$(LF_SYNC_BAD_DIR)/rtl/' $(LF_SYNC_BAD_DIR)/design.json)" = \
+	  "$$(grep -c '"$(LF_SRC)/rtl/' eco/level_force/design.json)" || \
+	  { echo "level-force-sync-check-bad: FAIL, the description names files outside the copy"; exit 1; }
+
+	# Compare, which must fail on the count alone
+	status=0; \
+	$(PYTHON) scripts/compare_leaves.py --dir $(LF_CLOCK_DIR) --base-table $(LF_PNR)/base_leaves_TT.txt \
+	  --design $(LF_SYNC_BAD_DIR)/design.json --sync-modules $(LF_SYNC_MODULES) > $(LF_SYNC_BAD_DIR)/compare_leaves.log 2>&1 || status=$$?; \
+	grep '^compare_leaves: synchronizers in\|^compare_leaves: FAIL\|^compare_leaves: PASS' $(LF_SYNC_BAD_DIR)/compare_leaves.log; \
+	if [ $$status -ne 0 ] && grep -q '^compare_leaves: FAIL, leaves_.*the RTL has .*u_select.u_force_sync' $(LF_SYNC_BAD_DIR)/compare_leaves.log; then \
+	  echo "level-force-sync-check-bad: PASS, the comparison fails on the added synchronizer (exit $$status)"; \
+	else \
+	  echo "level-force-sync-check-bad: FAIL, the comparison did not fail on the added synchronizer (exit $$status)"; exit 1; \
+	fi

@@ -128,8 +128,13 @@ level-force-reports: level-force-layout
 
 # Whole sign-off of the ECO: own checks, views, reports and the scan
 # patterns first, each failure kept, then the sign-off command in any case
+# The ECO's layout is the hand-off, so its sign-off runs with the release
+# bars, with nothing open; LF_SIGNOFF_BARS= gives a plain run.
+LF_SIGNOFF_BARS ?= --release
+
 level-force-signoff: level-force-layout
 	$(MAKE) -k level-force-checks level-force-views-check level-force-model-arcs level-force-reports \
-	  level-force-clock-report level-force-bench-fourstate level-force-atpg; echo $$? > $(LF_DIR)/checks.status
-	$(LF_SIGNOFF)
+	  level-force-clock-report level-force-sync-check-bad level-force-bench-fourstate level-force-atpg; \
+	  echo $$? > $(LF_DIR)/checks.status
+	$(LF_SIGNOFF) $(LF_SIGNOFF_BARS)
 	test "$$(cat $(LF_DIR)/checks.status)" = 0
