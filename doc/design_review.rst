@@ -8,11 +8,13 @@ OF4. A reading of release 1.0's hand-off, as a chip team reads it, gave RR1 to
 RR5, fixed in release 1.0.1. The plan of the level-force ECO (release 1.1)
 was reviewed on its own, ER1 to ER5. A reading of release 1.1 as a hand-off
 gave RV1 to RV6, fixed in release 1.1.1, and a reading of release 1.1.1 gave
-RW1 to RW5, fixed in release 1.1.2. A reading of release 1.2 gave RX1 to
-RX3, for which release 1.2 is withdrawn, and a reading of release
-1.1.2 gave RX4 and RX5. Each finding has the test or run
-that shows it fixed. The state column
-names the run or commit that closed it, or says that it is open.
+RW1 to RW5, fixed in release 1.1.2. A reading of releases 1.2 and 1.1.2
+gave RX1 to RX6. Release 1.2 is withdrawn for RX1 to RX3 and RX6, and
+release 1.1.3 fixes RX4 and RX5. A reading of release 1.1.3 as a hand-off
+to the chip's test team gave RY1 to RY5, which release 1.1.4 fixes. Each
+finding has the test or run that shows it fixed. The state column names the
+run or commit that closed it, or says that it is open and which run will
+close it.
 
 First round
 -----------
@@ -581,3 +583,125 @@ Review of releases 1.2 and 1.1.2
        release 1.1.2 with the 2 synchronizers on ``clk``, and fails on an
        RTL copy with a third and on one with a renamed instance (run E17).
      - fixed: run E17
+   * - RX6
+     - The open ``power_mw`` row of release 1.2 named three missed attempts
+       that did not meet the rule. The goal of 77.2 mW needed 1.22 mW of
+       the 1.27 mW that the record itself gives as an upper bound. P2's
+       recovery changed no cell and its command was not recorded, and P8's
+       77.81 mW came with failing setup and slew. The record put the limit
+       on the stage's own rules rather than on the clock and flip-flop
+       power that no sizing reaches.
+     - medium
+     - Release 1.2 is withdrawn (RX1) and its pending row removed. The power
+       record gives P2's command, does not count P8's figure, gives the
+       10.64 mW that sizing can reach and the clock and flip-flop power
+       that only an RTL or clock-tree change can lower, and says why the
+       row did not meet the rule.
+     - *Power recovery runs*, sections Runs of the stage and What limited
+       the recovery; ``signoff/pending`` empty in whole run W1.
+     - withdrawn: commit aaa4425 and whole run W1; the record's reading of
+       the three attempts in release 1.1.4
+
+Review of release 1.1.3
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 10 25 20 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - RY1
+     - Test coverage (99.21%) left out of its denominator 41,184 faults that
+       no run had shown untestable, 24,244 on clock paths and 16,940 on
+       scan paths. Every load and unload exercises them, and the capture
+       itself catches some: the scan-enable stuck-at-1 of the falling-edge
+       relaunch flip-flops, which then take their scan input, the test
+       enable of the 106 clock gates, and the scan-enable tree stuck at 1.
+       Kept in the denominator, they give a test coverage of 83.03%
+       (209,705 of 252,556).
+     - high
+     - The scan-enable and clock-gate test-enable faults are graded in the
+       capture model. A chain test opens the STIL view, and the
+       specification gives the rule by which chain-path faults are credited
+       to it, shown on 10 injected faults of each credited subclass. Ten
+       injected faults of each untestable class must not be caught. The
+       class of faults redundant inside a cell is split into
+       cell-redundant and constraint-redundant.
+     - Run A7 (generation and grading of release 1.1.4 on release 1.1.2's
+       final netlist), run A8 (replay of the STIL with the chain test and
+       the fault injections), whole run W2 from a clean clone.
+     - open: A7, A8, W2
+   * - RY2
+     - The STIL view gave ``ScanLength 703`` but listed the lockup latches
+       among the ``ScanCells`` (chain 9: 733 names for 703 shift positions),
+       so a diagnosis tool that maps unload cycle k to the k-th cell is up
+       to 30 cells off. The read-back compared names and counts with the
+       chain order that the writer had used and no load or unload bit, so a
+       file with every load string reversed passed. The replay read the
+       grading's pattern file, not the STIL that is handed over.
+     - medium
+     - ``ScanCells`` list the shift positions only. The replay reads the
+       STIL with a reader that shares no code with the writer. The
+       read-back compares every bit and each chain's ``ScanInversion``, and
+       is seen to fail on a file with one load string reversed and on one
+       with a wrong inversion.
+     - Run A8 (read-back of the STIL, its two bad copies, and the replay
+       from the STIL), whole run W2.
+     - open: A8, W2
+   * - RY3
+     - The patterns drove ``s_valid``, ``s_type`` and ``s_data`` and
+       strobed the 74 ``o_`` and ``r_`` outputs, which at the chip connect
+       to the crest-reduction block and the modulators, not to tester
+       pins. In a chip-level capture the input registers take whatever the
+       neighbouring block holds, and the unload fails on a good die. The
+       integration notes gave two rules for ``rst_n``.
+     - medium
+     - The hand-off patterns leave the ``s_`` inputs unknown and strobe no
+       ``o_`` or ``r_`` output. ``rst_n`` is held at 1 through shift and
+       capture, the one rule in the integration notes.
+     - Run A7 (generation and grading under these constraints), run A8
+       (replay of the STIL), whole run W2.
+     - open: A7, A8, W2
+   * - RY4
+     - The 98% target was held by nothing that could fail: the grading
+       printed the coverage and exited 0, and the make rule only printed
+       it. The replay stage's inputs left out the bench's SRAM model, the
+       clock-gate model, the bench package and the script that writes the
+       cell models, so a change to any of them left a stale PASS.
+     - medium
+     - The pattern step fails below 98% test coverage, which a grading of
+       the first 50 patterns must show. The replay stage lists every file
+       that the replay reads among its inputs.
+     - Run A7, with the grading of the first 50 patterns; run A8; whole run
+       W2.
+     - open: A7, A8, W2
+   * - RY5
+     - The ECO's clock tables counted the synchronizers against the base
+       RTL (``design.json``), so a patch that adds an ``scs_sync`` on
+       ``clk`` left both counts at 2 and passed, the case that RX5 was to
+       catch. The records said that the generator had proved the undetected
+       faults unobservable, although run A5 detected 51 faults more than W1
+       on the same fault list. They said that W1's figures equal A4's,
+       which recorded none, and that each injected fault was caught at its
+       predicted pattern, which no script compared. The README gave the
+       selection loop of release 1.1.2 as +86.0 ps, a figure in no run
+       record.
+     - low
+     - The leaf comparison counts against the patched RTL
+       (``eco/level_force/design.json``). ``make
+       level-force-sync-check-bad`` adds an ``scs_sync`` on ``clk`` in
+       ``scs_select`` of a copy of the patched RTL and fails unless the
+       comparison fails on it. The pattern record and the README say what
+       was run instead, and the README gives the loop figures that runs E1
+       and E4 recorded. The replay's limits are stated in the integration
+       notes, the class split is under RY1, and the power record's row is
+       RX6.
+     - ``make level-force-clock-report`` and ``make
+       level-force-sync-check-bad`` in whole run W2; *Scan test pattern
+       runs*, A1, A5, A6 and W1.
+     - open: W2

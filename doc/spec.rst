@@ -449,7 +449,9 @@ over all collapsed faults less the untestable ones. Test coverage must be
 at least 98%, and the pattern step fails below that. Fault coverage is
 reported beside it.
 
-The rules are checked in simulation on the final netlist. Ten faults drawn
+A credited fault counts as shown when the chain test or the shift of any
+pattern catches it. The rules are checked in simulation on the final
+netlist. Ten faults drawn
 with a recorded seed from each subclass of the chain test's class must each
 fail the chain test or a pattern, ten from each untestable class must pass
 the chain test and the first 300 patterns, and 20 detected faults drawn the

@@ -71,9 +71,8 @@ The first try was the cone of ``u_out`` alone (57 observed points, about
     Generated 1792 patterns total, detecting 6516/7370 faults (88.41% coverage)
     Kept 163 patterns, detecting 6516/7370 faults (88.41% coverage)
 
-It took 15 s. The undetected 854 were proven unobservable by the
-generator's SAT step, most of them on logic tied by the scan-mode
-constraints.
+It took 15 s. The generator prints totals only and keeps no list of the
+854 faults that it left undetected.
 
 A2, whole model in one piece (stopped)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,12 +182,14 @@ as in A4). It gave 3,984 merged patterns, which the grading compacted to
 
 Fault coverage is 76.03% (209,756 of 275,881) and test coverage 99.24%
 (209,756 of 211,372), above the 98% target. The 1,104 faults of the test
-access port are 0.40% of all faults. The generator has no abort limit: its
-SAT step runs every fault to an answer, so no fault is aborted. The
-undetected faults sit mostly in ``u_maps`` (BIST compare and staging), and
-their matching faults in the generator's model were proven unobservable in
-their partitions. The generator keeps no list of them, so they stay in the
-undetected class.
+access port are 0.40% of all faults. The generator has no abort limit, so
+no fault is counted as aborted. The undetected faults sit mostly in
+``u_maps`` (BIST compare and staging). They are the faults that the
+project's grading found undetected by the kept patterns, and no run shows
+them untestable. The generator reports totals only, and run W1, with
+partitions of 5,000 gates, detected 209,705 faults of the same list where
+this run detected 209,756, so at least 51 of the faults that W1 left
+undetected can be detected.
 
 The classes have these reasons:
 
@@ -242,9 +243,11 @@ The grading drew 20 detected faults with seed 1 (``grade/inject.txt``). The
 replay built one copy of the netlist in which each of the 20 pins can be
 stuck at its value, selected at run time, ran the good machine over every
 pattern (no mismatch), and then each fault until its first mismatch. Every
-fault was caught, and each at exactly the pattern that the grading gives as
-its first detection, so the grading's cell functions and the kit's cell
-models agree on these cones:
+fault was caught. The replay printed the pattern at which it caught each
+fault, and the grading had printed the pattern that it predicts for each
+(``first detected by pattern``), but no script compared the two and no
+match was counted, so the run shows that the 20 faults were caught, not
+that each was caught where the grading expected:
 
 .. code-block:: text
 
@@ -289,11 +292,12 @@ Not run
 W1, whole run on a clean clone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In whole run W1 (*Sign-off runs*, W1) ``make level-force-signoff`` ran the
+In whole run W1 (*Whole sign-off runs*, W1) ``make level-force-signoff`` ran the
 flow of commit 08b47be on a freshly built layout, with the tools installed
-by ``make atpg-tools`` from their pinned versions. The generator gave the
-same partitions and patterns as A4 (``21763 partition patterns merged into
-4081``), and the grading the same figures:
+by ``make atpg-tools`` from their pinned versions. The generator's merge
+line equals A4's (``21763 partition patterns merged into 4081``). A4's
+record holds no grading figures after the redundancy proof was added, so
+W1's grading has no earlier run to be compared with. It gave:
 
 .. code-block:: text
 
@@ -318,3 +322,145 @@ STIL view passed its read-back, and the replay, with the waveform of
 
 The 2,620 patterns take 2,620 x 704 + 703 = 1,845,183 tester cycles, or
 18.45 ms at 100 MHz.
+
+Release 1.1.4
+-------------
+
+A reading of release 1.1.3 as a hand-off to the chip's test team found that
+41,184 faults on the clock and scan paths had been left out of the test
+coverage without a proof, that the STIL view listed the lockup latches as
+shift positions and was never replayed itself, and that the patterns drove
+and strobed ports that the chip does not bring to the tester (RY1 to RY5 in
+*Reticulum-SCS design review*). Release 1.1.4 changes the capture model,
+the grading, the STIL view and the replay, and keeps the netlist.
+
+A7, grading under the chip's port access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture model now holds ``rst_n`` at 1, takes ``s_valid``, ``s_type``
+and ``s_data`` as unknown, and strobes no ``o_`` or ``r_`` output. Each scan
+flip-flop's capture passes a scan multiplexer on its SE pin, each clock
+gate's enable is the OR of its enable and test enable, and the lockup
+latches pass their input, so the scan-enable and test-enable faults are
+graded in the capture. The run called the scripts of the working tree
+directly on the final netlist, with the generator's seed 1 and six jobs:
+
+.. code-block:: text
+
+   atpg_model: 0 free inputs, 11230 scan flip-flops, 84632 nodes (1104 copies for the falling edge), 11128 observed points, 102 masked
+   atpg_run: 83 partitions of up to 250 observed points and 5000 gates
+   atpg_run: 22456 partition patterns merged into 3935
+   atpg_grade: 191299 collapsed faults detected by the 3935 generated patterns, 2724 patterns kept
+
+The 102 masked captures are the input stage's registers, which take the
+sample inputs. Generation took 13 minutes and grading 4.
+
+.. list-table:: Faults of A7, collapsed (uncollapsed)
+   :header-rows: 1
+
+   * - Class
+     - Faults
+   * - Detected by the patterns
+     - 191,299 (274,810)
+   * - Detected by the chain test
+     - 58,762 (74,022)
+   * - of which scan data path
+     - 22,582 (35,300)
+   * - of which scan-in and scan-out paths
+     - 80 (468)
+   * - of which scan enable stuck inactive
+     - 12,070 (12,934)
+   * - of which chain cells' clock pins
+     - 22,624 (22,624)
+   * - of which clock tree above a chain cell
+     - 1,406 (2,696)
+   * - Untestable, tied
+     - 2,996 (3,446)
+   * - Untestable, redundant in the cell
+     - 14,440 (14,440)
+   * - Untestable, redundant under a constraint
+     - 2,262 (2,285)
+   * - Untestable, blocked
+     - 2,900 (4,122)
+   * - Untestable, test access port
+     - 154 (177)
+   * - Undetected, only at masked captures or unstrobed outputs
+     - 524 (1,267)
+   * - Undetected, only at the SRAM inputs
+     - 0 (0)
+   * - Undetected, clock paths with no chain cell below
+     - 24 (40)
+   * - Undetected, the rest
+     - 2,520 (3,421)
+   * - All
+     - 275,881 (378,030)
+
+Fault coverage is 90.64% (250,061 of 275,881) and test coverage 98.79%
+(250,061 of 253,129), above the 98% target. The capture now detects the
+scan-enable stuck-at-1 of all 1,104 falling-edge flip-flops, 10,022 of the
+10,126 rising ones (the other 104 are behind masked captures or not
+detected) and 86 of the clock gates' 106 test-enable stuck-at-1 faults.
+
+The undetected faults are mostly the B1 stuck-at-1 faults of the
+``AO32`` cells in the selection compare trees of ``u_argmin`` (1,038 of the
+2,520, against 17 in W1's ``grade/faults.txt``). No run shows them
+untestable. A second generation pass aimed at them is open.
+
+The same grading on the first 50 generated patterns alone fails, as the
+pattern step must below the limit:
+
+.. code-block:: text
+
+   atpg_grade: FAIL test coverage 85.85%, at least 98% required
+
+A8, read-back and replay of A7's STIL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make level-force-atpg-check level-force-atpg-replay ATPG_FAULT_JOBS=8``
+ran on A7's outputs (``LF_ATPG`` and ``LF_STIL`` set to A7's folder) with
+the final netlist of release 1.1.2. The read-back passed on the STIL and
+failed on both spoilt copies:
+
+.. code-block:: text
+
+   check_stil: PASS chain test, 24544 tst_si and tst_so bits against the 0011 rule, ScanLength and ScanInversion, 0 differ
+   check_stil: PASS 1919166 tester cycles compared with the pattern file and the chain simulation, 0 differ in 0 signals
+   check_stil: differs at cycle 4287 (pattern 5, load_unload shift 0): tst_si[3] 1, wanted 0
+   check_stil: FAIL chain 3 ScanInversion 0, the netlist gives 1 from tst_si[3] to tst_so[3]
+   level-force-atpg-check: PASS, the STIL passes and both spoilt copies fail
+
+The replay read the STIL through its own reader and drove the sample
+inputs with random bits (seed 1) in every cycle:
+
+.. code-block:: text
+
+   atpg_replay: run took 828.9 s, 304 s per 1,000 patterns
+   atpg_replay: PASS, chain test and 2724 patterns, 1919166 cycles, 30313714 bits compared, 0 mismatches
+   atpg_replay: PASS, flip run over 6 patterns gives 1 mismatches, exactly one wanted at pattern 5 unload chain 3 cycle 200
+   atpg_replay: class detected, 20 faults: 20 caught at the predicted pattern, 0 FAIL
+   atpg_replay: class chain-data, 10 faults: 10 caught in the chain test, 0 FAIL
+   atpg_replay: class chain-port, 10 faults: 10 caught in the chain test, 0 FAIL
+   atpg_replay: class chain-enable, 10 faults: 9 caught in the chain test, 1 caught by a pattern, not the chain test, 0 FAIL
+   atpg_replay: class chain-clock-pin, 10 faults: 10 caught in the chain test, 0 FAIL
+   atpg_replay: class chain-clock-tree, 10 faults: 10 caught in the chain test, 0 FAIL
+   atpg_replay: class tied, 10 faults: 10 clean, 0 FAIL
+   atpg_replay: class redundant-cell, 10 faults: 10 clean, 0 FAIL
+   atpg_replay: class redundant-constraint, 10 faults: 10 clean, 0 FAIL
+   atpg_replay: class blocked, 10 faults: 10 clean, 0 FAIL
+   atpg_replay: class tap, 10 faults: 10 clean, 0 FAIL
+   atpg_replay: PASS, 120 of 120 faults as expected
+
+The replay compares the pattern at which each detected fault is first
+caught with the grading's prediction, and all 20 matched. The one
+chain-enable fault that the chain test missed is the scan enable of a
+falling-edge relaunch flip-flop (``u_maps.g_chan[7].wd_relaunch[14]``)
+stuck at 0, which the unload of pattern 0 caught, so the rule's credit
+holds for it through the patterns' shift, not the chain test alone. The
+untestable faults ran over the chain test and the first 300 patterns only,
+not all 2,724, to hold the stage to about half an hour. The stage took
+33 minutes, the two builds 4 and 6 minutes.
+
+The replay is zero-delay and two-state, with a random initial state. It
+shows the patterns' logic on the final netlist, not the 5 ns input timing
+of the shift or hold on the shift path, which the sign-off's shift mode
+covers.

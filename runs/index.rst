@@ -650,10 +650,10 @@ stuck-at faults of release 1.1.2's final netlist.
    * - A4
      - same
      - partitions held to 5,000 gates, merge, grading
-     - 2,620
-     - 99.21%
-     - 76.01%
-     - target met; redundant faults on tied cell pins proven and classed
+     - 4,081 merged
+     - n/a
+     - n/a
+     - 78 partitions in 10 minutes; redundant faults on tied cell pins proven and classed; no grading figures recorded
    * - A5
      - 178a85b, budget 6,000 gates
      - ``make level-force-atpg``
@@ -674,5 +674,5 @@ stuck-at faults of release 1.1.2's final netlist.
      - 2,620
      - 99.21%
      - 76.01%
-     - the figures of A4; STIL read back; every pattern replayed without a mismatch, the flipped bit found, 20 of 20 faults caught
+     - target met, the generator's merge as in A4; STIL read back; every pattern replayed without a mismatch, the flipped bit found, 20 of 20 faults caught
 

@@ -13,7 +13,7 @@ the README said that the reset tree was held. It lifted the flow's bar on
 cells below x1, and INVxp33 cells slewed 316 to 329 ps in runs P10 and P11.
 Its goals on the counts of changed cells and nets were set from its own run
 P12, and its floor of +20 ps of setup was held by no check that could fail
-(*Reticulum-SCS design review*, RX1 to RX3).
+(*Reticulum-SCS design review*, RX1 to RX3 and RX6).
 
 Release 1.1.2's layout stays the hand-off layout, and the next release,
 1.1.3, is that layout with corrections and scan test patterns. The stage,
@@ -750,3 +750,14 @@ where each of its signal nets stays under 10 fF. That bound kept out every
 flip-flop, whose scan-enable net is far over it, and left 11,647 logic
 cells in the first pass of P12. A group also ends after four passes, and in
 P12 the fourth pass of the logic still changed 689 cells.
+
+The row of ``power_mw`` that release 1.2 kept open in ``signoff/pending``
+named three attempts that had missed the goal (P2, P8 and P12). They do
+not meet the rule for a target missed by three well-founded attempts. The
+goal of 77.2 mW asked for 1.22 mW, 96% of the 1.27 mW that P1 gives as an
+upper bound, so it could be met only if every lever reached nearly all of
+its estimate. P2 changed no cell, and the script of its sessions was not
+kept, so only its command above is recorded. P8's 77.806 mW came from a
+layout that failed setup and slew once routed, and is not counted. That
+leaves P12 as the one attempt, and the row was removed with release 1.2
+instead of being kept open (*Reticulum-SCS design review*, RX6).

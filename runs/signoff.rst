@@ -577,7 +577,8 @@ setup tables within their budget``), the clock report with the
 synchronizer count, every bench run in the four-state simulator, and the
 scan patterns with their replay (*Scan test pattern runs*, W1). The
 sign-off command of that part ran with ``--release`` in the same clone,
-beside the part's own checks, instead of after them:
+beside the part's own checks, instead of after them, with
+``signoff/pending`` empty at commit 08b47be:
 
 .. code-block:: text
 
