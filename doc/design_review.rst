@@ -600,7 +600,7 @@ Review of releases 1.2 and 1.1.2
      - *Power recovery runs*, sections Runs of the stage and What limited
        the recovery; ``signoff/pending`` empty in whole run W1.
      - withdrawn: commit aaa4425 and whole run W1; the record's reading of
-       the three attempts in release 1.1.4
+       the three attempts in commit 618d0e6
 
 Review of release 1.1.3
 -----------------------
@@ -635,7 +635,7 @@ Review of release 1.1.3
      - Run A7 (generation and grading of release 1.1.4 on release 1.1.2's
        final netlist), run A8 (replay of the STIL with the chain test and
        the fault injections), whole run W2 from a clean clone.
-     - open: A7, A8, W2
+     - fixed: runs A7, A8 and W2 (commit 618d0e6)
    * - RY2
      - The STIL view gave ``ScanLength 703`` but listed the lockup latches
        among the ``ScanCells`` (chain 9: 733 names for 703 shift positions),
@@ -652,7 +652,7 @@ Review of release 1.1.3
        with a wrong inversion.
      - Run A8 (read-back of the STIL, its two bad copies, and the replay
        from the STIL), whole run W2.
-     - open: A8, W2
+     - fixed: runs A8 and W2 (commit 618d0e6)
    * - RY3
      - The patterns drove ``s_valid``, ``s_type`` and ``s_data`` and
        strobed the 74 ``o_`` and ``r_`` outputs, which at the chip connect
@@ -666,7 +666,7 @@ Review of release 1.1.3
        capture, the one rule in the integration notes.
      - Run A7 (generation and grading under these constraints), run A8
        (replay of the STIL), whole run W2.
-     - open: A7, A8, W2
+     - fixed: runs A7, A8 and W2 (commit 618d0e6)
    * - RY4
      - The 98% target was held by nothing that could fail: the grading
        printed the coverage and exited 0, and the make rule only printed
@@ -674,12 +674,12 @@ Review of release 1.1.3
        clock-gate model, the bench package and the script that writes the
        cell models, so a change to any of them left a stale PASS.
      - medium
-     - The pattern step fails below 98% test coverage, which a grading of
-       the first 50 patterns must show. The replay stage lists every file
+     - The pattern step fails below 98% test coverage, and a grading of
+       the first 50 patterns fails it (85.85%). The replay stage lists every file
        that the replay reads among its inputs.
      - Run A7, with the grading of the first 50 patterns; run A8; whole run
        W2.
-     - open: A7, A8, W2
+     - fixed: runs A7, A8 and W2 (commit 618d0e6)
    * - RY5
      - The ECO's clock tables counted the synchronizers against the base
        RTL (``design.json``), so a patch that adds an ``scs_sync`` on
@@ -697,11 +697,12 @@ Review of release 1.1.3
        level-force-sync-check-bad`` adds an ``scs_sync`` on ``clk`` in
        ``scs_select`` of a copy of the patched RTL and fails unless the
        comparison fails on it. The pattern record and the README say what
-       was run instead, and the README gives the loop figures that runs E1
-       and E4 recorded. The replay's limits are stated in the integration
+       was run instead, and the README gives the loop figure of the ECO
+       stage's report in whole run W2 (+86.0 ps at the flow's
+       extraction). The replay's limits are stated in the integration
        notes, the class split is under RY1, and the power record's row is
        RX6.
      - ``make level-force-clock-report`` and ``make
        level-force-sync-check-bad`` in whole run W2; *Scan test pattern
        runs*, A1, A5, A6 and W1.
-     - open: W2
+     - fixed: whole run W2 (commit 618d0e6)

@@ -418,7 +418,9 @@ A8, read-back and replay of A7's STIL
 
 ``make level-force-atpg-check level-force-atpg-replay ATPG_FAULT_JOBS=8``
 ran on A7's outputs (``LF_ATPG`` and ``LF_STIL`` set to A7's folder) with
-the final netlist of release 1.1.2. The read-back passed on the STIL and
+the final netlist of release 1.1.2, on the working tree before commit
+11a8287. The replay script was edited once more before that commit, so
+whole run W2 is the run of the committed scripts. The read-back passed on the STIL and
 failed on both spoilt copies:
 
 .. code-block:: text
@@ -464,3 +466,34 @@ The replay is zero-delay and two-state, with a random initial state. It
 shows the patterns' logic on the final netlist, not the 5 ns input timing
 of the shift or hold on the shift path, which the sign-off's shift mode
 covers.
+
+W2, whole run on a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In whole run W2 (*Whole sign-off runs*, W2) ``make signoff`` ran the flow
+of commit 618d0e6 on a freshly built layout, with the tools installed by
+``make atpg-tools``. The generator's merge (``22456 partition patterns
+merged into 3935``), the grading report, the pattern file, the drawn faults
+and the STIL view are equal, byte for byte, to A7's, so A7's table holds for
+W2: 98.79% test coverage and 90.64% fault coverage with 2,724 patterns, and
+the first 50 patterns alone fail the limit at 85.85%.
+
+.. code-block:: text
+
+   test coverage 98.79% (250061 of 253129)
+   PASS test coverage 98.79%, at least 98% required
+   level-force-atpg-coverage-bad: PASS, 50 patterns fail the test coverage limit
+   level-force-atpg-check: PASS, the STIL passes and both spoilt copies fail
+   atpg_replay: run took 1013.4 s, 372 s per 1,000 patterns
+   atpg_replay: PASS, chain test and 2724 patterns, 1919166 cycles, 30313714 bits compared, 0 mismatches
+   atpg_replay: PASS, flip run over 6 patterns, 1 mismatched bits, exactly one wanted at pattern 5 unload chain 3 cycle 200
+   atpg_replay: class detected, 20 faults: 20 caught at the predicted pattern, 0 FAIL
+   atpg_replay: class chain-enable, 10 faults: 9 caught in the chain test, 1 caught by a pattern, not the chain test, 0 FAIL
+   atpg_replay: PASS, 120 of 120 faults as expected
+   level-force-atpg-replay: PASS, seed 1
+
+Every class of the drawn faults gave the same counts as in A8, the one
+chain-enable fault again caught by pattern 0's unload. The stage took 42
+minutes, the fault runs 22 of them with four jobs. The chain test and 2,724
+patterns take 767 + 2,724 x 704 + 703 = 1,919,166 tester cycles, or
+19.19 ms at 100 MHz.

@@ -561,6 +561,30 @@ hold at any corner.
      - n/a
      - 7,751.8
      - PASS, 30 checks, release bars, frozen, goals and record included; own checks and scan patterns pass
+   * - W2 base
+     - 618d0e6
+     - release 1.0.1 in W2, clean clone, one ``make signoff``
+     - n/a
+     - n/a
+     - +17.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,735.4
+     - PASS, 29 checks, record included; own checks pass
+   * - W2 level force
+     - 618d0e6
+     - release 1.1.4 in W2, clean clone, sign-off with ``--release`` beside the scan-pattern steps
+     - n/a
+     - n/a
+     - +17.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,751.8
+     - PASS, 30 checks, release bars, nothing open; own checks and scan patterns pass
    * - P12
      - 078955b
      - power recovery stage of release 1.2 (``make power-layout``), working tree
@@ -676,3 +700,24 @@ stuck-at faults of release 1.1.2's final netlist.
      - 76.01%
      - target met, the generator's merge as in A4; STIL read back; every pattern replayed without a mismatch, the flipped bit found, 20 of 20 faults caught
 
+   * - A7
+     - d0592d8
+     - grading under the chip's port access with the chain test's credit, scripts run on the working tree that d0592d8 commits
+     - 2,724
+     - 98.79%
+     - 90.64%
+     - target met; the first 50 patterns fail it (85.85%)
+   * - A8
+     - 11a8287
+     - ``make level-force-atpg-check level-force-atpg-replay`` on A7's outputs, working tree before 11a8287
+     - 2,724
+     -
+     -
+     - STIL read back and both spoilt copies fail; chain test and every pattern replayed from the STIL without a mismatch, the flipped bit found, 120 of 120 drawn faults as predicted
+   * - W2
+     - 618d0e6
+     - ``make signoff`` on a clean clone, with ``make atpg-tools``
+     - 2,724
+     - 98.79%
+     - 90.64%
+     - as A7 and A8, byte for byte in the patterns and STIL; replay without a mismatch, the flipped bit found, 120 of 120 drawn faults as predicted

@@ -601,3 +601,74 @@ otherwise quiet, passed every item in 22 minutes:
 Release 1.0.1 has therefore passed every check in W1, but across two runs,
 so W1 gives it no SIGNOFF PASS of its own. Its last whole SIGNOFF PASS is
 S15.
+
+W2: clean clone, releases 1.0.1 and 1.1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was started at 23:41 on a clean clone of commit 618d0e6
+with the locked limits beside it and ``build/`` linked to an empty folder,
+as one call. A clean clone of the same commit ran ``.ci/run`` beside it for
+its first 20 minutes, with an empty HOME, and passed (20 min 18 s).
+
+The base part rebuilt release 1.0.1 from synthesis, every own check passed
+(``build/checks.status`` 0), and the sign-off command passed with S15's
+figures (hold +17.183 ps, power 78.352 mW, cell area 7,735.4 um2):
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 2153 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS scs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The level-force part rebuilt release 1.1.2's layout on that base and ran
+its own checks: scan and flush, equivalence, four-state runs of every bench
+test, views and their check, model arcs, the clock report with the
+synchronizer count, the new synchronizer check on a patched copy, and the
+scan patterns of release 1.1.4 with their read-back and replay (*Scan test
+pattern runs*, W2).
+
+.. code-block:: text
+
+   compare_leaves: PASS, every net within 51.0 ps of slew at TT, every synchronizer's clock within 1.0 ps, 2 synchronizers on clk as in the RTL
+   level-force-sync-check-bad: PASS, the comparison fails on the added synchronizer (exit 1)
+   level-force-atpg-coverage-bad: PASS, 50 patterns fail the test coverage limit
+   level-force-atpg-check: PASS, the STIL passes and both spoilt copies fail
+   atpg_replay: run took 1013.4 s, 372 s per 1,000 patterns
+   atpg_replay: PASS, chain test and 2724 patterns, 1919166 cycles, 30313714 bits compared, 0 mismatches
+   atpg_replay: PASS, flip run over 6 patterns, 1 mismatched bits, exactly one wanted at pattern 5 unload chain 3 cycle 200
+   atpg_replay: class detected, 20 faults: 20 caught at the predicted pattern, 0 FAIL
+   atpg_replay: class chain-enable, 10 faults: 9 caught in the chain test, 1 caught by a pattern, not the chain test, 0 FAIL
+   atpg_replay: PASS, 120 of 120 faults as expected
+   level-force-atpg-replay: PASS, seed 1
+
+The ECO stage's report of the rebuilt layout (``build/level_force/pnr/level_force.rpt``)
+gives the selection loop at the flow's extraction:
+
+.. code-block:: text
+
+   before selection loop setup SS 96.3 ps, 8 endpoints, worst u_select.c_prev[1]$_SDFF_PP0_/D
+   after selection loop setup SS 86.0 ps, 8 endpoints, worst u_select.c_prev[0]$_SDFF_PP0_/D
+
+The part would have ended after the 6-hour limit of the work that landed
+this release, so at 01:21, once the views had been checked, the sign-off
+command of the level-force layout was also started in the same clone,
+``signoff run signoff/scs_level_force.toml --release --out
+build/signoff-w2-lf``, beside the part's remaining checks and scan
+patterns. It passed with the release bars and nothing open, with the
+figures of E13, E18 and W1 (hold +17.183 ps, power 78.419 mW, cell area
+7,751.8 um2), in 40 min 14 s:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 2398 s
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS scs_level_force: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+At 02:43, when this record was written, ``make signoff`` had finished
+every own check of the level-force part at 02:41
+(``build/level_force/checks.status`` 0) and was running its last step, the same sign-off command with
+``--release``. That step had not ended when the release landed, so W2 is
+one ``make signoff`` call whose every step ended except the repeated
+level-force sign-off, and the level-force verdict is the one above. The
+base part took 1 h 15 min, from 23:41 to 00:56.
