@@ -763,3 +763,186 @@ Of the logic's 37.03 mW in release 1.1.2, 16.70 mW is the flip-flops'
 internal power and 6.57 mW the clock tree and clock gates, and only
 10.64 mW is open to sizing (*Power recovery runs*, section What limited the
 recovery). A larger saving needs a change of the RTL or of the clock tree.
+
+1.2 GHz speed grade (release 2.0)
+---------------------------------
+
+Release 2.0, ``scs_1200``, is a new implementation of release 1.1.4's
+function (the base with the level force) with ``clk`` at 1.2 GHz (833.3 ps)
+in func, capture and mbist. Shift stays at 100 MHz and ``tck`` at 50 MHz.
+The port budgets stay in picoseconds (360 ps in, 445 ps out, 400 ps on the
+response port). Its limits are the sign-off limits of ``scs_1200``. It keeps
+the outline, pins and power grid of ``scs``, so the chip swaps it in without
+a change of floorplan or power plan. Placement, macro placement and the
+clock tree are its own; the floorplan script places the macros where the
+base has them.
+
+Plan from the records
+~~~~~~~~~~~~~~~~~~~~~
+
+The plan was written before the first run of the speed grade. Each path
+class's slack at 833.3 ps is its recorded slack at 888.9 ps less 55.6 ps,
+a full cycle. On a half-cycle path through the relaunch flip-flops, each
+half loses 27.8 ps. Run D0 is release 1.1.4's routed layout (whole run W2)
+timed with the placement's wire estimate by the placed-timing report. It
+shows each stage's worst path with the level force in place. S3, S15, E1 and
+E4 are runs of the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 12 42
+
+   * - Path class
+     - At 888.9 ps (run)
+     - At 833.3 ps
+     - Fix, named before the first run
+   * - Selection loop with the force select, S19 to S19
+     - +52.5 ps (E1), +54.6 ps (E4)
+     - -3.1, -1.0 ps
+     - RZ1: the force leaves the loop; the loop without it had +96.3 ps
+       (E1), so about +40.7 ps
+   * - CORDIC, iteration 5 to 6 (S6 to S7)
+     - +24.5 ps (S15), +24.1 ps (D0)
+     - -31.1 ps
+     - SLVT in the CORDICs, whose bar the speed grade lifts, with repair
+       free to use SLVT; the share is measured (at most 32%)
+   * - CORDIC, other iterations (S1 to S12)
+     - +27.9 to +47.7 ps (D0)
+     - -27.7 to -7.9 ps
+     - as above
+   * - Input register to CORDIC fold (S0 to S1)
+     - +43.9 ps (D0)
+     - -11.7 ps
+     - SLVT and sizing by repair
+   * - Capture register to BIST mismatch (S15 to S16)
+     - +37.8 ps (D0)
+     - -17.8 ps
+     - SLVT and sizing by repair
+   * - Weights to the score registers (``u_cfg`` to S16, 181 um)
+     - +38.4 ps (D0)
+     - -17.2 ps
+     - buffering and SLVT by repair
+   * - Score to argmin (S16 to S17)
+     - +48.9 ps (S3), +54.1 ps (D0)
+     - -6.7, -1.5 ps
+     - SLVT and sizing by repair
+   * - Argmin levels 3 and 4 (S17 to S18)
+     - +73.3 ps (D0)
+     - +17.7 ps, less the force select of RZ1
+     - none planned; the report after placement decides
+   * - Offset pick and phase add (S19 to S20, 110 to 117 um)
+     - +26.4 ps (R12), +42.1 ps (R11), +49.6 ps (D0)
+     - -29.2 to -6.0 ps
+     - RZ2: the output stage moves beside the select
+   * - ``s_data[63]`` to the input stage's clock-gate enable
+     - +49.0 ps (S3)
+     - -6.6 ps
+     - RZ3: plain load enables
+   * - Relaunch halves, S13 to S13.5 and S13.5 to S14
+     - +183.8 and +160.1 ps (D0)
+     - +156.0 and +132.3 ps
+     - none
+   * - BIST controls into the channels
+     - +249.9 ps (D0)
+     - +194.3 ps
+     - none
+
+Hold does not depend on the period and keeps the base's repair and margins.
+The port paths were outside D0's 80 ps window, so they keep at least
++24 ps.
+
+Each fix, and the five faults that a reading of the plan found (RZ1 to RZ5
+in the design review):
+
+RZ1, the loop. With the force on, S18 loads every T0(s) and T1(s) with the
+forced pair, so that S19 stays two 16:1 selects of 4 bits. The argmins take
+the force state's S17 copy, on the free clock as before, and S18's copy
+goes. A force accepted at edge 0 is in the S17 copy from edge 17 and in
+every S18 best from edge 18. S19 then chooses the sample accepted at edge
+-1 without it and the one accepted at edge 1 with it, as in release 1.1.
+The order of the force against samples in flight is as the section Level
+force gives it. The prior pair is always a candidate (pair 0 after reset,
+then a T(s) or the forced pair), so both selects give the forced pair. The
+select before S18 adds one 2:1 select to S17 to S18, which had +17.7 ps at
+833.3 ps before it.
+
+RZ2, the output stage. Release 1.1.4 fences the output registers at the east
+edge, 110 to 117 um from the select, so that wire takes most of S19 to S20.
+The speed grade has no east fence. The output stage is placed as the select
+is placed, in the column between the lanes. The 110 um to the pins then
+lies on the output ports' paths, which have 833.3 - 445 = 388 ps for
+clock-to-output and wire. No stage is added, because the latency of 20
+cycles is in every vector of the bench. A floorplan change is enough, so
+the RTL is not changed for RZ2.
+
+RZ3, the input stage. The sample register and the packet argument
+register load by a plain enable on the free clock, not through a clock
+gate. No path from ``s_*`` ends at a clock-gate enable. The change adds a
+2:1 select in front of 98 flip-flops and removes two clock gates.
+
+RZ4, the power window. The window of ``scs`` is fixed in nanoseconds for
+888.9 ps. The speed grade takes the same edges of the workload run, 5152 to
+9223, at its own period: 4294 to 7685 ns.
+
+RZ5, the drop-in. The sign-off configuration's ``[frozen]`` table keeps
+``ports``, ``pins``, ``pin_order`` and ``outline`` against release 1.0.1's
+routed layout, and the grid layers V7 to M9. The speed grade's LEF is
+compared with release 1.1.4's for its footprint and every pin's layer and
+shapes.
+
+Settings by stage
+~~~~~~~~~~~~~~~~~
+
+The speed grade runs a copy of the flow with ``scs_1200/flow.patch``
+applied, each change named there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Stage
+     - Setting
+   * - Constraints
+     - ``clk`` at 833.33 ps in func, capture and mbist; shift and the test
+       port as for ``scs``
+   * - Synthesis
+     - the released script at 833.3 ps, RVT, LVT and SLVT
+   * - Floorplan
+     - starting utilization 51% to 56% of the fixed core (52.0% for
+       ``scs``; the plan allows for sizing at the shorter period); no east
+       fence, so the output stage shares the column of the select
+   * - Placement, clock tree, routing, ECO
+     - SLVT free to repair, none swapped out of the CORDICs
+   * - Views and scan stitch
+     - the speed grade's constraints
+
+Targets and their checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - Setup and hold at every corner and mode at 833.3 ps, port budgets,
+       clock slew and the rest of sign-off
+     - ``signoff run signoff/scs_1200.toml``
+   * - Outline, pins and grid of ``scs``
+     - ``[frozen]`` against release 1.0.1's layout; the LEF against
+       release 1.1.4's (``scripts/compare_abstract.py``)
+   * - Starting utilization 51% to 56%
+     - ``scripts/check_util.py`` at the floorplan
+   * - SLVT at most 32% of cells
+     - ``scripts/check_slvt.py --cordic-slvt``
+   * - Skew at most 80 ps at SS, TT and FF
+     - ``scripts/check_skew.tcl``
+   * - 16 chains within two flip-flops, lockups, every chain flushed
+     - ``scripts/check_scan.py`` and ``scripts/scan_flush.py`` on the final
+       layout
+   * - M7 reservation
+     - ``scripts/check_m7.py`` on the GDS
+   * - Test coverage of stuck-at faults at least 98%
+     - the grading of release 1.1.4's pattern flow on the final netlist
+
+The IDCODE is 0x305C5001 (version 3), so a test program tells the speed grade
+from release 1.1.4 (0x205C5001), whose chains and patterns differ.
