@@ -289,6 +289,10 @@ include eco/level_force/layout.mk
 include eco/level_force/signoff.mk
 include eco/level_force/atpg.mk
 
+# The 1.2 GHz speed grade (release 2.0), a new implementation of release
+# 1.1.4's function
+include scs_1200/scs_1200.mk
+
 # Logic power by class, from sign-off's power report of a layout
 # CLASS_DB and CLASS_POWER name another layout and its report.
 .PHONY: power-classes

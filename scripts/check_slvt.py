@@ -121,6 +121,8 @@ def main():
     parser = argparse.ArgumentParser(description="SLVT share by unit, from a netlist or a DEF")
     parser.add_argument("design", help="Verilog netlist (.v) or layout (.def)")
     parser.add_argument("--limit", type=float, default=0.32, help="largest SLVT share of all cells")
+    parser.add_argument("--cordic-slvt", action="store_true",
+                        help="allow SLVT in the CORDIC, as the 1.2 GHz speed grade does; the share is still judged")
     args = parser.parse_args()
 
     print(f"check_slvt: reading {args.design}")
@@ -162,9 +164,11 @@ def main():
         print("check_slvt: FAIL, SLVT share above the limit")
         failed = True
     cordic = sum(count for unit, count in slvt.items() if "cordic" in unit)
-    if cordic:
+    if cordic and not args.cordic_slvt:
         print(f"check_slvt: FAIL, {cordic} SLVT cells in the CORDIC")
         failed = True
+    elif cordic:
+        print(f"check_slvt: {cordic} SLVT cells in the CORDIC, allowed")
     if failed:
         return 1
     print("check_slvt: PASS")
