@@ -5,12 +5,14 @@
 # Its sources are a copy of the level-force tree with the patches of this
 # folder applied: rtl.patch (loop, input stage, IDCODE), model.patch and
 # tb.patch (IDCODE), and flow.patch, the speed grade's settings by stage
-# (clock period, threshold voltages, utilization bound, output-stage fence).
+# (clock period, threshold voltages, utilization bound, output-stage fence,
+# pins). pins.tcl places every pin where release 1.0.1's routed layout has
+# it; scripts/write_pin_table.py wrote it from that layout's DEF.
 # Every stage runs the patched copy of the flow in its own build folder, so
 # that the base's and the level force's stages, settings and figures stay as
 # released.
 
-FAST_DIR := $(BUILD)/scs_1200
+FAST_DIR ?= $(BUILD)/scs_1200
 FAST_SRC := $(FAST_DIR)/src
 FAST_FLOW := $(FAST_SRC)/flow
 FAST_PNR := $(FAST_DIR)/pnr
@@ -21,7 +23,9 @@ FAST_SDC_FILES = $(addprefix $(FAST_FLOW)/,$(notdir $(SDC_FILES)))
 FAST_FUNC_SDC = $(FAST_FLOW)/scs_func.sdc
 FAST_COMMON = $(FAST_FLOW)/setup.tcl $(FAST_SDC_FILES) tools/tools.mk
 FAST_STAGE = $(PYTHON) scripts/stage.py --stamps $(FAST_PNR)/stamps
-FAST_ENV = RESULTS_DIR=$(FAST_PNR) NETLIST=$(FAST_NETLIST) FUNC_SDC=$(FAST_FUNC_SDC) SDC_DIR=$(FAST_FLOW)
+FAST_PIN_TABLE := scs_1200/pins.tcl
+FAST_ENV = RESULTS_DIR=$(FAST_PNR) NETLIST=$(FAST_NETLIST) FUNC_SDC=$(FAST_FUNC_SDC) SDC_DIR=$(FAST_FLOW) \
+  PIN_TABLE=$(FAST_PIN_TABLE)
 FAST_PNR_RUN = env $(FAST_ENV) $(PNR)
 FAST_SIGNOFF := signoff run signoff/scs_1200.toml
 
@@ -65,7 +69,7 @@ fast-synth: fast-src
 
 # Layout stages, each the patched copy of a flow script
 fast-floorplan: fast-synth
-	$(FAST_STAGE) --name floorplan --in $(FAST_NETLIST) $(FAST_COMMON) $(FAST_FLOW)/floorplan.tcl \
+	$(FAST_STAGE) --name floorplan --in $(FAST_NETLIST) $(FAST_COMMON) $(FAST_FLOW)/floorplan.tcl $(FAST_PIN_TABLE) \
 	  --out $(FAST_PNR)/1_floorplan.odb $(FAST_PNR)/clock_branches.tcl -- $(FAST_PNR_RUN) $(FAST_FLOW)/floorplan.tcl
 	$(PYTHON) scripts/check_util.py $(FAST_PNR)/1_floorplan.def $(FAST_UTIL_ARGS)
 
