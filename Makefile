@@ -40,12 +40,14 @@ FLOW_COMMON := flow/setup.tcl $(SDC_FILES) tools/tools.mk
 # the testbench
 BENCH_RUNS := workload packets corners reset random tap bist bist_fault reset_alone reset_both
 BENCH_FILES := $(RTL_FILES) $(wildcard tb/cells/*.sv) tb/scs_tb_pkg.sv tb/fakeram_256x128.sv tb/scs_tb.sv
+BENCH_OUT ?= $(BUILD)/bench-fourstate
+BENCH_PERIOD_NS ?= 0.88889
 
 bench-fourstate:
-	mkdir -p $(BUILD)/bench-fourstate
+	mkdir -p $(BENCH_OUT)
 	for run in $(BENCH_RUNS); do \
-	  $(SIM) $(BENCH_FILES) --top scs_tb +test=$$run +period_ns=0.88889 > $(BUILD)/bench-fourstate/$$run.log 2>&1; \
-	  tail -1 $(BUILD)/bench-fourstate/$$run.log | grep -q '^BENCH PASS' || { echo "bench-fourstate: $$run FAIL"; exit 1; }; \
+	  $(SIM) $(BENCH_FILES) --top scs_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_OUT)/$$run.log 2>&1; \
+	  tail -1 $(BENCH_OUT)/$$run.log | grep -q '^BENCH PASS' || { echo "bench-fourstate: $$run FAIL"; exit 1; }; \
 	  echo "bench-fourstate: $$run PASS"; \
 	done
 
@@ -139,15 +141,16 @@ views: final
 # The views of whatever final layout RESULTS_DIR holds
 # TEST_PORT_ARGS names the package and test access port of a patched copy.
 TEST_PORT_ARGS ?=
+VIEWS_SCRIPT ?= flow/views.tcl
 
 views-write:
-	$(VIEWS) $(PNR) flow/views.tcl
-	$(VIEWS) VIEWS_CORNER=SS VIEWS_MODE=func $(PNR) flow/views.tcl
-	$(VIEWS) VIEWS_CORNER=TT VIEWS_MODE=func $(PNR) flow/views.tcl
-	$(VIEWS) VIEWS_CORNER=FF VIEWS_MODE=func $(PNR) flow/views.tcl
-	$(VIEWS) VIEWS_CORNER=SS VIEWS_MODE=shift $(PNR) flow/views.tcl
-	$(VIEWS) VIEWS_CORNER=TT VIEWS_MODE=shift $(PNR) flow/views.tcl
-	$(VIEWS) VIEWS_CORNER=FF VIEWS_MODE=shift $(PNR) flow/views.tcl
+	$(VIEWS) $(PNR) $(VIEWS_SCRIPT)
+	$(VIEWS) VIEWS_CORNER=SS VIEWS_MODE=func $(PNR) $(VIEWS_SCRIPT)
+	$(VIEWS) VIEWS_CORNER=TT VIEWS_MODE=func $(PNR) $(VIEWS_SCRIPT)
+	$(VIEWS) VIEWS_CORNER=FF VIEWS_MODE=func $(PNR) $(VIEWS_SCRIPT)
+	$(VIEWS) VIEWS_CORNER=SS VIEWS_MODE=shift $(PNR) $(VIEWS_SCRIPT)
+	$(VIEWS) VIEWS_CORNER=TT VIEWS_MODE=shift $(PNR) $(VIEWS_SCRIPT)
+	$(VIEWS) VIEWS_CORNER=FF VIEWS_MODE=shift $(PNR) $(VIEWS_SCRIPT)
 	cp $(RESULTS_DIR)/final.gds $(VIEWS_DIR)/scs.gds
 	$(PYTHON) scripts/write_chain_order.py --netlist $(RESULTS_DIR)/final.v --def $(RESULTS_DIR)/final.def \
 	  --branches $(RESULTS_DIR)/clock_branches.tcl --stitched $(RESULTS_DIR)/scan_chains.txt \
@@ -190,9 +193,11 @@ picture:
 # included, with the kit's cell models and the SRAM model of the testbench
 # SVF_REPLAY_ARGS="--plusargs +fault_macro=5 +fault_bit=77 +fault_value=1"
 # sticks one SRAM read bit, for a replay that must fail.
+SVF_OUT ?= $(BUILD)/svf_replay
+
 svf-replay:
 	$(PYTHON) scripts/svf_replay.py --svf $(VIEWS_DIR)/scs_test_port.svf --netlist $(RESULTS_DIR)/final.v \
-	  --out $(BUILD)/svf_replay $(SVF_REPLAY_ARGS)
+	  --out $(SVF_OUT) $(SVF_REPLAY_ARGS)
 
 # Clock skew over the clk registers, one session a corner
 skew:
@@ -265,14 +270,17 @@ checks: skew scan-final util-check floorplan-check slvt-check equiv equiv-stitch
 scan-final:
 	$(MAKE) scan-check scan-flush SCAN_STAGE=final
 
+UTIL_ARGS ?=
+SLVT_ARGS ?=
+
 util-check:
-	$(PYTHON) scripts/check_util.py $(RESULTS_DIR)/1_floorplan.def
+	$(PYTHON) scripts/check_util.py $(RESULTS_DIR)/1_floorplan.def $(UTIL_ARGS)
 
 floorplan-check:
 	$(PYTHON) scripts/check_floorplan.py $(RESULTS_DIR)/final.def
 
 slvt-check:
-	$(PYTHON) scripts/check_slvt.py $(RESULTS_DIR)/final.def
+	$(PYTHON) scripts/check_slvt.py $(RESULTS_DIR)/final.def $(SLVT_ARGS)
 
 # Whole sign-off of the base (release 1.0.1) from a clean build: the own
 # checks and the views run first, each failure is kept, and the sign-off
@@ -317,8 +325,18 @@ signoff:
 # Landing checks: lock, design, bench, coverage and mutants, the model's tests,
 # the flow through global placement and stitching, the early sign-off on its
 # DEF, the floorplan, utilization and scan targets, and equivalence of the
-# synthesized and the stitched netlists with the RTL
+# synthesized and the stitched netlists with the RTL; the speed grade's own
+# beside them
+.PHONY: ci-base
 ci:
+	mkdir -p $(FAST_DIR)
+	$(MAKE) fast-ci > $(FAST_DIR)/ci.log 2>&1 & fast=$$!; \
+	$(MAKE) ci-base; base=$$?; \
+	wait $$fast; status=$$?; \
+	echo "ci: speed grade"; grep -v '^make\[' $(FAST_DIR)/ci.log | tail -40; \
+	test $$base = 0 && test $$status = 0
+
+ci-base:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(PYTHON) -m pytest -q tests
 	$(MAKE) level-force-ci

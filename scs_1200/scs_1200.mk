@@ -38,17 +38,19 @@ FAST_SLVT_ARGS := --cordic-slvt
 .PHONY: fast-src fast-synth fast-floorplan fast-pdn fast-scan-swap fast-place fast-placed-reports \
   fast-stitch fast-early fast-cts fast-route fast-eco fast-final
 
-# Copy the level-force sources and the flow, and patch the copy
+# Copy the released sources and the flow, and patch the copy with the level
+# force's patches, then the speed grade's
 # As for the level force: a fresh copy each time, exact context, and an equal
-# copy left in place so that runs reading it are not disturbed.
-fast-src: level-force-src
+# copy left in place so that runs reading it are not disturbed. The copy is
+# made apart from the level force's, so that both can be made side by side.
+fast-src:
 	rm -rf $(FAST_SRC).new
-	for patch in $(FAST_PATCHES); do \
+	for patch in $(LF_PATCHES) $(FAST_PATCHES); do \
 	  test -f $$patch || { echo "fast-src: $$patch is missing"; exit 1; }; \
 	done
 	mkdir -p $(FAST_SRC).new
-	cp -r $(LF_SRC)/rtl $(LF_SRC)/tb $(LF_SRC)/model $(LF_SRC)/tests flow $(FAST_SRC).new/
-	for patch in $(FAST_PATCHES); do \
+	cp -r rtl tb model tests flow $(FAST_SRC).new/
+	for patch in $(LF_PATCHES) $(FAST_PATCHES); do \
 	  echo "fast-src: applying $$patch"; \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(FAST_SRC).new < $$patch \
 	    || { echo "fast-src: $$patch does not apply"; rm -rf $(FAST_SRC).new; exit 1; }; \
@@ -123,3 +125,22 @@ fast-final: fast-eco
 	  --out $(FAST_PNR)/final.odb $(FAST_PNR)/final.def $(FAST_PNR)/final.v $(FAST_PNR)/final.gds \
 	  -- sh -c '$(FAST_PNR_RUN) $(FAST_FLOW)/final.tcl && $(PYTHON) scripts/stream_gds.py $(FAST_PNR)/final.def $(FAST_PNR)/final.gds'
 	$(PYTHON) scripts/check_m7.py $(FAST_PNR)/final.gds --outline $(FAST_PNR)/final.def
+
+include scs_1200/atpg.mk
+
+# Landing checks of the speed grade: lock, design and bench, and its flow
+# through placement and stitching with the early sign-off on that layout,
+# side by side
+.PHONY: fast-ci fast-ci-bench
+fast-ci-bench: fast-src
+	$(FAST_SIGNOFF) --only lock,design,bench --out $(FAST_DIR)/signoff-ci
+
+fast-ci: fast-src
+	$(MAKE) fast-ci-bench > $(FAST_DIR)/ci-bench.log 2>&1 & bench=$$!; \
+	$(MAKE) fast-early > $(FAST_DIR)/ci-early.log 2>&1 & early=$$!; \
+	status=0; \
+	wait $$bench || status=1; tail -5 $(FAST_DIR)/ci-bench.log; \
+	wait $$early || status=1; grep -h '^PASS\|^FAIL\|^SIGNOFF\|Error' $(FAST_DIR)/ci-early.log; \
+	test $$status = 0
+
+include scs_1200/checks.mk
