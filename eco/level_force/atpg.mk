@@ -1,6 +1,6 @@
 # Scan test patterns of the level-force layout
 
-.PHONY: atpg-tools level-force-atpg level-force-atpg-coverage-bad
+.PHONY: atpg-tools level-force-atpg atpg-steps level-force-atpg-coverage-bad
 
 LF_ATPG := $(LF_DIR)/atpg
 LF_STIL := $(LF_VIEWS_DIR)/scs_scan_patterns.stil
@@ -11,6 +11,9 @@ ATPG_SEED := 1
 ATPG_MIN_TEST_COVERAGE := 98
 ATPG_MODEL_SCRIPTS := scripts/atpg_netlist.py scripts/atpg_model.py
 
+# Target named in the steps' messages
+ATPG_TARGET := level-force-atpg
+
 # Install the pinned generator and converter
 atpg-tools:
 	mkdir -p $(ATPG_TOOLS)
@@ -18,11 +21,17 @@ atpg-tools:
 	  --out $(ATPG_GENERATOR) $(ATPG_CONVERT) -- sh -c '$(ATPG_INSTALL)'
 	$(ATPG_VERSIONS)
 
-# Capture model, the generator's patterns, grading and the hand-off STIL
-# The converter reads plain Liberty, so the typical corner's files are
-# unpacked into the build folder first.
+# Patterns of the level-force layout
 level-force-atpg: atpg-tools level-force-layout
 	test -f $(LF_CHAINS) || $(MAKE) level-force-views
+	$(MAKE) atpg-steps
+
+# Capture model, the generator's patterns, grading and the hand-off STIL
+# The steps have no layout dependency, so that another layout can run them
+# with the LF_ variables pointed at its own netlist and views. The converter
+# reads plain Liberty, so the typical corner's files are unpacked into the
+# build folder first.
+atpg-steps:
 	mkdir -p $(LF_ATPG)/lib
 	$(ATPG_STAGE) --name atpg-model --in $(LF_PNR)/final.v $(ATPG_MODEL_SCRIPTS) --out $(LF_ATPG)/model.v \
 	  -- sh -c '$(PYTHON) scripts/atpg_model.py --netlist $(LF_PNR)/final.v --out $(LF_ATPG)/model.v > $(LF_ATPG)/model.log'
@@ -66,8 +75,8 @@ level-force-atpg-coverage-bad:
 	    --seed $(ATPG_SEED) --min-test-coverage $(ATPG_MIN_TEST_COVERAGE) --first $(ATPG_BAD_FIRST) \
 	    > $(LF_ATPG)/grade_first.log 2>&1; status=$$?; tail -1 $(LF_ATPG)/grade_first.log; \
 	    test $$status = 1 && grep -q "^atpg_grade: FAIL test coverage" $(LF_ATPG)/grade_first.log \
-	    || { echo "level-force-atpg-coverage-bad: FAIL, the first $(ATPG_BAD_FIRST) patterns passed the limit"; exit 1; }'
+	    || { echo "$(ATPG_TARGET)-coverage-bad: FAIL, the first $(ATPG_BAD_FIRST) patterns passed the limit"; exit 1; }'
 	grep '^FAIL test coverage' $(LF_ATPG)/grade-first/report.txt
-	echo "level-force-atpg-coverage-bad: PASS, $(ATPG_BAD_FIRST) patterns fail the test coverage limit"
+	echo "$(ATPG_TARGET)-coverage-bad: PASS, $(ATPG_BAD_FIRST) patterns fail the test coverage limit"
 
 include eco/level_force/atpg_replay.mk

@@ -30,12 +30,12 @@ level-force-atpg-check:
 	wait $$load && status=1; grep -m2 differs $(ATPG_STIL_BAD)/reversed_load.log; \
 	grep '^check_stil: FAIL' $(ATPG_STIL_BAD)/reversed_load.log; \
 	grep -q '^check_stil: differs at cycle .* (pattern $(ATPG_STIL_BAD_PATTERN), load_unload shift .*tst_si\[$(ATPG_STIL_BAD_CHAIN)\]' \
-	  $(ATPG_STIL_BAD)/reversed_load.log || { echo "level-force-atpg-check: FAIL, the reversed load was not found"; status=1; }; \
+	  $(ATPG_STIL_BAD)/reversed_load.log || { echo "$(ATPG_TARGET)-check: FAIL, the reversed load was not found"; status=1; }; \
 	wait $$inversion && status=1; grep '^check_stil: FAIL' $(ATPG_STIL_BAD)/flipped_inversion.log; \
 	grep -q '^check_stil: FAIL chain $(ATPG_STIL_BAD_CHAIN) ScanInversion' $(ATPG_STIL_BAD)/flipped_inversion.log \
-	  || { echo "level-force-atpg-check: FAIL, the flipped inversion was not found"; status=1; }; \
+	  || { echo "$(ATPG_TARGET)-check: FAIL, the flipped inversion was not found"; status=1; }; \
 	test $$status = 0
-	echo "level-force-atpg-check: PASS, the STIL passes and both spoilt copies fail"
+	echo "$(ATPG_TARGET)-check: PASS, the STIL passes and both spoilt copies fail"
 
 # STIL replayed on the final netlist: the chain test and every pattern, a copy
 # with one flipped expected bit that must give exactly one mismatch, and the
@@ -73,4 +73,4 @@ level-force-atpg-replay-run:
 	test $$status = 0
 	{ grep 'atpg_replay: \(PASS\|FAIL\)\|MISMATCH' $(LF_ATPG)/replay.log; \
 	  grep 'class \|atpg_replay: \(PASS\|FAIL\)' $(LF_ATPG)/replay_faults.log; \
-	  echo "level-force-atpg-replay: PASS, seed $(ATPG_REPLAY_SEED)"; } > $(LF_ATPG)/replay.result
+	  echo "$(ATPG_TARGET)-replay: PASS, seed $(ATPG_REPLAY_SEED)"; } > $(LF_ATPG)/replay.result
