@@ -109,8 +109,8 @@ def main():
     aspect = width / height
     print(f"check_util: core {width:.3f} x {height:.3f} um = {width * height:.1f} um2")
     print(f"check_util: cells {cell_area:.1f} um2, macros {macro_area:.1f} um2")
-    print(f"check_util: utilization {100 * utilization:.2f}% (target {100 * args.target:.0f}% "
-          f"+- {100 * args.tolerance:.0f}), aspect {aspect:.3f}:1 "
+    print(f"check_util: utilization {100 * utilization:.2f}% (target {100 * args.target:g}% "
+          f"+- {100 * args.tolerance:g}), aspect {aspect:.3f}:1 "
           f"(target {args.aspect}:1 +- {args.aspect_tolerance})")
 
     # Judge both figures
