@@ -139,7 +139,8 @@ views: final
 	$(MAKE) views-write
 
 # The views of whatever final layout RESULTS_DIR holds
-# TEST_PORT_ARGS names the package and test access port of a patched copy.
+# TEST_PORT_ARGS names the package and test access port of a patched copy,
+# and VIEWS_SCRIPT its views script.
 TEST_PORT_ARGS ?=
 VIEWS_SCRIPT ?= flow/views.tcl
 

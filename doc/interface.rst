@@ -400,12 +400,18 @@ read it to tell which release a part is.
    * - 1.1.2
      - 2
      - 0x205C5001
+   * - 2.0
+     - 3
+     - 0x305C5001
 
 Releases 1.1.1 and 1.1.2 have the same function and the same IDCODE. They
 differ only in their layout and timing models. Release 1.2, a power
 recovery on the layout of release 1.1.2 with its IDCODE, is withdrawn.
 Release 1.1.3 is the layout of release 1.1.2 with corrections and scan test
-patterns.
+patterns. Release 2.0 is the 1.2 GHz speed grade ``scs_1200``. It has the
+function of release 1.1.4 in a layout of its own, with other scan chains,
+and reads version 3, so that a test program can tell it from the releases
+of version 2.
 
 The BIST status register captures {fail[7:0], done} (done at bit 0), where done
 is the core's BIST_DONE passed through a two-stage synchronizer on TCK, and

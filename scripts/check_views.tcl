@@ -4,13 +4,15 @@
 # VIEWS_CHECK is "abstract" (the abstract against the die and the netlist),
 # "flat" (the final database at one corner, for comparison) or "top" (one
 # corner's model under a small top). VIEWS_MODE names the constraints of the
-# flat timing and of the model: func or shift.
+# flat timing and of the model: func or shift. VIEWS_CLK_PERIOD is the clk
+# period of func in ps, for a speed grade.
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set results_dir  [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/pnr"}]
 set views_dir    [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
 set check        [expr {[info exists ::env(VIEWS_CHECK)] ? $::env(VIEWS_CHECK) : "top"}]
 set corner       [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : "SS"}]
 set mode         [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : "func"}]
+set clk_period   [expr {[info exists ::env(VIEWS_CLK_PERIOD)] ? $::env(VIEWS_CLK_PERIOD) : 888.89}]
 set check_dir $views_dir/check
 file mkdir $check_dir
 if {$check ni {abstract flat top} || $mode ni {func shift}} {
@@ -54,7 +56,7 @@ set compared_ports(shift) {s_* o_* r_* rst_n tst_si* tst_so* tst_scan_en tst_tms
 # the models hold each as a setup arc at the clock pin with the block's
 # clock tree inside. Both sides are therefore compared with the latency
 # counted; the figure of the block's own form is printed and not judged.
-set reset_bounds(func) {rst_n 888.89 tst_trst_n 10000}
+set reset_bounds(func) [list rst_n $clk_period tst_trst_n 10000]
 set reset_bounds(shift) {tst_trst_n 10000}
 proc bound_resets {bounds form} {
   foreach {port bound} $bounds {
@@ -500,8 +502,7 @@ puts "check_views: $label model arcs, $arc_count of the required arcs found"
 # The model's clock-to-output arcs are written without the block's 5% derate,
 # while its setup and hold arcs carry it, so the top sets the same derate on
 # cell delays; it does not touch the check arcs.
-set clk_period [expr {$mode eq "func" ? 888.89 : 10000}]
-create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name clk -period [expr {$mode eq "func" ? $clk_period : 10000}] [get_ports clk]
 create_clock -name tck -period 20000 [get_ports tst_tck]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 27 [all_clocks]

@@ -21,6 +21,7 @@ def parse_arguments():
     parser.add_argument("--package", default="rtl/scs_pkg.sv")
     parser.add_argument("--tap", default="rtl/scs_tap.sv")
     parser.add_argument("--release", default="1.0.1", help="release whose IDCODE the views carry")
+    parser.add_argument("--clk-ghz", type=float, help="core clock of a speed grade, in place of the document's")
     parser.add_argument("--out", default="build/views", help="folder of scs_test_port.rst and .svf")
     parser.add_argument("--check", action="store_true",
                         help="compare the files in --out with what would be written, and write nothing")
@@ -362,6 +363,8 @@ def compare(path, text):
 def main():
     arguments = parse_arguments()
     facts, instructions = read_interface(arguments.interface, arguments.release)
+    if arguments.clk_ghz:
+        facts["clk_ghz"] = arguments.clk_ghz
     check_against_rtl(facts, instructions, arguments.package, arguments.tap)
     print(f"write_test_port: {facts['ir_length']}-bit instruction register, {len(instructions)} instructions, "
           f"IDCODE 0x{facts['idcode']:08X} (release {arguments.release}), "

@@ -41,6 +41,7 @@ LF_NPAIRS13_DIR := $(LF_DIR)/npairs13
 LF_NPAIRS13_RUNS := force force_random
 LF_NPAIRS13_RTL ?= $(LF_SRC)/rtl
 LF_NPAIRS13_CASES ?= tests/cases
+LF_NPAIRS13_PERIOD_NS ?= 0.88889
 LF_NPAIRS13_FILES = $(LF_NPAIRS13_DIR)/scs_pkg.sv \
   $(addprefix $(LF_NPAIRS13_RTL)/,$(notdir $(filter-out rtl/scs_pkg.sv,$(RTL_FILES)))) \
   $(filter-out $(LF_RTL_FILES),$(LF_BENCH_FILES))
@@ -51,7 +52,7 @@ level-force-npairs13: level-force-src
 	grep -q 'parameter int NPAIRS = 13;' $(LF_NPAIRS13_DIR)/scs_pkg.sv || { echo "level-force-npairs13: NPAIRS not set"; exit 1; }
 	for run in $(LF_NPAIRS13_RUNS); do \
 	  $(SIM) $(LF_NPAIRS13_FILES) --top scs_tb +test=$$run +cases=$(LF_NPAIRS13_CASES) \
-	    +force_cases=level_force/npairs13 +period_ns=0.88889 > $(LF_NPAIRS13_DIR)/$$run.log 2>&1; \
+	    +force_cases=level_force/npairs13 +period_ns=$(LF_NPAIRS13_PERIOD_NS) > $(LF_NPAIRS13_DIR)/$$run.log 2>&1; \
 	  grep -q 'made for NPAIRS 13' $(LF_NPAIRS13_DIR)/$$run.log || { echo "level-force-npairs13: $$run played no NPAIRS 13 vectors"; exit 1; }; \
 	  tail -1 $(LF_NPAIRS13_DIR)/$$run.log | grep -q '^BENCH PASS' || { grep -m 3 'ERROR\|MISMATCH' $(LF_NPAIRS13_DIR)/$$run.log; echo "level-force-npairs13: $$run FAIL"; exit 1; }; \
 	  echo "level-force-npairs13: $$run PASS, $$(grep '^run .* errors' $(LF_NPAIRS13_DIR)/$$run.log)"; \
