@@ -315,13 +315,30 @@ power-classes:
 	  > $(CLASS_OUT)/cell_slack.log 2>&1 || { tail -5 $(CLASS_OUT)/cell_slack.log; exit 1; }
 	$(PYTHON) scripts/report_power_classes.py $(CLASS_POWER) $(CLASS_OUT)/cell_slack.txt | tee $(CLASS_OUT)/classes.txt
 
-# Whole sign-off of both releases: the base, then the ECO on its database
-# Each runs to its end whatever the other gave.
+# Whole sign-off of the three releases: the base, then the ECO on its
+# database, and beside them the speed grade's layout and own checks; the
+# speed grade's abstract check and sign-off come last, since they read the
+# base's layout and the ECO's views, and the sign-off runs alone
+# Each part runs to its end whatever the others gave, and its start and end
+# times go to signoff-times.txt.
+SIGNOFF_TIMES = $(BUILD)/signoff-times.txt
+stamp_time = echo "$(1) $$(date -u +%H:%M:%S)" >> $(SIGNOFF_TIMES)
+
 signoff:
-	$(MAKE) signoff-base; echo $$? > $(BUILD)/signoff-base.status
-	$(MAKE) level-force-signoff; echo $$? > $(BUILD)/signoff-level-force.status
+	mkdir -p $(FAST_DIR)
+	rm -f $(SIGNOFF_TIMES)
+	$(call stamp_time,start)
+	{ $(MAKE) fast-own > $(FAST_DIR)/own.log 2>&1; echo $$? > $(BUILD)/signoff-fast-own.status; \
+	  $(call stamp_time,fast-own-end); } & fast=$$!; \
+	$(MAKE) signoff-base; echo $$? > $(BUILD)/signoff-base.status; $(call stamp_time,base-end); \
+	$(MAKE) level-force-signoff; echo $$? > $(BUILD)/signoff-level-force.status; $(call stamp_time,level-force-end); \
+	wait $$fast; \
+	$(MAKE) fast-late; echo $$? > $(BUILD)/signoff-fast-late.status; $(call stamp_time,fast-late-end)
+	cat $(SIGNOFF_TIMES)
 	test "$$(cat $(BUILD)/signoff-base.status)" = 0
 	test "$$(cat $(BUILD)/signoff-level-force.status)" = 0
+	test "$$(cat $(BUILD)/signoff-fast-own.status)" = 0
+	test "$$(cat $(BUILD)/signoff-fast-late.status)" = 0
 
 # Landing checks: lock, design, bench, coverage and mutants, the model's tests,
 # the flow through global placement and stitching, the early sign-off on its

@@ -130,7 +130,12 @@ fast-reports: fast-src
 	$(MAKE) picture PICTURE_DEF=$(FAST_PNR)/final.def PICTURE_PNG=$(FAST_PNR)/layout.png
 
 # Every check, view and report on the final layout, each run whatever the
-# others gave
+# others gave; the abstract's comparison with release 1.1.4's runs apart
+# (fast-abstract), since it needs that release's views
 fast-checks: fast-final
 	$(MAKE) -k fast-equiv fast-equiv-final fast-fourstate fast-scan fast-skew fast-util fast-floorplan-check \
-	  fast-views fast-views-check fast-abstract-check fast-abstract-check-bad fast-reports
+	  fast-views fast-views-check fast-reports
+
+.PHONY: fast-abstract
+fast-abstract:
+	$(MAKE) -k fast-abstract-check fast-abstract-check-bad

@@ -144,3 +144,31 @@ fast-ci: fast-src
 	test $$status = 0
 
 include scs_1200/checks.mk
+
+# Whole sign-off of the speed grade
+# Its own checks, views, reports and scan patterns run first (fast-own),
+# each failure kept; the patterns follow the views, whose chain order they
+# read. Then the abstract is compared with release 1.1.4's and the sign-off
+# command runs with the release bars (fast-late); its frozen table reads
+# release 1.0.1's routed DEF. make signoff builds the three releases; run
+# alone, fast-signoff needs release 1.0.1's layout and release 1.1.4's views.
+FAST_SIGNOFF_BARS ?= --release
+.PHONY: fast-own fast-late fast-signoff
+
+fast-own: fast-final
+	status=0; \
+	$(MAKE) -k fast-checks fast-model fast-bench-fourstate fast-npairs13 || status=1; \
+	$(MAKE) fast-atpg || status=1; \
+	echo $$status > $(FAST_DIR)/own.status; \
+	test $$status = 0
+
+fast-late:
+	test -f $(RESULTS_DIR)/final.def || { echo "fast-late: FAIL, no $(RESULTS_DIR)/final.def of release 1.0.1 (make final)"; exit 1; }
+	$(MAKE) fast-abstract; echo $$? > $(FAST_DIR)/abstract.status
+	$(FAST_SIGNOFF) $(FAST_SIGNOFF_BARS)
+	test "$$(cat $(FAST_DIR)/abstract.status)" = 0
+
+fast-signoff: fast-final
+	$(MAKE) fast-own; echo $$? > $(FAST_DIR)/own.status
+	$(MAKE) fast-late
+	test "$$(cat $(FAST_DIR)/own.status)" = 0
