@@ -42,8 +42,14 @@ FAST_SLVT_ARGS := --cordic-slvt
 # force's patches, then the speed grade's
 # As for the level force: a fresh copy each time, exact context, and an equal
 # copy left in place so that runs reading it are not disturbed. The copy is
-# made apart from the level force's, so that both can be made side by side.
+# made apart from the level force's, so that both can be made side by side,
+# and under a lock, since parallel targets of the speed grade each ask for it.
+.PHONY: fast-src-copy
 fast-src:
+	mkdir -p $(FAST_DIR)
+	flock $(FAST_DIR)/src.lock $(MAKE) --no-print-directory fast-src-copy
+
+fast-src-copy:
 	rm -rf $(FAST_SRC).new
 	for patch in $(LF_PATCHES) $(FAST_PATCHES); do \
 	  test -f $$patch || { echo "fast-src: $$patch is missing"; exit 1; }; \
