@@ -11,7 +11,9 @@ gave RV1 to RV6, fixed in release 1.1.1, and a reading of release 1.1.1 gave
 RW1 to RW5, fixed in release 1.1.2. A reading of releases 1.2 and 1.1.2
 gave RX1 to RX6. Release 1.2 is withdrawn for RX1 to RX3 and RX6, and
 release 1.1.3 fixes RX4 and RX5. A reading of release 1.1.3 as a hand-off
-to the chip's test team gave RY1 to RY5, which release 1.1.4 fixes. Each
+to the chip's test team gave RY1 to RY5, which release 1.1.4 fixes. A
+reading of the plan of the 1.2 GHz speed grade (release 2.0) against the
+records gave RZ1 to RZ5, which the plan answers before its first run. Each
 finding has the test or run that shows it fixed. The state column names the
 run or commit that closed it, or says that it is open and which run will
 close it.
@@ -706,3 +708,76 @@ Review of release 1.1.3
        level-force-sync-check-bad`` in whole run W2; *Scan test pattern
        runs*, A1, A5, A6 and W1.
      - fixed: whole run W2 (commit 618d0e6)
+
+Plan of the 1.2 GHz speed grade
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 10 25 20 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - RZ1
+     - The selection loop with the force select had +52.5 ps (E1) and
+       +54.6 ps (E4) at 888.9 ps, so about -1 ps at 833.3 ps, in a loop
+       that no pipeline stage can relieve.
+     - high
+     - With the force on, S18 loads every T0(s) and T1(s) with the forced
+       pair from the S17 copy of the force state, so that S19 is two 16:1
+       selects. The order of the force against samples in flight is kept.
+     - Runs D1 and D2 (loop +94.5 ps placed in D1); every bench run of the
+       locked list at 833.3 ps, the force runs at NPAIRS 16 and 13
+       included; equivalence of the synthesized netlist with the patched
+       RTL.
+     - fixed: run D2 (commit 5b595d3)
+   * - RZ2
+     - The offset pick and phase add (S19 to S20) ran from the select in
+       the middle to the output registers at the east edge, +26.4 to
+       +42.1 ps placed over about 120 um, mostly wire: -29 to -14 ps at
+       833.3 ps. The CORDIC (+24.5 ps, S15) and score to argmin (+48.9 ps,
+       S3) go negative too, and the CORDIC was barred from SLVT.
+     - high
+     - No east fence: the output stage is placed with the select, and the
+       port paths carry the wire to the pins. SLVT is free to repair,
+       the CORDIC included, with the share measured.
+     - Runs D1 and D2: S19 to S20 at 21.0 um, +45.8 ps (D1); CORDIC
+       +8.7 ps placed (D1); SLVT 8.2% final (D2).
+     - fixed: run D2 (commit 5b595d3)
+   * - RZ3
+     - ``s_data[63]`` ended at the input stage's clock-gate enable (+49.0 ps
+       in S3, -6.6 ps at 833.3 ps), and the level force had added the
+       opcode-8 test to that enable.
+     - medium
+     - The sample register and the argument register load by plain
+       enables on the free clock; no port path ends at a clock-gate
+       enable.
+     - Runs D1 and D2 (``u_in`` worst +152.6 ps, ``s_data[60]`` to
+       ``arg_first``, D1); equivalence with the patched RTL.
+     - fixed: run D2 (commit 5b595d3)
+   * - RZ4
+     - The power window of ``scs`` is fixed in nanoseconds for 888.9 ps,
+       so at 833.3 ps it runs past the workload's end.
+     - medium
+     - The window is the workload's edges 5152 to 9223 at 833.33 ps, 4294
+       to 7685 ns, in the speed grade's sign-off configuration.
+     - Sign-off ``power`` and ``ir`` of D2 (window 4294 to 7685 ns of a
+       7,719 ns run).
+     - fixed: run D2 (commit a731423)
+   * - RZ5
+     - Die area alone does not make a drop-in: pins, their order and the
+       grid could move.
+     - medium
+     - ``[frozen]`` keeps ports, pins, pin order and outline against release
+       1.0.1's routed layout, and the grid layers V7 to M9. The floorplan
+       places every pin from a table of that layout. The LEF is compared
+       with release 1.1.4's, footprint and every pin shape.
+     - Sign-off ``frozen`` (8 of 8 in run D2); ``make fast-abstract``
+       (184 pins and 251 shapes equal in D2, and seen to fail on a moved and
+       a missing pin).
+     - fixed: run D2 (commit 53c4cd7)
+

@@ -31,6 +31,21 @@ withdrawn (*Power recovery runs*). Do not integrate its views. Release
 1.1.2's layout is the hand-off layout, and release 1.1.3 is that layout
 with corrections and scan test patterns.
 
+Release 2.0 is the 1.2 GHz speed grade ``scs_1200``, for a transmit path at
+2.4 GS/s. It has release 1.1.4's function and ports and drops into the same
+place: its outline, every pin's layer, shape and place, the M7 reservation
+and the power grid are those of ``scs``, and its LEF is compared with
+release 1.1.4's by ``make fast-abstract``. The bump assumptions of section
+Bump assumptions hold for it unchanged. It has a layout of its own, so its
+GDS, netlist, SPEF, timing models (at 833.3 ps), chain order and scan
+patterns are its own, and its IDCODE carries version 3 (section Telling the
+releases apart). ``make fast-views`` writes its views into
+``build/scs_1200/views/`` and ``make fast-views-check`` checks them. Its 16
+chains are 701 to 702 shift cycles long with 94 lockup latches. At the peak
+workload at 1.2 GHz it draws 82.67 mW at TT (sign-off of run D2, *1.2 GHz
+speed grade runs*), against 78.42 mW for release 1.1.2 at 1.125 GHz. Use
+its own views and patterns only with a part that reads version 3.
+
 Hand-off views
 --------------
 
@@ -1035,16 +1050,19 @@ port). Read the version before you use opcode 8.
    * - 1.1.1 and 1.1.2
      - 0x205C5001
      - LEVEL_FORCE
+   * - 2.0 (``scs_1200``, 1.2 GHz)
+     - 0x305C5001
+     - LEVEL_FORCE
 
 The chip's test program reads the IDCODE through the test access port.
 IDCODE is the current instruction after Test-Logic-Reset, so a 32-bit
 Shift-DR returns it, as the first ``SDR`` of ``scs_test_port.svf`` does. Use
-the SVF of the release under test, because on a part of the other release it
-fails with errors at bits 28 and 29 of each IDCODE read.
+the SVF of the release under test, because on a part of another release it
+fails with errors in the version bits [31:28] of each IDCODE read.
 
 The calibration firmware reads the IDCODE with ID_READ (opcode 6). Its second
 response beat is IDCODE[31:16], whose bits [15:12] are the version. Send
-LEVEL_FORCE only to a part that reads version 2. A STATUS_READ cannot tell
+LEVEL_FORCE only to a part that reads version 2 or 3. A STATUS_READ cannot tell
 the releases apart, because FORCE_ON reads 0 in both until a force is set.
 Parts of release 1.1 read version 1 and so look like release 1.0.1, which is
 why release 1.1.1 replaces it. Parts of releases 1.1.1 and 1.1.2 read the

@@ -15,6 +15,22 @@ scs,synth_cells,41628
 scs,throughput_gsps,2.25
 scs,timed_endpoints,109533
 scs,wire_length_um,530461
+scs_1200,bench_latency_cycles,20
+scs_1200,bench_samples_per_cycle,2
+scs_1200,cell_area_um2,7761.52
+scs_1200,core_area_um2,33484.2
+scs_1200,die_area_um2,35106.2
+scs_1200,excepted_endpoints,288
+scs_1200,exceptions,27
+scs_1200,hold_slack_ns,0.015398
+scs_1200,max_delays_ns,15.8333
+scs_1200,period_ns,0.83333
+scs_1200,power_mw,82.67
+scs_1200,setup_slack_ns,0
+scs_1200,synth_cells,42202
+scs_1200,throughput_gsps,2.40001
+scs_1200,timed_endpoints,109653
+scs_1200,wire_length_um,505706
 scs_level_force,bench_latency_cycles,20
 scs_level_force,bench_samples_per_cycle,2
 scs_level_force,cell_area_um2,7751.84
