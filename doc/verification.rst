@@ -819,6 +819,38 @@ edge after the start, so the copies clear one and two edges later, the
 samples in flight are dropped, and ``c_prev`` is held at 0 for the whole
 run.
 
+1.2 GHz speed grade (release 2.0)
+---------------------------------
+
+The speed grade's RTL, model and testbench are those of the level force
+with the patches of ``scs_1200/``, which ``make fast-src`` applies to a copy
+in ``build/scs_1200/src/``, and ``scs_1200/design.json`` describes that copy
+to sign-off. The RTL patch takes the force out of the selection loop (S18
+loads the forced pair), gives the input stage plain load enables, and sets
+the IDCODE to 0x305C5001. None of the three changes what the ports show but
+the IDCODE, so the locked vectors and the locked bench serve, run at
+``+period_ns=0.83333``. The testbench patch makes two more changes:
+
+* The level-force vectors answer ID_READ with 0x205C in the upper beat.
+  The bench rewrites those answers to the part's version, as it already
+  rewrites the release 1.0 vectors'. The model's tests do the same.
+* In ``reset_alone`` the bench starts TCK after power-up. Its clock process
+  then toggled at the next 10 ns step, which at 833 ps was a falling-edge
+  slot, so TCK ran 10 ns off the grid that the bench's own expectations
+  assume, and positions 4 to 14 of the status transfer failed. The same
+  runs fail on release 1.1.4's RTL at 833.3 ps and pass at 888.9 ps. The patch restarts
+  TCK only on its grid, and ``reset_alone`` and ``reset_both`` then pass in
+  both halves at both periods.
+
+Sign-off's bench, coverage, mutant and gate-simulation checks ran on these
+sources in run D2 (*1.2 GHz speed grade runs*): every run of the list
+passes, 99.75% of lines and 99.5% of branches are covered, 30 of 30 mutants
+and 19 of 20 control mutants are caught, and the survivor is the one of
+``scs`` (``u_mbist.pol``'s reset). ``make fast-model``, ``make
+fast-bench-fourstate`` and ``make fast-npairs13`` pass. The synthesized and
+the final netlists are equivalent to the patched RTL, and the four-state
+check finds no unknown control output.
+
 What is not verified here
 -------------------------
 

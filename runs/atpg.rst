@@ -497,3 +497,67 @@ chain-enable fault again caught by pattern 0's unload. The stage took 42
 minutes, the fault runs 22 of them with four jobs. The chain test and 2,724
 patterns take 767 + 2,724 x 704 + 703 = 1,919,166 tester cycles, or
 19.19 ms at 100 MHz.
+
+A9, the 1.2 GHz speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make fast-atpg`` ran release 1.1.4's pattern steps, unchanged, on the
+final netlist and chain order of run D2 (*1.2 GHz speed grade runs*), with
+four generator jobs beside other runs, in the working tree of commit
+53c4cd7. The rules are those of A7: ``s_`` inputs unknown, no ``o_`` or
+``r_`` output strobed, ``rst_n`` held at 1, the chain test's credit rule.
+
+.. code-block:: text
+
+   atpg_run: 22357 partition patterns merged into 4041
+   stuck-at faults 381560 uncollapsed, 278308 collapsed
+   detected by the patterns 192758 (276831 uncollapsed)
+   detected by the chain test 58640 (74339 uncollapsed)
+   untestable 22860 (24149 uncollapsed)
+   undetected 4050 (6241 uncollapsed)
+     undetected undetected-masked 1376 (2714 uncollapsed), observable only at masked captures or unstrobed outputs
+     undetected undetected-clock 24 (40 uncollapsed), on clock paths with no chain cell among their sinks
+     undetected undetected 2650 (3487 uncollapsed), observable, not detected by the patterns
+   fault coverage 90.33% (251398 of 278308)
+   test coverage 98.41% (251398 of 255448)
+   atpg_grade: FAIL test coverage 83.92%, at least 98% required          (first 50 patterns)
+   fast-atpg-coverage-bad: PASS, 50 patterns fail the test coverage limit
+   fast-atpg-check: PASS, the STIL passes and both spoilt copies fail
+   atpg_replay: PASS, chain test and 2772 patterns, 1950184 cycles, 30833987 bits compared, 0 mismatches
+   atpg_replay: PASS, flip run over 6 patterns, 1 mismatched bits, exactly one wanted at pattern 5 unload chain 3 cycle 200
+   atpg_replay: class chain-enable, 10 faults: 9 caught in the chain test, 1 caught by a pattern, not the chain test, 0 FAIL
+   atpg_replay: PASS, 120 of 120 faults as expected
+   fast-atpg-replay: PASS, seed 1
+
+.. list-table:: Release 1.1.4 (A7, W2) against release 2.0 (A9)
+   :header-rows: 1
+
+   * - Figure
+     - 1.1.4
+     - 2.0
+   * - Collapsed faults
+     - 275,881
+     - 278,308
+   * - Patterns kept
+     - 2,724
+     - 2,772
+   * - Test coverage, fault coverage
+     - 98.79%, 90.64%
+     - 98.41%, 90.33%
+   * - Undetected masked, other
+     - 524, 2,520
+     - 1,376, 2,650
+   * - Tester cycles with the chain test
+     - 1,919,166 (19.19 ms at 100 MHz)
+     - 1,950,184 (19.50 ms)
+
+The target is met. The masked class grows by 852 faults, and 1,006 of its
+1,376 faults lie in ``u_in`` (194 of 524 in 1.1.4). The plain load enables
+of RZ3 put a 2:1 select in front of the 98 input-stage flip-flops, whose
+other input comes from the ``s_`` ports, which the patterns leave unknown.
+That this is the cause was not checked fault by fault. The drawn
+chain-enable fault that a pattern catches instead of the chain test is again
+an SE stuck-at-0 of a falling-edge relaunch flip-flop
+(``u_maps.g_chan[7].wd_relaunch[62]``, pattern 0's unload). The replay stage
+took 35 minutes. The untestable classes were drawn over the chain test and
+the first 300 patterns only, as in A8.

@@ -721,3 +721,49 @@ stuck-at faults of release 1.1.2's final netlist.
      - 98.79%
      - 90.64%
      - as A7 and A8, byte for byte in the patterns and STIL; replay without a mismatch, the flipped bit found, 120 of 120 drawn faults as predicted
+   * - A9
+     - 53c4cd7
+     - ``make fast-atpg`` on run D2's final netlist, the 1.2 GHz speed grade
+     - 2,772
+     - 98.41%
+     - 90.33%
+     - target met; the first 50 patterns fail it (83.92%); STIL read back, both spoilt copies fail; replay without a mismatch, the flipped bit found, 120 of 120 drawn faults as predicted
+
+1.2 GHz speed grade runs
+------------------------
+
+Release 2.0, ``scs_1200``, at 833.3 ps. The records are in *1.2 GHz speed
+grade runs*, and its scan pattern run A9 in *Scan test pattern runs*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - Hold (ps)
+     - Cells
+     - Verdict
+   * - D0
+     - 618d0e6 (W2's layout)
+     - release 1.1.4's layout timed at 888.9 ps with the placement's
+       estimate, the plan's record
+     - -3.9 (loop with the force)
+     - not timed
+     - 49,290
+     - record only
+   * - D1
+     - a6e6c1f
+     - placement, pins placed by the placer
+     - +8.7
+     - not reached
+     - 44,609 placed
+     - every stage meets; pins off release 1.0.1's, so the pin table
+   * - D2
+     - 5b595d3 (layout), 53c4cd7 (sources of the sign-off)
+     - sign-off
+     - +19.0 at flip-flops
+     - +15.4 (FF)
+     - 49,716
+     - SIGNOFF PASS, 29 checks, after a first FAIL on the bench alone
