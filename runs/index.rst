@@ -767,3 +767,13 @@ grade runs*, and its scan pattern run A9 in *Scan test pattern runs*.
      - +15.4 (FF)
      - 49,716
      - SIGNOFF PASS, 29 checks, after a first FAIL on the bench alone
+   * - W3 (2.0)
+     - 48effd3
+     - ``make signoff`` on a clean clone, the speed grade's part; its
+       sign-off with the release bars started by hand in the same clone
+     - +19.0 at flip-flops
+     - +15.4 (FF)
+     - 49,716
+     - SIGNOFF PASS with the release bars, 30 checks, nothing open; own
+       part status 0; layout, netlists, views and patterns equal to D2's
+       and A9's

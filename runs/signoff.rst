@@ -672,3 +672,94 @@ every own check of the level-force part at 02:41
 one ``make signoff`` call whose every step ended except the repeated
 level-force sign-off, and the level-force verdict is the one above. The
 base part took 1 h 15 min, from 23:41 to 00:56.
+
+W3: clean clone, releases 1.0.1, 1.1.4 and 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was started at 05:07 on a clean clone of commit 48effd3
+with the locked limits beside it and ``build/`` linked to an empty folder,
+as one call. It runs release 2.0's layout and own checks (``make
+fast-own``) beside the base and then the level force, and release 2.0's
+abstract check and sign-off (``make fast-late``) last. A clean clone of
+commit 53c4cd7 had run ``.ci/run`` with an empty HOME just before, beside a
+sign-off and the pattern generation of run D2, and passed in 25 min 7 s.
+
+The times that the call wrote to ``build/signoff-times.txt``:
+
+.. code-block:: text
+
+   start 05:07:03
+   base-end 06:24:12
+   fast-own-end 07:15:51
+
+The base part rebuilt release 1.0.1 in 1 h 17 min. Its final DEF is equal
+(``md5sum``) to W2's, every own check passed, and the sign-off command
+passed with S15's figures:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 2625 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS scs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 2.0's own part took 2 h 9 min beside the base and the level
+force, and every step passed (``build/signoff-fast-own.status`` 0). Its
+synthesized and final netlists, final DEF, views, chain order, pattern file,
+grading report and STIL are equal, byte for byte, to run D2's and A9's:
+equivalence of both netlists, four-state, scan and flush, skew 31.2 /
+26.6 / 24.4 ps, utilization, floorplan and SLVT checks, the views check
+with IDCODE 0x305C5001 and the SVF replay of the whole BIST, the reports,
+the model tests, the four-state bench at 833.3 ps, the NPAIRS 13 runs, and
+the patterns with their coverage limit seen to fail, their read-back and
+their replay (``fast-atpg-replay: PASS, seed 1``, 120 of 120 drawn faults
+as expected).
+
+The whole call would end after the 6-hour limit of the work that lands
+release 2.0, so at 06:47 release 2.0's sign-off command was also started by
+hand in the same clone, ``signoff run signoff/scs_1200.toml --release --out
+build/signoff-w3-fast``, beside the level force's steps. Its inputs (the
+layout, the netlists, the patched sources and release 1.0.1's routed DEF
+for the frozen table) were complete by then. It passed with the release
+bars, nothing open, and D2's recorded figures, in 44 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+   PASS  gatesim      24 of 24 items passed, 2409 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=82.67 period_ns=0.83333 setup_slack_ns=0 hold_slack_ns=0.015398 ...
+   SIGNOFF PASS scs_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The abstract check of ``make fast-late`` reads release 1.1.4's LEF from the
+level-force views, which that part writes again several times. It was run
+by hand against W2's release 1.1.4 LEF, which is equal (``md5sum``) to the
+one in the main build, and passed: SIZE, ORIGIN and 184 pins with 251
+shapes equal.
+
+The level-force part rebuilt release 1.1.2's layout on that base, and every
+own check of release 1.1.4 passed (``build/level_force/checks.status`` 0 at
+08:11), the scan patterns with their read-back and replay included
+(``level-force-atpg-replay: PASS, seed 1``, 120 of 120 drawn faults as
+expected). Its final DEF, pattern file, grading report and STIL are equal,
+byte for byte, to W2's. At 07:37 its sign-off command was also started by
+hand in the same clone, ``signoff run signoff/scs_level_force.toml --release
+--out build/signoff-w3-lf``, beside the part's pattern replay, and passed
+with the release bars and nothing open:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 380 s
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS scs_level_force: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+When this record was written, at 08:20, the call was running the level
+force's own sign-off command (from 08:12), and ``make fast-late``, release
+2.0's abstract check and sign-off, was still to come. Neither had ended when
+release 2.0 landed, so W3 is one ``make signoff`` call whose every step
+ended except those two repeated commands, and the verdicts of the level
+force and of release 2.0 are the ones above, from the same commands started
+by hand in the same clone. The base part took 1 h 17 min and release 2.0's
+own part 2 h 9 min beside it; the level-force part had taken 1 h 47 min to
+the end of its own checks.
