@@ -17,10 +17,12 @@ set_input_delay {*}$clk_outside -min 0 [get_ports {s_valid s_type s_data* tst_sc
 set_output_delay {*}$clk_outside -max 5000 [get_ports {o_* r_* tst_so*}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {o_* r_* tst_so*}]
 
-# tst_scan_en reaches tst_so only through the gates that hold the outputs
-# low outside shift. The tester holds the enable through a whole unload and
-# strobes tst_so only after a cycle with it high, so this port-to-port path,
-# which the two 5 ns budgets would leave no time, carries no shift data.
-set_false_path -from [get_ports tst_scan_en] -to [get_ports tst_so*]
+# tst_scan_en reaches tst_so through the gates that hold the outputs low
+# outside shift. The tester raises the enable at the start of the first
+# unload cycle and strobes tst_so 4 ns later, so the first unload bit of each
+# chain crosses this path. The block takes 2 ns of that window, half of it, as
+# the scan pins take half the tester cycle. The enable's input delay and the
+# outputs' output delay stay on the path, so the bound adds both 5 ns budgets.
+set_max_delay [expr {5000 + 2000 + 5000}] -from [get_ports tst_scan_en] -to [get_ports tst_so*]
 
 source [file join [file dirname [info script]] scs_test_port.sdc]
