@@ -23,6 +23,9 @@ set_output_delay {*}$clk_outside -min 0 [get_ports {o_* r_* tst_so*}]
 # chain crosses this path. The block takes 2 ns of that window, half of it, as
 # the scan pins take half the tester cycle. The enable's input delay and the
 # outputs' output delay stay on the path, so the bound adds both 5 ns budgets.
+# The enable's arrival also carries the mean clock arrival of its budget, and
+# the bound keeps the setup uncertainty, so the block's own delay is held to
+# 2 ns less both.
 set_max_delay [expr {5000 + 2000 + 5000}] -from [get_ports tst_scan_en] -to [get_ports tst_so*]
 
 source [file join [file dirname [info script]] scs_test_port.sdc]
