@@ -217,6 +217,45 @@ tdo:
 	TDO_CORNER=SS $(PNR) scripts/report_tdo.tcl
 	TDO_CORNER=FF $(PNR) scripts/report_tdo.tcl
 
+# Scan-enable to scan-out paths of the routed design under the shift
+# constraints' bound, one session a corner; SCAN_OUT_DB and SCAN_OUT_SDC name
+# another final database and its shift constraints
+.PHONY: scan-out scan-out-bad
+SCAN_OUT_DB ?= $(RESULTS_DIR)/final.odb
+SCAN_OUT_SDC ?= flow/scs_shift.sdc
+
+scan-out:
+	for corner in SS FF; do \
+	  SCAN_OUT_CORNER=$$corner SCAN_OUT_DB=$(SCAN_OUT_DB) SCAN_OUT_SDC=$(SCAN_OUT_SDC) $(PNR) scripts/report_scan_out.tcl \
+	    > $(dir $(SCAN_OUT_DB))scan_out_$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep '^report_scan_out:' $(dir $(SCAN_OUT_DB))scan_out_$$corner.log; \
+	  test $$status = 0 || exit 1; \
+	done
+
+# The same report on two spoilt copies of the shift constraints, which must
+# fail: one with a false path in place of the bound, one with the bound cut
+# to the two budgets
+SCAN_OUT_BAD = $(BUILD)/scan_out_bad
+scan-out-bad:
+	rm -rf $(SCAN_OUT_BAD) && mkdir -p $(SCAN_OUT_BAD)/false $(SCAN_OUT_BAD)/short
+	cp flow/scs_*.sdc $(SCAN_OUT_BAD)/false/
+	cp flow/scs_*.sdc $(SCAN_OUT_BAD)/short/
+	sed -i 's/^set_max_delay \[expr {5000 + 2000 + 5000}\] \(-from \[get_ports tst_scan_en\]\)/set_false_path \1/' $(SCAN_OUT_BAD)/false/scs_shift.sdc
+	sed -i 's/^set_max_delay \[expr {5000 + 2000 + 5000}\] \(-from \[get_ports tst_scan_en\]\)/set_max_delay [expr {5000 + 5000}] \1/' $(SCAN_OUT_BAD)/short/scs_shift.sdc
+	for copy in false short; do \
+	  grep -q '^set_max_delay \[expr {5000 + 2000 + 5000}\]' $(SCAN_OUT_BAD)/$$copy/scs_shift.sdc && { echo "scan-out-bad: FAIL, the $$copy copy was not spoilt"; exit 1; }; \
+	  SCAN_OUT_CORNER=SS SCAN_OUT_DB=$(SCAN_OUT_DB) SCAN_OUT_SDC=$(SCAN_OUT_BAD)/$$copy/scs_shift.sdc $(PNR) scripts/report_scan_out.tcl \
+	    > $(SCAN_OUT_BAD)/$$copy.log 2>&1; \
+	  status=$$?; \
+	  grep '^report_scan_out: SS .*FAIL' $(SCAN_OUT_BAD)/$$copy.log | sed -n '1p;$$p'; \
+	  if [ $$status != 0 ] && grep -q '^report_scan_out: SS FAIL, 16 of 16 scan outputs' $(SCAN_OUT_BAD)/$$copy.log; then \
+	    echo "scan-out-bad: PASS, the $$copy copy fails on every scan output"; \
+	  else \
+	    echo "scan-out-bad: FAIL, the $$copy copy did not fail on every scan output (exit $$status)"; exit 1; \
+	  fi; \
+	done
+
 # Setup and hold slack at the SRAM pins by mode, one session a corner
 # SRAM_DB names another final database, such as an ECO's.
 .PHONY: sram-pins
@@ -264,9 +303,10 @@ fourstate: synth
 # The project's own checks of what sign-off does not measure, on the final
 # layout: skew at each corner, scan structure and flush, utilization at the
 # floorplan, SLVT share, the M7 reservation (in final), equivalence of the
-# synthesized netlist and the four-state check
+# synthesized netlist, the four-state check, and the scan-out bound with its
+# spoilt copies
 # Each check is a target of its own, so that make -k runs them all.
-checks: skew scan-final util-check floorplan-check slvt-check equiv equiv-stitch fourstate
+checks: skew scan-final util-check floorplan-check slvt-check equiv equiv-stitch fourstate scan-out scan-out-bad
 
 scan-final:
 	$(MAKE) scan-check scan-flush SCAN_STAGE=final

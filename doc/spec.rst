@@ -279,6 +279,13 @@ Crossings, all through the test access port:
      - 0
      - owns the memories; owner select live
 
+In shift ``tst_scan_en`` also reaches every ``tst_so`` through the gates that
+hold the scan outputs low outside shift. The tester raises the enable at the
+start of the first unload cycle and strobes ``tst_so`` 4 ns later, so this
+path is bounded rather than cut. The block takes 2 ns of the window, half of
+it, as the scan pins take half the tester cycle, and the chip keeps the other
+2 ns for its enable tree and its routes to the scan-out pins.
+
 Timing margins
 ~~~~~~~~~~~~~~
 

@@ -453,8 +453,8 @@ link_design views_top
 
 # Check the arcs of the model
 # Each port must keep the arcs of its kind in this mode: setup and hold of
-# the inputs, clock-to-output of the outputs, and the clock tree paths that
-# carry the insertion delay.
+# the inputs, clock-to-output of the outputs, the clock tree paths that carry
+# the insertion delay, and in shift the enable's path to the scan outputs.
 set arcs [dict create]
 foreach arc_set [get_timing_edges -of_objects [get_lib_cells $model_name/scs]] {
   regexp {^scs (\S+) -> (\S+)$} [get_property $arc_set full_name] -> from to
@@ -472,6 +472,7 @@ set required_arcs(func) {
 set required_arcs(shift) {
   {s_valid s_type s_data* rst_n tst_si* tst_scan_en} clk {setup hold}
   {o_* r_* tst_so*}                     clk     {{Reg Clk to Q}}
+  {tst_so*}                             tst_scan_en {combinational}
   {tst_tms tst_tdi}                     tst_tck {setup hold}
   {tst_trst_n}                          tst_tck {setup}
   {tst_tdo tst_tdo_en}                  tst_tck {{Reg Clk to Q}}
@@ -531,10 +532,9 @@ if {$mode eq "func"} {
   set_output_delay -clock clk -min 0 $scan_outputs
   set_case_analysis 1 [get_ports tst_scan_mode]
 
-  # The scan enable reaches tst_so only through the gates that hold the
-  # outputs low outside shift, a path that the block's shift constraints
-  # declare false; the chip repeats the exception.
-  set_false_path -from [get_ports tst_scan_en] -through [get_pins u_scs/tst_so*]
+  # Bound the enable's path to the scan outputs as the block's shift
+  # constraints do
+  set_max_delay [expr {5000 + 2000 + 5000}] -from [get_ports tst_scan_en] -to [get_ports tst_so*]
 }
 bound_resets $reset_bounds($mode) model
 
@@ -547,12 +547,13 @@ set_clock_latency -clock clk -min $insertion_min $top_registers
 set_clock_latency -clock clk -max $insertion_max $top_registers
 
 # Time the register paths into and out of the block
-# A negative slack is a fault.
-foreach {name through to} [list into_block [get_pins launch/QN] [get_pins u_scs/$launch_pin] \
-                                from_block [get_pins u_scs/$capture_pin] [get_pins capture/D]] {
+# A negative slack is a fault. The path out of the block starts at its clock
+# pin, since in shift the enable also reaches tst_so[0].
+foreach {name from through to} [list into_block [get_pins launch/CLK] [get_pins launch/QN] [get_pins u_scs/$launch_pin] \
+                                     from_block [get_pins u_scs/clk] [get_pins u_scs/$capture_pin] [get_pins capture/D]] {
   foreach side {max min} {
     set check_name [expr {$side eq "max" ? "setup" : "hold"}]
-    set path [lindex [find_timing_paths -through $through -to $to -path_delay $side] 0]
+    set path [lindex [find_timing_paths -from $from -through $through -to $to -path_delay $side] 0]
     if {$path eq ""} {
       fail "no $check_name path $name"
       continue

@@ -14,7 +14,7 @@ FAST_BENCH_FILES = $(FAST_RTL_FILES) $(wildcard tb/cells/*.sv) \
 
 .PHONY: fast-model fast-bench-fourstate fast-npairs13 fast-equiv fast-equiv-final fast-fourstate \
   fast-scan fast-skew fast-util fast-floorplan-check fast-views fast-views-check fast-abstract-check \
-  fast-abstract-check-bad fast-reports fast-checks
+  fast-abstract-check-bad fast-reports fast-scan-out fast-checks
 
 # Patched model's tests
 fast-model: fast-src
@@ -129,12 +129,17 @@ fast-reports: fast-src
 	$(MAKE) sram-pins SRAM_DB=$(FAST_PNR)/final.odb SDC_DIR=$(FAST_FLOW)
 	$(MAKE) picture PICTURE_DEF=$(FAST_PNR)/final.def PICTURE_PNG=$(FAST_PNR)/layout.png
 
+# Scan-enable to scan-out paths under this grade's copy of the shift
+# constraints
+fast-scan-out: fast-src
+	$(MAKE) scan-out SCAN_OUT_DB=$(FAST_PNR)/final.odb SCAN_OUT_SDC=$(FAST_FLOW)/scs_shift.sdc
+
 # Every check, view and report on the final layout, each run whatever the
 # others gave; the abstract's comparison with release 1.1.4's runs apart
 # (fast-abstract), since it needs that release's views
 fast-checks: fast-final
 	$(MAKE) -k fast-equiv fast-equiv-final fast-fourstate fast-scan fast-skew fast-util fast-floorplan-check \
-	  fast-views fast-views-check fast-reports
+	  fast-views fast-views-check fast-reports fast-scan-out
 
 .PHONY: fast-abstract
 fast-abstract:

@@ -75,9 +75,14 @@ level-force-fourstate: level-force-synth
 # Each names the ECO's files itself, so that no base stage is redone in the
 # ECO's folder.
 level-force-checks: level-force-layout
-	$(MAKE) -k level-force-scan level-force-equiv-final level-force-fourstate level-force-skew level-force-floorplan
+	$(MAKE) -k level-force-scan level-force-equiv-final level-force-fourstate level-force-skew level-force-floorplan \
+	  level-force-scan-out
 
-.PHONY: level-force-skew level-force-floorplan level-force-model-arcs
+.PHONY: level-force-skew level-force-floorplan level-force-model-arcs level-force-scan-out
+# Scan-enable to scan-out paths of the ECO under the shift constraints' bound
+level-force-scan-out:
+	$(MAKE) scan-out SCAN_OUT_DB=$(LF_PNR)/final.odb
+
 # Skew of the ECO at each corner, within the base's own at that corner
 level-force-skew:
 	mkdir -p $(LF_DIR)/skew
