@@ -121,6 +121,10 @@ fast-route: fast-cts
 	  --out $(FAST_PNR)/8_route.odb -- $(FAST_PNR_RUN) $(FAST_FLOW)/route.tcl
 
 # Timing ECO on the routed layout, then fill, final views and the GDS
+# The ECO repairs setup to 15 ps. On an input port's path sign-off read 12 ps
+# less than this flow (s_valid to u_in.smp[46], -4.6 against +7.4 ps at SS),
+# where both count the budget from the mean clock arrival at the registers.
+fast-eco: export ECO_SETUP_MARGIN = 15
 fast-eco: fast-route
 	$(FAST_STAGE) --name eco --in $(FAST_PNR)/8_route.odb $(FAST_COMMON) $(FAST_FLOW)/eco.tcl $(FAST_FLOW)/scenes.tcl \
 	  --env ECO_SETUP_MARGIN ECO_HOLD_MARGIN --out $(FAST_PNR)/8_eco.odb -- $(FAST_PNR_RUN) $(FAST_FLOW)/eco.tcl
