@@ -13,7 +13,8 @@ gave RX1 to RX6. Release 1.2 is withdrawn for RX1 to RX3 and RX6, and
 release 1.1.3 fixes RX4 and RX5. A reading of release 1.1.3 as a hand-off
 to the chip's test team gave RY1 to RY5, which release 1.1.4 fixes. A
 reading of the plan of the 1.2 GHz speed grade (release 2.0) against the
-records gave RZ1 to RZ5, which the plan answers before its first run. Each
+records gave RZ1 to RZ5, which the plan answers before its first run. A
+reading of releases 1.1.4 and 2.0 gave RA1, which release 2.0.1 fixes. Each
 finding has the test or run that shows it fixed. The state column names the
 run or commit that closed it, or says that it is open and which run will
 close it.
@@ -781,3 +782,34 @@ Plan of the 1.2 GHz speed grade
        a missing pin).
      - fixed: run D2 (commit 53c4cd7)
 
+Review of releases 1.1.4 and 2.0
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 10 25 20 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - RA1
+     - The shift constraints cut the path from ``tst_scan_en`` to
+       ``tst_so`` as if the tester held the enable through a whole unload,
+       but the delivered patterns raise it at the start of the first unload
+       cycle and strobe ``tst_so`` 4 ns later. The first unload bit of every
+       chain was untimed in the block and, following the integration notes,
+       at the chip.
+     - high
+     - The path is bounded at the block's 2 ns of the 4 ns window over the
+       two 5 ns scan budgets, in the shift constraints of every release, the
+       views check's top and the integration notes, which give the chip the
+       other 2 ns. The three layouts are built again under it, and the speed
+       grade's timing ECO repairs setup to 15 ps.
+     - ``make scan-out`` at SS and FF on each layout, and ``make
+       scan-out-bad``, which fails on a copy with the false path and on one
+       with the bound cut to the budgets; sign-off of the three layouts; the
+       views check with the arc required in the shift model.
+     - fixed: run B1

@@ -46,6 +46,18 @@ workload at 1.2 GHz it draws 82.67 mW at TT (sign-off of run D2, *1.2 GHz
 speed grade runs*), against 78.42 mW for release 1.1.2 at 1.125 GHz. Use
 its own views and patterns only with a part that reads version 3.
 
+Release 2.0.1 bounds the path from ``tst_scan_en`` to ``tst_so`` in the shift
+constraints, where a false path stood (section Using the timing model). The
+layout stages read these constraints, so release 2.0.1 lays out the three
+designs again from the same netlists: ``scs`` of release 1.0.1, its level
+force with the function and IDCODE of release 1.1.4, and ``scs_1200``, whose
+timing ECO now repairs setup to 15 ps. Their outline, pins and scan chain
+lengths are unchanged. Their GDS, netlists, SPEF, timing models, constraints
+and scan patterns are new, so take all views of one release together.
+Figures in these notes name the run that made them, and a figure from a run
+before B1 belongs to the earlier layout of the same design. Release 2.0.2
+changes only documents and the text of the test-port description.
+
 Hand-off views
 --------------
 
@@ -177,11 +189,20 @@ chip, which then applies to those arcs and leaves the check arcs alone.
 The models were written with no driving cell on ``clk``. Your own clock
 driver counts at the chip.
 
-The model writer keeps an arc that an exception of the block's shift
-constraints removes, so repeat it at the chip when you use the shift model:
-no path from ``tst_scan_en`` to ``tst_so``, since the tester holds the
-enable through a whole unload (``set_false_path -from`` your enable's source
-``-through [get_pins u_scs/tst_so*]``).
+The shift model has an arc from ``tst_scan_en`` to every ``tst_so`` pin,
+through the gates that hold the outputs low outside shift. The tester raises
+the enable at the start of the first unload cycle and strobes ``tst_so`` 4 ns
+later (section Scan test patterns), so the first unload bit of every chain
+crosses this path. The block takes 2 ns of that window and the chip the other
+2 ns, for its enable tree from the tester's pin to ``tst_scan_en`` and for
+the routes from ``tst_so`` to the tester's pins. The block's shift
+constraints bound the path with ``set_max_delay 12000``, which counts the two
+5 ns scan budgets and the block's 2 ns. From pin to pin the path takes 424 to
+468 ps at SS and 218 to 248 ps at FF in the layouts of ``scs`` and its level
+force, and 721 to 788 ps at SS and 358 to 404 ps at FF in ``scs_1200`` (``make
+scan-out``, run B1). At the chip, bound the path from the enable's pin to each scan-out pin to the
+4 ns window, with the block's part taken from the shift model, and declare no
+exception on it.
 
 In scan mode ``rst_n`` bypasses the reset synchronizer and reaches every
 synchronous reset and clock-gate enable directly. The shift model therefore
@@ -382,7 +403,9 @@ from a flip-flop and captures one output in another: ``s_valid`` and
 the shift model. Every other block pin is a top port. Both sides use the
 mode's port budgets against the ``clk`` edge, 10 ns against ``tst_tck`` for
 the test access port, 4 fF on each output and the 5% derate. In shift the top
-repeats the false path from ``tst_scan_en`` to ``tst_so``.
+repeats the block's bound from ``tst_scan_en`` to ``tst_so``, and the model
+must hold an arc from ``tst_scan_en`` to every ``tst_so`` pin. The path out
+of the block to the capturing flip-flop starts at the block's ``clk`` pin.
 
 The top's two flip-flops are clocked as the chip must clock its own. Their
 clock pins take the model's insertion delay as latency, its minimum as the
@@ -1402,7 +1425,10 @@ The generator, the fault list and the constraints are given in
 *Scan test pattern runs*.
 
 Every tester cycle lasts 10 ns. Inputs change at 0 ns, outputs are strobed
-at 4 ns and ``clk`` is high from 5 ns to 9 ns. The file holds two
+at 4 ns and ``clk`` is high from 5 ns to 9 ns. The first cycle of each
+``load_unload`` raises ``tst_scan_en`` and strobes ``tst_so`` in the same
+cycle, so the block's delay from ``tst_scan_en`` to ``tst_so`` counts against
+the 4 ns (section Using the timing model). The file holds two
 procedures, ``load_unload`` for the shift and ``capture`` for one capture
 cycle, and you apply the ports as follows in both.
 
