@@ -602,6 +602,13 @@ neighbouring wires. Release 1.1.1 had the same patch with no leaf buffer
 55 dead gates and 114 and 113 nets, with targets of 114 to 258 cells added,
 55 removed and 544 nets.
 
+Release 2.0.1 lays the base out again, and its repair leaves other buffers in
+the cones that the patch replaces. On that base the same patch counts 58
+gates without loads and 132 rewired layout nets, the rest as above. Cells
+removed must then be exactly those 58, and the configuration takes their
+names from the stage's ``level_force_frozen.toml``. The other targets stay
+as set above.
+
 Each new flip-flop is first kept within its unit: inside the middle 80% of
 the unit's placed cells in x and y, and inside the clock region of the
 unit's median cell. The S17 and S18 copies therefore sit beside
@@ -700,21 +707,21 @@ The stopped layout is written apart, for reading.
 Level-force targets and their checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The patch must leave the block's clock and reset timing as release 1.0.1
-has it. Each target has a check that fails past it:
+The patch must leave the block's clock and reset timing as the base has it.
+The base's figures below are those of run B1, the layout of release 2.0.1.
+Each target has a check that fails past it:
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Check
-   * - Clock-pin slew at TT within 2 ps of the base's 48.3 ps
-     - sign-off goal on ``clock_slew_ps``, 46.3 to 50.3 ps
-   * - Worst hold within 1 ps of the base's 17.2 ps (``rst_n`` into the
-       reset synchronizer in shift)
-     - sign-off goal on ``hold_slack_ns``, 16.2 to 18.2 ps
-   * - Worst latch hold at FF within 3 ps of the base's 20.5 ps
-     - ``scripts/report_latch_hold.tcl`` with a least slack of 17.5 ps, in
+   * - Clock-pin slew at TT within 2 ps of the base's 48.2 ps
+     - sign-off goal on ``clock_slew_ps``, 46.2 to 50.2 ps
+   * - Worst hold within 1 ps of the base's 17.3 ps
+     - sign-off goal on ``hold_slack_ns``, 16.3 to 18.3 ps
+   * - Worst latch hold at FF within 3 ps of the base's 23.6 ps
+     - ``scripts/report_latch_hold.tcl`` with a least slack of 20.6 ps, in
        ``make level-force-clock-report``
    * - Slew at TT of every new or touched leaf, and of the net that feeds
        a new leaf buffer, within the base's worst leaf

@@ -17,8 +17,9 @@ gds = "build/level_force/pnr/final.gds"
 # except entry is a gate that the changed cones leave without loads (removed)
 # a new flip-flop on clk (a new sink of the tree) or one of the two leaf
 # buffers that lane0 and the middle branch gain, as the ECO stage lists them in
-# level_force_frozen.toml for this base. The four lockups are new sinks too,
-# added where the select stage's copies join a chain from another branch.
+# level_force_frozen.toml for this base, the layout of release 2.0.1. The
+# four lockups are new sinks too, added where the select stage's copies join
+# a chain from another branch.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -38,6 +39,8 @@ except = [
   "u_select._1696_",
   "u_select._1697_",
   "u_select._1698_",
+  "u_select._1700_",
+  "u_select._1701_",
   "u_select._1702_",
   "u_select._1703_",
   "u_select._1705_",
@@ -51,6 +54,7 @@ except = [
   "u_select._1714_",
   "u_select._1715_",
   "u_select._1716_",
+  "u_select._1717_",
   "u_select._1718_",
   "u_select._1719_",
   "u_select._1720_",
@@ -58,7 +62,6 @@ except = [
   "u_select._1722_",
   "u_select._1723_",
   "u_select._1724_",
-  "u_select._1725_",
   "u_select._1726_",
   "u_select._1727_",
   "u_select._1728_",
@@ -66,6 +69,7 @@ except = [
   "u_select._1730_",
   "u_select._1731_",
   "u_select._1732_",
+  "u_select._1733_",
   "u_select._1734_",
   "u_select._1735_",
   "u_select._1736_",
@@ -77,15 +81,11 @@ except = [
   "u_tap._257_",
   "u_tap._260_",
   "rebuffer4271",
-  "rebuffer4272",
-  "rebuffer4274",
+  "rebuffer4293",
+  "rebuffer4301",
   "remap5092",
-  "remap10105",
-  "remap10118",
-  "remap10119",
-  "remap10125",
-  "remap10126",
-  "hold10555",
+  "remap6289",
+  "remap6290",
   # leaf buffers added where no leaf of the branch may take the new sinks:
   # lane0's near leaves clock registers with little hold, and the middle
   # branch's two clock the synchronizers and four base lockups
@@ -107,8 +107,8 @@ except = [
   "u_select.force18_pair[1]$_SDFF_PP0_",
   "u_select.force18_pair[2]$_SDFF_PP0_",
   "u_select.force18_pair[3]$_SDFF_PP0_",
-  "scan_lockup_eco_9_1",
-  "scan_lockup_eco_11_2",
+  "scan_lockup_eco_11_1",
+  "scan_lockup_eco_9_2",
   "scan_lockup_eco_10_3",
   "scan_lockup_eco_15_4",
 ]
@@ -123,8 +123,8 @@ max = 278
 
 [[goal]]
 figure = "cells_removed"
-min = 59
-max = 59
+min = 58
+max = 58
 
 [[goal]]
 figure = "cells_resized"
@@ -134,17 +134,17 @@ max = 0
 figure = "nets_rerouted"
 max = 602
 
-# Clock-pin slew at TT within 2 ps of the base's 48.3 ps
+# Clock-pin slew at TT within 2 ps of the base's 48.2 ps (run B1)
 [[goal]]
 figure = "clock_slew_ps"
-min = 46.3
-max = 50.3
+min = 46.2
+max = 50.2
 
-# Worst hold within 1 ps of the base's 17.2 ps (run S13)
+# Worst hold within 1 ps of the base's 17.3 ps (run B1)
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0162
-max = 0.0182
+min = 0.0163
+max = 0.0183
 
 # Peak workload and bump feed points
 # Power counts the workload run's throughput window (edges 5152 to 9223), where

@@ -61,9 +61,9 @@ level-force-scan: level-force-layout
 # latch hold, base against the ECO, judged by the specification's limits
 # Leaves and synchronizers at every corner; latch hold at FF, the worst
 # latch of each layout named on both. The ECO's worst latch must keep
-# LF_LATCH_MIN_PS, 3 ps below the base's 20.5 ps.
+# LF_LATCH_MIN_PS, 3 ps below the base's 23.6 ps (run B1).
 LF_CLOCK_DIR := $(LF_DIR)/clock
-LF_LATCH_MIN_PS ?= 17.5
+LF_LATCH_MIN_PS ?= 20.6
 
 # The leaf rule and the leaf report know a synchronizer only by its instance
 # name (*_sync), so the report's synchronizers are counted against the
