@@ -14,7 +14,8 @@ release 1.1.3 fixes RX4 and RX5. A reading of release 1.1.3 as a hand-off
 to the chip's test team gave RY1 to RY5, which release 1.1.4 fixes. A
 reading of the plan of the 1.2 GHz speed grade (release 2.0) against the
 records gave RZ1 to RZ5, which the plan answers before its first run. A
-reading of releases 1.1.4 and 2.0 gave RA1, which release 2.0.1 fixes. Each
+reading of releases 1.1.4 and 2.0 gave RA1 and RA2, which releases 2.0.1 and
+2.0.2 fix. Each
 finding has the test or run that shows it fixed. The state column names the
 run or commit that closed it, or says that it is open and which run will
 close it.
@@ -813,3 +814,16 @@ Review of releases 1.1.4 and 2.0
        with the bound cut to the budgets; sign-off of the three layouts; the
        views check with the arc required in the shift model.
      - fixed: run B1
+   * - RA2
+     - *Reticulum-SCS interface* left eight outcomes open (status at a BIST
+       start, a read before a COMMIT, a start during a run, writes at the
+       first edge in reset, TDO at a test reset, the weights after a run,
+       reads not accepted, a test reset after MBIST_START) and called the
+       IDCODE manufacturer field a parameter set at chip integration.
+     - low
+     - The interface states each outcome that the RTL gives, and the
+       interface and the test-port description state the manufacturer field
+       as 0, fixed in the delivered block.
+     - The views of the three layouts written and checked again with the
+       test-port description's new row.
+     - fixed: release 2.0.2

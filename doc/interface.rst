@@ -308,11 +308,13 @@ Status word
    * - 10
      - MAPS_INVALID
      - Set by a core reset and by a BIST start; cleared by the next COMMIT
-       that arrives after the run
+       that arrives after the run, in order with reads: a STATUS_READ
+       accepted before that COMMIT reports 1
    * - 11
      - READ_DROPPED
-     - A read was dropped; cleared by each STATUS_READ that is answered, after
-       its value is taken
+     - A read was dropped at the response stage. A beat that is not
+       accepted, in reset or during BIST, leaves it. Cleared by each
+       STATUS_READ that is answered, after its value is taken
    * - 12
      - FORCE_ON
      - Release 1.1.1 only: the enable of the level force. 0 in release 1.0.1
@@ -337,6 +339,9 @@ t-2. Hold ``rst_n`` low for at least 4 cycles. A core reset alone:
 * leaves the maps, the staging row, the per-macro fail flags and the test
   access port alone. The fail flags are cleared only by a BIST start, and are
   seen only while BIST_DONE is 1.
+
+A COMMIT accepted 14 edges before the first edge in reset still writes at that
+edge. Every other write due at that edge or later is dropped.
 
 ``tst_trst_n`` resets the test access port asynchronously: it goes to
 Test-Logic-Reset with IDCODE selected. Hold it low for at least 20 ns (one TCK
@@ -380,8 +385,8 @@ register captures 0. Shift registers shift from TDI towards TDO, least
 significant bit first.
 
 The device identification register captures 0x105C5001 in release 1.0.1:
-version [31:28] = 1, part number [27:12] = 0x05C5, manufacturer [11:1] = 0
-(assigned at chip integration, a parameter of the design), bit 0 = 1. ID_READ
+version [31:28] = 1, part number [27:12] = 0x05C5, manufacturer [11:1] = 0,
+fixed in the delivered block, bit 0 = 1. ID_READ
 returns the same value. Only the version field differs between releases, so
 read it to tell which release a part is.
 
@@ -421,10 +426,14 @@ A BIST run starts when MBIST_START becomes the current instruction at
 Update-IR. The port sends the core a level, high while MBIST_START is the
 current instruction; the core starts on the rising edge of that level after
 its own two-stage synchronizer. To start another run, make another instruction
-current first. A test reset lowers the level and starts nothing.
+current first. A start while BIST_BUSY is 1 is ignored, and the run in progress
+goes on. A test reset lowers the level and starts nothing. A test reset within
+two ``clk`` cycles of the Update-IR falling edge may or may not start the run.
+A later one does not stop it.
 
 TDO and TDO enable change only on the falling edge of TCK, as IEEE 1149.1
-requires. Outside Shift-IR and Shift-DR both are 0.
+requires. Outside Shift-IR and Shift-DR both are 0. ``tst_trst_n`` clears
+both at once.
 
 TDO output timing
 ~~~~~~~~~~~~~~~~~
@@ -438,11 +447,12 @@ README so that a direct daisy-chain hop can be budgeted.
 Memory BIST
 -----------
 
-A start is taken at an edge when the synchronized MBIST_START level has risen
-and the core is not in reset. From the next edge:
+A start is taken at an edge T when the synchronized MBIST_START level has
+risen and the core is not in reset. From the next edge:
 
 1. BIST_BUSY is 1, BIST_DONE is 0, the fail flags are 0 and MAPS_INVALID is 1.
-   ``s_`` beats are dropped. ``o_valid`` is held low, also for samples already
+   A STATUS_READ accepted at edge T-15 or later reports BIST_BUSY 1, BIST_DONE
+   0 and MAPS_INVALID 1. ``s_`` beats are dropped. ``o_valid`` is held low, also for samples already
    in flight. Packets already in flight complete, and their reads answer.
 2. After 24 cycles, when the pipeline has drained, BIST owns the memories.
 3. March C- runs on all eight macros in parallel, once for each of eight data
@@ -459,6 +469,7 @@ and the core is not in reset. From the next edge:
    24 of drain, 20,480 operations and 5 to flush the last compare.
 
 After a run every word holds P_7 (bits [127:64] ones) and c_prev is pair 0.
+The weights are kept.
 The maps must be loaded again; MAPS_INVALID stays 1 until the first COMMIT.
 
 Level force (release 1.1)

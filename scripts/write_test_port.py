@@ -294,7 +294,7 @@ def description_text(facts, instructions, source):
         "     - part number",
         f"     - 0x{(idcode >> 12) & 0xFFFF:04X}",
         "   * - 11:1",
-        "     - manufacturer, set at chip integration",
+        "     - manufacturer, fixed in the delivered block",
         f"     - {(idcode >> 1) & 0x7FF}",
         "   * - 0",
         "     - fixed",
