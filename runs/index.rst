@@ -777,3 +777,64 @@ grade runs*, and its scan pattern run A9 in *Scan test pattern runs*.
      - SIGNOFF PASS with the release bars, 30 checks, nothing open; own
        part status 0; layout, netlists, views and patterns equal to D2's
        and A9's
+
+Scan-out bound runs
+-------------------
+
+Release 2.0.1, the three layouts under the bounded shift constraints. The
+record of these runs is ``scan_out.rst``, and of W4 ``signoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - Hold (ps)
+     - Cells
+     - Verdict
+   * - B1 (``scs``)
+     - e39a5e1 (layout), 8b83a17 (checks)
+     - sign-off with the record written
+     - +23.8 at flip-flops
+     - +17.3 (FF)
+     - 49,256
+     - SIGNOFF PASS, 28 checks; own checks, views and ``make scan-out`` pass
+   * - B1 (level force)
+     - e39a5e1 (layout), 8b83a17 (checks)
+     - sign-off with the release bars
+     - +23.8 at flip-flops
+     - +17.3 (FF)
+     - 49,379
+     - SIGNOFF FAIL on ``frozen`` and ``goals`` alone, the names and count
+       of the removed gates set for the earlier base
+   * - B1 (``scs_1200``)
+     - e39a5e1
+     - sign-off's figures' checks
+     - -4.6 on 10 input-port paths
+     - +17.1 (FF)
+     - 50,088
+     - FAIL on ``slack``; the ECO margin follows
+   * - B2 (level force)
+     - c1dd892
+     - sign-off with the release bars
+     - +23.8 at flip-flops
+     - +17.3 (FF)
+     - 49,379
+     - SIGNOFF PASS with the release bars, 30 checks, nothing open
+   * - B2 (``scs_1200``)
+     - 039ff9c (layout), ccbd11f (record)
+     - sign-off with the release bars
+     - +21.5 at flip-flops (833.3 ps)
+     - +17.1 (FF)
+     - 50,196
+     - SIGNOFF PASS with the release bars, 30 checks, nothing open; own checks and patterns pass
+   * - W4
+     - 9780ced
+     - ``make signoff`` on a clean clone
+     - as B1 and B2
+     - as B1 and B2
+     - as B1 and B2
+     - see the record
+
