@@ -836,5 +836,5 @@ record of these runs is ``scan_out.rst``, and of W4 ``signoff.rst``.
      - as B1 and B2
      - as B1 and B2
      - as B1 and B2
-     - see the record
+     - base part SIGNOFF PASS (29 checks); speed grade own part passes; level force PASS with the release bars by hand; speed grade FAIL by hand on a gate-level time-out under load; the call had not ended at landing
 

@@ -228,4 +228,49 @@ session of the call (``stage cts: FAIL, exit -9`` in the speed grade's part)
 and the level force's sign-off of B2 (exit 137), and the run was abandoned
 and started again later.
 
-It was started again at 18:51 on a clean clone of 9780ced, as one call.
+It was started again at 18:51 on a clean clone of 9780ced, as one call,
+with the locked limits beside it. The times that it wrote to
+``build/signoff-times.txt``:
+
+.. code-block:: text
+
+   start 18:51:00
+   base-end 19:35:48
+   fast-own-end 20:05:20
+
+The base part rebuilt ``scs`` with the final DEF equal (``md5sum``) to B1's,
+every own check passed (``build/checks.status`` 0), and the sign-off
+command passed with the record check:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1506 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS scs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The speed grade's own part passed every step (``make fast-own``, status 0).
+Its final DEF, shift model, test-port description, grading report and STIL
+are equal (``md5sum``) to B1's. The level force's layout is equal to B1's
+too. The call would end after the 6-hour limit of this work, so the two
+sign-offs with the release bars were also started by hand in the same clone,
+once their layouts stood (``--out build/signoff-w4-fast`` at 19:41 and
+``--out build/signoff-w4-lf`` at 19:52), beside the call's level-force
+checks and pattern generation:
+
+.. code-block:: text
+
+   SIGNOFF PASS scs_level_force: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   FAIL  gatesim      22 of 24 items passed, 2467 s
+         fail final/test=reset_alone,verilator+rand+reset+2,half=0: fails from seed1, seed3, ones: no verdict after 20 minutes
+         fail final/test=reset_both,verilator+rand+reset+2,half=1: fails from ones: not run, since test=reset_alone,verilator+rand+reset+2,half=0.ones had timed out
+   SIGNOFF FAIL scs_1200 (not signed off): 29 passed; failed: gatesim; not applicable: antenna, rebuilt, levels, faults
+
+The speed grade's reset run on the final netlist had no verdict in 20
+minutes while the machine ran at a load of about 30. Its log was still
+advancing (the BIST status transfers at edge 583,158 of the run). Every other
+check passed, the record included. The same netlist (equal final DEF)
+passed all 24 gate-level items in B2. When this record was written, at
+20:38, the call was running the level force's own checks, and its
+level-force sign-off and ``make fast-late`` were still to come. Neither
+had ended when release 2.0.2 landed.

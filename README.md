@@ -88,7 +88,11 @@ Closed:
 
 Open:
 
-- No whole `make signoff` has ended on a clean clone of release 2.0.2. W4's first start ran out of memory with two sign-offs and a pattern replay beside it, and its second, from 18:51, had not ended when this README was written (*Scan-out bound runs*, W4).
+- No whole `make signoff` has ended on a clean clone of release 2.0.2 (W4, *Scan-out bound runs*). The first start ran out of memory with two sign-offs and a pattern replay beside it. The second start, from 18:51, had not ended at landing.
+  - Its base part passed: SIGNOFF PASS, 29 checks, and every own check.
+  - The speed grade's own part passed, with layout, views and patterns byte-equal to B1's.
+  - The level force's sign-off with the release bars, started by hand in the same clone, passed.
+  - The speed grade's sign-off, started by hand beside it, failed only on `gatesim`: a reset run had no verdict within 20 minutes at a load of about 30. The same netlist passed all 24 gate-level items in B2.
 - The level force and the speed grade were signed off with the release bars in runs of their own after their figures were recorded by runs of the figures' checks, not by one run with the record written.
 - The speed grade's skew rose from 31.2 to 49.5 ps at SS in its new layout, within the 80 ps limit, and its cause was not traced.
 - Release 2.0's limits on what is measured stay: no stage report gives the speed grade's selection loop's routed slack, and its timing models are checked against its own flat timing only.
